@@ -1,0 +1,30 @@
+// =============================================================================
+// fakeram_256x64.sv      Simulation model of the 256x64 summary macro
+// =============================================================================
+
+// The kit's model ORs write data into the word, so the project keeps its own.
+// A write also returns the old word. Read data is unknown after a cycle
+// without chip enable.
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] mem [0:255];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
