@@ -162,3 +162,436 @@ Signal              From          To           Meaning
 `inject_*`          registers     banks        ECC test hook request
 `inject_done`       banks         registers    hook applied
 =================== ============= ============ ===============================
+
+4 Summary pipeline
+==================
+
+Each half of a bank has one summary pipeline (`pfe_summary_pipe`). It holds
+a four-entry bank queue, five stage registers around its macro and a
+two-entry result buffer. Operations leave the bank queue in order, at most
+one a cycle, and every stage after the queue advances each cycle without
+stalling.
+
+4.1 Stages
+----------
+
+The stages are listed below against the edges of section 2, for an
+operation that is issued from the queue without waiting.
+
+===== ========== ==========================================================
+Edge  Register   Work in the cycle before the edge
+===== ========== ==========================================================
+t2    queue      crossbar arbitration, fold into the youngest queue entry
+t3    read       issue from the queue head, row compare with the read,
+                 correct and merge stages, macro read address sampled
+t4    correct    macro access, SEC-DED correction, end of each interval
+                 (start + length - 1)
+t5    merge      forwarding select, interval merge or FLUSH compare and
+                 clear, lookup outcome into the result buffer
+t6    write      length and saturation, SEC-DED encode, test-hook flip,
+                 write squash decision
+t7    written    macro write sampled from the write stage, forwarding copy
+===== ========== ==========================================================
+
+Inside the pipeline an interval is carried as a clean flag, an all-dirty
+flag, an 18-bit start and a 19-bit end. A merge keeps the smallest interval
+that holds both and does not saturate it. A lookup in the merge stage treats
+an interval whose end minus start is 1,022 or more as all-dirty, and the
+write stage stores such an interval as all-dirty. Because a union only
+grows, this gives the same result as saturating at every merge. Clean and
+all-dirty intervals are stored with start 0.
+
+The stored word is laid out as follows.
+
+======= ===================================================================
+Bits    Contents
+======= ===================================================================
+63:56   check bits
+55:38   link 1 of the half, start
+37:28   link 1 of the half, length
+27:10   link 0 of the half, start
+9:0     link 0 of the half, length
+======= ===================================================================
+
+4.2 Bank queue
+--------------
+
+An entry holds either a lookup or an update. An update is a record or a
+restore, and it holds one interval for each link of the half, so records of
+both links to one queue can share an entry. A restore is an update whose
+interval is the FLUSH range, or all-dirty for the whole queue.
+
+An incoming record or restore is folded into the youngest entry when that
+entry is an update of the same row and does not issue in the same cycle. The
+entry's interval for the record's link becomes the union of the two, or
+takes the record's pages when the entry held none for that link. Only the
+youngest entry is compared, so that a fold can never move a record ahead of
+a lookup of its row. Any other operation takes a new entry behind the
+youngest, and a lookup always takes a new entry.
+
+`op_ready` is registered. It is high when the queue will hold at most three
+entries after the current edge, and it is low while reset is asserted and
+until the sweep has ended. Every operation spends at least one cycle in the
+queue. There is no bypass around it.
+
+4.3 Folding in the pipeline and forwarding
+------------------------------------------
+
+At issue the row of the queue head is compared with the rows of the valid
+operations in the read, correct and merge stages. When one matches, the head
+is folded: it issues without a macro read and takes its starting row value
+from the newest matching operation. The source is chosen at issue from the
+distance between the two issues and travels with the operation, so the merge
+stage selects by a registered code.
+
+========= ================================================================
+Distance  Starting value of the younger operation in the merge stage
+========= ================================================================
+1         merge stage register, through the one-cycle loop
+2         copy held in the write stage
+3         copy held in the written stage
+4         not folded: the younger needs a read, and it waits one cycle
+          because the older one's write-back holds the macro
+5 or more macro read, which already holds the older write
+========= ================================================================
+
+An operation that moves from the merge stage to the write stage writes its
+row only when no younger operation of the same row is in the correct or read
+stage or issues from the queue head in that cycle, because that operation
+will write the union later. A chain of operations on one row issued at most
+three cycles apart therefore costs one read and one write in all.
+
+The one-cycle loop runs from the merge stage register through the
+forwarding select and the interval merge (minimum of starts, maximum of
+ends) or the FLUSH compare and clear, back to the merge stage register. The
+row compare is not in the loop. The lookup branch also holds the
+end-minus-start subtraction that finds a saturated interval in the merge
+stage register.
+
+4.4 Stalls and macro priority
+-----------------------------
+
+The queue head waits in exactly two cases, and no other part of the
+pipeline waits.
+
+1. The head is not folded and the write stage writes to the same macro in
+   this cycle. The write-back has priority over a new read.
+2. The head is a lookup, and two lookups are already in the read stage, the
+   correct stage or the result buffer together.
+
+With eight banks a pipeline has one macro. With four banks the low row bit
+selects one of two macros, and a read of one macro and a write-back of the
+other take place in the same cycle.
+
+4.5 Error correction
+--------------------
+
+The code is an odd-weight-column (64,56) SEC-DED code. The check bits have
+the eight weight-one columns, and data bit i has the i-th of the 56
+weight-three columns of 8 bits in ascending numeric order (data bit 0 has
+0x07). A syndrome equal to a column is corrected, and any other non-zero
+syndrome is uncorrectable.
+
+Only an operation that reads the macro reports an error. A corrected error
+gives a one-cycle `ecc_corrected` pulse while the operation is in the
+correct stage, and the row is written back corrected with the operation's
+own write, or with that of a younger operation of the same row. An uncorrectable error gives one `ecc_uncorrected` pulse, both
+intervals of the row become all-dirty before the merge, and a lookup
+reports `ecc`.
+
+The test hook acts in the write stage. While `inject_arm` is high, the first
+write of an operation to the selected macro is stored with the requested
+bits flipped, and `inject_done` pulses for one cycle for that half. The
+pipeline then ignores `inject_arm` until it falls. Sweep writes are never
+corrupted. With four banks, `inject_bank[1:0]` selects the bank and
+`inject_bank[2]` the macro.
+
+4.6 Lookup outcome
+------------------
+
+The merge stage applies the lookup rules of the interface specification
+(section 6.1) with `link_enable` as it stands in that cycle and the
+lookup's `force` bits. The outcome is written into a two-entry result buffer
+at t5, and its oldest entry drives the `result_` channel from registers, so
+the return path can take it at t6. The second case of section 4.4 keeps a
+place in the buffer for every lookup that issues.
+
+4.7 Sweep after reset
+---------------------
+
+While reset is asserted the stages are emptied. After it ends, the write
+stage writes the word for two all-dirty intervals (start 0, length 1023)
+with valid check bits to rows 0 to 255, one row a cycle, and with four banks
+to both macros at once. `sweep_done` of the pipeline rises at the edge at
+which the last row is written, and the bank's `sweep_done` is the AND of its
+two pipelines.
+
+4.8 Clock gating
+----------------
+
+One clock gate covers the queue, the stages, the result buffer and the
+macro of a pipeline. Its enable is the OR of a registered look-ahead and
+`op_valid`. The register is set while reset is asserted, during the sweep,
+and whenever an entry, a stage or the result buffer will hold an operation
+after the current edge. `op_valid` opens the gate for an operation offered
+to an idle pipeline in its own cycle. It must arrive early, so the crossbar
+decodes it from its own registers through an AND and an OR only.
+
+4.9 Crossbar
+------------
+
+Each half has one crossbar. It receives the records of its two links from
+the ingress FIFO heads and the lookups and restores from its spine register,
+and it offers at most one operation to each bank queue in a cycle. Records
+to different banks are dispatched in the same cycle.
+
+The following priority applies for each bank.
+
+1. A spine operation that was offered to the bank in the previous cycle and
+   not taken.
+2. A record. When both links have one for the bank, the link that lost the
+   last such conflict on that bank goes first.
+3. A spine operation.
+
+The spine register holds one operation. `spine_ready` is registered and is
+high only when the register will be empty after the current edge, so the
+spine takes at most one operation every two cycles. A restore is offered as
+soon as it is in the register. A lookup is offered from the cycle after the
+edge at which both dispatch counts of the half have reached its snapshot, or
+from its first cycle in the register when they had reached it already.
+
+A snapshot is still ahead of a link while it lies 1 to (transfer count -
+dispatch count) records past the dispatch count, modulo 16, because at most
+five records of a link sit between its port and the crossbar. Each link's
+result is kept as a flag once the snapshot is reached. The test stays exact
+while the lookup is loaded no more than 10 records after its snapshot was
+taken. A snapshot taken later than the FLUSH transfer is also safe, because
+it only makes the lookup observe more records.
+
+The crossbar has no clock gate. Its spine register must take a lookup in the
+cycle that it is offered, so it runs on the free-running clock with the
+crossbar's other flip-flops.
+
+A record with bad parity is taken from its FIFO head without a bank, counted
+in the dispatch count, and sets the link's parity flag at that edge. It
+gives one `parity_event` pulse in the following cycle. A flag that is set and
+cleared by `parity_clear` in the same cycle stays set. The current flags are
+ORed into the `force` bits of a lookup as it enters its bank queue.
+
+4.10 Record ingress
+-------------------
+
+The port register of a link doubles as the skid entry in front of the
+4-entry FIFO. `record_ready` is registered and is high when the port
+register and the FIFO together will hold at most four records after the
+current edge, the port is open and reset is not asserted. The parity check
+and the last page (start + pages minus one) are computed between the port
+register and the FIFO. The FIFO and its count are behind the port's clock
+gate, whose registered enable is set when the port register or the FIFO
+will hold a record after the current edge, and while reset is asserted.
+
+4.11 Record rate into one bank
+------------------------------
+
+Every bank queue takes one operation a cycle from its crossbar. A stream of
+records to one queue at one record a cycle, from one link or alternating
+between the two links of a half, therefore fills that channel. It keeps
+`record_ready` high while no other operation takes the same bank. The port
+register and FIFO absorb two cycles in which another record, lookup or
+restore takes that bank during the stream, and a third lowers
+`record_ready`. Records of two links that reach one bank in the
+same cycle are dispatched in turn.
+
+5 Flush tracker and return path
+===============================
+
+The flush tracker (`pfe_flush_tracker`) holds the FLUSH and acknowledgment
+ports, the completion ports, the 128 contexts and the context macro. The
+contexts sit in eight `pfe_context_group` instances of 16, each behind its own
+clock gate. The return path (`pfe_return`) holds the read-request queues and
+ports. This section gives the choices that the interface specification and
+sections 2 and 3 leave to the implementation.
+
+5.1 FLUSH port and allocation
+-----------------------------
+
+The FLUSH port register is the allocation stage. `flush_req_ready` is
+registered and is high when the port is open, the register will be empty
+after the current edge, no allocation took place at this edge or the one
+before, a context is free and `reserve_ok` is high. The two quiet cycles let
+the context registers and the reservation counts show the last allocation,
+so a FLUSH is never taken without a context. The port therefore takes at
+most one FLUSH every four cycles.
+
+The lowest free context is found by a priority pick over the free flags and
+registered, so allocation uses a ready context number. A FLUSH is allocated
+when the next free context is valid, `reserve_ok` is high, both spine
+registers can take an operation and the restore engine is not waiting for
+either of them. At that edge (t1) the context macro is written, one entry is
+reserved on every link and the lookup is loaded into both spine registers.
+The two halves then go on independently.
+
+The snapshot carried on the spine is `transfer_count` as it stands in the
+allocation cycle. Without a wait that is the count just after t0. After a
+wait it is a later count, which can only add records that the lookup waits
+for.
+
+The context macro word is laid out as follows.
+
+======= ==================================================================
+Bits    Contents
+======= ==================================================================
+63:48   0
+47:39   transport tag
+38:28   queue
+27:10   first page of the range
+9:0     pages minus one
+======= ==================================================================
+
+5.2 Context state
+-----------------
+
+The state of each context is kept in flip-flops as listed below.
+
+============== ===== =========================================================
+Field          Bits  Meaning
+============== ===== =========================================================
+`live`         1     allocated and not yet freed
+`queue`        11    queue number, compared at every allocation (rule 2)
+`reported`     2     lookup outcome received from each half
+`pending`      4     read reported and neither completed nor retired
+`owed`         4     restore owed and not yet accepted by the crossbar
+`after_parity` 4     read transferred after the link's last parity event
+`timed_out`    1     the timeout has been taken
+`start_epoch`  4     tick count at allocation
+`status`       7     acknowledgment status, built up as events arrive
+`acked`        1     picked by the acknowledgment engine
+`sent`         1     acknowledgment transferred at the port
+============== ===== =========================================================
+
+A context is unproven on a link for rule 2 when its read there is pending,
+a restore is owed there, or the half of that link has not reported. The
+allocation stage ORs the unproven links of every live context of its queue
+into the `force` bits of the lookup.
+
+Every event that changes a context (allocation, report, read transfer,
+completion, timeout, restore acceptance, acknowledgment and parity event) is
+registered once in the tracker and applied by the group at the next edge.
+The group's gate enable is registered from the unregistered form of those
+events, so it opens exactly for the edge that applies them. A group also
+opens its gate by itself while one of its contexts has a read pending on a
+disabled link, which retires that read. Reports are therefore applied one
+cycle after the return path registers them, which only makes rule 2 more
+conservative for that cycle.
+
+5.3 Completions
+---------------
+
+Each completion port has a registered `ready`, high from the end of the sweep
+onwards, and a port register that is processed in the next cycle without a
+stall. A completion is dropped and counted in `STRAY_COMPLETIONS` when the
+drain has not ended, when its link is disabled, or when its context has no
+read pending on that link. A completion for a read of a context that has
+timed out, or times out in the same cycle, frees the read and is otherwise
+ignored. It is not counted as an error and does not clear the parity flag.
+A completion with error on any other read owes a restore, sets the `error`
+status bit and is counted in `COMPLETION_ERRORS`.
+
+5.4 Timeout
+-----------
+
+A tick is generated every ceil(`TIMEOUT` / 8) cycles, and a 4-bit epoch
+counts the ticks. A context expires at the ninth tick after its allocation,
+which is between `TIMEOUT` + 1 and 1.125 x `TIMEOUT` + 9 cycles after the
+FLUSH's transfer. Expired contexts are taken one a cycle by a priority pick,
+and at most ceil(`TIMEOUT` / 64) + 1 of them can expire on one tick, so the
+last one is taken well inside 1.25 x `TIMEOUT` + 16 cycles. A change of
+`TIMEOUT` takes effect from the next tick.
+
+At the timeout every pending read of the context owes a restore, is counted
+in `TIMEOUTS` and sets the `timeout` status bit. A read that is reported after
+the timeout is treated the same way when its report arrives, because no
+later event would otherwise prove or restore it.
+
+5.5 Restores and acknowledgments
+--------------------------------
+
+One restore engine serves all contexts. It picks the lowest context with a
+restore owed, reads the range from the context macro, and offers one restore
+for each owed link on the spine of that link's half, with priority over new
+lookups. A restore is merged, and its owed flag cleared, at the edge at which
+the crossbar accepts it.
+
+A context is ready to be acknowledged when both halves have reported, no
+restore is owed, and no read is pending or the context has timed out. The
+acknowledgment engine picks the lowest ready context, reads its tag from the
+macro (the restore engine has priority on the read port) and writes the tag
+and status into a two-entry FIFO in front of the port register. The context
+is freed when its acknowledgment has been transferred at the port and no
+read of it is pending, so a timed-out context stays allocated until its late
+completions arrive or its link is disabled (rule 4).
+
+5.6 Link disable
+----------------
+
+When `CTRL.LINK_EN` clears a link, the return path empties that link's queue
+and port register in the next cycle, and writes no new request for it. An
+outcome for the link that was computed before the disable still sets the
+read pending in the tracker, and that read is then retired like any other
+pending read on the link. A retired read owes a restore and sets the `error`
+status bit, unless its context has already timed out. The `read<N>` status
+bits are set only for requests transferred at the port, so a withdrawn
+request is not reported as read.
+
+5.7 Parity flag clear
+---------------------
+
+A read counts as issued when it is transferred at its read port. A read
+transferred in the same cycle as a parity event of its link, or one cycle
+later, counts as issued before the event. `parity_clear` is registered, and
+it is held low in a cycle with a parity event of the same link, so the
+crossbar never sees a clear together with a new error.
+
+5.8 Return path
+---------------
+
+Each half's return path takes one lookup outcome a cycle from the eight bank
+channels, in round-robin order starting after the bank last served. In the
+same cycle it writes the reads into the link queues (t6) and registers the
+report for the tracker. The port register is loaded from the queue head at
+the next edge (t7).
+
+The reservation count of a link includes its port register, so a link holds
+at most eight requests between its queue and its port. `reserve_ok` is
+registered and is high when every link could take one more reservation
+after the current edge. The `sequence` field counts requests transferred at
+the port since the core reset, and a withdrawn request is not counted. The
+eight queue entries of a link are written only behind the queue's clock
+gate, whose registered enable is high while the link has an entry reserved.
+
+5.9 Registers and crossing
+--------------------------
+
+The APB side takes an access in its access phase and toggles a request that
+is synchronized into the core domain. The core side copies the held address,
+write flag and data, performs the access in the next cycle, holds the reply
+and toggles the acknowledge back. Both resets clear the APB side through its
+own synchronizers. The core side of the crossing is cleared by the APB side's
+reset carried through a synchronizer, so it is always reset after the APB
+side and its acknowledge toggle never moves while the APB side waits on it.
+The core reset alone only holds a pending access until the registers leave
+reset.
+
+An access that meets a reset on the APB side is dropped there, and the bus,
+which still holds it in its access phase, starts it again after both sides
+have left reset. A write that the core side had already performed when
+`presetn` arrived is therefore performed a second time with the same data,
+which can clear a counter or arm the test hook again. A reply that arrives in
+the first cycle of a reset is held back in the same way, so `apb_ready` is
+never high while the APB side is in reset.
+
+Counter events are counted into a register before they are added, and a
+write to a counter clears it at its own edge. Events of the cycle before the
+write are added after the clear. A write to `ECC_INJECT` with `ARM` 0 disarms
+the hook. An access to an address that is not word-aligned completes with
+`apb_slverr`.

@@ -45,4 +45,46 @@ module pfe_bank
   output logic [1:0]                    inject_done
 );
 
+  logic [1:0] pipe_sweep_done;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    pfe_summary_pipe #(
+      .BANK (BANK),
+      .HALF (h)
+    ) u_pipe (
+      .clk             (clk),
+      .reset           (reset),
+      .scan_en         (scan_en),
+      .link_enable     (link_enable[2*h +: 2]),
+      .sweep_done      (pipe_sweep_done[h]),
+      .op_valid        (op_valid[h]),
+      .op_ready        (op_ready[h]),
+      .op_kind         (op_kind[h]),
+      .op_link         (op_link[h]),
+      .op_row          (op_row[h]),
+      .op_start        (op_start[h]),
+      .op_last         (op_last[h]),
+      .op_whole        (op_whole[h]),
+      .op_context      (op_context[h]),
+      .op_force        (op_force[h]),
+      .result_valid    (result_valid[h]),
+      .result_ready    (result_ready[h]),
+      .result_context  (result_context[h]),
+      .result_queue    (result_queue[h]),
+      .result_read     (result_read[h]),
+      .result_error    (result_error[h]),
+      .result_ecc      (result_ecc[h]),
+      .ecc_corrected   (ecc_corrected[h]),
+      .ecc_uncorrected (ecc_uncorrected[h]),
+      .inject_arm      (inject_arm),
+      .inject_double   (inject_double),
+      .inject_bit      (inject_bit),
+      .inject_bank     (inject_bank),
+      .inject_half     (inject_half),
+      .inject_done     (inject_done[h])
+    );
+  end
+
+  assign sweep_done = &pipe_sweep_done;
+
 endmodule

@@ -49,4 +49,187 @@ module pfe_crossbar
   output logic [NUM_BANKS-1:0][1:0]              bank_op_force
 );
 
+  // ---------------------------------------------------------------------------
+  // Spine register
+  // ---------------------------------------------------------------------------
+
+  logic                    spine_held;
+  logic [1:0]              spine_held_kind;
+  logic [CONTEXT_BITS-1:0] spine_held_context;
+  logic [QUEUE_BITS-1:0]   spine_held_queue;
+  logic [PAGE_BITS-1:0]    spine_held_start;
+  logic [END_BITS-1:0]     spine_held_last;
+  logic                    spine_held_whole;
+  logic [1:0]              spine_held_force;
+  logic                    spine_held_link;
+  logic [7:0]              spine_held_snapshot;
+  logic [1:0]              reached;
+  logic                    spine_waited;
+
+  logic                    spine_load;
+  logic                    spine_offer;
+  logic                    spine_taken;
+  logic                    spine_held_next;
+  logic [1:0][3:0]         dispatch_count;
+  logic [1:0][3:0]         dispatch_next;
+  logic [1:0]              reached_next;
+
+  assign spine_load      = spine_valid && spine_ready;
+  assign spine_offer     = spine_held && ((spine_held_kind != OP_LOOKUP) || (&reached));
+  assign spine_held_next = (spine_held && !spine_taken) || spine_load;
+
+  // A snapshot is still ahead while it names a record between the port and
+  // the crossbar, that is one to (transfers - dispatches) past the dispatch
+  // count. Once reached it stays reached, because later records wrap the
+  // 4-bit counts.
+  function automatic logic snapshot_reached(input logic [3:0] snapshot,
+                                            input logic [3:0] dispatched,
+                                            input logic [3:0] transferred);
+    logic [3:0] ahead;
+    logic [3:0] in_flight;
+    ahead            = snapshot - dispatched;
+    in_flight        = transferred - dispatched;
+    snapshot_reached = (ahead == 4'd0) || (ahead > in_flight);
+  endfunction
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      if (spine_load) begin
+        reached_next[l] = snapshot_reached(spine_snapshot[4*l +: 4], dispatch_next[l], transfer_count[l]);
+      end else begin
+        reached_next[l] = reached[l] || snapshot_reached(spine_held_snapshot[4*l +: 4], dispatch_next[l], transfer_count[l]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spine_held   <= 1'b0;
+      spine_ready  <= 1'b0;
+      spine_waited <= 1'b0;
+      reached      <= '0;
+    end else begin
+      spine_held   <= spine_held_next;
+      spine_ready  <= !spine_held_next;
+      spine_waited <= spine_offer && !spine_taken;
+      reached      <= reached_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spine_load) begin
+      spine_held_kind     <= spine_kind;
+      spine_held_context  <= spine_context;
+      spine_held_queue    <= spine_queue;
+      spine_held_start    <= spine_start;
+      spine_held_last     <= spine_last;
+      spine_held_whole    <= spine_whole;
+      spine_held_force    <= spine_force;
+      spine_held_link     <= spine_link;
+      spine_held_snapshot <= spine_snapshot;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Arbitration for each bank
+  // ---------------------------------------------------------------------------
+
+  logic [1:0][NUM_BANKS-1:0] record_request;
+  logic [NUM_BANKS-1:0]      spine_request;
+  logic [NUM_BANKS-1:0]      spine_wins;
+  logic [1:0][NUM_BANKS-1:0] record_wins;
+  logic [NUM_BANKS-1:0]      favor_link1;
+  logic [NUM_BANKS-1:0]      favor_link1_next;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int l = 0; l < 2; l++) begin
+        record_request[l][b] = in_valid[l]
+                            && in_parity_ok[l]
+                            && (in_queue[l][BANK_BITS-1:0] == BANK_BITS'(b));
+      end
+      spine_request[b] = spine_offer && (spine_held_queue[BANK_BITS-1:0] == BANK_BITS'(b));
+
+      spine_wins[b]     = spine_request[b] && (spine_waited || !(record_request[0][b] || record_request[1][b]));
+      record_wins[0][b] = !spine_wins[b] && record_request[0][b] && !(record_request[1][b] && favor_link1[b]);
+      record_wins[1][b] = !spine_wins[b] && record_request[1][b] && !(record_request[0][b] && !favor_link1[b]);
+
+      favor_link1_next[b] = favor_link1[b];
+      if (record_request[0][b] && record_request[1][b] && !spine_wins[b] && bank_op_ready[b]) begin
+        favor_link1_next[b] = !favor_link1[b];
+      end
+
+      bank_op_valid[b] = record_request[0][b] || record_request[1][b] || spine_request[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      favor_link1 <= '0;
+    end else begin
+      favor_link1 <= favor_link1_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Operations to the bank queues
+  // ---------------------------------------------------------------------------
+
+  logic [1:0] lookup_force;
+
+  assign lookup_force = spine_held_force | ((spine_held_kind == OP_LOOKUP) ? parity_flag : 2'b00);
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (spine_wins[b]) begin
+        bank_op_kind[b]    = spine_held_kind;
+        bank_op_link[b]    = spine_held_link;
+        bank_op_row[b]     = ROW_BITS'(spine_held_queue >> BANK_BITS);
+        bank_op_start[b]   = spine_held_start;
+        bank_op_last[b]    = spine_held_last;
+        bank_op_whole[b]   = spine_held_whole;
+        bank_op_context[b] = spine_held_context;
+        bank_op_force[b]   = lookup_force;
+      end else begin
+        bank_op_kind[b]    = OP_RECORD;
+        bank_op_link[b]    = record_wins[1][b];
+        bank_op_row[b]     = ROW_BITS'(in_queue[record_wins[1][b]] >> BANK_BITS);
+        bank_op_start[b]   = in_start[record_wins[1][b]];
+        bank_op_last[b]    = in_last[record_wins[1][b]];
+        bank_op_whole[b]   = 1'b0;
+        bank_op_context[b] = '0;
+        bank_op_force[b]   = 2'b00;
+      end
+    end
+  end
+
+  assign spine_taken = |(spine_wins & bank_op_ready);
+
+  // ---------------------------------------------------------------------------
+  // Dispatch counts and parity
+  // ---------------------------------------------------------------------------
+
+  logic [1:0] dropped;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      dropped[l]       = in_valid[l] && !in_parity_ok[l];
+      in_ready[l]      = !in_parity_ok[l] || (|(record_wins[l] & bank_op_ready));
+      dispatch_next[l] = dispatch_count[l] + 4'(in_valid[l] && in_ready[l]);
+    end
+  end
+
+  // A new error wins over a clear in the same cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dispatch_count <= '0;
+      parity_flag    <= '0;
+      parity_event   <= '0;
+    end else begin
+      dispatch_count <= dispatch_next;
+      parity_flag    <= dropped | (parity_flag & ~parity_clear);
+      parity_event   <= dropped;
+    end
+  end
+
 endmodule

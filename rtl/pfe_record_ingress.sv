@@ -27,4 +27,124 @@ module pfe_record_ingress
   output logic                    out_parity_ok
 );
 
+  localparam int COUNT_BITS = $clog2(FIFO_DEPTH + 1);
+
+  typedef struct packed {
+    logic [QUEUE_BITS-1:0] queue_number;
+    logic [PAGE_BITS-1:0]  start;
+    logic [END_BITS-1:0]   last;
+    logic                  parity_ok;
+  } entry_t;
+
+  // ---------------------------------------------------------------------------
+  // Port register
+  // ---------------------------------------------------------------------------
+
+  logic                   port_valid;
+  logic [RECORD_BITS-1:0] port_data;
+  logic                   transfer;
+  logic                   move;
+  logic                   pop;
+  logic                   port_valid_next;
+  logic [COUNT_BITS-1:0]  fifo_count;
+  logic [COUNT_BITS-1:0]  fifo_count_next;
+
+  assign transfer        = record_valid && record_ready;
+  assign pop             = out_valid && out_ready;
+  assign move            = port_valid && ((fifo_count < COUNT_BITS'(FIFO_DEPTH)) || pop);
+  assign port_valid_next = transfer || (port_valid && !move);
+  assign fifo_count_next = fifo_count + COUNT_BITS'(move) - COUNT_BITS'(pop);
+
+  // The port register is the skid entry, so ready falls only when the port
+  // register and the FIFO could not take one more record.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_valid     <= 1'b0;
+      record_ready   <= 1'b0;
+      transfer_count <= '0;
+    end else begin
+      port_valid     <= port_valid_next;
+      record_ready   <= open
+                     && ((COUNT_BITS'(port_valid_next) + fifo_count_next) < COUNT_BITS'(FIFO_DEPTH + 1));
+      transfer_count <= transfer_count + 4'(transfer);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      port_data <= record_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Parity check and last page
+  // ---------------------------------------------------------------------------
+
+  entry_t checked;
+
+  always_comb begin
+    checked.queue_number = port_data[39:29];
+    checked.start     = port_data[28:11];
+    checked.last      = END_BITS'(port_data[28:11]) + END_BITS'(port_data[10:1]);
+    checked.parity_ok = !(^port_data);
+  end
+
+  // ---------------------------------------------------------------------------
+  // FIFO
+  // ---------------------------------------------------------------------------
+
+  logic                         gated_clk;
+  logic                         gate_open;
+  entry_t [FIFO_DEPTH-1:0]      fifo_entry;
+  entry_t [FIFO_DEPTH-1:0]      fifo_entry_next;
+  logic [COUNT_BITS-1:0]        kept_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gate_open <= 1'b1;
+    end else begin
+      gate_open <= port_valid_next || (fifo_count_next != '0);
+    end
+  end
+
+  pfe_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_open),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  assign kept_count = fifo_count - COUNT_BITS'(pop);
+
+  always_comb begin
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      if (pop && (i < FIFO_DEPTH - 1)) begin
+        fifo_entry_next[i] = fifo_entry[(i + 1) % FIFO_DEPTH];
+      end else begin
+        fifo_entry_next[i] = fifo_entry[i];
+      end
+      if (move && (COUNT_BITS'(i) == kept_count)) begin
+        fifo_entry_next[i] = checked;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      fifo_count <= '0;
+    end else begin
+      fifo_count <= fifo_count_next;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    fifo_entry <= fifo_entry_next;
+  end
+
+  assign out_valid     = (fifo_count != '0);
+  assign out_queue     = fifo_entry[0].queue_number;
+  assign out_start     = fifo_entry[0].start;
+  assign out_last      = fifo_entry[0].last;
+  assign out_parity_ok = fifo_entry[0].parity_ok;
+
 endmodule

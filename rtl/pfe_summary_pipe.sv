@@ -1,0 +1,693 @@
+// =============================================================================
+// pfe_summary_pipe.sv    Read-modify-write pipeline of one summary half
+// =============================================================================
+
+module pfe_summary_pipe
+  import pfe_pkg::*;
+#(
+  parameter int BANK = 0,
+  parameter int HALF = 0
+) (
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    scan_en,
+  input  logic [1:0]              link_enable,
+  output logic                    sweep_done,
+
+  // Operations from the crossbar
+  input  logic                    op_valid,
+  output logic                    op_ready,
+  input  logic [1:0]              op_kind,
+  input  logic                    op_link,
+  input  logic [ROW_BITS-1:0]     op_row,
+  input  logic [PAGE_BITS-1:0]    op_start,
+  input  logic [END_BITS-1:0]     op_last,
+  input  logic                    op_whole,
+  input  logic [CONTEXT_BITS-1:0] op_context,
+  input  logic [1:0]              op_force,
+
+  // Lookup outcomes
+  output logic                    result_valid,
+  input  logic                    result_ready,
+  output logic [CONTEXT_BITS-1:0] result_context,
+  output logic [QUEUE_BITS-1:0]   result_queue,
+  output logic [1:0]              result_read,
+  output logic                    result_error,
+  output logic                    result_ecc,
+
+  // ECC events and test hook
+  output logic                    ecc_corrected,
+  output logic                    ecc_uncorrected,
+  input  logic                    inject_arm,
+  input  logic                    inject_double,
+  input  logic [5:0]              inject_bit,
+  input  logic [2:0]              inject_bank,
+  input  logic                    inject_half,
+  output logic                    inject_done
+);
+
+  // ---------------------------------------------------------------------------
+  // Types
+  // ---------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic                 clean;
+    logic                 all_dirty;
+    logic [PAGE_BITS-1:0] start;
+    logic [END_BITS-1:0]  last;
+  } interval_t;
+
+  // A lookup carries its range in slot 0 and its whole-queue flag in
+  // all_dirty[0]. An update marks the links that it changes in update.
+  typedef struct packed {
+    logic                        lookup;
+    logic [ROW_BITS-1:0]         row;
+    logic [1:0]                  update;
+    logic [1:0]                  all_dirty;
+    logic [1:0][PAGE_BITS-1:0]   start;
+    logic [1:0][END_BITS-1:0]    last;
+    logic [CONTEXT_BITS-1:0]     context_number;
+    logic [1:0]                  forced;
+  } operation_t;
+
+  typedef struct packed {
+    logic [CONTEXT_BITS-1:0] context_number;
+    logic [ROW_BITS-1:0]     row;
+    logic [1:0]              read;
+    logic                    error;
+    logic                    ecc;
+  } outcome_t;
+
+  // Starting value of an operation in the merge stage
+  localparam logic [1:0] SOURCE_MACRO   = 2'd0;
+  localparam logic [1:0] SOURCE_MERGE   = 2'd1;
+  localparam logic [1:0] SOURCE_WRITE   = 2'd2;
+  localparam logic [1:0] SOURCE_WRITTEN = 2'd3;
+
+  localparam int SELECT_BITS = ROW_BITS - ADDRESS_BITS;
+  localparam int COUNT_BITS  = $clog2(QUEUE_DEPTH + 1);
+  localparam int INDEX_BITS  = $clog2(QUEUE_DEPTH);
+
+  localparam logic [INTERVAL_BITS-1:0] STORED_ALL_DIRTY = {{PAGE_BITS{1'b0}}, LENGTH_ALL_DIRTY};
+
+  function automatic logic [SELECT_BITS:0] macro_of(input logic [ROW_BITS-1:0] row);
+    macro_of = '0;
+    if (MACROS_PER_PIPE > 1) begin
+      macro_of = (SELECT_BITS + 1)'(row[0]);
+    end
+  endfunction
+
+  function automatic logic [ADDRESS_BITS-1:0] address_of(input logic [ROW_BITS-1:0] row);
+    address_of = ADDRESS_BITS'(row >> SELECT_BITS);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clock gate
+  // ---------------------------------------------------------------------------
+
+  logic gated_clk;
+  logic gate_open;
+  logic gate_open_next;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gate_open <= 1'b1;
+    end else begin
+      gate_open <= gate_open_next;
+    end
+  end
+
+  // op_valid comes straight from the crossbar's registers, so that an
+  // operation offered to an idle pipeline is written into its queue at once.
+  pfe_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_open | op_valid),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Stage registers
+  // ---------------------------------------------------------------------------
+
+  operation_t [QUEUE_DEPTH-1:0] queue_entry;
+  logic [COUNT_BITS-1:0]        queue_count;
+
+  logic                         read_valid;
+  logic                         read_from_macro;
+  logic [1:0]                   read_source;
+  operation_t                   read_op;
+
+  logic                         correct_valid;
+  logic [1:0]                   correct_source;
+  operation_t                   correct_op;
+  interval_t [1:0]              correct_interval;
+  logic                         correct_single;
+  logic                         correct_double;
+
+  logic                         merge_valid;
+  logic [ROW_BITS-1:0]          merge_row;
+  interval_t [1:0]              merge_interval;
+
+  logic                         write_valid;
+  logic                         write_store;
+  logic                         write_all_macros;
+  logic [ROW_BITS-1:0]          write_row;
+  logic [WORD_BITS-1:0]         write_word;
+  logic                         write_injected;
+  interval_t [1:0]              write_copy;
+
+  interval_t [1:0]              written_copy;
+
+  outcome_t [RESULT_DEPTH-1:0]  result_entry;
+  logic [1:0]                   result_count;
+
+  logic                         sweeping;
+  logic                         sweep_done_next;
+  logic [ADDRESS_BITS-1:0]      sweep_row;
+  logic                         inject_taken;
+
+  // ---------------------------------------------------------------------------
+  // Issue from the queue head
+  // ---------------------------------------------------------------------------
+
+  operation_t head;
+  logic       head_valid;
+  logic       match_read;
+  logic       match_correct;
+  logic       match_merge;
+  logic       folded;
+  logic [1:0] source;
+  logic       write_busy;
+  logic [2:0] lookups_held;
+  logic       issue;
+  logic       read_now;
+
+  assign head       = queue_entry[0];
+  assign head_valid = (queue_count != '0);
+
+  assign match_read    = read_valid && (read_op.row == head.row);
+  assign match_correct = correct_valid && (correct_op.row == head.row);
+  assign match_merge   = merge_valid && (merge_row == head.row);
+  assign folded        = match_read || match_correct || match_merge;
+
+  always_comb begin
+    if (match_read) begin
+      source = SOURCE_MERGE;
+    end else if (match_correct) begin
+      source = SOURCE_WRITE;
+    end else if (match_merge) begin
+      source = SOURCE_WRITTEN;
+    end else begin
+      source = SOURCE_MACRO;
+    end
+  end
+
+  assign write_busy = write_store
+                   && (write_all_macros || (macro_of(write_row) == macro_of(head.row)));
+
+  assign lookups_held = 3'(read_valid && read_op.lookup)
+                      + 3'(correct_valid && correct_op.lookup)
+                      + 3'(result_count);
+
+  assign issue    = head_valid
+                 && !(head.lookup && (lookups_held >= 3'(RESULT_DEPTH)))
+                 && (folded || !write_busy);
+  assign read_now = issue && !folded;
+
+  // ---------------------------------------------------------------------------
+  // Bank queue
+  // ---------------------------------------------------------------------------
+
+  operation_t                   incoming;
+  operation_t                   tail;
+  operation_t                   tail_folded;
+  logic                         accept;
+  logic                         fold;
+  logic [COUNT_BITS-1:0]        kept_count;
+  logic [COUNT_BITS-1:0]        queue_count_next;
+  operation_t [QUEUE_DEPTH-1:0] queue_entry_next;
+
+  always_comb begin
+    incoming                = '0;
+    incoming.lookup         = (op_kind == OP_LOOKUP);
+    incoming.row            = op_row;
+    incoming.update         = incoming.lookup ? 2'b00 : (op_link ? 2'b10 : 2'b01);
+    incoming.all_dirty      = {2{op_whole}};
+    incoming.start          = {2{op_start}};
+    incoming.last           = {2{op_last}};
+    incoming.context_number = op_context;
+    incoming.forced         = op_force;
+  end
+
+  assign accept = op_valid && op_ready;
+  assign tail   = queue_entry[INDEX_BITS'(queue_count - 1'b1)];
+
+  assign fold = accept
+             && !incoming.lookup
+             && head_valid
+             && !tail.lookup
+             && (tail.row == op_row)
+             && !(issue && (queue_count == COUNT_BITS'(1)));
+
+  // Union of the record with the tail entry's interval of its link
+  always_comb begin
+    tail_folded = tail;
+    for (int l = 0; l < 2; l++) begin
+      if (incoming.update[l]) begin
+        if (tail.update[l]) begin
+          tail_folded.all_dirty[l] = tail.all_dirty[l] || incoming.all_dirty[l];
+          tail_folded.start[l]     = (incoming.start[l] < tail.start[l]) ? incoming.start[l] : tail.start[l];
+          tail_folded.last[l]      = (incoming.last[l] > tail.last[l]) ? incoming.last[l] : tail.last[l];
+        end else begin
+          tail_folded.update[l]    = 1'b1;
+          tail_folded.all_dirty[l] = incoming.all_dirty[l];
+          tail_folded.start[l]     = incoming.start[l];
+          tail_folded.last[l]      = incoming.last[l];
+        end
+      end
+    end
+  end
+
+  assign kept_count       = queue_count - COUNT_BITS'(issue);
+  assign queue_count_next = kept_count + COUNT_BITS'(accept && !fold);
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (issue && (i < QUEUE_DEPTH - 1)) begin
+        queue_entry_next[i] = queue_entry[(i + 1) % QUEUE_DEPTH];
+      end else begin
+        queue_entry_next[i] = queue_entry[i];
+      end
+
+      if (accept && !fold && (COUNT_BITS'(i) == kept_count)) begin
+        queue_entry_next[i] = incoming;
+      end
+
+      if (fold && (COUNT_BITS'(i + 1) == kept_count)) begin
+        queue_entry_next[i] = tail_folded;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      queue_count <= '0;
+      op_ready    <= 1'b0;
+    end else begin
+      queue_count <= queue_count_next;
+      op_ready    <= sweep_done_next && (queue_count_next < COUNT_BITS'(QUEUE_DEPTH));
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    queue_entry <= queue_entry_next;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Macros
+  // ---------------------------------------------------------------------------
+
+  logic [MACROS_PER_PIPE-1:0][WORD_BITS-1:0] macro_data;
+  logic [WORD_BITS-1:0]                      read_word;
+
+  for (genvar m = 0; m < MACROS_PER_PIPE; m++) begin : g_macro
+    logic write_here;
+    logic read_here;
+
+    assign write_here = write_store
+                     && (write_all_macros || (macro_of(write_row) == (SELECT_BITS + 1)'(m)));
+    assign read_here  = read_now && (macro_of(head.row) == (SELECT_BITS + 1)'(m));
+
+    pfe_sram_sp256x64 u_sram (
+      .clk          (gated_clk),
+      .chip_enable  (write_here || read_here),
+      .write_enable (write_here),
+      .address      (write_here ? address_of(write_row) : address_of(head.row)),
+      .write_data   (write_word),
+      .read_data    (macro_data[m])
+    );
+  end
+
+  assign read_word = macro_data[macro_of(read_op.row)];
+
+  // ---------------------------------------------------------------------------
+  // Read stage
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      read_valid      <= 1'b0;
+      read_from_macro <= 1'b0;
+    end else begin
+      read_valid      <= issue;
+      read_from_macro <= read_now;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (issue) begin
+      read_op     <= head;
+      read_source <= source;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Correct stage
+  // ---------------------------------------------------------------------------
+
+  logic [DATA_BITS-1:0] stored_data;
+  logic                 stored_single;
+  logic                 stored_double;
+  interval_t [1:0]      stored_interval;
+
+  pfe_secded_decode u_decode (
+    .word          (read_word),
+    .data          (stored_data),
+    .corrected     (stored_single),
+    .uncorrectable (stored_double)
+  );
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      logic [PAGE_BITS-1:0]   start;
+      logic [LENGTH_BITS-1:0] length;
+
+      start  = stored_data[l * INTERVAL_BITS + LENGTH_BITS +: PAGE_BITS];
+      length = stored_data[l * INTERVAL_BITS +: LENGTH_BITS];
+
+      stored_interval[l].clean     = (length == LENGTH_CLEAN) && !stored_double;
+      stored_interval[l].all_dirty = (length == LENGTH_ALL_DIRTY) || stored_double;
+      stored_interval[l].start     = start;
+      stored_interval[l].last      = END_BITS'(start) + END_BITS'(length) - 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      correct_valid      <= 1'b0;
+      correct_single     <= 1'b0;
+      correct_double     <= 1'b0;
+    end else begin
+      correct_valid      <= read_valid;
+      correct_single     <= read_from_macro && stored_single;
+      correct_double     <= read_from_macro && stored_double;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (read_valid) begin
+      correct_op     <= read_op;
+      correct_source <= read_source;
+    end
+    if (read_from_macro) begin
+      correct_interval <= stored_interval;
+    end
+  end
+
+  assign ecc_corrected   = correct_single;
+  assign ecc_uncorrected = correct_double;
+
+  // ---------------------------------------------------------------------------
+  // Merge stage
+  // ---------------------------------------------------------------------------
+
+  logic [1:0][END_BITS-1:0] merge_span;
+  logic [1:0]               merge_saturated;
+  interval_t [1:0]          merge_copy;
+  interval_t [1:0]          base;
+  interval_t [1:0]          merged;
+  logic [1:0]               lookup_read;
+  logic [1:0]               lookup_error;
+
+  // Saturation of the merge register, used by the loop and the write stage
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      merge_span[l]      = merge_interval[l].last - END_BITS'(merge_interval[l].start);
+      merge_saturated[l] = merge_interval[l].all_dirty || (merge_span[l] >= END_BITS'(MAX_PAGES));
+
+      merge_copy[l]           = merge_interval[l];
+      merge_copy[l].all_dirty = merge_saturated[l];
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      logic                 overlap;
+      logic                 covered;
+      logic                 wanted;
+      logic [PAGE_BITS-1:0] range_start;
+      logic [END_BITS-1:0]  range_last;
+      logic                 whole;
+
+      // Forwarding select
+      case (correct_source)
+        SOURCE_MERGE:   base[l] = merge_copy[l];
+        SOURCE_WRITE:   base[l] = write_copy[l];
+        SOURCE_WRITTEN: base[l] = written_copy[l];
+        default:        base[l] = correct_interval[l];
+      endcase
+
+      // FLUSH compare
+      range_start = correct_op.start[0];
+      range_last  = correct_op.last[0];
+      whole       = correct_op.all_dirty[0];
+
+      overlap = !base[l].clean
+             && (base[l].all_dirty
+                 || whole
+                 || ((END_BITS'(base[l].start) <= range_last) && (base[l].last >= END_BITS'(range_start))));
+      covered   = whole
+             || (!base[l].all_dirty
+                 && (base[l].start >= range_start)
+                 && (base[l].last <= range_last));
+      wanted  = overlap || correct_op.forced[l];
+
+      lookup_read[l]  = wanted && link_enable[l];
+      lookup_error[l] = wanted && !link_enable[l];
+
+      // Interval merge or clear
+      merged[l] = base[l];
+      if (correct_op.lookup) begin
+        if (covered && link_enable[l]) begin
+          merged[l]       = '0;
+          merged[l].clean = 1'b1;
+        end
+      end else if (correct_op.update[l]) begin
+        merged[l].clean = 1'b0;
+        if (base[l].clean) begin
+          merged[l].all_dirty = correct_op.all_dirty[l];
+          merged[l].start     = correct_op.start[l];
+          merged[l].last      = correct_op.last[l];
+        end else begin
+          merged[l].all_dirty = base[l].all_dirty || correct_op.all_dirty[l];
+          merged[l].start     = (correct_op.start[l] < base[l].start) ? correct_op.start[l] : base[l].start;
+          merged[l].last      = (correct_op.last[l] > base[l].last) ? correct_op.last[l] : base[l].last;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      merge_valid <= 1'b0;
+    end else begin
+      merge_valid <= correct_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (correct_valid) begin
+      merge_row      <= correct_op.row;
+      merge_interval <= merged;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Result buffer
+  // ---------------------------------------------------------------------------
+
+  outcome_t   outcome;
+  logic       push;
+  logic       pop;
+  logic [1:0] result_count_next;
+
+  always_comb begin
+    outcome.context_number = correct_op.context_number;
+    outcome.row     = correct_op.row;
+    outcome.read    = lookup_read;
+    outcome.error   = |lookup_error;
+    outcome.ecc     = correct_double;
+  end
+
+  assign push              = correct_valid && correct_op.lookup;
+  assign pop               = result_valid && result_ready;
+  assign result_count_next = result_count + 2'(push) - 2'(pop);
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      result_count <= '0;
+    end else begin
+      result_count <= result_count_next;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (pop) begin
+      result_entry[0] <= result_entry[1];
+    end
+    if (push && (result_count - 2'(pop) == 2'd0)) begin
+      result_entry[0] <= outcome;
+    end
+    if (push && (result_count - 2'(pop) == 2'd1)) begin
+      result_entry[1] <= outcome;
+    end
+  end
+
+  assign result_valid   = (result_count != '0);
+  assign result_context = result_entry[0].context_number;
+  assign result_queue   = QUEUE_BITS'({result_entry[0].row, BANK_BITS'(BANK)});
+  assign result_read    = result_entry[0].read;
+  assign result_error   = result_entry[0].error;
+  assign result_ecc     = result_entry[0].ecc;
+
+  // ---------------------------------------------------------------------------
+  // Write stage
+  // ---------------------------------------------------------------------------
+
+  logic                 squash;
+  logic                 store_next;
+  logic [DATA_BITS-1:0] store_data;
+  logic [WORD_BITS-1:0] store_word;
+  logic [WORD_BITS-1:0] flip;
+  logic                 inject_selected;
+  logic                 inject_apply;
+  interval_t [1:0]      store_copy;
+
+  // A younger operation of the same row writes the union later
+  assign squash = (correct_valid && (correct_op.row == merge_row))
+               || (read_valid && (read_op.row == merge_row))
+               || (issue && (head.row == merge_row));
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      logic [LENGTH_BITS-1:0] length;
+      logic [PAGE_BITS-1:0]   start;
+
+      if (merge_interval[l].clean) begin
+        length = LENGTH_CLEAN;
+        start  = '0;
+      end else if (merge_saturated[l]) begin
+        length = LENGTH_ALL_DIRTY;
+        start  = '0;
+      end else begin
+        length = LENGTH_BITS'(merge_span[l] + 1'b1);
+        start  = merge_interval[l].start;
+      end
+
+      store_data[l * INTERVAL_BITS +: INTERVAL_BITS] = sweeping ? STORED_ALL_DIRTY : {start, length};
+
+      store_copy[l]           = merge_interval[l];
+      store_copy[l].all_dirty = merge_saturated[l] && !merge_interval[l].clean;
+      store_copy[l].start     = start;
+    end
+  end
+
+  pfe_secded_encode u_encode (
+    .data (store_data),
+    .word (store_word)
+  );
+
+  // Test hook
+  assign inject_selected = (inject_half == 1'(HALF))
+                        && (inject_bank[BANK_BITS-1:0] == BANK_BITS'(BANK))
+                        && ((MACROS_PER_PIPE == 1) || (inject_bank[2] == merge_row[0]));
+
+  assign store_next   = sweeping || (merge_valid && !squash);
+  assign inject_apply = inject_arm && !inject_taken && inject_selected && merge_valid && !squash && !sweeping;
+
+  always_comb begin
+    flip = '0;
+    if (inject_apply) begin
+      flip[inject_bit] = 1'b1;
+      if (inject_double) begin
+        flip[6'(inject_bit + 1'b1)] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      write_valid      <= 1'b0;
+      write_store      <= 1'b0;
+      write_all_macros <= 1'b0;
+      write_injected   <= 1'b0;
+    end else begin
+      write_valid      <= merge_valid;
+      write_store      <= store_next;
+      write_all_macros <= sweeping;
+      write_injected   <= inject_apply;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (store_next) begin
+      write_row  <= sweeping ? (ROW_BITS'(sweep_row) << SELECT_BITS) : merge_row;
+      write_word <= store_word ^ flip;
+    end
+    if (merge_valid) begin
+      write_copy <= store_copy;
+    end
+    if (write_valid) begin
+      written_copy <= write_copy;
+    end
+  end
+
+  assign inject_done = write_injected;
+
+  // Held on the free-running clock, so that a falling arm is always seen
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      inject_taken <= 1'b0;
+    end else begin
+      inject_taken <= inject_arm && (inject_taken || inject_apply);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sweep after reset
+  // ---------------------------------------------------------------------------
+
+  assign sweep_done_next = sweep_done || !sweeping;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      sweeping   <= 1'b1;
+      sweep_row  <= '0;
+      sweep_done <= 1'b0;
+    end else begin
+      sweep_done <= sweep_done_next;
+      if (sweeping) begin
+        sweep_row <= sweep_row + 1'b1;
+        if (sweep_row == '1) begin
+          sweeping <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Gate look-ahead
+  // ---------------------------------------------------------------------------
+
+  assign gate_open_next = sweeping
+                       || !sweep_done
+                       || (queue_count_next != '0)
+                       || issue
+                       || read_valid
+                       || correct_valid
+                       || merge_valid
+                       || store_next
+                       || (result_count_next != '0);
+
+endmodule
