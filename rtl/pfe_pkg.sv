@@ -5,7 +5,7 @@
 package pfe_pkg;
 
   // Bank count, set from the first synthesis
-  parameter int NUM_BANKS      = 8;
+  parameter int NUM_BANKS      = 4;
 
   // Sizes
   localparam int NUM_LINKS      = 4;
