@@ -167,7 +167,7 @@ Signal              From          To           Meaning
 ==================
 
 Each half of a bank has one summary pipeline (`pfe_summary_pipe`). It holds
-a four-entry bank queue, five stage registers around its macro and a
+a four-entry bank queue, four stage registers around its macro and a
 two-entry result buffer. Operations leave the bank queue in order, at most
 one a cycle, and every stage after the queue advances each cycle without
 stalling.
@@ -185,12 +185,13 @@ t2    queue      crossbar arbitration, fold into the youngest queue entry
 t3    read       issue from the queue head, row compare with the read,
                  correct and merge stages, macro read address sampled
 t4    correct    macro access, SEC-DED correction, end of each interval
-                 (start + length - 1)
+                 (start + length - 1), or the forwarded value at distance
+                 2 or 3
 t5    merge      forwarding select, interval merge or FLUSH compare and
                  clear, lookup outcome into the result buffer
 t6    write      length and saturation, SEC-DED encode, test-hook flip,
-                 write squash decision
-t7    written    macro write sampled from the write stage, forwarding copy
+                 write squash decision, forwarding copy
+t7    macro      write sampled from the write stage
 ===== ========== ==========================================================
 
 Inside the pipeline an interval is carried as a clean flag, an all-dirty
@@ -213,21 +214,35 @@ Bits    Contents
 9:0     link 0 of the half, length
 ======= ===================================================================
 
+The registers behind the queue (read, correct, merge and write stages) load
+at every edge of the pipeline's gated clock and have no load enable. Their
+contents are used only together with the stage's valid flag, `write_store`
+or the read-from-macro flag, so a bubble leaves nothing that is observed.
+
 4.2 Bank queue
 --------------
 
-An entry holds either a lookup or an update. An update is a record or a
-restore, and it holds one interval for each link of the half, so records of
-both links to one queue can share an entry. A restore is an update whose
-interval is the FLUSH range, or all-dirty for the whole queue.
+An entry holds the operation's row, a lookup flag and two intervals in the
+pipeline format, one for each link of the half.
+
+* An update is a record or a restore. Its interval for a link is the pages
+  to merge, and a link that it leaves alone is marked clean. A restore
+  carries the FLUSH range, or all-dirty for the whole queue. Records of both
+  links to one queue can therefore share an entry.
+* A lookup carries its range and whole-queue flag in the interval of link 0
+  (start, end and all-dirty flag). Its context number and forced links are
+  held in the low 9 bits of the start of link 1.
+
+The queue entry is 88 bits with four banks and 87 bits with eight.
 
 An incoming record or restore is folded into the youngest entry when that
 entry is an update of the same row and does not issue in the same cycle. The
 entry's interval for the record's link becomes the union of the two, or
-takes the record's pages when the entry held none for that link. Only the
-youngest entry is compared, so that a fold can never move a record ahead of
-a lookup of its row. Any other operation takes a new entry behind the
-youngest, and a lookup always takes a new entry.
+takes the record's pages when the entry held none for that link. One union
+unit serves both links, and only the interval of the record's link is
+written. Only the youngest entry is compared, so that a fold can never move
+a record ahead of a lookup of its row. Any other operation takes a new entry
+behind the youngest, and a lookup always takes a new entry.
 
 `op_ready` is registered. It is high when the queue will hold at most three
 entries after the current edge, and it is low while reset is asserted and
@@ -241,15 +256,19 @@ At issue the row of the queue head is compared with the rows of the valid
 operations in the read, correct and merge stages. When one matches, the head
 is folded: it issues without a macro read and takes its starting row value
 from the newest matching operation. The source is chosen at issue from the
-distance between the two issues and travels with the operation, so the merge
-stage selects by a registered code.
+distance between the two issues and travels with the operation. Distances 2
+and 3 load the forwarded value into the correct stage register in place of
+the macro data, so the merge stage selects only between that register and
+its own.
 
 ========= ================================================================
-Distance  Starting value of the younger operation in the merge stage
+Distance  Starting value of the younger operation
 ========= ================================================================
 1         merge stage register, through the one-cycle loop
-2         copy held in the write stage
-3         copy held in the written stage
+2         merge stage register, loaded into the correct stage register
+          with the saturation applied
+3         forwarding copy in the write stage, loaded into the correct
+          stage register
 4         not folded: the younger needs a read, and it waits one cycle
           because the older one's write-back holds the macro
 5 or more macro read, which already holds the older write
@@ -258,8 +277,11 @@ Distance  Starting value of the younger operation in the merge stage
 An operation that moves from the merge stage to the write stage writes its
 row only when no younger operation of the same row is in the correct or read
 stage or issues from the queue head in that cycle, because that operation
-will write the union later. A chain of operations on one row issued at most
-three cycles apart therefore costs one read and one write in all.
+will write the union later. The row matches found at issue are kept with
+the operation for two stages and give this decision for the correct and read
+stages, so only the queue head is compared with the merge stage row again. A
+chain of operations on one row issued at most three cycles apart therefore
+costs one read and one write in all.
 
 The one-cycle loop runs from the merge stage register through the
 forwarding select and the interval merge (minimum of starts, maximum of
@@ -267,6 +289,14 @@ ends) or the FLUSH compare and clear, back to the merge stage register. The
 row compare is not in the loop. The lookup branch also holds the
 end-minus-start subtraction that finds a saturated interval in the merge
 stage register.
+
+For each link, one start compare and one end compare serve both kinds of
+operation. An update compares its own interval with the starting value and
+keeps the smaller start and the larger end. A lookup compares its range in
+the same two comparators, and the range covers the interval when both
+compares hold. The overlap test has its own two compares. The operand
+select for link 1 is made from the correct stage register and stays out of
+the loop.
 
 4.4 Stalls and macro priority
 -----------------------------
@@ -292,12 +322,13 @@ weight-three columns of 8 bits in ascending numeric order (data bit 0 has
 0x07). A syndrome equal to a column is corrected, and any other non-zero
 syndrome is uncorrectable.
 
-Only an operation that reads the macro reports an error. A corrected error
-gives a one-cycle `ecc_corrected` pulse while the operation is in the
-correct stage, and the row is written back corrected with the operation's
-own write, or with that of a younger operation of the same row. An uncorrectable error gives one `ecc_uncorrected` pulse, both
-intervals of the row become all-dirty before the merge, and a lookup
-reports `ecc`.
+Only an operation that reads the macro reports an error. A forwarded value
+never passes the decoder. A corrected error gives a one-cycle
+`ecc_corrected` pulse while the operation is in the correct stage, and the
+row is written back corrected with the operation's own write, or with that
+of a younger operation of the same row. An uncorrectable error gives one
+`ecc_uncorrected` pulse, both intervals of the row become all-dirty before
+the merge, and a lookup reports `ecc`.
 
 The test hook acts in the write stage. While `inject_arm` is high, the first
 write of an operation to the selected macro is stored with the requested
@@ -353,12 +384,17 @@ The following priority applies for each bank.
    last such conflict on that bank goes first.
 3. A spine operation.
 
-The spine register holds one operation. `spine_ready` is registered and is
-high only when the register will be empty after the current edge, so the
-spine takes at most one operation every two cycles. A restore is offered as
-soon as it is in the register. A lookup is offered from the cycle after the
-edge at which both dispatch counts of the half have reached its snapshot, or
-from its first cycle in the register when they had reached it already.
+The tracker's spine register is read directly. An operation that arrives
+while the crossbar's holding register is empty is offered in its first
+cycle, a lookup only if both dispatch counts of the half had reached its
+snapshot before that cycle's dispatch. An operation that is not taken at
+once moves into the holding register, which keeps one operation.
+`spine_ready` is registered and is high only when the holding register will
+be empty after the current edge, so the spine takes at most one operation
+every two cycles while operations wait. A held restore is offered at once.
+A held lookup is offered from the cycle after the edge at which both
+dispatch counts have reached its snapshot. Without contention a lookup
+therefore enters its bank queue at t2.
 
 A snapshot is still ahead of a link while it lies 1 to (transfer count -
 dispatch count) records past the dispatch count, modulo 16, because at most

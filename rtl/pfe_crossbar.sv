@@ -66,6 +66,8 @@ module pfe_crossbar
   logic [1:0]              reached;
   logic                    spine_waited;
 
+  logic                    spine_direct;
+  logic [1:0]              direct_reached;
   logic                    spine_load;
   logic                    spine_offer;
   logic                    spine_taken;
@@ -74,8 +76,32 @@ module pfe_crossbar
   logic [1:0][3:0]         dispatch_next;
   logic [1:0]              reached_next;
 
-  assign spine_load      = spine_valid && spine_ready;
-  assign spine_offer     = spine_held && ((spine_held_kind != OP_LOOKUP) || (&reached));
+  // Current spine operation
+  // An operation that arrives while the holding register is empty is offered
+  // straight from the tracker's spine register, so that a lookup reaches its
+  // bank queue at t2. It is held only when it cannot enter at once.
+  logic [1:0]              current_kind;
+  logic [CONTEXT_BITS-1:0] current_context;
+  logic [QUEUE_BITS-1:0]   current_queue;
+  logic [PAGE_BITS-1:0]    current_start;
+  logic [END_BITS-1:0]     current_last;
+  logic                    current_whole;
+  logic [1:0]              current_force;
+  logic                    current_link;
+
+  assign spine_direct    = spine_valid && spine_ready;
+  assign current_kind    = spine_held ? spine_held_kind    : spine_kind;
+  assign current_context = spine_held ? spine_held_context : spine_context;
+  assign current_queue   = spine_held ? spine_held_queue   : spine_queue;
+  assign current_start   = spine_held ? spine_held_start   : spine_start;
+  assign current_last    = spine_held ? spine_held_last    : spine_last;
+  assign current_whole   = spine_held ? spine_held_whole   : spine_whole;
+  assign current_force   = spine_held ? spine_held_force   : spine_force;
+  assign current_link    = spine_held ? spine_held_link    : spine_link;
+
+  assign spine_load      = spine_direct && !spine_taken;
+  assign spine_offer     = (spine_held && ((spine_held_kind != OP_LOOKUP) || (&reached)))
+                        || (spine_direct && ((spine_kind != OP_LOOKUP) || (&direct_reached)));
   assign spine_held_next = (spine_held && !spine_taken) || spine_load;
 
   // A snapshot is still ahead while it names a record between the port and
@@ -91,6 +117,15 @@ module pfe_crossbar
     in_flight        = transferred - dispatched;
     snapshot_reached = (ahead == 4'd0) || (ahead > in_flight);
   endfunction
+
+  // A direct lookup is judged on the counts before this cycle's dispatch,
+  // because a record that it must follow into the same bank queue cannot
+  // enter in the same cycle.
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      direct_reached[l] = snapshot_reached(spine_snapshot[4*l +: 4], dispatch_count[l], transfer_count[l]);
+    end
+  end
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -148,7 +183,7 @@ module pfe_crossbar
                             && in_parity_ok[l]
                             && (in_queue[l][BANK_BITS-1:0] == BANK_BITS'(b));
       end
-      spine_request[b] = spine_offer && (spine_held_queue[BANK_BITS-1:0] == BANK_BITS'(b));
+      spine_request[b] = spine_offer && (current_queue[BANK_BITS-1:0] == BANK_BITS'(b));
 
       spine_wins[b]     = spine_request[b] && (spine_waited || !(record_request[0][b] || record_request[1][b]));
       record_wins[0][b] = !spine_wins[b] && record_request[0][b] && !(record_request[1][b] && favor_link1[b]);
@@ -177,18 +212,18 @@ module pfe_crossbar
 
   logic [1:0] lookup_force;
 
-  assign lookup_force = spine_held_force | ((spine_held_kind == OP_LOOKUP) ? parity_flag : 2'b00);
+  assign lookup_force = current_force | ((current_kind == OP_LOOKUP) ? parity_flag : 2'b00);
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (spine_wins[b]) begin
-        bank_op_kind[b]    = spine_held_kind;
-        bank_op_link[b]    = spine_held_link;
-        bank_op_row[b]     = ROW_BITS'(spine_held_queue >> BANK_BITS);
-        bank_op_start[b]   = spine_held_start;
-        bank_op_last[b]    = spine_held_last;
-        bank_op_whole[b]   = spine_held_whole;
-        bank_op_context[b] = spine_held_context;
+        bank_op_kind[b]    = current_kind;
+        bank_op_link[b]    = current_link;
+        bank_op_row[b]     = ROW_BITS'(current_queue >> BANK_BITS);
+        bank_op_start[b]   = current_start;
+        bank_op_last[b]    = current_last;
+        bank_op_whole[b]   = current_whole;
+        bank_op_context[b] = current_context;
         bank_op_force[b]   = lookup_force;
       end else begin
         bank_op_kind[b]    = OP_RECORD;

@@ -57,18 +57,16 @@ module pfe_summary_pipe
     logic [END_BITS-1:0]  last;
   } interval_t;
 
-  // A lookup carries its range in slot 0 and its whole-queue flag in
-  // all_dirty[0]. An update marks the links that it changes in update.
+  // An update holds one interval for each link and marks a link that it
+  // leaves alone as clean. A lookup holds its range and whole flag in link
+  // 0's interval, and its context and forced links in link 1's start.
   typedef struct packed {
-    logic                        lookup;
-    logic [ROW_BITS-1:0]         row;
-    logic [1:0]                  update;
-    logic [1:0]                  all_dirty;
-    logic [1:0][PAGE_BITS-1:0]   start;
-    logic [1:0][END_BITS-1:0]    last;
-    logic [CONTEXT_BITS-1:0]     context_number;
-    logic [1:0]                  forced;
+    logic                lookup;
+    logic [ROW_BITS-1:0] row;
+    interval_t [1:0]     interval;
   } operation_t;
+
+  localparam int LOOKUP_FIELD_BITS = CONTEXT_BITS + 2;
 
   typedef struct packed {
     logic [CONTEXT_BITS-1:0] context_number;
@@ -78,17 +76,18 @@ module pfe_summary_pipe
     logic                    ecc;
   } outcome_t;
 
-  // Starting value of an operation in the merge stage
-  localparam logic [1:0] SOURCE_MACRO   = 2'd0;
-  localparam logic [1:0] SOURCE_MERGE   = 2'd1;
-  localparam logic [1:0] SOURCE_WRITE   = 2'd2;
-  localparam logic [1:0] SOURCE_WRITTEN = 2'd3;
+  // Starting value of an operation, chosen at issue
+  localparam logic [1:0] SOURCE_MACRO = 2'd0;
+  localparam logic [1:0] SOURCE_LOOP  = 2'd1;
+  localparam logic [1:0] SOURCE_MERGE = 2'd2;
+  localparam logic [1:0] SOURCE_WRITE = 2'd3;
 
   localparam int SELECT_BITS = ROW_BITS - ADDRESS_BITS;
   localparam int COUNT_BITS  = $clog2(QUEUE_DEPTH + 1);
   localparam int INDEX_BITS  = $clog2(QUEUE_DEPTH);
 
   localparam logic [INTERVAL_BITS-1:0] STORED_ALL_DIRTY = {{PAGE_BITS{1'b0}}, LENGTH_ALL_DIRTY};
+  localparam interval_t                CLEAN_INTERVAL   = '{clean: 1'b1, default: '0};
 
   function automatic logic [SELECT_BITS:0] macro_of(input logic [ROW_BITS-1:0] row);
     macro_of = '0;
@@ -130,16 +129,23 @@ module pfe_summary_pipe
   // Stage registers
   // ---------------------------------------------------------------------------
 
+  // The payload registers after the queue load at every edge of the gated
+  // clock without an enable. Their contents are used only together with the
+  // stage's valid, write_store or read_from_macro flag.
+
   operation_t [QUEUE_DEPTH-1:0] queue_entry;
   logic [COUNT_BITS-1:0]        queue_count;
 
   logic                         read_valid;
   logic                         read_from_macro;
   logic [1:0]                   read_source;
+  logic                         read_hit_one;
+  logic                         read_hit_two;
   operation_t                   read_op;
 
   logic                         correct_valid;
-  logic [1:0]                   correct_source;
+  logic                         correct_loop;
+  logic                         correct_hit_one;
   operation_t                   correct_op;
   interval_t [1:0]              correct_interval;
   logic                         correct_single;
@@ -149,15 +155,12 @@ module pfe_summary_pipe
   logic [ROW_BITS-1:0]          merge_row;
   interval_t [1:0]              merge_interval;
 
-  logic                         write_valid;
   logic                         write_store;
   logic                         write_all_macros;
   logic [ROW_BITS-1:0]          write_row;
   logic [WORD_BITS-1:0]         write_word;
   logic                         write_injected;
   interval_t [1:0]              write_copy;
-
-  interval_t [1:0]              written_copy;
 
   outcome_t [RESULT_DEPTH-1:0]  result_entry;
   logic [1:0]                   result_count;
@@ -193,11 +196,11 @@ module pfe_summary_pipe
 
   always_comb begin
     if (match_read) begin
-      source = SOURCE_MERGE;
+      source = SOURCE_LOOP;
     end else if (match_correct) begin
-      source = SOURCE_WRITE;
+      source = SOURCE_MERGE;
     end else if (match_merge) begin
-      source = SOURCE_WRITTEN;
+      source = SOURCE_WRITE;
     end else begin
       source = SOURCE_MACRO;
     end
@@ -219,9 +222,11 @@ module pfe_summary_pipe
   // Bank queue
   // ---------------------------------------------------------------------------
 
+  interval_t                    op_interval;
   operation_t                   incoming;
   operation_t                   tail;
-  operation_t                   tail_folded;
+  interval_t                    tail_interval;
+  interval_t                    union_interval;
   logic                         accept;
   logic                         fold;
   logic [COUNT_BITS-1:0]        kept_count;
@@ -229,15 +234,20 @@ module pfe_summary_pipe
   operation_t [QUEUE_DEPTH-1:0] queue_entry_next;
 
   always_comb begin
-    incoming                = '0;
-    incoming.lookup         = (op_kind == OP_LOOKUP);
-    incoming.row            = op_row;
-    incoming.update         = incoming.lookup ? 2'b00 : (op_link ? 2'b10 : 2'b01);
-    incoming.all_dirty      = {2{op_whole}};
-    incoming.start          = {2{op_start}};
-    incoming.last           = {2{op_last}};
-    incoming.context_number = op_context;
-    incoming.forced         = op_force;
+    op_interval.clean     = 1'b0;
+    op_interval.all_dirty = op_whole;
+    op_interval.start     = op_start;
+    op_interval.last      = op_last;
+
+    incoming.lookup = (op_kind == OP_LOOKUP);
+    incoming.row    = op_row;
+    for (int l = 0; l < 2; l++) begin
+      incoming.interval[l]       = op_interval;
+      incoming.interval[l].clean = (op_link != 1'(l));
+    end
+    if (incoming.lookup) begin
+      incoming.interval[1].start[LOOKUP_FIELD_BITS-1:0] = {op_force, op_context};
+    end
   end
 
   assign accept = op_valid && op_ready;
@@ -250,22 +260,20 @@ module pfe_summary_pipe
              && (tail.row == op_row)
              && !(issue && (queue_count == COUNT_BITS'(1)));
 
-  // Union of the record with the tail entry's interval of its link
+  // Union of the update with the tail entry's interval of its link
   always_comb begin
-    tail_folded = tail;
-    for (int l = 0; l < 2; l++) begin
-      if (incoming.update[l]) begin
-        if (tail.update[l]) begin
-          tail_folded.all_dirty[l] = tail.all_dirty[l] || incoming.all_dirty[l];
-          tail_folded.start[l]     = (incoming.start[l] < tail.start[l]) ? incoming.start[l] : tail.start[l];
-          tail_folded.last[l]      = (incoming.last[l] > tail.last[l]) ? incoming.last[l] : tail.last[l];
-        end else begin
-          tail_folded.update[l]    = 1'b1;
-          tail_folded.all_dirty[l] = incoming.all_dirty[l];
-          tail_folded.start[l]     = incoming.start[l];
-          tail_folded.last[l]      = incoming.last[l];
-        end
-      end
+    tail_interval = op_link ? tail.interval[1] : tail.interval[0];
+
+    union_interval           = tail_interval;
+    union_interval.all_dirty = tail_interval.all_dirty || op_whole;
+    if (op_start < tail_interval.start) begin
+      union_interval.start = op_start;
+    end
+    if (op_last > tail_interval.last) begin
+      union_interval.last = op_last;
+    end
+    if (tail_interval.clean) begin
+      union_interval = op_interval;
     end
   end
 
@@ -284,8 +292,10 @@ module pfe_summary_pipe
         queue_entry_next[i] = incoming;
       end
 
-      if (fold && (COUNT_BITS'(i + 1) == kept_count)) begin
-        queue_entry_next[i] = tail_folded;
+      for (int l = 0; l < 2; l++) begin
+        if (fold && (COUNT_BITS'(i + 1) == kept_count) && (op_link == 1'(l))) begin
+          queue_entry_next[i].interval[l] = union_interval;
+        end
       end
     end
   end
@@ -335,6 +345,8 @@ module pfe_summary_pipe
   // Read stage
   // ---------------------------------------------------------------------------
 
+  // The row matches found at issue are kept, because they also decide the
+  // write squash two and one cycles later.
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       read_valid      <= 1'b0;
@@ -346,10 +358,10 @@ module pfe_summary_pipe
   end
 
   always_ff @(posedge gated_clk) begin
-    if (issue) begin
-      read_op     <= head;
-      read_source <= source;
-    end
+    read_op      <= head;
+    read_source  <= source;
+    read_hit_one <= match_read;
+    read_hit_two <= match_correct;
   end
 
   // ---------------------------------------------------------------------------
@@ -360,6 +372,8 @@ module pfe_summary_pipe
   logic                 stored_single;
   logic                 stored_double;
   interval_t [1:0]      stored_interval;
+  interval_t [1:0]      merge_copy;
+  interval_t [1:0]      forwarded;
 
   pfe_secded_decode u_decode (
     .word          (read_word),
@@ -395,14 +409,14 @@ module pfe_summary_pipe
     end
   end
 
+  // Distance 2 takes the merge register and distance 3 the write stage copy
+  assign forwarded = (read_source == SOURCE_MERGE) ? merge_copy : write_copy;
+
   always_ff @(posedge gated_clk) begin
-    if (read_valid) begin
-      correct_op     <= read_op;
-      correct_source <= read_source;
-    end
-    if (read_from_macro) begin
-      correct_interval <= stored_interval;
-    end
+    correct_op       <= read_op;
+    correct_loop     <= (read_source == SOURCE_LOOP);
+    correct_hit_one  <= read_hit_one;
+    correct_interval <= read_from_macro ? stored_interval : forwarded;
   end
 
   assign ecc_corrected   = correct_single;
@@ -414,13 +428,18 @@ module pfe_summary_pipe
 
   logic [1:0][END_BITS-1:0] merge_span;
   logic [1:0]               merge_saturated;
-  interval_t [1:0]          merge_copy;
   interval_t [1:0]          base;
   interval_t [1:0]          merged;
+  logic                     range_whole;
+  logic [PAGE_BITS-1:0]     range_start;
+  logic [END_BITS-1:0]      range_last;
+  logic [1:0]               forced;
+  logic [CONTEXT_BITS-1:0]  context_number;
   logic [1:0]               lookup_read;
   logic [1:0]               lookup_error;
 
-  // Saturation of the merge register, used by the loop and the write stage
+  // Saturation of the merge register, used by the loop, the forwards and the
+  // write stage
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       merge_span[l]      = merge_interval[l].last - END_BITS'(merge_interval[l].start);
@@ -431,37 +450,41 @@ module pfe_summary_pipe
     end
   end
 
+  assign range_whole              = correct_op.interval[0].all_dirty;
+  assign range_start              = correct_op.interval[0].start;
+  assign range_last               = correct_op.interval[0].last;
+  assign {forced, context_number} = correct_op.interval[1].start[LOOKUP_FIELD_BITS-1:0];
+
+  // A lookup compares the range where an update compares its interval, so
+  // that the start and end compares serve both.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      logic                 overlap;
-      logic                 covered;
-      logic                 wanted;
-      logic [PAGE_BITS-1:0] range_start;
-      logic [END_BITS-1:0]  range_last;
-      logic                 whole;
+      interval_t operand;
+      logic      start_first;
+      logic      last_beyond;
+      logic      overlap;
+      logic      covered;
+      logic      wanted;
 
       // Forwarding select
-      case (correct_source)
-        SOURCE_MERGE:   base[l] = merge_copy[l];
-        SOURCE_WRITE:   base[l] = write_copy[l];
-        SOURCE_WRITTEN: base[l] = written_copy[l];
-        default:        base[l] = correct_interval[l];
-      endcase
+      base[l] = correct_loop ? merge_copy[l] : correct_interval[l];
+
+      operand = correct_op.interval[l];
+      if (correct_op.lookup) begin
+        operand.start = range_start;
+        operand.last  = range_last;
+      end
+      start_first = (operand.start <= base[l].start);
+      last_beyond = (operand.last >= base[l].last);
 
       // FLUSH compare
-      range_start = correct_op.start[0];
-      range_last  = correct_op.last[0];
-      whole       = correct_op.all_dirty[0];
-
       overlap = !base[l].clean
              && (base[l].all_dirty
-                 || whole
+                 || range_whole
                  || ((END_BITS'(base[l].start) <= range_last) && (base[l].last >= END_BITS'(range_start))));
-      covered   = whole
-             || (!base[l].all_dirty
-                 && (base[l].start >= range_start)
-                 && (base[l].last <= range_last));
-      wanted  = overlap || correct_op.forced[l];
+      covered = range_whole
+             || (!base[l].all_dirty && start_first && last_beyond);
+      wanted  = overlap || forced[l];
 
       lookup_read[l]  = wanted && link_enable[l];
       lookup_error[l] = wanted && !link_enable[l];
@@ -470,19 +493,19 @@ module pfe_summary_pipe
       merged[l] = base[l];
       if (correct_op.lookup) begin
         if (covered && link_enable[l]) begin
-          merged[l]       = '0;
-          merged[l].clean = 1'b1;
+          merged[l] = CLEAN_INTERVAL;
         end
-      end else if (correct_op.update[l]) begin
-        merged[l].clean = 1'b0;
+      end else if (!operand.clean) begin
         if (base[l].clean) begin
-          merged[l].all_dirty = correct_op.all_dirty[l];
-          merged[l].start     = correct_op.start[l];
-          merged[l].last      = correct_op.last[l];
+          merged[l] = operand;
         end else begin
-          merged[l].all_dirty = base[l].all_dirty || correct_op.all_dirty[l];
-          merged[l].start     = (correct_op.start[l] < base[l].start) ? correct_op.start[l] : base[l].start;
-          merged[l].last      = (correct_op.last[l] > base[l].last) ? correct_op.last[l] : base[l].last;
+          merged[l].all_dirty = base[l].all_dirty || operand.all_dirty;
+          if (start_first) begin
+            merged[l].start = operand.start;
+          end
+          if (last_beyond) begin
+            merged[l].last = operand.last;
+          end
         end
       end
     end
@@ -497,10 +520,8 @@ module pfe_summary_pipe
   end
 
   always_ff @(posedge gated_clk) begin
-    if (correct_valid) begin
-      merge_row      <= correct_op.row;
-      merge_interval <= merged;
-    end
+    merge_row      <= correct_op.row;
+    merge_interval <= merged;
   end
 
   // ---------------------------------------------------------------------------
@@ -513,7 +534,7 @@ module pfe_summary_pipe
   logic [1:0] result_count_next;
 
   always_comb begin
-    outcome.context_number = correct_op.context_number;
+    outcome.context_number = context_number;
     outcome.row     = correct_op.row;
     outcome.read    = lookup_read;
     outcome.error   = |lookup_error;
@@ -562,12 +583,11 @@ module pfe_summary_pipe
   logic [WORD_BITS-1:0] flip;
   logic                 inject_selected;
   logic                 inject_apply;
-  interval_t [1:0]      store_copy;
 
   // A younger operation of the same row writes the union later
-  assign squash = (correct_valid && (correct_op.row == merge_row))
-               || (read_valid && (read_op.row == merge_row))
-               || (issue && (head.row == merge_row));
+  assign squash = (correct_valid && correct_hit_one)
+               || (read_valid && read_hit_two)
+               || (issue && match_merge);
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -586,10 +606,6 @@ module pfe_summary_pipe
       end
 
       store_data[l * INTERVAL_BITS +: INTERVAL_BITS] = sweeping ? STORED_ALL_DIRTY : {start, length};
-
-      store_copy[l]           = merge_interval[l];
-      store_copy[l].all_dirty = merge_saturated[l] && !merge_interval[l].clean;
-      store_copy[l].start     = start;
     end
   end
 
@@ -618,12 +634,10 @@ module pfe_summary_pipe
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      write_valid      <= 1'b0;
       write_store      <= 1'b0;
       write_all_macros <= 1'b0;
       write_injected   <= 1'b0;
     end else begin
-      write_valid      <= merge_valid;
       write_store      <= store_next;
       write_all_macros <= sweeping;
       write_injected   <= inject_apply;
@@ -631,16 +645,9 @@ module pfe_summary_pipe
   end
 
   always_ff @(posedge gated_clk) begin
-    if (store_next) begin
-      write_row  <= sweeping ? (ROW_BITS'(sweep_row) << SELECT_BITS) : merge_row;
-      write_word <= store_word ^ flip;
-    end
-    if (merge_valid) begin
-      write_copy <= store_copy;
-    end
-    if (write_valid) begin
-      written_copy <= write_copy;
-    end
+    write_row  <= sweeping ? (ROW_BITS'(sweep_row) << SELECT_BITS) : merge_row;
+    write_word <= store_word ^ flip;
+    write_copy <= merge_copy;
   end
 
   assign inject_done = write_injected;
