@@ -51,10 +51,20 @@
       "tb/pfe_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=lookup"
+      "+test=workload",
+      "+test=throughput",
+      "+test=lookup",
+      "+test=ordering",
+      "+test=errors",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=cases",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,223 @@
+===============================
+Masterton-PFE verification plan
+===============================
+
+1 Testbench
+===========
+
+The top-level testbench `pfe_tb` drives every port of `pfe` and judges it
+against the Masterton-PFE interface specification alone. It never refers to
+signals inside the design. It applies `clk` at the period given by
+`+period_ns` (0.941 ns) and `pclk` at 10 ns from a seed-dependent start, so
+the phase between the two clocks moves through every value during a run.
+Inputs change at the falling edge of `clk`, and every handshake is judged
+there, because the outputs are registered and hold what the next rising edge
+samples.
+
+The link controllers, the transport and software are modelled in the bench.
+Each link controller completes a read a set number of cycles after its
+transfer, with or without error, or never. It discards the reads that it holds
+when its link is disabled and, after a core reset, when `CTRL.FLUSH_EN` is set
+again.
+
+1.1 Scoreboard
+--------------
+
+The scoreboard keeps two bounds for each of the 8,192 intervals. The lower
+bound holds only what the design must have merged. The upper bound also holds
+records that a FLUSH may or may not observe (section 7.1 of the
+specification), restored ranges and rows hit by an injected ECC error. Every
+acknowledgment is checked as follows.
+
+* A link whose lower bound overlaps the range, whose parity flag is certainly
+  set, or on which an older FLUSH of the same queue certainly has a read
+  pending, must be read.
+* A link that is clean in the upper bound, with no parity flag and no older
+  live FLUSH of the queue, must not be read.
+* A disabled link is never read, and a wanted read on it sets `error`.
+* `timeout` never comes before `TIMEOUT` cycles, `error` needs a failed read or
+  a disabled link, and `ecc` needs an injected error.
+* Each tag is acknowledged exactly once, and `flush_ack_data` holds still
+  until its transfer.
+
+The key safety property is checked exactly, whatever freedom the
+specification allows. An acknowledgment with status bits 4 to 6 clear must
+come after every write reported on any link at or before the FLUSH's transfer
+edge, in its queue and range, has been followed on that link by a read that
+transferred later and completed without error. Records with bad parity count
+as such writes.
+
+Every read request is checked for its `sequence`, for a context that has no
+other read pending on the link and no pending read of another queue, and
+against the acknowledged read bits of its queue. At the end of a run the
+counters `STRAY_COMPLETIONS` and `PARITY_ERRORS` must equal the bench's own
+counts, and every read must match an acknowledged read bit.
+
+While `rst_n` is asserted (after 6 core cycles for the synchronizer) and until
+256 cycles after its release, no core port may be ready or valid. The FLUSH
+port must stay closed through the drain and while `FLUSH_EN` is clear. An APB
+access may not complete while either reset has been asserted for 3 `pclk`
+cycles or more.
+
+2 Runs
+======
+
+The runs are listed below with what each covers. Each run ends with
+`BENCH PASS` or `BENCH FAIL`, and a watchdog ends a run that hangs.
+
+================================ ===============================================================
+Run                              Coverage
+================================ ===============================================================
+`+test=workload`                 0.5 records per link per cycle in streams to a working set of
+                                 96 queues with pages advancing, one FLUSH every 8 cycles, reads
+                                 completed 900 ns after transfer, about 6 us of load then 2 us
+                                 idle. FLUSHes that read nothing, clear, and overlap without
+                                 cover must all occur. Prints the load and idle windows.
+`+test=throughput`               Record sources always valid on all links to uniform random
+                                 queues, one FLUSH offered every 8 cycles, 900 ns reads. After
+                                 1,500 cycles of warm-up, measures 512 FLUSH transfers.
+`+test=lookup`                   One FLUSH at a time to rows 0, 255 and one random row of every
+                                 bank, first on an all-dirty queue, then on a queue dirty on one
+                                 link. Fails on a lookup over 8 cycles.
+`+test=ordering`                 Section 7.1 and DR-1, DR-2 (pairs and restores), DR-3 bursts,
+                                 requests that meet (section 12), clean FLUSHes under full load.
+`+test=errors`                   Register map and `apb_slverr`, ECC through `ECC_INJECT`, parity
+                                 and DR-8, completion errors, timeouts and late completions,
+                                 stray completions, DR-7 link disable, backpressure on
+                                 `read_ready` and `flush_ack_ready`.
+`+test=resets ...`               DR-5 and DR-6, register reset values, each reset alone and both
+                                 together, at 4 `pclk` cycles and longer, in each phase of an APB
+                                 write, with accesses in the first cycle after each reset.
+                                 Started with `+verilator+rand+reset+2` for a random start state.
+`+test=cases`                    Every case in `tests/cases/` (section 5).
+`+test=random +seed=1`, `2`      Random records, FLUSHes, reply modes and delays, parity errors,
+                                 short `TIMEOUT`, output backpressure, register reads and one
+                                 silent-link disable episode. Seed 2 adds an APB reset.
+================================ ===============================================================
+
+The runs print the following figures.
+
+================================ ============== ================================================
+Figure                           Run            Definition
+================================ ============== ================================================
+`lookup_cycles_bank<B>`          lookup         worst count over the bank's FLUSHes, from the
+                                                edge at which the FLUSH transfers to the edge
+                                                that loads the first `link<N>_read_valid`
+`lookup_cycles`                  lookup         worst bank
+`records_per_cycle`              throughput     records transferred on all links per cycle
+`cycles_per_flush`               throughput     cycles between the first and last FLUSH of the
+                                                window, over 512
+`load_start_ns`, `load_end_ns`   workload       load window, from 1 us after the load starts
+`idle_start_ns`, `idle_end_ns`   workload       idle window, after every read has completed
+================================ ============== ================================================
+
+3 Review findings
+=================
+
+Each finding of the design review is covered as follows.
+
+====== ======== ================================================================================
+Item   Run      Test
+====== ======== ================================================================================
+DR-1   ordering Record 0 to 4 cycles before the FLUSH and in its cycle, on every link, with and
+                without bad parity. The FLUSH must read the link. Records 1 to 4 cycles after it
+                may be observed.
+DR-2   ordering Two FLUSHes of one queue at 1 to 11 cycles, as close as the FLUSH port allows.
+                The second must read the link with the first's read pending, and nothing else
+                once it comes after the lookup bound. Pairs across a failed read and its restore.
+                16 FLUSHes of clean queues under full load read nothing.
+DR-3   ordering 64 records to one queue on one link at one a cycle, on two links of one half at
+                one every other cycle each, and on links of both halves at one a cycle each.
+                `record_ready` must stay high, and the merged interval must give exact results.
+DR-4   lookup   Per-bank lookup latency.
+DR-5   resets   First reset from a random start state at the minimum length.
+DR-6   resets   Core reset with reads outstanding. Stale completions come during the drain and
+                after it, and `STRAY_COMPLETIONS` must count each.
+DR-7   errors   Link 2 silent with `TIMEOUT` 200 until contexts run short, then disabled with a
+                request waiting for `read_ready`. FLUSHes must flow again, completions on the
+                disabled link count as stray, and reads resume after it is enabled.
+DR-8   errors   Parity error, then FLUSHes before and after the first good completion, a write
+                to `STATUS`, and an error after the read was issued, which keeps the flag.
+====== ======== ================================================================================
+
+4 Ordering rules and collisions
+===============================
+
+The ordering rules and the places where requests meet (section 12) of the specification are
+covered as follows.
+
+=============================================== ========================= =====================
+Rule or meeting                                 Run                       Check
+=============================================== ========================= =====================
+7.1 records before a FLUSH                      ordering, all             scoreboard, exact
+7.2 earlier FLUSHes of the same queue           ordering, workload        scoreboard, exact
+7.3 failed and timed-out reads restored         ordering, errors          exact status
+7.4 late completions                            errors                    `STRAY_COMPLETIONS`
+7.5 parity flag                                 errors, ordering          exact status
+7.6 link disable and enable                     errors, random            scoreboard
+records of one link, one queue                  ordering                  exact status
+records of several links, one queue             ordering                  exact status
+record after a FLUSH                            ordering, random          either outcome
+FLUSH and restore, one queue                    ordering                  exact status
+FLUSHes to one bank                             ordering                  read order per link
+two completions, one context                    ordering                  scoreboard
+several FLUSHes, one link's reads               all                       `sequence`
+parity error and a good completion              errors                    exact status
+completion and link disable                     errors, random            `STRAY_COMPLETIONS`
+=============================================== ========================= =====================
+
+5 Case files
+============
+
+A case file `tests/cases/NAME.case` is written by the reference model and
+played by the `cases` run. The run plays the cases named in
+`tests/cases/index`, one name a line (with or without `.case`), where `#`
+starts a comment. A missing index or case file fails the run. The plusarg
+`+case_dir=PATH` plays the cases of another folder instead.
+
+Before each case the bench resets the design, waits for the sweep and the
+drain, and writes `CTRL` as 0x1F. A `write 8` line before the first `flush`
+sets `TIMEOUT` before that write. Links complete every read after 16 cycles
+without error until a `reply` line says otherwise, and `read_ready` and
+`flush_ack_ready` stay high.
+
+Each line holds one command: `WAIT COMMAND ARGS`. `WAIT` is the decimal count
+of `clk` cycles from the issue of the previous command. The arguments are
+hexadecimal without a prefix. A line starting with `#` and a blank line are
+skipped. The commands are listed below.
+
+=================================== ==========================================================
+Command                             Action
+=================================== ==========================================================
+`rec LINK QUEUE START PAGES_M1 BAD` Offer a record on the link, with the parity bit inverted
+                                    when `BAD` is 1. It waits behind the link's earlier
+                                    records.
+`flush TAG QUEUE START PAGES_M1`    Offer a FLUSH. It waits behind earlier FLUSHes.
+`reply LINK MODE DELAY`             For reads transferred from now on: mode 0 completes
+                                    without error, 1 with error, 2 never. `DELAY` is the
+                                    count of cycles from the read's transfer to the
+                                    completion's offer.
+`write ADDR DATA`                   APB write. APB writes run one after another.
+`expect TAG STATUS`                 The acknowledgment of the tag must carry the 7-bit status.
+`expect_reads LINK COUNT`           Exactly this many reads are transferred on the link
+                                    during the case.
+`end`                               Last line.
+=================================== ==========================================================
+
+A case passes when every expected acknowledgment has arrived with its status
+in any order, no other acknowledgment has arrived, and every read count
+matches. The scoreboard of section 1.1 also runs during every case.
+
+6 Limits of the testbench
+=========================
+
+The following are not covered.
+
+* A completion in the exact cycle of its read's timeout (section 12 of the
+  specification) is not aimed at, because that cycle is not visible at the
+  ports.
+* FLUSH pairs closer than the FLUSH port accepts, which is one FLUSH in 4
+  cycles in the present design, are not reached.
+* The `timeout` bit is never required by the scoreboard outside the directed
+  timeout tests, and `COMPLETION_ERRORS` and `TIMEOUTS` are checked only there.
+* Scan shift is not simulated by this testbench.
