@@ -220,7 +220,8 @@ FLUSHes of one queue may be outstanding at once.
 The engine has 128 contexts. A context is freed only when its FLUSH has been
 acknowledged and every read issued for it has completed, timed out or not,
 or been retired by a link disable. While no context is free,
-`flush_req_ready` is low.
+`flush_req_ready` is low. The FLUSH port accepts at most one FLUSH every four
+cycles.
 
 7 Ordering rules
 ================
@@ -268,7 +269,9 @@ read pending on its link is dropped and counted in `STRAY_COMPLETIONS`.
 A record with bad parity sets its link's parity flag. While the flag is set,
 every FLUSH reads that link. The flag clears itself when a read on that link,
 issued after the last parity error of the link, completes without error.
-Software cannot clear it.
+A read counts as issued when it transfers at its read port, and a read that
+transfers within one cycle of the record's dispatch counts as issued before
+it. Software cannot clear it.
 
 7.6 Link disable and enable
 ---------------------------
@@ -325,7 +328,9 @@ than the drain.
 does not change the registers of section 10, which are in the core domain. An
 access that is in progress when either reset arrives is held (`apb_ready`
 low) until both sides of the crossing are out of reset, and then completes
-on the registers as they are at that time.
+on the registers as they are at that time. Note that a write which the core
+had already performed when `presetn` arrived is performed again with the same
+data.
 
 9.3 Minimum lengths
 -------------------
@@ -390,12 +395,14 @@ Bits    Field       Meaning
 0       `ARM`       write 1 to arm; reads 1 until the corruption is applied
 1       `DOUBLE`    flip two bits (`BIT` and `BIT` + 1 modulo 64), else one
 7:2     `BIT`       bit of the 64-bit stored word to flip
-10:8    `BANK`      bank, queue number modulo 8
+10:8    `BANK`      queue number modulo 8 of the rows to corrupt
 11      `HALF`      0: links 0 and 1, 1: links 2 and 3
 ======= =========== =============================================================
 
-While armed, the next write of any row of the selected macro stores the word
-with the bits flipped, and `ARM` clears. The next read of that row then finds
+`BANK` and `HALF` select one summary macro: the macro of half `HALF` that
+holds the queues whose number modulo 8 is `BANK`. While armed, the next write
+of any row of that macro stores the word with the bits flipped, and `ARM`
+clears. The next read of that row then finds
 the error. A single-bit error is corrected, counted in `ECC_CORRECTED` and
 written back corrected. A double-bit error is counted in `ECC_UNCORRECTED`,
 both intervals of the row become all-dirty, and a FLUSH that finds it reports
@@ -444,7 +451,7 @@ With records spread evenly over the queues, the engine sustains two records a
 cycle on the four links together and one FLUSH every eight cycles, with
 ordering reads completing within 900 ns. 128 contexts cover a context life of
 about 970 cycles at that FLUSH rate. Each link has an 8-entry read-request
-queue. A lookup leaves the context stage only with one entry reserved on each
+queue, its port register included. A lookup leaves the context stage only with one entry reserved on each
 of the four links, and entries that it does not use are released when it
 reports, so a link that holds `read_ready` low stops new FLUSHes but never
 records or restores.

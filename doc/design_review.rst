@@ -1,0 +1,143 @@
+==============================
+Masterton-PFE design review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed by reading it against the requirements, with concrete
+cases worked through step by step. Each finding below is a case that broke
+the plan as it then stood. The table gives the failing case, its severity,
+the fix now in the specification, and the test or run that covers it. Test
+names are runs of the top-level testbench (`+test=NAME`), case files under
+`tests/cases/`, protocol models (Masterton-PFE protocol models) or flow runs
+under `runs/`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A record transferred one cycle before a FLUSH of its queue is still in
+       the port register when the FLUSH is looked up, so the FLUSH reads
+       nothing and is acknowledged while the write is unproven. A bad-parity
+       record sets its flag too late in the same way.
+     - serious
+     - Rule 1: transfer counts at each port, dispatch counts at the crossbar,
+       a snapshot at the FLUSH transfer and a wait in the crossbar. The record
+       path is no longer than the FLUSH path.
+     - `ordering` (record 0 to 4 cycles ahead and in the same cycle, every
+       link, with and without bad parity); pipeline model
+   * - DR-2
+     - Two FLUSHes of one queue one cycle apart: the first clears the
+       interval and the second sees it clean and is acknowledged long before
+       the first one's read completes. A per-link outstanding count reads
+       every link under load.
+     - serious
+     - Rule 2: queue numbers of live contexts in flops, compared at
+       allocation, forcing the links still unproven by an older context.
+     - `ordering` (FLUSHes 0 to 10 cycles apart, across a restore); clean
+       queue under load in `workload`; message model
+   * - DR-3
+     - 64 records to one queue at full rate need one read and one write each,
+       so the macro saturates and records stall.
+     - serious
+     - Records fold into an older operation of the same row in the bank
+       queue or the pipeline.
+     - `ordering` bursts with `ready` held high; `throughput`
+   * - DR-4
+     - The macro read stage held correction, the end add, the select and
+       the compare, about 700 ps against 590 ps.
+     - moderate
+     - The corrected row and its ends are registered; select, compare and
+       clear take the next cycle. The lookup is 7 cycles.
+     - placed timing of the trial netlist; `lookup`
+   * - DR-5
+     - A read queue powers up with a valid entry behind a closed clock gate,
+       so the synchronous reset never reaches it and a ghost read goes out.
+     - serious
+     - Every gate enable is held high during the synchronized core reset.
+     - `resets` from random start states; gate-level runs from random and
+       all-ones starts
+   * - DR-6
+     - A completion of a read issued before a core reset names a context
+       that a new FLUSH took after the reset.
+     - serious
+     - Drain of one timeout after the sweep; the FLUSH port also waits for
+       `CTRL.FLUSH_EN` (DR-11).
+     - `resets` (reset with reads outstanding, stale completions during and
+       after the drain)
+   * - DR-7
+     - A silent link keeps every context busy, so FLUSH stops for every
+       host.
+     - serious
+     - Disabling a link retires it: queue emptied, reads retired as failed
+       with restores, completions dropped.
+     - `errors` (silent link, disable, traffic continues, re-enable)
+   * - DR-8
+     - Software clears the parity flag before a read has proven the link, so
+       a dropped write is acknowledged.
+     - moderate
+     - The flag clears itself on the first good completion of a read issued
+       after the error.
+     - `errors`; case `parity_flag`
+   * - DR-9
+     - A link that holds `read_ready` low fills its read queue. Lookups then
+       wait in the summary pipelines, bank queues fill, records stop, and the
+       link's next posted write can never be reported, so `read_ready` never
+       rises again.
+     - serious
+     - A lookup leaves the tracker only with one read-queue entry reserved on
+       every link, and releases the unused ones at its report. Records and
+       restores never wait for `read_ready`.
+     - `errors` (read backpressure on one link with records on all links);
+       message model
+   * - DR-10
+     - A FLUSH whose only dirty link is disabled skips it and returns status
+       0, the same as for a clean queue, and clears the interval.
+     - serious
+     - The `error` status bit is set when a disabled link would have been
+       read, and its interval is left unchanged.
+     - `errors`; case `disabled_link`
+   * - DR-11
+     - A read issued before a core reset completes after the drain, on a
+       slow host, and matches a new FLUSH of the same context. A re-enabled
+       link has the same hazard.
+     - serious
+     - After a core reset the FLUSH port stays closed until software sets
+       `CTRL.FLUSH_EN`, which it does once every controller has discarded its
+       old reads. Software re-enables a link only after its controller has
+       discarded its reads.
+     - `resets` (late stale completion before `FLUSH_EN`); message model
+   * - DR-12
+     - A FLUSH arrives while the failed read of an older FLUSH of its queue
+       is being restored. The older one has completed and reported, so rule 2
+       forced nothing, and the younger one finds the interval clean.
+     - serious
+     - A failed or timed-out read counts as unproven for rule 2 until its
+       restore has entered its bank.
+     - `ordering` (error completion followed at once by a FLUSH of the
+       queue); case `restore_race`; message model
+   * - DR-13
+     - A core reset of 4 core cycles falls between two `pclk` edges, so the
+       APB side of the crossing misses it, and a toggle handshake loses or
+       repeats an access.
+     - serious
+     - Either reset clears both sides of the crossing through synchronizers,
+       `apb_ready` stays low until both are clear, and both minimum lengths
+       are 4 `pclk` cycles.
+     - `resets` (each reset at its minimum length in every phase of an APB
+       access)
+
+2 Checked and found sound
+=========================
+
+The word widths, the 8,192 intervals in 16 x 256 rows, the macro load at the
+planned rate, 121 of 128 contexts for a context life of about 970 cycles, the
+port budgets against the crossing distances and the pin counts per edge
+(312 south, 70 north, 101 east) were recomputed and hold.

@@ -1,0 +1,292 @@
+=====================================
+Masterton-PFE block specification
+=====================================
+
+1 Design
+========
+
+Masterton-PFE is the persistence flush engine of a four-link RDMA NIC. The NIC
+posts RDMA writes to four hosts, each over its own PCIe Gen5 x8 link into a
+different root complex. For each of 2,048 queues and each link the engine
+keeps one interval of 4 KB pages that may hold writes not yet proven to have
+reached the host. A FLUSH from the transport names a queue and a page range.
+The engine reads the queue's four intervals, issues a zero-length ordering
+read on every link whose interval overlaps the range, clears the intervals
+that the range covers, and acknowledges once every issued read has completed.
+
+The block is one flat ASAP7 level (`pfe`) with a core clock of 1.0625 GHz
+(0.941 ns) at SS 0.63 V 100 C, an asynchronous 100 MHz APB clock, 16
+single-port 256x64 summary macros (`fakeram_256x64`) and one two-port 128x64
+context macro (`fakeregfile_128x64`). The ports, data formats, registers and
+every rule visible at the boundary are given in the Masterton-PFE interface
+specification, and the internal channels in the Masterton-PFE
+microarchitecture.
+
+1.1 Units
+---------
+
+The units are listed below with their function.
+
+=========================== ===== ==================================================
+Module                      Count Function
+=========================== ===== ==================================================
+`pfe_record_ingress`        4     port register, skid, parity check, FIFO, bank decode
+`pfe_crossbar`              2     one per link half: records, lookups and restores to
+                                  the bank queues, rule 1 wait, parity flags
+`pfe_bank`                  4     two summary pipelines (`pfe_summary_pipe`), one
+                                  per half, each with its bank queue and two
+                                  macros
+`pfe_return`                1     read-request queues, reservations, arbitration of
+                                  lookup outcomes, reports
+`pfe_flush_tracker`         1     FLUSH port, 128 contexts, rule 2 compare,
+                                  completions, timeouts, restores, acknowledgments
+`pfe_apb_regs`, `pfe_cdc`   1     registers and the APB crossing
+=========================== ===== ==================================================
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper
+(`pfe_sram_sp256x64`, `pfe_sram_tp128x64`, `pfe_clock_gate`, `pfe_sync`,
+`pfe_reset_sync`).
+
+1.2 Link halves
+---------------
+
+The A macros hold links 0 and 1 of their queues and the B macros hold links
+2 and 3, so a record touches one macro only. The west half carries links 0
+and 1 with the eight A macros, and the east half links 2 and 3 with the eight
+B macros. A FLUSH is looked up in both halves independently, and each half
+issues the ordering reads of its own two links.
+
+The bank count is 4 (section 6). Queue q maps to bank q mod 4. Each pipeline
+owns two macros, and bit 2 of the queue number selects the macro, so the 16
+macros each hold the queues of one value of q mod 8, at row q div 8. The
+planned count of 8 banks, with one macro per pipeline, gives the same
+mapping of queues to macros.
+
+2 Data formats
+==============
+
+The interface words are listed below. Their field order is given in section 3
+of the interface specification.
+
+=========================== ===== ============================================
+Word                        Bits  Contents
+=========================== ===== ============================================
+Record                      40    queue, start page, pages minus one, parity
+FLUSH request               48    tag, queue, start page, pages minus one
+FLUSH acknowledgment        16    tag, status (links read, timeout, error, ecc)
+Ordering-read request       24    context, queue, per-link sequence
+Completion                  8     context, error
+Summary row                 64    two 28-bit intervals and 8 SEC-DED check bits
+=========================== ===== ============================================
+
+An interval is an 18-bit start and a 10-bit length, with 0 for clean and 1023
+for all-dirty. Inside the pipeline it is carried as start, end and an
+all-dirty flag, and the length is formed on the way to the macro.
+
+3 Operation
+===========
+
+3.1 Records
+-----------
+
+A record is registered at its port, checked for parity, queued in its ingress
+FIFO and sent by the crossbar of its half to the bank queue of its bank. The
+summary pipeline reads the row, corrects it, merges the record into its
+link's interval, encodes and writes back. A record that finds an older
+operation on the same row, in the bank queue or in the pipeline, is folded
+into it, so a stream of records to one queue costs one read-modify-write per
+pass and never stalls.
+
+3.2 FLUSH
+---------
+
+A FLUSH is registered at the north port, given a free context (tag, queue and
+range are written to the context macro), compared with every live context of
+its queue, and sent as a lookup to its bank in both halves. The lookup uses
+the same pipeline and forwarding path as a record. It compares each link's
+interval with the range, asks for a read where they overlap or where a read
+is forced, clears what the range covers, and reports the links that it read.
+The tracker acknowledges when both halves have reported and every read has
+completed or been restored.
+
+3.3 Ordering rules
+------------------
+
+Six rules keep an acknowledgment true. They are stated fully in section 7 of
+the interface specification and checked by the protocol models.
+
+1. A FLUSH observes every record transferred in its own transfer cycle or
+   earlier (transfer and dispatch counts with a snapshot).
+2. A FLUSH reads every link that an older live FLUSH of its queue has not yet
+   proven, including reads that failed and are not yet restored.
+3. A failed or timed-out read restores the FLUSH range into its link's
+   interval before the acknowledgment.
+4. A context is freed only when every read issued for it has completed or
+   been retired.
+5. After a core reset every interval is all-dirty, completions are drained
+   for one timeout, and the FLUSH port waits for `CTRL.FLUSH_EN`.
+6. Disabling a link retires it, and the status reports a disabled link that
+   would have been read.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks and modes
+--------------------
+
+The clocks and modes are listed below.
+
+=========== ================================ =========================================
+Name        Kind                             Figure
+=========== ================================ =========================================
+`clk`       core clock                       0.941 ns (1.0625 GHz)
+`pclk`      APB clock, asynchronous to `clk` 10 ns
+`func`      `scan_en` 0, `test_mode` 0       both clocks at speed
+`shift`     `scan_en` 1, `test_mode` 1       both clocks at 10 ns
+=========== ================================ =========================================
+
+The only crossing between the clocks is the register access path in
+`pfe_cdc`. A request toggle, with address, write flag and data held stable
+behind it, crosses into the core domain through a two-stage synchronizer, and
+an acknowledge toggle with the read data crosses back the same way.
+
+4.2 Clock gating
+----------------
+
+A clock gate (`ICGx2_ASAP7_75t_L` in `pfe_clock_gate`) sits near the root of
+each gated group: one per summary pipeline with its macro, one per ingress
+port, one per read-request queue, and one per group of 16 tracker contexts.
+Each enable is a registered look-ahead that opens the gate one cycle before
+work reaches the group. Every enable is held high while the synchronized core
+reset is asserted, because the flip-flops use synchronous resets (ASAP7 scan
+flops have no asynchronous clear) and need clock edges. The gate's test
+enable is `scan_en`.
+
+4.3 Resets
+----------
+
+Each reset is synchronized inside by two flip-flops of its own clock, and
+its effect is given below.
+
+=================== ==========================================================
+Reset               Effect
+=================== ==========================================================
+`rst_n` alone       Resets the whole core domain: intervals (then swept to
+                    all-dirty in 256 cycles), contexts, queues, counters and
+                    registers. Through a synchronizer on `pclk` it also
+                    resets the APB side of the crossing. The core ports are
+                    not ready until the sweep ends. The completion ports then
+                    drain for `TIMEOUT` cycles, and the FLUSH port opens when
+                    the drain has ended and `CTRL.FLUSH_EN` is set.
+`presetn` alone     Resets the APB side of the crossing, and through a
+                    synchronizer on `clk` the core side. Registers, intervals
+                    and traffic are not affected.
+both                Either order and any overlap give the union of the above.
+=================== ==========================================================
+
+An APB access that is in progress when either reset arrives is held with
+`apb_ready` low until both sides of the crossing are out of reset, and then
+completes on the registers as they are.
+
+4.4 Minimum reset lengths
+-------------------------
+
+The minimum lengths are derived as follows. A two-stage synchronizer catches
+a pulse for certain only if the pulse spans a full period of its clock plus
+the flip-flop's setup and hold. The core side needs the synchronizer's two
+stages plus two more edges, so that every gated group sees its enable held
+high and then a reset edge (4 `clk` cycles, 3.8 ns). The APB side samples
+`rst_n` on `pclk`, so a core reset must last at least one `pclk` period plus
+setup to be seen there. With margin for the phase between the clocks, both
+minimums are 4 `pclk` cycles (40 ns). `presetn` at that length gives the core
+side of the crossing 42 `clk` cycles, far more than it needs.
+
+5 Sizes and margins
+===================
+
+5.1 Cycle budget
+----------------
+
+The cycle is 941 ps. The budget of a typical stage at SS is given below.
+
+=================================== ========
+Item                                ps
+=================================== ========
+period                              941
+setup uncertainty                   30
+derate, 5% of a typical stage       40
+flip-flop clock-to-output and setup 110
+logic and wire                      761
+=================================== ========
+
+The macro access is 218 ps in its typical-only view and is timed with a 10%
+derate, 240 ps. After it the read stage has room for SEC-DED correction and
+the end computation only, so the corrected row is registered there, and the
+forwarding select, the merge or FLUSH compare and the clear take the next
+cycle. Macro inputs are driven from flip-flops, with 50 ps of setup and hold.
+
+The port budgets leave the following internal time at SS: south ports 441 ps
+(941 - 470 - 30), north ports 531 ps, and APB 5.97 ns.
+
+5.2 Lookup latency
+------------------
+
+The lookup, from the FLUSH transfer to `link<N>_read_valid`, is 7 cycles
+without contention, with 1 cycle in hand against the limit of 8. The stages
+are given in section 2 of the microarchitecture.
+
+5.3 Throughput
+--------------
+
+Each link offers at most one record a cycle, and the stated load is 0.5 per
+link. Each half therefore takes one record a cycle over eight macros, with
+one lookup every eight cycles. A record costs its macro two access cycles
+(read and write), so the mean macro load is about 28% at the stated load.
+With record sources always valid, the crossbar dispatches two records a cycle
+in each half when they go to different banks.
+
+5.4 Contexts and queues
+-----------------------
+
+A context lives for the lookup (7 cycles), the read latency (900 ns, 957
+cycles) and the acknowledgment (about 6 cycles), close to 970 cycles. At one
+FLUSH every 8 cycles this needs 121 of the 128 contexts, so a context is freed
+within a few cycles of its last completion.
+
+Each link's read-request queue holds 8 entries. A lookup holds its
+reservation from its allocation to its report, about 5 cycles, and at most one
+lookup is allocated a cycle, so 8 entries cover back-to-back FLUSHes with
+room for reads waiting on `read_ready`.
+
+The reset value of `TIMEOUT` is 2,126 cycles (2.0 us), more than twice the
+900 ns read bound, so a read that meets the throughput condition never times
+out.
+
+6 Sizing
+========
+
+The bank count was set from the first synthesis of the full design, which
+the plan allowed to be 4 or 8, whichever lands nearer 50,000 cells. The
+counts are given below (run 001).
+
+========= ========== ===================================================
+Banks     Cells      Note
+========= ========== ===================================================
+8         197,498    16 pipelines of about 8,000 cells, tracker 43,400
+4         128,977    8 pipelines of about 8,600 cells, tracker 43,400
+========= ========== ===================================================
+
+`NUM_BANKS` is 4. Each half then has four pipelines, each with two macros, and
+a bank queue takes up to two records a cycle from its half at full record
+rate, against one at the planned count. The throughput run measures 3.4
+records a cycle with every record source always valid, above the two records
+a cycle required.
+
+A smaller summary pipeline followed, checked in lockstep against the first
+one, and brought the design to 117,082 cells. The count is still more than
+twice the planning figure. A pipeline holds about 900 flip-flops, since its
+four-entry bank queue carries both links' intervals in every entry and the
+stages after it carry the operation to the write-back without a stall. The
+tracker holds 39 flip-flops for each of its 128 contexts, where the plan
+counted the queue number and pending-link mask only. Both figures stay within
+the 150,000 cells that the size check allows.
