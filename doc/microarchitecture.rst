@@ -386,8 +386,9 @@ The following priority applies for each bank.
 
 The tracker's spine register is read directly. An operation that arrives
 while the crossbar's holding register is empty is offered in its first
-cycle, a lookup only if both dispatch counts of the half had reached its
-snapshot before that cycle's dispatch. An operation that is not taken at
+cycle, a lookup only if a register shows that every record transferred on
+the half's links before that cycle had been dispatched by its first edge.
+The snapshot holds no later transfer, so no compare is needed on this path. An operation that is not taken at
 once moves into the holding register, which keeps one operation.
 `spine_ready` is registered and is high only when the holding register will
 be empty after the current edge, so the spine takes at most one operation

@@ -118,12 +118,16 @@ module pfe_crossbar
     snapshot_reached = (ahead == 4'd0) || (ahead > in_flight);
   endfunction
 
-  // A direct lookup is judged on the counts before this cycle's dispatch,
-  // because a record that it must follow into the same bank queue cannot
-  // enter in the same cycle.
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      direct_reached[l] = snapshot_reached(spine_snapshot[4*l +: 4], dispatch_count[l], transfer_count[l]);
+  // A direct lookup needs no snapshot compare. Its snapshot was taken no
+  // later than the previous cycle, so it is reached when every record
+  // transferred by then had been dispatched, which a register keeps.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      direct_reached <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        direct_reached[l] <= transfer_count[l] == dispatch_next[l];
+      end
     end
   end
 
