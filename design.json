@@ -64,7 +64,8 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=cases",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=contexts"
     ]
   },
   "spec": "doc/plan.rst",

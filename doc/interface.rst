@@ -240,8 +240,10 @@ their parity flag. A record transferred later may also be observed.
 
 When a FLUSH is allocated, it is compared with every live context of the same
 queue. For each such older context, the new FLUSH is made to read every link
-on which the older context still has a read pending, a failed or timed-out
-read not yet restored, or a lookup half not yet reported. So a FLUSH is never
+on which the older context still has a read pending that has not timed out, a
+failed or timed-out read not yet restored, or a lookup half not yet reported.
+A timed-out read that is still outstanding no longer counts once its restore
+has entered its bank, because the restored interval then holds its range. So a FLUSH is never
 acknowledged before the writes that an older FLUSH of its queue is still
 proving, while a FLUSH of a clean queue with no older live FLUSH reads
 nothing.
@@ -278,9 +280,11 @@ it. Software cannot clear it.
 
 Clearing a bit of `CTRL.LINK_EN` retires the link. Its read requests not yet
 transferred are withdrawn (`link<N>_read_valid` falls, even when a request was
-waiting for `ready`), every read pending on it is retired as failed with its
-restore, lookups do not read it (6.1), and every completion on it is accepted,
-dropped and counted in `STRAY_COMPLETIONS`. Retiring takes at most 16 cycles
+waiting for `ready`). Every read pending on it, and every withdrawn request,
+is retired as failed with its restore, and sets the `error` status bit. A
+withdrawn request does not set `read<N>`, which reports only requests that
+transferred. Lookups do not read the link (6.1), and every completion on it
+is accepted, dropped and counted in `STRAY_COMPLETIONS`. Retiring takes at most 16 cycles
 from the register write's completion.
 
 The link controller must discard every read that it holds when its link is
@@ -294,9 +298,10 @@ stale one would otherwise match a new read of the same context.
 `TIMEOUT` holds the flush timeout in `clk` cycles. A FLUSH times out no earlier
 than `TIMEOUT` cycles and no later than 1.25 x `TIMEOUT` + 16 cycles after its
 transfer. At the timeout every read of the FLUSH still pending is counted in
-`TIMEOUTS`, marks the `timeout` status bit, and is restored as in 7.3. The
-context stays allocated until those reads complete (7.4) or their link is
-disabled. The reset value, 2,126 cycles (2.0 us), is more than twice the
+`TIMEOUTS`, marks the `timeout` status bit, and is restored as in 7.3. A read
+reported after its FLUSH has timed out is restored and counted in the same
+way when its report arrives. The context stays allocated until those reads
+complete (7.4) or their link is disabled. The reset value, 2,126 cycles (2.0 us), is more than twice the
 900 ns read bound. Values below 64 are not supported.
 
 9 Resets

@@ -13,8 +13,9 @@ q mod `NUM_BANKS` and row q div `NUM_BANKS`. With 8 banks each summary
 pipeline owns one 256x64 macro. With 4 banks it owns two, and the low row bit
 selects the macro.
 
-The core reset is synchronized once in `pfe` (`pfe_reset_sync`) and
-distributed as `reset`, active high and synchronous. Every unit takes
+The core reset is synchronized in `pfe` (`pfe_reset_sync`), and each unit
+takes its own registered copy as `reset`, active high and synchronous
+(section 5.10). Every unit takes
 `scan_en` for the test enable of its clock gates.
 
 2 Timing of a lookup
@@ -30,8 +31,8 @@ t0    FLUSH port register in the tracker
 t1    spine register: context allocated, same-queue check done
 t2    bank queue entry
 t3    macro read (address sampled)
-t4    corrected row and interval ends
-t5    merge or FLUSH compare result
+t4    corrected row
+t5    interval ends, merge or FLUSH compare result
 t6    link read-request queue
 t7    read port register, `link<N>_read_valid` high
 ===== ===========================================================
@@ -184,11 +185,11 @@ Edge  Register   Work in the cycle before the edge
 t2    queue      crossbar arbitration, fold into the youngest queue entry
 t3    read       issue from the queue head, row compare with the read,
                  correct and merge stages, macro read address sampled
-t4    correct    macro access, SEC-DED correction, end of each interval
-                 (start + length - 1), or the forwarded value at distance
-                 2 or 3
-t5    merge      forwarding select, interval merge or FLUSH compare and
-                 clear, lookup outcome into the result buffer
+t4    correct    macro access, read data select, SEC-DED correction, or
+                 the forwarded value at distance 2 or 3
+t5    merge      end of each interval (start + length - 1), forwarding
+                 select, interval merge or FLUSH compare and clear, lookup
+                 outcome into the result buffer
 t6    write      length and saturation, SEC-DED encode, test-hook flip,
                  write squash decision, forwarding copy
 t7    macro      write sampled from the write stage
@@ -201,6 +202,13 @@ an interval whose end minus start is 1,022 or more as all-dirty, and the
 write stage stores such an interval as all-dirty. Because a union only
 grows, this gives the same result as saturating at every merge. Clean and
 all-dirty intervals are stored with start 0.
+
+The correct stage register holds the 56 data bits of the row in the stored
+format below, so the macro data passes only the read data select and the
+correction before it is registered. The merge stage forms the end of each
+interval from that register, and the clean and all-dirty flags from its
+length (0 and 1023) and the registered uncorrectable flag. The end is added
+ahead of the forwarding select, so it is not in the one-cycle loop.
 
 The stored word is laid out as follows.
 
@@ -265,10 +273,10 @@ its own.
 Distance  Starting value of the younger operation
 ========= ================================================================
 1         merge stage register, through the one-cycle loop
-2         merge stage register, loaded into the correct stage register
-          with the saturation applied
-3         forwarding copy in the write stage, loaded into the correct
-          stage register
+2         merge stage register in the stored format, with the saturation
+          applied, loaded into the correct stage register
+3         forwarding copy in the write stage, in the stored format,
+          loaded into the correct stage register
 4         not folded: the younger needs a read, and it waits one cycle
           because the older one's write-back holds the macro
 5 or more macro read, which already holds the older write
@@ -287,8 +295,10 @@ The one-cycle loop runs from the merge stage register through the
 forwarding select and the interval merge (minimum of starts, maximum of
 ends) or the FLUSH compare and clear, back to the merge stage register. The
 row compare is not in the loop. The lookup branch also holds the
-end-minus-start subtraction that finds a saturated interval in the merge
-stage register.
+saturation test of the merge stage register. That test is made as two sign
+tests of the true difference (end below start, and end minus start minus
+1,022 not negative), which give exactly the 19-bit compare, so that no
+subtraction sits in series with a compare.
 
 For each link, one start compare and one end compare serve both kinds of
 operation. An update compares its own interval with the starting value and
@@ -297,6 +307,15 @@ the same two comparators, and the range covers the interval when both
 compares hold. The overlap test has its own two compares. The operand
 select for link 1 is made from the correct stage register and stays out of
 the loop.
+
+The write stage register is loaded in one cycle from the merge stage
+register, and the macro write data comes straight from it. The check bits of
+the start and of the length of each link are encoded while the saturation
+test is still settling. The clean and saturation flags of the link then
+choose between those check bits, zero and the check bits of an all-dirty
+interval. The stored length is the end minus the start plus one, in 10 bits. With four banks the macro read
+data is selected by one AND-OR level from a one-hot register loaded at
+issue.
 
 4.4 Stalls and macro priority
 -----------------------------
@@ -506,20 +525,23 @@ Field          Bits  Meaning
 `sent`         1     acknowledgment transferred at the port
 ============== ===== =========================================================
 
-A context is unproven on a link for rule 2 when its read there is pending,
-a restore is owed there, or the half of that link has not reported. The
+A context is unproven on a link for rule 2 when its read there is pending
+and the context has not timed out, a restore is owed there, or the half of
+that link has not reported. A timed-out context's outstanding reads are
+covered by their restores once these have been accepted. The
 allocation stage ORs the unproven links of every live context of its queue
 into the `force` bits of the lookup.
 
 Every event that changes a context (allocation, report, read transfer,
 completion, timeout, restore acceptance, acknowledgment and parity event) is
 registered once in the tracker and applied by the group at the next edge.
-The group's gate enable is registered from the unregistered form of those
-events, so it opens exactly for the edge that applies them. A group also
-opens its gate by itself while one of its contexts has a read pending on a
-disabled link, which retires that read. Reports are therefore applied one
-cycle after the return path registers them, which only makes rule 2 more
-conservative for that cycle.
+The group decodes its gate enable from those registers, the valid flag and
+the group bits of the context number, so the gate opens exactly for the edge
+that applies them and no port or arbiter reaches the enable. A group also
+opens its gate by itself, through a registered request, while one of its
+contexts has a read pending on a disabled link, which retires that read.
+Reports are therefore applied one cycle after the return path registers
+them, which only makes rule 2 more conservative for that cycle.
 
 5.3 Completions
 ---------------
@@ -600,8 +622,13 @@ the next edge (t7).
 
 The reservation count of a link includes its port register, so a link holds
 at most eight requests between its queue and its port. `reserve_ok` is
-registered and is high when every link could take one more reservation
-after the current edge. The `sequence` field counts requests transferred at
+registered and is high when every link has an entry neither reserved nor
+occupied. It is computed from the counts as they stand before the edge, so
+it shows an allocation one cycle late. This is safe because allocations are
+at least four cycles apart (5.1) and every other change of the counts frees
+entries. The grant of a bank channel is its `ready` as it is, without a reset
+term, because the banks and the return path are in reset in the same
+cycles. The `sequence` field counts requests transferred at
 the port since the core reset, and a withdrawn request is not counted. The
 eight queue entries of a link are written only behind the queue's clock
 gate, whose registered enable is high while the link has an entry reserved.
@@ -629,6 +656,38 @@ never high while the APB side is in reset.
 
 Counter events are counted into a register before they are added, and a
 write to a counter clears it at its own edge. Events of the cycle before the
-write are added after the clear. A write to `ECC_INJECT` with `ARM` 0 disarms
+write are added after the clear. The tracker registers its stray, timeout
+and completion error events before they leave it, so `STRAY_COMPLETIONS`,
+`TIMEOUTS` and `COMPLETION_ERRORS` count an event one cycle later than the
+other counters. A write to `ECC_INJECT` with `ARM` 0 disarms
 the hook. An access to an address that is not word-aligned completes with
 `apb_slverr`.
+
+5.10 Reset distribution
+-----------------------
+
+Each unit instance takes its own copy of the core reset, so that every reset
+net stays within the unit that it resets. A copy is a second
+`pfe_reset_sync` fed from the common one, because synthesis would merge equal
+flip-flops of one module. Every copy has the same length, so all units enter
+and leave reset in the same cycle, and no reset term is needed in logic
+between units. The copies are listed below.
+
+==================== ========================================================
+Copy                 Units
+==================== ========================================================
+`ingress_reset[N]`   record ingress of link N
+`crossbar_reset[H]`  crossbar of half H
+`bank_reset[B]`      bank B, both summary pipelines
+`return_reset`       return path
+`tracker_reset`      flush tracker and its context groups
+`register_reset`     registers and the core side of the crossing
+==================== ========================================================
+
+A unit therefore takes the core reset four `clk` edges after `rst_n`
+changes, two edges later than the common synchronizer alone. Its outputs
+follow one edge later, and the sweep starts two cycles later. The minimum
+lengths of the interface specification (section 9.3) still hold, because a
+copy delays both edges of the reset alike. Every clock gate enable of a unit
+is held high by the unit's own copy. In test mode each copy passes `rst_n`
+straight through, like the common synchronizer.

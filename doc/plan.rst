@@ -220,10 +220,12 @@ logic and wire                      761
 =================================== ========
 
 The macro access is 218 ps in its typical-only view and is timed with a 10%
-derate, 240 ps. After it the read stage has room for SEC-DED correction and
-the end computation only, so the corrected row is registered there, and the
-forwarding select, the merge or FLUSH compare and the clear take the next
-cycle. Macro inputs are driven from flip-flops, with 50 ps of setup and hold.
+derate, 240 ps. After it the read stage has room for the select between a
+pipeline's two macros and the SEC-DED correction only, so the corrected row is
+registered there. The interval ends (start + length - 1) are formed in the
+next cycle ahead of the forwarding select, and the merge or FLUSH compare and
+the clear follow in the same cycle. The first placement showed that the end
+add did not fit after the correction (run 002). Macro inputs are driven from flip-flops, with 50 ps of setup and hold.
 
 The port budgets leave the following internal time at SS: south ports 441 ps
 (941 - 470 - 30), north ports 531 ps, and APB 5.97 ns.

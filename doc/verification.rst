@@ -51,13 +51,18 @@ Every read request is checked for its `sequence`, for a context that has no
 other read pending on the link and no pending read of another queue, and
 against the acknowledged read bits of its queue. At the end of a run the
 counters `STRAY_COMPLETIONS` and `PARITY_ERRORS` must equal the bench's own
-counts, and every read must match an acknowledged read bit.
+counts, and every read must match an acknowledged read bit. `ECC_CORRECTED`
+and `ECC_UNCORRECTED` must equal the number of single and double errors that
+the bench injected and read back since the last core reset or write to the
+counter, which is 0 in most runs. A case may inject an error that it never
+reads back, so each such injection in the `cases` run widens the allowed count
+by one.
 
 While `rst_n` is asserted (after 6 core cycles for the synchronizer) and until
 256 cycles after its release, no core port may be ready or valid. The FLUSH
 port must stay closed through the drain and while `FLUSH_EN` is clear. An APB
 access may not complete while either reset has been asserted for 3 `pclk`
-cycles or more.
+cycles or more, and `apb_ready` may never be high while `apb_sel` is low.
 
 2 Runs
 ======
@@ -84,15 +89,30 @@ Run                              Coverage
 `+test=errors`                   Register map and `apb_slverr`, ECC through `ECC_INJECT`, parity
                                  and DR-8, completion errors, timeouts and late completions,
                                  stray completions, DR-7 link disable, backpressure on
-                                 `read_ready` and `flush_ack_ready`.
+                                 `read_ready` and `flush_ack_ready`. Every counter is cleared by
+                                 a write after it has counted. Two single errors and one double
+                                 error go into each of the 16 summary macros, at `BIT` values
+                                 spread over the word, and each is checked in the status, the
+                                 counters and the all-dirty row that follows.
 `+test=resets ...`               DR-5 and DR-6, register reset values, each reset alone and both
                                  together, at 4 `pclk` cycles and longer, in each phase of an APB
-                                 write, with accesses in the first cycle after each reset.
-                                 Started with `+verilator+rand+reset+2` for a random start state.
+                                 write, with accesses in the first cycle after each reset. Core
+                                 reset alone in each of 8 phases of an APB read and of a write,
+                                 at both states of the crossing, then `STATUS` during the sweep
+                                 and four accesses that must each complete once with the right
+                                 data. Started with `+verilator+rand+reset+2` for a random start
+                                 state.
 `+test=cases`                    Every case in `tests/cases/` (section 5).
 `+test=random +seed=1`, `2`      Random records, FLUSHes, reply modes and delays, parity errors,
                                  short `TIMEOUT`, output backpressure, register reads and one
                                  silent-link disable episode. Seed 2 adds an APB reset.
+`+test=contexts`                 Over 112 contexts live at once. 120 FLUSHes whose reads
+                                 complete early wait on `flush_ack_ready` past their timeout and
+                                 must not report `timeout`. Parity errors on every link while 116
+                                 contexts hold reads issued before them, which must leave the
+                                 flags set. 192 FLUSHes at the full port rate, each with a failed
+                                 or timed-out read, and a second FLUSH of each range that must
+                                 find it restored.
 ================================ ===============================================================
 
 The runs print the following figures.
@@ -151,9 +171,11 @@ Rule or meeting                                 Run                       Check
 =============================================== ========================= =====================
 7.1 records before a FLUSH                      ordering, all             scoreboard, exact
 7.2 earlier FLUSHes of the same queue           ordering, workload        scoreboard, exact
-7.3 failed and timed-out reads restored         ordering, errors          exact status
-7.4 late completions                            errors                    `STRAY_COMPLETIONS`
-7.5 parity flag                                 errors, ordering          exact status
+7.3 failed and timed-out reads restored         ordering, errors,         exact status
+                                                contexts
+7.4 late completions                            errors, contexts          `STRAY_COMPLETIONS`
+7.5 parity flag                                 errors, ordering,         exact status,
+                                                contexts                  `STATUS`
 7.6 link disable and enable                     errors, random            scoreboard
 records of one link, one queue                  ordering                  exact status
 records of several links, one queue             ordering                  exact status
@@ -162,8 +184,10 @@ FLUSH and restore, one queue                    ordering                  exact 
 FLUSHes to one bank                             ordering                  read order per link
 two completions, one context                    ordering                  scoreboard
 several FLUSHes, one link's reads               all                       `sequence`
-parity error and a good completion              errors                    exact status
+parity error and a good completion              errors, contexts          exact status
 completion and link disable                     errors, random            `STRAY_COMPLETIONS`
+FLUSH allocation and restore                    contexts                  exact status
+core reset and an APB access                    resets                    register data
 =============================================== ========================= =====================
 
 5 Case files
@@ -219,5 +243,9 @@ The following are not covered.
 * FLUSH pairs closer than the FLUSH port accepts, which is one FLUSH in 4
   cycles in the present design, are not reached.
 * The `timeout` bit is never required by the scoreboard outside the directed
-  timeout tests, and `COMPLETION_ERRORS` and `TIMEOUTS` are checked only there.
+  timeout tests, and `COMPLETION_ERRORS` and `TIMEOUTS` are checked only in the
+  `errors` and `contexts` runs.
+* `STATUS` is read during the sweep and after it, but a bank whose own sweep
+  flag rose early is not seen at the ports, because every bank ends its sweep
+  in the same cycle.
 * Scan shift is not simulated by this testbench.

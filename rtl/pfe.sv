@@ -103,6 +103,68 @@ module pfe
     .reset_sync    (core_reset_pclk)
   );
 
+  // Every unit takes its own copy of the core reset, so that each reset net
+  // stays within its unit. The copies pass through pfe_reset_sync because
+  // synthesis would merge equal flops of one module into one. They are all
+  // of equal length, so every unit enters and leaves reset in the same cycle.
+  logic                 reset_n;
+  logic [NUM_LINKS-1:0] ingress_reset;
+  logic [1:0]           crossbar_reset;
+  logic [NUM_BANKS-1:0] bank_reset;
+  logic                 return_reset;
+  logic                 tracker_reset;
+  logic                 register_reset;
+
+  assign reset_n = ~reset;
+
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_ingress_reset
+    pfe_reset_sync u_reset (
+      .clk           (clk),
+      .test_mode     (test_mode),
+      .reset_n_async (reset_n),
+      .reset_sync    (ingress_reset[link])
+    );
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_crossbar_reset
+    pfe_reset_sync u_reset (
+      .clk           (clk),
+      .test_mode     (test_mode),
+      .reset_n_async (reset_n),
+      .reset_sync    (crossbar_reset[half])
+    );
+  end
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank_reset
+    pfe_reset_sync u_reset (
+      .clk           (clk),
+      .test_mode     (test_mode),
+      .reset_n_async (reset_n),
+      .reset_sync    (bank_reset[bank])
+    );
+  end
+
+  pfe_reset_sync u_return_reset (
+    .clk           (clk),
+    .test_mode     (test_mode),
+    .reset_n_async (reset_n),
+    .reset_sync    (return_reset)
+  );
+
+  pfe_reset_sync u_tracker_reset (
+    .clk           (clk),
+    .test_mode     (test_mode),
+    .reset_n_async (reset_n),
+    .reset_sync    (tracker_reset)
+  );
+
+  pfe_reset_sync u_register_reset (
+    .clk           (clk),
+    .test_mode     (test_mode),
+    .reset_n_async (reset_n),
+    .reset_sync    (register_reset)
+  );
+
   // Chains are stitched after synthesis.
   assign scan_out = '0;
 
@@ -192,7 +254,7 @@ module pfe
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_ingress
     pfe_record_ingress u_ingress (
       .clk            (clk),
-      .reset          (reset),
+      .reset          (ingress_reset[link]),
       .scan_en        (scan_en),
       .open           (sweep_done),
       .record_valid   (record_valid[link]),
@@ -238,7 +300,7 @@ module pfe
   for (genvar half = 0; half < 2; half++) begin : g_crossbar
     pfe_crossbar u_crossbar (
       .clk             (clk),
-      .reset           (reset),
+      .reset           (crossbar_reset[half]),
       .scan_en         (scan_en),
       .in_valid        (ingress_valid[2*half +: 2]),
       .in_ready        (ingress_ready[2*half +: 2]),
@@ -304,7 +366,7 @@ module pfe
       .BANK (bank)
     ) u_bank (
       .clk             (clk),
-      .reset           (reset),
+      .reset           (bank_reset[bank]),
       .scan_en         (scan_en),
       .link_enable     (link_enable),
       .sweep_done      (bank_sweep_done[bank]),
@@ -352,7 +414,7 @@ module pfe
 
   pfe_return u_return (
     .clk                 (clk),
-    .reset               (reset),
+    .reset               (return_reset),
     .scan_en             (scan_en),
     .link_enable         (link_enable),
     .bank_result_valid   (result_valid),
@@ -386,7 +448,7 @@ module pfe
 
   pfe_flush_tracker u_tracker (
     .clk                    (clk),
-    .reset                  (reset),
+    .reset                  (tracker_reset),
     .scan_en                (scan_en),
     .link_enable            (link_enable),
     .flush_enable           (flush_enable),
@@ -455,7 +517,7 @@ module pfe
     .apb_ready       (apb_ready),
     .apb_slverr      (apb_slverr),
     .clk             (clk),
-    .reset           (reset),
+    .reset           (register_reset),
     .access          (access),
     .access_write    (access_write),
     .access_address  (access_address),
@@ -466,7 +528,7 @@ module pfe
 
   pfe_apb_regs u_registers (
     .clk                    (clk),
-    .reset                  (reset),
+    .reset                  (register_reset),
     .access                 (access),
     .access_write           (access_write),
     .access_address         (access_address),

@@ -11,7 +11,6 @@ module pfe_context_group
   input  logic                                    clk,
   input  logic                                    reset,
   input  logic                                    scan_en,
-  input  logic                                    wake,
   input  logic [NUM_LINKS-1:0]                    link_enable,
   input  logic [3:0]                              epoch,
 
@@ -198,8 +197,13 @@ module pfe_context_group
   // Clock gate
   // ---------------------------------------------------------------------------
 
+  function automatic logic in_group(input logic valid, input logic [CONTEXT_BITS-1:0] number);
+    return valid && number[CONTEXT_BITS-1:INDEX_BITS] == (CONTEXT_BITS-INDEX_BITS)'(GROUP);
+  endfunction
+
   logic retire_waiting;
-  logic gate_request;
+  logic retire_request;
+  logic event_here;
   logic gated_clk;
 
   always_comb begin
@@ -211,15 +215,33 @@ module pfe_context_group
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      gate_request <= 1'b1;
+      retire_request <= 1'b1;
     end else begin
-      gate_request <= wake | retire_waiting;
+      retire_request <= retire_waiting;
+    end
+  end
+
+  // Every event input comes from a register in the tracker, so this decode
+  // opens the gate for exactly the edge that applies the event.
+  always_comb begin
+    event_here = |parity_event;
+    event_here = event_here | in_group(alloc_valid, alloc_context);
+    event_here = event_here | in_group(expire_valid, expire_context);
+    event_here = event_here | in_group(restore_done, restore_context);
+    event_here = event_here | in_group(ack_mark, ack_mark_context);
+    event_here = event_here | in_group(ack_sent, ack_sent_context);
+    for (int half = 0; half < 2; half++) begin
+      event_here = event_here | in_group(report_valid[half], report_context[half]);
+    end
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      event_here = event_here | in_group(issue_valid[link], issue_context[link]);
+      event_here = event_here | in_group(completion_valid[link], completion_context[link]);
     end
   end
 
   pfe_clock_gate u_gate (
     .clk         (clk),
-    .enable      (gate_request | reset),
+    .enable      (retire_request | event_here | reset),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -280,7 +302,9 @@ module pfe_context_group
     force_links = '0;
     for (int i = 0; i < SIZE; i++) begin
       logic [NUM_LINKS-1:0] unproven;
-      unproven = pending[i] | owed[i] | {{2{~reported[i][1]}}, {2{~reported[i][0]}}};
+      // A timed-out read that is still outstanding proves nothing more once
+      // its restore has entered the bank, so only its owed flag counts.
+      unproven = (timed_out[i] ? '0 : pending[i]) | owed[i] | {{2{~reported[i][1]}}, {2{~reported[i][0]}}};
       if (live[i] && queue[i] == lookup_queue) begin
         force_links = force_links | unproven;
       end

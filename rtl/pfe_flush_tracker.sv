@@ -98,10 +98,6 @@ module pfe_flush_tracker
     return {|group_any, index};
   endfunction
 
-  function automatic logic [GROUP_BITS-1:0] group_of(input logic [CONTEXT_BITS-1:0] number);
-    return number[CONTEXT_BITS-1 -: GROUP_BITS];
-  endfunction
-
   // ---------------------------------------------------------------------------
   // Context state, gathered from the groups
   // ---------------------------------------------------------------------------
@@ -115,7 +111,6 @@ module pfe_flush_tracker
   logic [NUM_CONTEXTS-1:0]                     ack_ready;
   logic [NUM_CONTEXTS-1:0][STATUS_BITS-1:0]    status;
   logic [NUM_GROUPS-1:0][NUM_LINKS-1:0]        group_force;
-  logic [NUM_GROUPS-1:0]                       wake;
 
   // Events registered for the groups
   logic                                        alloc_valid_q;
@@ -162,7 +157,6 @@ module pfe_flush_tracker
       .clk                (clk),
       .reset              (reset),
       .scan_en            (scan_en),
-      .wake               (wake[group]),
       .link_enable        (link_enable),
       .epoch              (epoch),
       .alloc_valid        (alloc_valid_q),
@@ -266,11 +260,12 @@ module pfe_flush_tracker
   logic [NUM_LINKS-1:0]    force_links;
   logic [END_BITS-1:0]     flush_last;
   logic                    flush_whole;
-  logic                    flush_held;
+  logic                    flush_waiting;
+  logic                    ready_next;
 
   assign flush_transfer = flush_req_valid & flush_req_ready;
   assign allocate       = flush_valid & next_free_valid & reserve_ok & (&spine_free) & ~(|restore_claim);
-  assign flush_held     = flush_transfer | (flush_valid & ~allocate);
+  assign flush_waiting  = flush_valid & ~allocate;
   assign reserve        = allocate;
 
   always_ff @(posedge clk) begin
@@ -282,14 +277,17 @@ module pfe_flush_tracker
   end
 
   // Ready stays low for two cycles after an allocation, until the context
-  // registers and the reservation counts show it.
+  // registers and the reservation counts show it. The port inputs pass only
+  // the last gate before these flops.
+  assign ready_next = flush_open & ~flush_waiting & ~allocate & ~alloc_valid_q & ~(&live) & reserve_ok;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       flush_valid     <= 1'b0;
       flush_req_ready <= 1'b0;
     end else begin
-      flush_valid     <= flush_held;
-      flush_req_ready <= flush_open & ~flush_held & ~allocate & ~alloc_valid_q & ~(&live) & reserve_ok;
+      flush_valid     <= flush_transfer | flush_waiting;
+      flush_req_ready <= ready_next & ~flush_transfer;
     end
   end
 
@@ -705,12 +703,15 @@ module pfe_flush_tracker
   logic [NUM_LINKS-1:0] clear_candidate;
   logic [NUM_LINKS-1:0] parity_clear_q;
 
+  // Each ready flop holds itself, so that synthesis keeps one flop for each
+  // link next to its pin instead of merging the four. The sweep never ends
+  // twice without a reset in between.
   always_ff @(posedge clk) begin
     if (reset) begin
       cpl_ready   <= '0;
       cpl_valid_q <= '0;
     end else begin
-      cpl_ready   <= {NUM_LINKS{sweep_done}};
+      cpl_ready   <= cpl_ready | {NUM_LINKS{sweep_done}};
       cpl_valid_q <= cpl_valid & cpl_ready;
     end
   end
@@ -736,8 +737,15 @@ module pfe_flush_tracker
     end
   end
 
-  assign stray_event            = cpl_valid_q & ~(completion_valid & completion_pending);
-  assign completion_error_event = completion_valid & completion_pending & ~completion_late & cpl_error_q;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stray_event            <= '0;
+      completion_error_event <= '0;
+    end else begin
+      stray_event            <= cpl_valid_q & ~(completion_valid & completion_pending);
+      completion_error_event <= completion_valid & completion_pending & ~completion_late & cpl_error_q;
+    end
+  end
 
   // A good completion clears the parity flag only for a read issued after the
   // last parity error. Errors in this cycle or not yet seen by the groups
@@ -759,56 +767,29 @@ module pfe_flush_tracker
   // Timed-out reads
   // ---------------------------------------------------------------------------
 
+  // Counted events leave from registers, so that the context lookups stay
+  // out of the counter adders.
+  logic [7:0] timeout_found;
+
   always_comb begin
-    timeout_event = '0;
+    timeout_found = '0;
     if (expire_valid_q) begin
-      timeout_event[3:0] = pending[expire_context_q];
+      timeout_found[3:0] = pending[expire_context_q];
     end
     for (int half = 0; half < 2; half++) begin
       if (report_valid_q[half]
           && (timed_out[report_context_q[half]]
               || (expire_valid_q && expire_context_q == report_context_q[half]))) begin
-        timeout_event[4 + 2*half +: 2] = report_read_q[half];
+        timeout_found[4 + 2*half +: 2] = report_read_q[half];
       end
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Group clock requests
-  // ---------------------------------------------------------------------------
-
-  always_comb begin
-    for (int group = 0; group < NUM_GROUPS; group++) begin
-      wake[group] = |parity_event;
-      if (allocate && group_of(next_free) == GROUP_BITS'(group)) begin
-        wake[group] = 1'b1;
-      end
-      for (int half = 0; half < 2; half++) begin
-        if (report_valid[half] && group_of(report_context[half]) == GROUP_BITS'(group)) begin
-          wake[group] = 1'b1;
-        end
-      end
-      for (int link = 0; link < NUM_LINKS; link++) begin
-        if (issue_valid[link] && group_of(issue_context[link]) == GROUP_BITS'(group)) begin
-          wake[group] = 1'b1;
-        end
-        if (cpl_valid[link] && cpl_ready[link]
-            && group_of(cpl_data[link][CPL_BITS-1:1]) == GROUP_BITS'(group)) begin
-          wake[group] = 1'b1;
-        end
-      end
-      if (expire_found && group_of(expire_pick) == GROUP_BITS'(group)) begin
-        wake[group] = 1'b1;
-      end
-      if (restore_accepted && group_of(restore_context) == GROUP_BITS'(group)) begin
-        wake[group] = 1'b1;
-      end
-      if (ack_start && group_of(ack_pick) == GROUP_BITS'(group)) begin
-        wake[group] = 1'b1;
-      end
-      if (ack_transfer && group_of(ack_port_context) == GROUP_BITS'(group)) begin
-        wake[group] = 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      timeout_event <= '0;
+    end else begin
+      timeout_event <= timeout_found;
     end
   end
 

@@ -71,7 +71,7 @@ module pfe_return
           found             = 1'b1;
         end
       end
-      granted[half] = found & ~reset;
+      granted[half] = found;
     end
   end
 
@@ -97,7 +97,7 @@ module pfe_return
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       for (int half = 0; half < 2; half++) begin
-        bank_result_ready[bank][half] = grant[half][bank] & ~reset;
+        bank_result_ready[bank][half] = grant[half][bank];
       end
     end
   end
@@ -173,13 +173,16 @@ module pfe_return
     assign load     = ~empty & (~port_valid | transfer) & link_enable[link];
     assign head     = entry[read_pointer[POINTER_BITS-1:0]];
 
-    // Entries taken by lookups in flight, and entries holding a request
+    // Entries taken by lookups in flight, and entries holding a request. The
+    // read port's ready only selects between the two sums.
     always_comb begin
       reserved_next = reserved + 4'(reserve) - 4'(granted[HALF]);
       if (!link_enable[link]) begin
         occupied_next = '0;
+      end else if (transfer) begin
+        occupied_next = occupied + 4'(write) - 4'd1;
       end else begin
-        occupied_next = occupied + 4'(write) - 4'(transfer);
+        occupied_next = occupied + 4'(write);
       end
     end
 
@@ -193,7 +196,7 @@ module pfe_return
       end
     end
 
-    assign reserve_room[link] = 5'(reserved_next) + 5'(occupied_next) < 5'(DEPTH);
+    assign reserve_room[link] = 5'(reserved) + 5'(occupied) < 5'(DEPTH);
 
     // Pointers; a disabled link withdraws every request it holds
     always_ff @(posedge clk) begin
@@ -266,6 +269,9 @@ module pfe_return
     assign issue_context[link] = port_entry[ENTRY_BITS-1 -: CONTEXT_BITS];
   end
 
+  // Judged from the counts before the edge, so an allocation at this edge is
+  // not seen until the next one. Allocations are at least four cycles apart,
+  // and every other change between the counts only frees entries.
   always_ff @(posedge clk) begin
     if (reset) begin
       reserve_ok <= 1'b0;

@@ -4,7 +4,10 @@
 
 module pfe_secded_encode
   import pfe_pkg::*;
-(
+#(
+  // Data bits outside the mask do not enter the check bits
+  parameter logic [DATA_BITS-1:0] MASK = '1
+) (
   input  logic [DATA_BITS-1:0] data,
   output logic [WORD_BITS-1:0] word
 );
@@ -14,7 +17,9 @@ module pfe_secded_encode
   always_comb begin
     check = '0;
     for (int i = 0; i < DATA_BITS; i++) begin
-      check = check ^ (SECDED_COLUMNS[i] & {CHECK_BITS{data[i]}});
+      if (MASK[i]) begin
+        check = check ^ (SECDED_COLUMNS[i] & {CHECK_BITS{data[i]}});
+      end
     end
   end
 

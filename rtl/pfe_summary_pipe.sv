@@ -89,6 +89,28 @@ module pfe_summary_pipe
   localparam logic [INTERVAL_BITS-1:0] STORED_ALL_DIRTY = {{PAGE_BITS{1'b0}}, LENGTH_ALL_DIRTY};
   localparam interval_t                CLEAN_INTERVAL   = '{clean: 1'b1, default: '0};
 
+  // One carry-save level ahead of a single carry-propagate add
+  function automatic logic [END_BITS:0] sum_of_three(input logic [END_BITS:0] a,
+                                                      input logic [END_BITS:0] b,
+                                                      input logic [END_BITS:0] c);
+    sum_of_three = (a ^ b ^ c) + (((a & b) | (a & c) | (b & c)) << 1);
+  endfunction
+
+  function automatic logic [CHECK_BITS-1:0] check_of(input logic [DATA_BITS-1:0] data);
+    check_of = '0;
+    for (int i = 0; i < DATA_BITS; i++) begin
+      if (data[i]) begin
+        check_of = check_of ^ SECDED_COLUMNS[i];
+      end
+    end
+  endfunction
+
+  // Check bits of one link's all-dirty interval, with the other link clean
+  localparam logic [1:0][CHECK_BITS-1:0] ALL_DIRTY_CHECK = {
+    check_of(DATA_BITS'(STORED_ALL_DIRTY) << INTERVAL_BITS),
+    check_of(DATA_BITS'(STORED_ALL_DIRTY))
+  };
+
   function automatic logic [SELECT_BITS:0] macro_of(input logic [ROW_BITS-1:0] row);
     macro_of = '0;
     if (MACROS_PER_PIPE > 1) begin
@@ -138,6 +160,7 @@ module pfe_summary_pipe
 
   logic                         read_valid;
   logic                         read_from_macro;
+  logic [MACROS_PER_PIPE-1:0]   read_select;
   logic [1:0]                   read_source;
   logic                         read_hit_one;
   logic                         read_hit_two;
@@ -147,7 +170,7 @@ module pfe_summary_pipe
   logic                         correct_loop;
   logic                         correct_hit_one;
   operation_t                   correct_op;
-  interval_t [1:0]              correct_interval;
+  logic [DATA_BITS-1:0]         correct_data;
   logic                         correct_single;
   logic                         correct_double;
 
@@ -160,7 +183,7 @@ module pfe_summary_pipe
   logic [ROW_BITS-1:0]          write_row;
   logic [WORD_BITS-1:0]         write_word;
   logic                         write_injected;
-  interval_t [1:0]              write_copy;
+  logic [DATA_BITS-1:0]         write_copy;
 
   outcome_t [RESULT_DEPTH-1:0]  result_entry;
   logic [1:0]                   result_count;
@@ -339,7 +362,13 @@ module pfe_summary_pipe
     );
   end
 
-  assign read_word = macro_data[macro_of(read_op.row)];
+  // The read data select is one AND-OR level from its own one-hot register
+  always_comb begin
+    read_word = '0;
+    for (int m = 0; m < MACROS_PER_PIPE; m++) begin
+      read_word = read_word | (macro_data[m] & {WORD_BITS{read_select[m]}});
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Read stage
@@ -359,6 +388,9 @@ module pfe_summary_pipe
 
   always_ff @(posedge gated_clk) begin
     read_op      <= head;
+    for (int m = 0; m < MACROS_PER_PIPE; m++) begin
+      read_select[m] <= (macro_of(head.row) == (SELECT_BITS + 1)'(m));
+    end
     read_source  <= source;
     read_hit_one <= match_read;
     read_hit_two <= match_correct;
@@ -371,9 +403,8 @@ module pfe_summary_pipe
   logic [DATA_BITS-1:0] stored_data;
   logic                 stored_single;
   logic                 stored_double;
-  interval_t [1:0]      stored_interval;
-  interval_t [1:0]      merge_copy;
-  interval_t [1:0]      forwarded;
+  logic [DATA_BITS-1:0] merge_stored;
+  logic [DATA_BITS-1:0] forwarded;
 
   pfe_secded_decode u_decode (
     .word          (read_word),
@@ -381,21 +412,6 @@ module pfe_summary_pipe
     .corrected     (stored_single),
     .uncorrectable (stored_double)
   );
-
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      logic [PAGE_BITS-1:0]   start;
-      logic [LENGTH_BITS-1:0] length;
-
-      start  = stored_data[l * INTERVAL_BITS + LENGTH_BITS +: PAGE_BITS];
-      length = stored_data[l * INTERVAL_BITS +: LENGTH_BITS];
-
-      stored_interval[l].clean     = (length == LENGTH_CLEAN) && !stored_double;
-      stored_interval[l].all_dirty = (length == LENGTH_ALL_DIRTY) || stored_double;
-      stored_interval[l].start     = start;
-      stored_interval[l].last      = END_BITS'(start) + END_BITS'(length) - 1'b1;
-    end
-  end
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -409,14 +425,17 @@ module pfe_summary_pipe
     end
   end
 
-  // Distance 2 takes the merge register and distance 3 the write stage copy
-  assign forwarded = (read_source == SOURCE_MERGE) ? merge_copy : write_copy;
+  // Distance 2 takes the merge register and distance 3 the write stage copy,
+  // both in the stored format
+  assign forwarded = (read_source == SOURCE_MERGE) ? merge_stored : write_copy;
 
+  // The corrected word is registered as stored, because the end of each
+  // interval does not fit behind the macro access and the correction.
   always_ff @(posedge gated_clk) begin
-    correct_op       <= read_op;
-    correct_loop     <= (read_source == SOURCE_LOOP);
-    correct_hit_one  <= read_hit_one;
-    correct_interval <= read_from_macro ? stored_interval : forwarded;
+    correct_op      <= read_op;
+    correct_loop    <= (read_source == SOURCE_LOOP);
+    correct_hit_one <= read_hit_one;
+    correct_data    <= read_from_macro ? stored_data : forwarded;
   end
 
   assign ecc_corrected   = correct_single;
@@ -426,8 +445,9 @@ module pfe_summary_pipe
   // Merge stage
   // ---------------------------------------------------------------------------
 
-  logic [1:0][END_BITS-1:0] merge_span;
   logic [1:0]               merge_saturated;
+  interval_t [1:0]          merge_copy;
+  interval_t [1:0]          correct_interval;
   interval_t [1:0]          base;
   interval_t [1:0]          merged;
   logic                     range_whole;
@@ -439,14 +459,39 @@ module pfe_summary_pipe
   logic [1:0]               lookup_error;
 
   // Saturation of the merge register, used by the loop, the forwards and the
-  // write stage
+  // write stage. It is the 19-bit end minus start compared with 1,022, taken
+  // as two sign tests of the true difference, so that no subtract sits in
+  // series with a compare.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      merge_span[l]      = merge_interval[l].last - END_BITS'(merge_interval[l].start);
-      merge_saturated[l] = merge_interval[l].all_dirty || (merge_span[l] >= END_BITS'(MAX_PAGES));
+      logic [END_BITS:0] excess;
+
+      excess = sum_of_three((END_BITS + 1)'(merge_interval[l].last),
+                            ~(END_BITS + 1)'(merge_interval[l].start),
+                            (END_BITS + 1)'(1 - MAX_PAGES));
+
+      merge_saturated[l] = merge_interval[l].all_dirty
+                        || (merge_interval[l].last < END_BITS'(merge_interval[l].start))
+                        || !excess[END_BITS];
 
       merge_copy[l]           = merge_interval[l];
       merge_copy[l].all_dirty = merge_saturated[l];
+    end
+  end
+
+  // Interval ends from the correct register, ahead of the forwarding select
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      logic [PAGE_BITS-1:0]   start;
+      logic [LENGTH_BITS-1:0] length;
+
+      start  = correct_data[l * INTERVAL_BITS + LENGTH_BITS +: PAGE_BITS];
+      length = correct_data[l * INTERVAL_BITS +: LENGTH_BITS];
+
+      correct_interval[l].clean     = (length == LENGTH_CLEAN) && !correct_double;
+      correct_interval[l].all_dirty = (length == LENGTH_ALL_DIRTY) || correct_double;
+      correct_interval[l].start     = start;
+      correct_interval[l].last      = END_BITS'(sum_of_three((END_BITS + 1)'(start), (END_BITS + 1)'(length), '1));
     end
   end
 
@@ -576,23 +621,31 @@ module pfe_summary_pipe
   // Write stage
   // ---------------------------------------------------------------------------
 
-  logic                 squash;
-  logic                 store_next;
-  logic [DATA_BITS-1:0] store_data;
-  logic [WORD_BITS-1:0] store_word;
-  logic [WORD_BITS-1:0] flip;
-  logic                 inject_selected;
-  logic                 inject_apply;
+  logic                             squash;
+  logic                             store_next;
+  logic [1:0][LENGTH_BITS-1:0]      merge_length;
+  logic [DATA_BITS-1:0]             merge_fields;
+  logic [1:0][CHECK_BITS-1:0]       link_check;
+  logic [WORD_BITS-1:0]             store_word;
+  logic [WORD_BITS-1:0]             flip;
+  logic                             inject_selected;
+  logic                             inject_apply;
 
   // A younger operation of the same row writes the union later
   assign squash = (correct_valid && correct_hit_one)
                || (read_valid && read_hit_two)
                || (issue && match_merge);
 
+  // Merge register in the stored format, also forwarded at distance 2
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       logic [LENGTH_BITS-1:0] length;
       logic [PAGE_BITS-1:0]   start;
+
+      merge_length[l] = LENGTH_BITS'(sum_of_three((END_BITS + 1)'(merge_interval[l].last),
+                                                  ~(END_BITS + 1)'(merge_interval[l].start),
+                                                  (END_BITS + 1)'(2)));
+      merge_fields[l * INTERVAL_BITS +: INTERVAL_BITS] = {merge_interval[l].start, merge_length[l]};
 
       if (merge_interval[l].clean) begin
         length = LENGTH_CLEAN;
@@ -601,18 +654,56 @@ module pfe_summary_pipe
         length = LENGTH_ALL_DIRTY;
         start  = '0;
       end else begin
-        length = LENGTH_BITS'(merge_span[l] + 1'b1);
+        length = merge_length[l];
         start  = merge_interval[l].start;
       end
 
-      store_data[l * INTERVAL_BITS +: INTERVAL_BITS] = sweeping ? STORED_ALL_DIRTY : {start, length};
+      merge_stored[l * INTERVAL_BITS +: INTERVAL_BITS] = {start, length};
     end
   end
 
-  pfe_secded_encode u_encode (
-    .data (store_data),
-    .word (store_word)
-  );
+  // The check bits of each link are encoded before the saturation is known
+  // and chosen by it afterwards, because the saturation compare and the
+  // encode do not fit in one cycle in series.
+  for (genvar l = 0; l < 2; l++) begin : g_link_encode
+    localparam logic [DATA_BITS-1:0] LENGTH_MASK = DATA_BITS'({LENGTH_BITS{1'b1}}) << (l * INTERVAL_BITS);
+    localparam logic [DATA_BITS-1:0] START_MASK  = DATA_BITS'({PAGE_BITS{1'b1}}) << (l * INTERVAL_BITS + LENGTH_BITS);
+
+    logic [WORD_BITS-1:0] start_word;
+    logic [WORD_BITS-1:0] length_word;
+
+    pfe_secded_encode #(
+      .MASK (START_MASK)
+    ) u_start_encode (
+      .data (merge_fields),
+      .word (start_word)
+    );
+
+    pfe_secded_encode #(
+      .MASK (LENGTH_MASK)
+    ) u_length_encode (
+      .data (merge_fields),
+      .word (length_word)
+    );
+
+    always_comb begin
+      if (merge_interval[l].clean) begin
+        link_check[l] = '0;
+      end else if (merge_saturated[l]) begin
+        link_check[l] = ALL_DIRTY_CHECK[l];
+      end else begin
+        link_check[l] = start_word[WORD_BITS-1:DATA_BITS] ^ length_word[WORD_BITS-1:DATA_BITS];
+      end
+    end
+  end
+
+  always_comb begin
+    if (sweeping) begin
+      store_word = {ALL_DIRTY_CHECK[0] ^ ALL_DIRTY_CHECK[1], {2{STORED_ALL_DIRTY}}};
+    end else begin
+      store_word = {link_check[0] ^ link_check[1], merge_stored};
+    end
+  end
 
   // Test hook
   assign inject_selected = (inject_half == 1'(HALF))
@@ -647,7 +738,7 @@ module pfe_summary_pipe
   always_ff @(posedge gated_clk) begin
     write_row  <= sweeping ? (ROW_BITS'(sweep_row) << SELECT_BITS) : merge_row;
     write_word <= store_word ^ flip;
-    write_copy <= merge_copy;
+    write_copy <= merge_stored;
   end
 
   assign inject_done = write_injected;

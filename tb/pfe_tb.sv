@@ -280,6 +280,13 @@ module pfe_tb;
   always @(posedge clk) edge_count <= edge_count + 1;
   always @(posedge pclk) pclk_count <= pclk_count + 1;
 
+  // PREADY outside an access
+  always @(posedge pclk) begin
+    if (monitor_enabled && apb_ready === 1'b1 && apb_sel !== 1'b1) begin
+      fail("apb_ready high with no APB access");
+    end
+  end
+
   // ===========================================================================
   // Bench state
   // ===========================================================================
@@ -372,9 +379,16 @@ module pfe_tb;
   bit          flush_en_pending = 1'b0;
   int          timeout_model = TIMEOUT_RESET;
   int          stray_expected = 0;
+  int          corrected_expected = 0;
+  int          uncorrected_expected = 0;
+  int          corrected_slack = 0;
+  int          uncorrected_slack = 0;
   int          parity_expected [LINKS];
   bit          strict_force = 1'b0;
   bit          apb_busy = 1'b0;
+  int          apb_start_edge = 0;
+  int          apb_done_edge = 0;
+  realtime     apb_done_time = 0;
 
   // Case playback
   bit          case_active = 1'b0;
@@ -904,6 +918,10 @@ module pfe_tb;
     sequence_resync = '0;
     link_disturbed = '0;
     stray_expected = 0;
+    corrected_expected = 0;
+    uncorrected_expected = 0;
+    corrected_slack = 0;
+    uncorrected_slack = 0;
     link_en_model = 4'hF;
     flush_en_model = 1'b0;
     flush_en_pending = 1'b0;
@@ -1088,6 +1106,14 @@ module pfe_tb;
       ADDR_TIMEOUT: timeout_model = int'(data[15:0]);
       ADDR_PARITY_ERRORS: for (int link = 0; link < LINKS; link++) parity_expected[link] = 0;
       ADDR_STRAY_COMPLETIONS: stray_expected = 0;
+      ADDR_ECC_CORRECTED: begin
+        corrected_expected = 0;
+        corrected_slack = 0;
+      end
+      ADDR_ECC_UNCORRECTED: begin
+        uncorrected_expected = 0;
+        uncorrected_slack = 0;
+      end
       default: ;
     endcase
   endfunction
@@ -1137,6 +1163,7 @@ module pfe_tb;
     apb_write = write;
     apb_addr = addr;
     apb_wdata = wdata;
+    apb_start_edge = edge_count;
     if (write) register_write_started(addr, wdata);
     @(negedge pclk);
     apb_enable = 1'b1;
@@ -1154,6 +1181,8 @@ module pfe_tb;
       fail($sformatf("APB access to %03h completed while a reset was asserted", addr));
     end
     @(posedge pclk);
+    apb_done_edge = edge_count;
+    apb_done_time = $realtime;
     if (write && !slverr) register_written(addr, wdata);
     @(negedge pclk);
     apb_sel = 1'b0;
@@ -1402,6 +1431,14 @@ module pfe_tb;
     register_read(ADDR_STRAY_COMPLETIONS, value);
     if (value !== 32'(stray_expected)) begin
       fail($sformatf("STRAY_COMPLETIONS %0d, expected %0d", value, stray_expected));
+    end
+    register_read(ADDR_ECC_CORRECTED, value);
+    if (int'(value) < corrected_expected || int'(value) > corrected_expected + corrected_slack) begin
+      fail($sformatf("ECC_CORRECTED %0d, expected %0d with %0d injections unread", value, corrected_expected, corrected_slack));
+    end
+    register_read(ADDR_ECC_UNCORRECTED, value);
+    if (int'(value) < uncorrected_expected || int'(value) > uncorrected_expected + uncorrected_slack) begin
+      fail($sformatf("ECC_UNCORRECTED %0d, expected %0d with %0d injections unread", value, uncorrected_expected, uncorrected_slack));
     end
     register_read(ADDR_PARITY_ERRORS, value);
     for (int link = 0; link < LINKS; link++) begin
@@ -1989,6 +2026,7 @@ module pfe_tb;
     register_read(ADDR_ECC_INJECT, value);
     if (value[0]) fail("ECC_INJECT.ARM still set after a write to its macro");
     flush_and_wait(q_single, 100, 3, 7'h01, 7'h7F);
+    corrected_expected++;
     check_counter(ADDR_ECC_CORRECTED, 1, "ECC_CORRECTED");
     flush_and_wait(q_single, 100, 3, 7'h00, 7'h7F);
 
@@ -2006,12 +2044,77 @@ module pfe_tb;
       hi_kind[3*QUEUES+q] = ALL;
     end
     flush_and_wait(q_double, 500, 3, 7'h4C, 7'h7F);
+    uncorrected_expected++;
     check_counter(ADDR_ECC_UNCORRECTED, 1, "ECC_UNCORRECTED");
     for (int row = 0; row < 256; row++) ecc_risk[queue_in_bank(5, row)*2+1] = 1'b0;
     flush_and_wait(q_double, 0, WHOLE, 7'h0C, 7'h7F);
     flush_and_wait(q_double, 0, WHOLE, 7'h00, 7'h7F);
     register_write(ADDR_ECC_CORRECTED, 0);
     check_counter(ADDR_ECC_CORRECTED, 0, "ECC_CORRECTED after a write");
+    register_write(ADDR_ECC_UNCORRECTED, 32'h0000_8001);
+    check_counter(ADDR_ECC_UNCORRECTED, 0, "ECC_UNCORRECTED after a write");
+  endtask
+
+  // Single and double errors in every summary macro. Each injection lands on
+  // the record's row, because the bank is idle and that record is the next
+  // write of the macro.
+  task automatic errors_ecc_every_macro();
+    logic [31:0] value;
+    for (int macro = 0; macro < 16; macro++) begin
+      int bank = macro / 2;
+      int half = macro % 2;
+      int q = queue_in_bank(bank, 20 + macro * 7);
+      int single_bits [2];
+      int double_bit = (macro == 15) ? 63 : macro * 4 + 1;
+      single_bits[0] = (macro * 4 + 7) % 64;
+      single_bits[1] = 63 - macro * 4;
+
+      clean_queue(q);
+      for (int i = 0; i < 2; i++) begin
+        int link = 2 * half + i;
+        int start = random_range(0, 200000);
+        logic [31:0] inject = 32'h1 | 32'(single_bits[i] << 2) | 32'(bank << 8) | 32'(half << 11);
+        wait_idle(2000);
+        wait_cycles(20);
+        register_write(ADDR_ECC_INJECT, inject);
+        send_record(link, q, start, 3, 1'b0);
+        wait_cycles(40);
+        register_read(ADDR_ECC_INJECT, value);
+        if (value[0]) fail($sformatf("ECC_INJECT.ARM still set after a write to bank %0d half %0d", bank, half));
+        flush_and_wait(q, start, 3, 1 << link, 7'h7F);
+        corrected_expected++;
+        check_counter(ADDR_ECC_CORRECTED, corrected_expected,
+                      $sformatf("ECC_CORRECTED after bit %0d of bank %0d half %0d", single_bits[i], bank, half));
+        check_counter(ADDR_ECC_UNCORRECTED, uncorrected_expected,
+                      $sformatf("ECC_UNCORRECTED after bit %0d of bank %0d half %0d", single_bits[i], bank, half));
+      end
+
+      begin
+        int link = 2 * half + (macro / 2) % 2;
+        int start = random_range(0, 200000);
+        int pair = 3 << (2 * half);
+        wait_idle(2000);
+        wait_cycles(20);
+        register_write(ADDR_ECC_INJECT, 32'h3 | 32'(double_bit << 2) | 32'(bank << 8) | 32'(half << 11));
+        send_record(link, q, start, 3, 1'b0);
+        wait_cycles(40);
+        ecc_risk[q*2+half] = 1'b1;
+        hi_kind[(2*half)*QUEUES+q] = ALL;
+        hi_kind[(2*half+1)*QUEUES+q] = ALL;
+        flush_and_wait(q, start, 3, STATUS_ECC | pair, 7'h7F);
+        uncorrected_expected++;
+        check_counter(ADDR_ECC_UNCORRECTED, uncorrected_expected,
+                      $sformatf("ECC_UNCORRECTED after bits %0d and %0d of bank %0d half %0d",
+                                double_bit, (double_bit + 1) % 64, bank, half));
+        ecc_risk[q*2+half] = 1'b0;
+
+        // Both intervals of the row were left all-dirty
+        flush_and_wait(q, 0, WHOLE, pair, 7'h7F);
+        flush_and_wait(q, 0, WHOLE, 0, 7'h7F);
+      end
+    end
+    check_counter(ADDR_ECC_CORRECTED, corrected_expected, "ECC_CORRECTED after every macro");
+    check_counter(ADDR_ECC_UNCORRECTED, uncorrected_expected, "ECC_UNCORRECTED after every macro");
   endtask
 
   task automatic errors_parity();
@@ -2065,6 +2168,8 @@ module pfe_tb;
     set_reply(2, 1, 30);
     flush_and_wait(q, 4000, 15, 7'h24, 7'h7F);
     check_counter(ADDR_COMPLETION_ERRORS, 1, "COMPLETION_ERRORS");
+    register_write(ADDR_COMPLETION_ERRORS, 32'h0000_0100);
+    check_counter(ADDR_COMPLETION_ERRORS, 0, "COMPLETION_ERRORS after a write");
     set_reply(2, 0, 30);
     flush_and_wait(q, 4000, 15, 7'h04, 7'h7F);
     flush_and_wait(q, 4000, 15, 7'h00, 7'h7F);
@@ -2083,6 +2188,8 @@ module pfe_tb;
       end
     end
     check_counter(ADDR_TIMEOUTS, 2, "TIMEOUTS");
+    register_write(ADDR_TIMEOUTS, 32'hFFFF_FFFF);
+    check_counter(ADDR_TIMEOUTS, 0, "TIMEOUTS after a write");
     for (int c = 0; c < CONTEXTS; c++) if (outstanding[3][c] >= 0) late.push_back(outstanding[3][c]);
     if (late.size() != 2) fail($sformatf("%0d reads pending on link 3, expected 2", late.size()));
     foreach (late[i]) begin
@@ -2180,6 +2287,7 @@ module pfe_tb;
     join_none
     errors_registers();
     errors_ecc();
+    errors_ecc_every_macro();
     errors_parity();
     errors_completions();
     errors_link_disable();
@@ -2328,6 +2436,88 @@ module pfe_tb;
     wait_idle(8000);
   endtask
 
+  // Core reset alone in each phase of a register read or write. An access
+  // still open when the reset reaches the APB side must complete once, after
+  // the reset, on the reset registers. The extra read before the access
+  // changes which toggle state the crossing holds when the reset arrives.
+  task automatic resets_during_access();
+    reset_traffic(1'b0);
+    wait_idle(8000);
+    for (int iteration = 0; iteration < 32; iteration++) begin
+      int phase = iteration % 8;
+      bit write = iteration[3];
+      bit extra = iteration[4];
+      int pclk_cycles = (iteration % 4 < 2) ? 4 : 5 + phase;
+      int old_value = 1000 + iteration;
+      int new_value = 2000 + iteration;
+      int expected;
+      bit either;
+      realtime assert_time;
+      realtime release_time;
+      logic [31:0] rdata;
+      logic slverr;
+      string what;
+
+      register_write(ADDR_TIMEOUT, 32'(old_value));
+      if (extra) register_expect(ADDR_TIMEOUT, 32'(old_value), "TIMEOUT before a core reset");
+      fork
+        apb_access(write, ADDR_TIMEOUT, 32'(new_value), rdata, slverr);
+        begin
+          repeat (phase) @(negedge pclk);
+          #(0.3 * real'(random_range(0, 30)));
+          assert_time = $realtime;
+          assert_core_reset();
+          repeat (pclk_cycles) @(posedge pclk);
+          #(0.1 * real'(random_range(0, 40)));
+          release_core_reset();
+          release_time = $realtime;
+        end
+      join
+      what = $sformatf("%s of TIMEOUT with a core reset %0d pclk cycles into it",
+                       write ? "write" : "read", phase);
+      if (slverr) fail($sformatf("%s: apb_slverr", what));
+
+      // Held through the reset, finished before it, or too close to tell
+      either = 1'b0;
+      if (apb_done_time > release_time) begin
+        expected = write ? new_value : TIMEOUT_RESET;
+      end else if (apb_done_time < assert_time) begin
+        expected = write ? TIMEOUT_RESET : old_value;
+      end else begin
+        expected = write ? new_value : old_value;
+        either = 1'b1;
+      end
+      if (!write && rdata != expected && !(either && rdata == TIMEOUT_RESET)) begin
+        fail($sformatf("%s returned %0d, expected %0d", what, rdata, expected));
+      end
+
+      // The next accesses, the first of them during the sweep
+      register_read(ADDR_STATUS, rdata);
+      if (apb_done_edge <= rst_release_edge + SWEEP_CYCLES && rdata !== 32'h0) begin
+        fail($sformatf("STATUS %0h during the sweep, %0d cycles after the core reset", rdata,
+                       apb_done_edge - rst_release_edge));
+      end else if (apb_start_edge > rst_release_edge + SWEEP_CYCLES + 16 && rdata !== 32'h1) begin
+        fail($sformatf("STATUS %0h after the sweep", rdata));
+      end else if (rdata[31:1] !== 0) begin
+        fail($sformatf("STATUS %0h early in the drain", rdata));
+      end
+      register_read(ADDR_TIMEOUT, rdata);
+      if (write) begin
+        if (rdata != expected && !(either && rdata == TIMEOUT_RESET)) begin
+          fail($sformatf("%s: TIMEOUT reads %0d, expected %0d", what, rdata, expected));
+        end
+      end else if (rdata != TIMEOUT_RESET) begin
+        fail($sformatf("%s: TIMEOUT reads %0d after the reset", what, rdata));
+      end
+      register_write(ADDR_TIMEOUT, 32'(3000 + iteration));
+      register_expect(ADDR_TIMEOUT, 32'(3000 + iteration), "TIMEOUT written after a core reset");
+      register_expect(ADDR_CTRL, 32'hF, "CTRL after a core reset during an access");
+      wait_core_ready();
+    end
+    register_write(ADDR_TIMEOUT, TIMEOUT_RESET);
+    open_flush_port(TIMEOUT_RESET);
+  endtask
+
   task automatic run_resets();
     // Both resets at their minimum from whatever state the design starts in
     reset_both(4);
@@ -2354,7 +2544,157 @@ module pfe_tb;
     for (int phase = 0; phase < 4; phase++) resets_during_write(phase * 2, 1'b0, 4 + phase);
     resets_during_write(1, 1'b1, 4);
     resets_during_write(6, 1'b1, 11);
+    resets_during_access();
     resets_core_alone(13, 1'b0);
+    final_checks();
+  endtask
+
+  // ===========================================================================
+  // Run: contexts
+  // ===========================================================================
+
+  task automatic wait_transferred(int ids [$], int limit);
+    int waited = 0;
+    foreach (ids[i]) begin
+      while (!flushes[ids[i]].transferred) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("FLUSH tag %0d not accepted within %0d cycles", flushes[ids[i]].tag, limit));
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_all(int ids [$], int limit);
+    foreach (ids[i]) wait_flush(ids[i], limit);
+  endtask
+
+  // Acknowledgments held back past the timeout. Every read of these FLUSHes
+  // completes long before TIMEOUT, so none may report a timeout. The
+  // contexts fill from the lowest free one, so 120 FLUSHes use 0 to 119.
+  task automatic contexts_held_acknowledgments();
+    int ids [$];
+    ack_ready_mode = 2;
+    for (int q = 0; q < 120; q++) ids.push_back(send_flush(q, 0, WHOLE, 7'h0F, 7'h7F));
+    wait_transferred(ids, 2000);
+    wait_cycles(100 * 5 / 4 + 16 + 80);
+    if (acks_seen > 1) fail($sformatf("%0d acknowledgments while flush_ack_ready was low", acks_seen));
+    ack_ready_mode = 0;
+    wait_all(ids, 4000);
+    wait_idle(4000);
+    check_counter(ADDR_TIMEOUTS, 0, "TIMEOUTS with acknowledgments held back");
+  endtask
+
+  // Parity errors on every link while 116 contexts have a read pending on
+  // it. Those reads were issued before the error, so their good completions
+  // must leave the flags set.
+  task automatic contexts_parity_flags();
+    int ids [$];
+    int reads_before [LINKS];
+    int waited = 0;
+    bit issued;
+
+    register_write(ADDR_TIMEOUT, TIMEOUT_RESET);
+    set_reply_all(0, 700);
+    for (int link = 0; link < LINKS; link++) reads_before[link] = reads_total[link];
+    for (int i = 0; i < 116; i++) ids.push_back(send_flush(200 + i, 0, WHOLE, 7'h0F, 7'h7F));
+    do begin
+      @(posedge clk);
+      waited++;
+      issued = 1'b1;
+      for (int link = 0; link < LINKS; link++) begin
+        if (reads_total[link] - reads_before[link] < 116) issued = 1'b0;
+      end
+    end while (!issued && waited < 3000);
+    if (!issued) fail("reads of the parity FLUSHes not all issued");
+    wait_cycles(4);
+    for (int link = 0; link < LINKS; link++) send_record(link, 1800 + link, 0, 0, 1'b1);
+    wait_cycles(20);
+    check_counter(ADDR_STATUS, 32'hF7, "STATUS after a parity error on every link");
+    set_reply_all(1, 16);
+    wait_all(ids, 3000);
+    wait_cycles(20);
+    check_counter(ADDR_STATUS, 32'hF7, "STATUS after reads issued before the parity errors completed");
+
+    // A failed read keeps the flags, a good one clears them
+    flush_and_wait(0, 0, 10, 7'h2F, 7'h7F);
+    check_counter(ADDR_STATUS, 32'hF7, "STATUS after failed reads");
+    set_reply_all(0, 16);
+    flush_and_wait(1, 0, 10, 7'h0F, 7'h7F);
+    check_counter(ADDR_STATUS, 32'h07, "STATUS after good reads issued after the parity errors");
+    flush_and_wait(2, 0, 10, 7'h00, 7'h7F);
+    flush_and_wait(0, 0, 10, 7'h0F, 7'h7F);
+    flush_and_wait(0, 0, 10, 7'h00, 7'h7F);
+
+    check_counter(ADDR_PARITY_ERRORS, 32'h0101_0101, "PARITY_ERRORS");
+    register_write(ADDR_PARITY_ERRORS, 32'h00FF_00FF);
+    check_counter(ADDR_PARITY_ERRORS, 0, "PARITY_ERRORS after a write");
+    check_counter(ADDR_COMPLETION_ERRORS, 4, "COMPLETION_ERRORS");
+    register_write(ADDR_COMPLETION_ERRORS, 32'h0000_0001);
+    check_counter(ADDR_COMPLETION_ERRORS, 0, "COMPLETION_ERRORS after a write");
+  endtask
+
+  // Restores from failed and timed-out reads while FLUSHes arrive as fast as
+  // the port takes them. Each FLUSH reads one link of a queue that is dirty
+  // there alone, and a second FLUSH of the range must find it restored.
+  task automatic contexts_restores();
+    int count = 192;
+    int queues [192];
+    int starts [192];
+    int ids [$];
+
+    register_write(ADDR_TIMEOUT, 100);
+    for (int i = 0; i < count; i++) begin
+      queues[i] = 512 + i;
+      ids.push_back(send_flush(queues[i], 0, WHOLE, 7'h0F, 7'h7F));
+    end
+    wait_all(ids, 6000);
+    wait_idle(4000);
+    for (int i = 0; i < count; i++) begin
+      starts[i] = random_range(0, 200000);
+      send_record(i % LINKS, queues[i], starts[i], 7, 1'b0);
+    end
+    wait_cycles(80);
+    wait_idle(4000);
+    register_write(ADDR_COMPLETION_ERRORS, 0);
+    register_write(ADDR_TIMEOUTS, 0);
+
+    set_reply(0, 1, 20);
+    set_reply(1, 1, 20);
+    set_reply(2, 0, 160);
+    set_reply(3, 0, 160);
+    ids.delete();
+    for (int i = 0; i < count; i++) begin
+      int link = i % LINKS;
+      int failure = link < 2 ? STATUS_ERROR : STATUS_TIMEOUT;
+      ids.push_back(send_flush(queues[i], starts[i], 7, (1 << link) | failure, 7'h7F));
+    end
+    wait_all(ids, 8000);
+    set_reply_all(0, 16);
+    wait_idle(4000);
+    check_counter(ADDR_COMPLETION_ERRORS, count / 2, "COMPLETION_ERRORS after the restore stream");
+    check_counter(ADDR_TIMEOUTS, count / 2, "TIMEOUTS after the restore stream");
+    register_write(ADDR_TIMEOUTS, 32'h0000_4000);
+    check_counter(ADDR_TIMEOUTS, 0, "TIMEOUTS after a write");
+
+    register_write(ADDR_TIMEOUT, TIMEOUT_RESET);
+    ids.delete();
+    for (int i = 0; i < count; i++) ids.push_back(send_flush(queues[i], starts[i], 7, 1 << (i % LINKS), 7'h7F));
+    wait_all(ids, 8000);
+    ids.delete();
+    for (int i = 0; i < count; i++) ids.push_back(send_flush(queues[i], starts[i], 7, 0, 7'h7F));
+    wait_all(ids, 8000);
+  endtask
+
+  task automatic run_contexts();
+    start_up(100);
+    strict_force = 1'b1;
+    set_reply_all(0, 16);
+    contexts_held_acknowledgments();
+    contexts_parity_flags();
+    contexts_restores();
     final_checks();
   endtask
 
@@ -2543,6 +2883,11 @@ module pfe_tb;
         "write": begin
           case_apb_addr.push_back(12'(c.arg[0]));
           case_apb_data.push_back(32'(c.arg[1]));
+          // A case need not read the corrupted row back
+          if (c.arg[0] == ADDR_ECC_INJECT && c.arg[1][0]) begin
+            if (c.arg[1][1]) uncorrected_slack++;
+            else corrected_slack++;
+          end
         end
         "expect":       expected_status[c.arg[0]] = c.arg[1];
         "expect_reads": expected_reads[c.arg[0]] = c.arg[1];
@@ -2681,6 +3026,7 @@ module pfe_tb;
       "errors":     run_errors();
       "resets":     run_resets();
       "random":     run_random();
+      "contexts":   run_contexts();
       "cases":      run_cases();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase

@@ -1,0 +1,54 @@
+# ==============================================================================
+# Makefile               Masterton-PFE build and check targets
+# ==============================================================================
+
+SIGNOFF_CONFIG := signoff/pfe.toml
+BUILD          := build
+JOBS           ?= 6
+
+.PHONY: all bench mutants coverage early ci ci-function ci-layout signoff model
+
+all: bench
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(JOBS) --out $(BUILD)/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(JOBS) --out $(BUILD)/signoff/coverage
+
+include model/model.mk
+
+# ------------------------------------------------------------------------------
+# Flow
+# ------------------------------------------------------------------------------
+
+include flow/flow.mk
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out $(BUILD)/signoff/early
+
+# ------------------------------------------------------------------------------
+# Landing checks and sign-off
+# ------------------------------------------------------------------------------
+
+# The function checks and the flow run side by side
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function:
+	$(MAKE) bench
+	$(MAKE) mutants
+
+ci-layout:
+	$(MAKE) flow-ci
+	$(MAKE) early
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
