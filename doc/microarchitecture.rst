@@ -479,8 +479,12 @@ the context registers and the reservation counts show the last allocation,
 so a FLUSH is never taken without a context. The port therefore takes at
 most one FLUSH every four cycles.
 
-The lowest free context is found by a priority pick over the free flags and
-registered, so allocation uses a ready context number. A FLUSH is allocated
+The next free context is found in two registered steps, so allocation uses a
+ready context number. Each group registers its lowest free context, and the
+tracker registers the one of the lowest group that has any. The number
+therefore shows the free flags as they stood two edges earlier. This is safe
+because a context allocated at one edge is marked live at the next, and the
+next allocation comes at least four edges later. A FLUSH is allocated
 when the next free context is valid, `reserve_ok` is high, both spine
 registers can take an operation and the restore engine is not waiting for
 either of them. At that edge (t1) the context macro is written, one entry is
@@ -562,10 +566,18 @@ status bit and is counted in `COMPLETION_ERRORS`.
 A tick is generated every ceil(`TIMEOUT` / 8) cycles, and a 4-bit epoch
 counts the ticks. A context expires at the ninth tick after its allocation,
 which is between `TIMEOUT` + 1 and 1.125 x `TIMEOUT` + 9 cycles after the
-FLUSH's transfer. Expired contexts are taken one a cycle by a priority pick,
-and at most ceil(`TIMEOUT` / 64) + 1 of them can expire on one tick, so the
-last one is taken well inside 1.25 x `TIMEOUT` + 16 cycles. A change of
-`TIMEOUT` takes effect from the next tick.
+FLUSH's transfer. A change of `TIMEOUT` takes effect from the next tick.
+
+Expired contexts are taken in two registered steps. Each group registers its
+lowest expired context, and the tracker takes the one of the lowest group that
+has any at the next edge. The timeout is taken at that edge and applied by the
+group one edge later. The first context of a tick is therefore taken two
+cycles after the tick. A group pick loaded at the edge that takes its context
+still names that context, so it is masked for one cycle, and a group offers a
+new context every second cycle. Because allocations are at least four cycles
+apart, at most ceil(ceil(`TIMEOUT` / 8) / 4) contexts expire on one tick, and
+the last of them is taken no later than 1.1875 x `TIMEOUT` + 11 cycles after
+its FLUSH's transfer. Every context of a tick is taken before the next tick.
 
 At the timeout every pending read of the context owes a restore, is counted
 in `TIMEOUTS` and sets the `timeout` status bit. A read that is reported after
@@ -582,8 +594,11 @@ lookups. A restore is merged, and its owed flag cleared, at the edge at which
 the crossbar accepts it.
 
 A context is ready to be acknowledged when both halves have reported, no
-restore is owed, and no read is pending or the context has timed out. The
-acknowledgment engine picks the lowest ready context, reads its tag from the
+restore is owed, and no read is pending or the context has timed out. Each
+group registers its lowest ready context, and the acknowledgment engine takes
+the one of the lowest group that has any. Readiness holds until the context is
+marked, and the engine is idle again only after the group pick shows the mark,
+so a context is never taken twice. The engine reads its tag from the
 macro (the restore engine has priority on the read port) and writes the tag
 and status into a two-entry FIFO in front of the port register. The context
 is freed when its acknowledgment has been transferred at the port and no

@@ -292,3 +292,54 @@ stages after it carry the operation to the write-back without a stall. The
 tracker holds 39 flip-flops for each of its 128 contexts, where the plan
 counted the queue number and pending-link mask only. Both figures stay within
 the 150,000 cells that the size check allows.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is derived from the synthesized cell area at 53% of the area
+left free by the macros and their halos, near 1.6:1, with the long edges north
+and south. The derivation for the netlist of run 003 is given below.
+
+=================================== ===============
+Item                                Figure
+=================================== ===============
+standard-cell area after synthesis  14,507 um2
+macros with 1.08 um halos           12,987 um2
+core area, 14,507 / 0.53 + 12,987   40,359 um2
+core                                251.776 x 159.840 um (1.58:1)
+die, with 1.08 um margins           253.936 x 162.000 um
+die area                            41,138 um2
+free row area                       27,203 um2
+starting utilization                53.3%
+=================================== ===============
+
+The core width is rounded to whole streets on the 0.432 um macro grid and the
+height to whole 2.16 um row pairs, so the figures move by less than a row
+from one netlist to the next. The outline is fixed at RTL freeze through
+`CORE_WIDTH` and `CORE_HEIGHT`.
+
+7.2 Macros
+----------
+
+The 16 summary macros stand in two rows of eight, one along the north edge
+and one along the south edge, in portrait orientation (R0 or MY only, because
+their pins are on M4 at one side edge). In each row the macros face each
+other in pairs across four vertical streets of 29.4 um, with their backs
+together. The west two streets hold the macros of links 0 and 1, the east two
+those of links 2 and 3, and the east half mirrors the west, so a bank sits at
+the same distance from the centre in both halves. A pipeline's two macros
+face each other across one street in one row, so its stages sit between
+them. The context macro stands at the centre of the 68 um spine.
+
+7.3 Pins and power
+------------------
+
+The link ports are on the south edge in link order from west to east, the
+transport ports and `clk` and `rst_n` at the centre of the north edge, and
+APB, `pclk`, `presetn` and scan on the east edge. Signals route on M2 to M7.
+The power grid has M1 and M2 rails, M5, M6 and M7 stripes and M8 and M9
+straps, with the via cut pitches that the kit's spacing rules need between
+M6 and M7 and between M8 and M9.

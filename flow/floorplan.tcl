@@ -114,16 +114,24 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 set macros_per_pipeline [expr {16 / [dict size $slots]}]
 
-# Columns count outward from the centre, each half in its own streets. Slot s
-# of a half sits in column s / 2, in the south row for even s.
+# Columns count outward from the centre, each half in its own streets. With
+# one macro a pipeline, slot s of a half sits in column s / 2, in the south
+# row for even s. With two, a pipeline's macros face each other across one
+# street in one row, so that its stages sit between them: banks 0 and 1 take
+# the inner street, south and north, and banks 2 and 3 the outer one.
 set centre_x [expr {$margin + $core_width / 2}]
 dict for {key insts} $slots {
   lassign $key bank half
   set index 0
   foreach inst $insts {
-    set slot [expr {$bank * $macros_per_pipeline + $index}]
-    set column [expr {$slot / 2}]
-    set y [expr {$slot % 2 ? $north_y : $south_y}]
+    if {$macros_per_pipeline == 2} {
+      set column [expr {2 * ($bank / 2) + $index}]
+      set y [expr {$bank % 2 ? $north_y : $south_y}]
+    } else {
+      set slot [expr {$bank * $macros_per_pipeline + $index}]
+      set column [expr {$slot / 2}]
+      set y [expr {$slot % 2 ? $north_y : $south_y}]
+    }
 
     # Column 0 backs onto the centre line, column 1 faces it across the
     # inner street, column 2 backs onto column 1, column 3 is at the edge

@@ -74,8 +74,9 @@ detail: $(STAGE_DIR)/6_placed.odb
 $(STAGE_DIR)/6_placed.odb: $(STAGE_DIR)/5_global.odb $(FLOW_DIR)/detail.tcl $(FLOW_DIR)/timing_report.tcl
 	$(call stage,detail)
 
-images: $(STAGE_DIR)/6_placed.odb $(FLOW_DIR)/images.py
-	STAGE_DIR=$(STAGE_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 klayout -zz -r $(FLOW_DIR)/images.py
+images: $(STAGE_DIR)/6_placed.odb $(FLOW_DIR)/images.py $(FLOW_DIR)/unit_boxes.tcl
+	STAGE_DIR=$(STAGE_DIR) openroad -exit -no_init -no_splash $(FLOW_DIR)/unit_boxes.tcl
+	STAGE_DIR=$(STAGE_DIR) klayout -zz -r $(FLOW_DIR)/images.py
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -56,9 +56,23 @@ module pfe_context_group
   output logic [SIZE-1:0][NUM_LINKS-1:0]          after_parity,
   output logic [SIZE-1:0][NUM_LINKS-1:0]          owed,
   output logic [SIZE-1:0]                         timed_out,
-  output logic [SIZE-1:0]                         expired,
-  output logic [SIZE-1:0]                         ack_ready,
-  output logic [SIZE-1:0][STATUS_BITS-1:0]        status
+  output logic [SIZE-1:0][STATUS_BITS-1:0]        status,
+
+  // State of the contexts named by events, zero outside the group
+  output logic [NUM_LINKS-1:0]                    completion_pending,
+  output logic [NUM_LINKS-1:0]                    completion_after,
+  output logic [NUM_LINKS-1:0]                    completion_timed_out,
+  output logic [NUM_LINKS-1:0]                    expire_pending,
+  output logic [1:0]                              report_timed_out,
+  output logic [NUM_LINKS-1:0]                    restore_owed,
+
+  // Lowest candidate of the group, registered
+  output logic                                    expire_any,
+  output logic [3:0]                              expire_index,
+  output logic                                    ack_any,
+  output logic [3:0]                              ack_index,
+  output logic                                    free_any,
+  output logic [3:0]                              free_index
 );
 
   localparam logic [3:0] EXPIRE_TICKS = 4'd9;
@@ -311,10 +325,70 @@ module pfe_context_group
     end
   end
 
+  // Selected state
+  logic [SIZE-1:0] restore_select;
+
+  assign restore_select = decode(1'b1, restore_context);
+
+  always_comb begin
+    completion_pending   = '0;
+    completion_after     = '0;
+    completion_timed_out = '0;
+    expire_pending       = '0;
+    report_timed_out     = '0;
+    restore_owed         = '0;
+    for (int i = 0; i < SIZE; i++) begin
+      for (int link = 0; link < NUM_LINKS; link++) begin
+        completion_pending[link]   = completion_pending[link] | (completion_hits[link][i] & pending[i][link]);
+        completion_after[link]     = completion_after[link] | (completion_hits[link][i] & after_parity[i][link]);
+        completion_timed_out[link] = completion_timed_out[link] | (completion_hits[link][i] & timed_out[i]);
+      end
+      for (int half = 0; half < 2; half++) begin
+        report_timed_out[half] = report_timed_out[half] | (report_hits[half][i] & timed_out[i]);
+      end
+      expire_pending = expire_pending | (expire_hits[i] ? pending[i] : '0);
+      restore_owed   = restore_owed | (restore_select[i] ? owed[i] : '0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Candidate picks
+  // ---------------------------------------------------------------------------
+
+  // These registers run on the free clock, because the epoch moves and the
+  // picks are taken without a group event.
+  function automatic logic [4:0] lowest(input logic [SIZE-1:0] bits);
+    logic [3:0] index;
+    index = '0;
+    for (int i = SIZE - 1; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 4'(i);
+      end
+    end
+    return {|bits, index};
+  endfunction
+
+  logic [SIZE-1:0] expired;
+  logic [SIZE-1:0] ack_ready;
+
+  // The expiry taken in the previous cycle is not applied yet, so it is
+  // masked here to avoid taking it twice.
   always_comb begin
     for (int i = 0; i < SIZE; i++) begin
-      expired[i]   = live[i] & ~timed_out[i] & (4'(epoch - start_epoch[i]) >= EXPIRE_TICKS);
+      expired[i]   = live[i] & ~timed_out[i] & ~expire_hits[i] & (4'(epoch - start_epoch[i]) >= EXPIRE_TICKS);
       ack_ready[i] = live[i] & (&reported[i]) & (owed[i] == '0) & ((pending[i] == '0) | timed_out[i]) & ~acked[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      {expire_any, expire_index} <= '0;
+      {ack_any, ack_index}       <= '0;
+      {free_any, free_index}     <= '0;
+    end else begin
+      {expire_any, expire_index} <= lowest(expired);
+      {ack_any, ack_index}       <= lowest(ack_ready);
+      {free_any, free_index}     <= lowest(~live);
     end
   end
 

@@ -75,6 +75,18 @@ module pfe_flush_tracker
   localparam int          ACK_DEPTH    = 2;
   localparam logic [11:0] DRAIN_CYCLES = 12'd2126;
 
+  // Lowest group with a candidate, as {found, context}
+  function automatic logic [CONTEXT_BITS:0] first_group(input logic [NUM_GROUPS-1:0] any, input logic [NUM_GROUPS-1:0][3:0] index);
+    logic [CONTEXT_BITS-1:0] number;
+    number = '0;
+    for (int group = NUM_GROUPS - 1; group >= 0; group--) begin
+      if (any[group]) begin
+        number = {GROUP_BITS'(group), index[group]};
+      end
+    end
+    return {|any, number};
+  endfunction
+
   // Lowest set bit of a context vector, as {found, index}
   function automatic logic [CONTEXT_BITS:0] first_set(input logic [NUM_CONTEXTS-1:0] bits);
     logic [NUM_GROUPS-1:0]      group_any;
@@ -107,10 +119,22 @@ module pfe_flush_tracker
   logic [NUM_CONTEXTS-1:0][NUM_LINKS-1:0]      after_parity;
   logic [NUM_CONTEXTS-1:0][NUM_LINKS-1:0]      owed;
   logic [NUM_CONTEXTS-1:0]                     timed_out;
-  logic [NUM_CONTEXTS-1:0]                     expired;
-  logic [NUM_CONTEXTS-1:0]                     ack_ready;
   logic [NUM_CONTEXTS-1:0][STATUS_BITS-1:0]    status;
   logic [NUM_GROUPS-1:0][NUM_LINKS-1:0]        group_force;
+
+  // Selected state and registered picks of each group
+  logic [NUM_GROUPS-1:0][NUM_LINKS-1:0]        group_completion_pending;
+  logic [NUM_GROUPS-1:0][NUM_LINKS-1:0]        group_completion_after;
+  logic [NUM_GROUPS-1:0][NUM_LINKS-1:0]        group_completion_timed_out;
+  logic [NUM_GROUPS-1:0][NUM_LINKS-1:0]        group_expire_pending;
+  logic [NUM_GROUPS-1:0][1:0]                  group_report_timed_out;
+  logic [NUM_GROUPS-1:0][NUM_LINKS-1:0]        group_restore_owed;
+  logic [NUM_GROUPS-1:0]                       group_expire_any;
+  logic [NUM_GROUPS-1:0][3:0]                  group_expire_index;
+  logic [NUM_GROUPS-1:0]                       group_ack_any;
+  logic [NUM_GROUPS-1:0][3:0]                  group_ack_index;
+  logic [NUM_GROUPS-1:0]                       group_free_any;
+  logic [NUM_GROUPS-1:0][3:0]                  group_free_index;
 
   // Events registered for the groups
   logic                                        alloc_valid_q;
@@ -189,9 +213,19 @@ module pfe_flush_tracker
       .after_parity       (after_parity[group*GROUP_SIZE +: GROUP_SIZE]),
       .owed               (owed[group*GROUP_SIZE +: GROUP_SIZE]),
       .timed_out          (timed_out[group*GROUP_SIZE +: GROUP_SIZE]),
-      .expired            (expired[group*GROUP_SIZE +: GROUP_SIZE]),
-      .ack_ready          (ack_ready[group*GROUP_SIZE +: GROUP_SIZE]),
-      .status             (status[group*GROUP_SIZE +: GROUP_SIZE])
+      .status             (status[group*GROUP_SIZE +: GROUP_SIZE]),
+      .completion_pending   (group_completion_pending[group]),
+      .completion_after     (group_completion_after[group]),
+      .completion_timed_out (group_completion_timed_out[group]),
+      .expire_pending       (group_expire_pending[group]),
+      .report_timed_out     (group_report_timed_out[group]),
+      .restore_owed         (group_restore_owed[group]),
+      .expire_any           (group_expire_any[group]),
+      .expire_index         (group_expire_index[group]),
+      .ack_any              (group_ack_any[group]),
+      .ack_index            (group_ack_index[group]),
+      .free_any             (group_free_any[group]),
+      .free_index           (group_free_index[group])
     );
   end
 
@@ -272,7 +306,7 @@ module pfe_flush_tracker
     if (reset) begin
       {next_free_valid, next_free} <= '0;
     end else begin
-      {next_free_valid, next_free} <= first_set(~live);
+      {next_free_valid, next_free} <= first_group(group_free_any, group_free_index);
     end
   end
 
@@ -362,7 +396,12 @@ module pfe_flush_tracker
   end
 
   assign {restore_found, restore_pick} = first_set(owed_any);
-  assign restore_owed = owed[restore_context];
+  always_comb begin
+    restore_owed = '0;
+    for (int group = 0; group < NUM_GROUPS; group++) begin
+      restore_owed = restore_owed | group_restore_owed[group];
+    end
+  end
 
   // Every owed link of the context is restored from one read of the macro.
   always_comb begin
@@ -518,7 +557,9 @@ module pfe_flush_tracker
   logic                                      ack_transfer;
   logic [CONTEXT_BITS-1:0]                   ack_port_context;
 
-  assign {ack_found, ack_pick} = first_set(ack_ready);
+  // The group picks are a cycle old. A marked context is still offered until
+  // its mark is applied, but the engine is idle again only after that.
+  assign {ack_found, ack_pick} = first_group(group_ack_any, group_ack_index);
 
   assign ack_start = ack_state == ACK_IDLE && ack_found && fifo_count < ($clog2(ACK_DEPTH)+1)'(ACK_DEPTH);
   assign ack_read  = ack_state == ACK_READ && restore_state != RESTORE_READ;
@@ -628,7 +669,7 @@ module pfe_flush_tracker
   // 1.125 x TIMEOUT + 9 cycles, and expiries are then taken one a cycle.
   logic [13:0]             tick_period;
   logic [13:0]             tick_count;
-  logic [NUM_CONTEXTS-1:0] expire_candidates;
+  logic [NUM_GROUPS-1:0]   expire_offer;
   logic                    expire_found;
   logic [CONTEXT_BITS-1:0] expire_pick;
 
@@ -646,14 +687,16 @@ module pfe_flush_tracker
     end
   end
 
+  // A group pick loaded at the edge that took its context is still offered
+  // for one cycle, so it is masked by the last expiry.
   always_comb begin
-    expire_candidates = expired;
-    if (expire_valid_q) begin
-      expire_candidates[expire_context_q] = 1'b0;
+    for (int group = 0; group < NUM_GROUPS; group++) begin
+      expire_offer[group] = group_expire_any[group]
+                          & ~(expire_valid_q && expire_context_q == {GROUP_BITS'(group), group_expire_index[group]});
     end
   end
 
-  assign {expire_found, expire_pick} = first_set(expire_candidates);
+  assign {expire_found, expire_pick} = first_group(expire_offer, group_expire_index);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -728,12 +771,20 @@ module pfe_flush_tracker
   // Completions during the drain or on a disabled link are dropped.
   assign completion_valid = cpl_valid_q & link_enable & {NUM_LINKS{drain_done}};
 
+  logic [NUM_LINKS-1:0] completion_timed_out;
+
+  // Only a valid completion selects a context, so these are zero otherwise.
   always_comb begin
+    completion_pending   = '0;
+    completion_after     = '0;
+    completion_timed_out = '0;
+    for (int group = 0; group < NUM_GROUPS; group++) begin
+      completion_pending   = completion_pending | group_completion_pending[group];
+      completion_after     = completion_after | group_completion_after[group];
+      completion_timed_out = completion_timed_out | group_completion_timed_out[group];
+    end
     for (int link = 0; link < NUM_LINKS; link++) begin
-      completion_pending[link] = pending[cpl_context_q[link]][link];
-      completion_after[link]   = after_parity[cpl_context_q[link]][link];
-      completion_late[link]    = timed_out[cpl_context_q[link]]
-                               | (expire_valid_q && expire_context_q == cpl_context_q[link]);
+      completion_late[link] = completion_timed_out[link] | (expire_valid_q && expire_context_q == cpl_context_q[link]);
     end
   end
 
@@ -770,16 +821,17 @@ module pfe_flush_tracker
   // Counted events leave from registers, so that the context lookups stay
   // out of the counter adders.
   logic [7:0] timeout_found;
+  logic [1:0] report_timed_out;
 
   always_comb begin
-    timeout_found = '0;
-    if (expire_valid_q) begin
-      timeout_found[3:0] = pending[expire_context_q];
+    timeout_found    = '0;
+    report_timed_out = '0;
+    for (int group = 0; group < NUM_GROUPS; group++) begin
+      timeout_found[3:0] = timeout_found[3:0] | group_expire_pending[group];
+      report_timed_out   = report_timed_out | group_report_timed_out[group];
     end
     for (int half = 0; half < 2; half++) begin
-      if (report_valid_q[half]
-          && (timed_out[report_context_q[half]]
-              || (expire_valid_q && expire_context_q == report_context_q[half]))) begin
+      if (report_timed_out[half] || (report_valid_q[half] && expire_valid_q && expire_context_q == report_context_q[half])) begin
         timeout_found[4 + 2*half +: 2] = report_read_q[half];
       end
     end

@@ -195,8 +195,9 @@ def check_scan(block):
     if plain:
         fail(f"{len(plain)} flops without scan, first {plain[0]}")
 
+    # Until the chains are stitched, each SI is tied to its own flop's QN
     stitched = [inst for inst in flops if inst.findITerm("SI") is not None
-                and inst.findITerm("SI").getNet() != inst.findITerm("D").getNet()]
+                and inst.findITerm("SI").getNet() != inst.findITerm("QN").getNet()]
     if not stitched:
         notes.append("scan chains are not stitched yet, chain count and domains not checked")
         return
