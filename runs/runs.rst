@@ -1,0 +1,25 @@
+======================
+Masterton-PFE run log
+======================
+
+The table lists every run that reached a stage of the flow. Timing is at the
+SS corner with 5% derate, 10% on the macros and 30 ps setup uncertainty, with
+ideal clocks and placement parasitics. Hold is at the FF corner before the
+clock tree. No run has reached global routing, so overflow and DRC counts do
+not exist yet.
+
+====== ======================== ============= ============ ========== ========= ========== ========== ============
+Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) Overflow   DRC        Cell area
+====== ======================== ============= ============ ========== ========= ========== ========== ============
+001    8 banks, first netlist   synthesis     --           --         --        --         --         24,188 um2
+001    4 banks                  synthesis     --           --         --        --         --         15,711 um2
+002    4 banks, smaller pipes   placement     -515.6       -2,730.1   -16.4     --         --         14,507 um2
+002b   run 002 fixes            placement and -276.6       -559.9     -13.2     --         --         14,507 um2
+                                setup repair
+003    as 002b, macro pairs     placement and -218.5       -373.5     -9.3      --         --         14,507 um2
+                                setup repair
+====== ======================== ============= ============ ========== ========= ========== ========== ============
+
+The cell area is the standard-cell area after synthesis, without the macros.
+Records of the runs that decided something are in this folder
+(`001_sizing.rst`, `002_first_placement.rst`, `003_pipeline_macro_pairs.rst`).
