@@ -45,6 +45,7 @@ ci:
 ci-function:
 	$(MAKE) bench
 	$(MAKE) mutants
+	$(MAKE) coverage
 
 ci-layout:
 	$(MAKE) flow-ci

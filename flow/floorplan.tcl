@@ -172,26 +172,7 @@ $context setPlacementStatus FIRM
 # Macro legality
 # ------------------------------------------------------------------------------
 
-set core [$block getCoreArea]
-set macros [concat $summary_macros $context_macros]
-foreach inst $macros {
-  set box [$inst getBBox]
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
-      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    utl::error FLW 16 "[$inst getName] lies outside the core"
-  }
-  if {[$inst getOrient] ni {R0 MY}} {
-    utl::error FLW 17 "[$inst getName] is placed [$inst getOrient]"
-  }
-  foreach other $macros {
-    if {$other eq $inst} continue
-    set other_box [$other getBBox]
-    if {[$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin] &&
-        [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
-      utl::error FLW 18 "[$inst getName] overlaps [$other getName]"
-    }
-  }
-}
+check_macros
 
 # ------------------------------------------------------------------------------
 # Rows and taps

@@ -26,7 +26,7 @@ export STAGE_DIR
 # Each stage runs as an openroad script in the ORFS environment
 stage = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 
-.PHONY: synth floorplan pdn scan place detail images flow-ci check-floorplan
+.PHONY: synth floorplan pdn scan place detail images flow-ci check-floorplan flow-damage
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -82,7 +82,7 @@ images: $(STAGE_DIR)/6_placed.odb $(FLOW_DIR)/images.py $(FLOW_DIR)/unit_boxes.t
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-flow-ci: place check-floorplan
+flow-ci: place check-floorplan flow-damage
 
 # The check must pass on the design, and fail on the damaged copy with its own
 # verdict rather than a crash
@@ -94,3 +94,9 @@ check-floorplan: $(PLACED_ODB)
 	! FLOORPLAN_ODB=$(STAGE_DIR)/2_floorplan.odb PLACED_ODB=$(STAGE_DIR)/damaged.odb \
 	  $(ORFS) run RUN_SCRIPT=$(PFE_ROOT)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan_damaged
 	grep -q "^check_floorplan: FAIL" $(FLOW_BUILD)/orfs/logs/asap7/pfe/base/check_floorplan_damaged.log
+
+# The stages' own checks must stop on a damaged placed database and SDC
+flow-damage: $(PLACED_ODB)
+	PFE_ROOT=$(PFE_ROOT) PLACED_ODB=$(PLACED_ODB) \
+	  $(ORFS) run RUN_SCRIPT=$(PFE_ROOT)/tests/cases/flow_damage.tcl RUN_LOG_NAME_STEM=flow_damage
+	grep -q "^flow_damage: PASS" $(FLOW_BUILD)/orfs/logs/asap7/pfe/base/flow_damage.log

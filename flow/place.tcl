@@ -53,5 +53,6 @@ global_placement {*}$timing_driven -routability_driven \
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
+check_macros
 connect_supplies
 write_db [stage_path 5_global.odb]

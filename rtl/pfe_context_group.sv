@@ -325,10 +325,17 @@ module pfe_context_group
     end
   end
 
-  // Selected state
-  logic [SIZE-1:0] restore_select;
+  // Selected state. The completion selects leave out the valid flag, which
+  // holds the link enable, and the tracker applies it after the OR.
+  logic [SIZE-1:0]                  restore_select;
+  logic [NUM_LINKS-1:0][SIZE-1:0]   completion_select;
 
-  assign restore_select = decode(1'b1, restore_context);
+  always_comb begin
+    restore_select = decode(1'b1, restore_context);
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      completion_select[link] = decode(1'b1, completion_context[link]);
+    end
+  end
 
   always_comb begin
     completion_pending   = '0;
@@ -339,9 +346,9 @@ module pfe_context_group
     restore_owed         = '0;
     for (int i = 0; i < SIZE; i++) begin
       for (int link = 0; link < NUM_LINKS; link++) begin
-        completion_pending[link]   = completion_pending[link] | (completion_hits[link][i] & pending[i][link]);
-        completion_after[link]     = completion_after[link] | (completion_hits[link][i] & after_parity[i][link]);
-        completion_timed_out[link] = completion_timed_out[link] | (completion_hits[link][i] & timed_out[i]);
+        completion_pending[link]   = completion_pending[link] | (completion_select[link][i] & pending[i][link]);
+        completion_after[link]     = completion_after[link] | (completion_select[link][i] & after_parity[i][link]);
+        completion_timed_out[link] = completion_timed_out[link] | (completion_select[link][i] & timed_out[i]);
       end
       for (int half = 0; half < 2; half++) begin
         report_timed_out[half] = report_timed_out[half] | (report_hits[half][i] & timed_out[i]);

@@ -773,7 +773,7 @@ module pfe_flush_tracker
 
   logic [NUM_LINKS-1:0] completion_timed_out;
 
-  // Only a valid completion selects a context, so these are zero otherwise.
+  // Every use is qualified by completion_valid.
   always_comb begin
     completion_pending   = '0;
     completion_after     = '0;
