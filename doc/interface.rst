@@ -296,8 +296,11 @@ stale one would otherwise match a new read of the same context.
 =========
 
 `TIMEOUT` holds the flush timeout in `clk` cycles. A FLUSH times out no earlier
-than `TIMEOUT` cycles and no later than 1.25 x `TIMEOUT` + 16 cycles after its
-transfer. At the timeout every read of the FLUSH still pending is counted in
+than `TIMEOUT` cycles and no later than 1.25 x `TIMEOUT` + 16 cycles after it
+is given a context. That is one cycle after its transfer, unless every
+context is taken or a link that holds `read_ready` low has used up its
+read-queue reservations, in which case the FLUSH waits in the port register
+and its timeout starts later. At the timeout every read of the FLUSH still pending is counted in
 `TIMEOUTS`, marks the `timeout` status bit, and is restored as in 7.3. A read
 reported after its FLUSH has timed out is restored and counted in the same
 way when its report arrives. The context stays allocated until those reads
