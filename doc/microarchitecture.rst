@@ -29,18 +29,21 @@ Edge  Register loaded
 ===== ===========================================================
 t0    FLUSH port register in the tracker
 t1    spine register: context allocated, same-queue check done
-t2    bank queue entry
-t3    macro read (address sampled)
-t4    corrected row
-t5    interval ends, merge or FLUSH compare result
-t6    link read-request queue
+t2    crossbar output register of the bank
+t3    bank queue entry
+t4    macro read (address sampled)
+t5    corrected row
+t6    interval ends, merge or FLUSH compare result
 t7    read port register, `link<N>_read_valid` high
 ===== ===========================================================
 
-A record follows t0 (port register), t1 (ingress FIFO and bank decode) and t2
-(bank queue), so its path is no longer than the FLUSH's. Within one bank
-queue, a record and a lookup that arrive in the same cycle are entered record
-first.
+A record follows t0 (port register), t1 (ingress FIFO), t2 (crossbar output
+register) and t3 (bank queue), so its path is no longer than the FLUSH's.
+When a record and a lookup ask for one bank in the same cycle, the record is
+taken first, unless the lookup has already been refused once (section 4.9).
+At t7 the return path writes a read straight into the read port register
+when the link's queue and port register are both empty, so the outcome does
+not pass through the queue.
 
 3 Internal channels
 ===================
@@ -60,11 +63,12 @@ last            19    last page, start + pages_minus_one
 parity_ok       1     0 when the record had bad parity
 =============== ===== ====================================================
 
-Each ingress unit also drives `transfer_count[3:0]`, the number of records
-transferred at its port, modulo 16, updated at the transfer edge. The crossbar
-keeps a matching dispatch count for each of its links, which counts a record
-when it enters its bank queue, or, for a record with bad parity, when its
-parity flag is set.
+`out_valid` and every field are driven straight from flip-flops of the
+ingress unit. Each ingress unit also drives `transfer_count[3:0]`, the number
+of records transferred at its port, modulo 16, updated at the transfer edge.
+The crossbar keeps a matching dispatch count for each of its links, which
+counts a record when it enters the crossbar output register of its bank, or,
+for a record with bad parity, when its parity flag is set.
 
 3.2 Spine, tracker to crossbar (`spine_` in both)
 ------------------------------------------------
@@ -97,7 +101,10 @@ same bank queue.
 ------------------------------------------------------------------------
 
 One channel for each bank and half, as arrays indexed by bank in the crossbar
-and by half in the bank.
+and by half in the bank. The crossbar drives each channel from an output
+register, which loads when it is empty or when its operation enters the bank
+queue at that edge. Because `op_ready` is registered in the bank, the
+crossbar decides every load from flip-flops, and no operation is lost.
 
 =============== ========= ================================================
 Field           Bits      Contents
@@ -109,7 +116,8 @@ start           18        first page
 last            19        last page
 whole           1         lookup: whole queue; restore: all-dirty
 context         7         lookup: context number
-force           2         lookup: links that must be read
+force           2         lookup: links that must be read, with the
+                          current parity flags ORed in
 =============== ========= ================================================
 
 3.4 Bank to return path (`result_` in `pfe_bank`, `bank_result_` in `pfe_return`)
@@ -142,9 +150,11 @@ the cycle of the report.
 The return path keeps a free count for each link's 8-entry read queue and
 gives the tracker `reserve_ok`, high when every link has an entry to reserve.
 The tracker issues a lookup only with `reserve_ok`, and pulses `reserve`, which
-takes one entry on every link. A report releases the entries of the links of
-its half that it did not read, and an entry that a read used is released when
-the read transfers at the port or is withdrawn.
+takes one entry on every link. The return path registers `reserve` before it
+counts it and adds the registered pulse to the free counts, so `reserve_ok`
+still shows an allocation at the next edge. A report releases the entries of
+the links of its half that it did not read, and an entry that a read used is
+released when the read transfers at the port or is withdrawn.
 
 3.7 Status and events
 ---------------------
@@ -182,17 +192,18 @@ operation that is issued from the queue without waiting.
 ===== ========== ==========================================================
 Edge  Register   Work in the cycle before the edge
 ===== ========== ==========================================================
-t2    queue      crossbar arbitration, fold into the youngest queue entry
-t3    read       issue from the queue head, row compare with the read,
+t3    queue      fold from the crossbar output register into the youngest
+                 queue entry
+t4    read       issue from the queue head, row compare with the read,
                  correct and merge stages, macro read address sampled
-t4    correct    macro access, read data select, SEC-DED correction, or
+t5    correct    macro access, read data select, SEC-DED correction, or
                  the forwarded value at distance 2 or 3
-t5    merge      end of each interval (start + length - 1), forwarding
+t6    merge      end of each interval (start + length - 1), forwarding
                  select, interval merge or FLUSH compare and clear, lookup
                  outcome into the result buffer
-t6    write      length and saturation, SEC-DED encode, test-hook flip,
+t7    write      length and saturation, SEC-DED encode, test-hook flip,
                  write squash decision, forwarding copy
-t7    macro      write sampled from the write stage
+t8    macro      write sampled from the write stage
 ===== ========== ==========================================================
 
 Inside the pipeline an interval is carried as a clean flag, an all-dirty
@@ -246,11 +257,12 @@ The queue entry is 88 bits with four banks and 87 bits with eight.
 An incoming record or restore is folded into the youngest entry when that
 entry is an update of the same row and does not issue in the same cycle. The
 entry's interval for the record's link becomes the union of the two, or
-takes the record's pages when the entry held none for that link. One union
-unit serves both links, and only the interval of the record's link is
-written. Only the youngest entry is compared, so that a fold can never move
-a record ahead of a lookup of its row. Any other operation takes a new entry
-behind the youngest, and a lookup always takes a new entry.
+takes the record's pages when the entry held none for that link. Each link
+has its own union unit, and `op_link` only chooses which of the two results
+is written, so it stays out of the compares. Only the youngest entry is
+compared, so that a fold can never move a record ahead of a lookup of its
+row. Any other operation takes a new entry behind the youngest, and a lookup
+always takes a new entry.
 
 `op_ready` is registered. It is high when the queue will hold at most three
 entries after the current edge, and it is low while reset is asserted and
@@ -362,8 +374,8 @@ corrupted. With four banks, `inject_bank[1:0]` selects the bank and
 The merge stage applies the lookup rules of the interface specification
 (section 6.1) with `link_enable` as it stands in that cycle and the
 lookup's `force` bits. The outcome is written into a two-entry result buffer
-at t5, and its oldest entry drives the `result_` channel from registers, so
-the return path can take it at t6. The second case of section 4.4 keeps a
+at t6, and its oldest entry drives the `result_` channel from registers, so
+the return path can take it at t7. The second case of section 4.4 keeps a
 place in the buffer for every lookup that issues.
 
 4.7 Sweep after reset
@@ -384,16 +396,18 @@ macro of a pipeline. Its enable is the OR of a registered look-ahead and
 `op_valid`. The register is set while reset is asserted, during the sweep,
 and whenever an entry, a stage or the result buffer will hold an operation
 after the current edge. `op_valid` opens the gate for an operation offered
-to an idle pipeline in its own cycle. It must arrive early, so the crossbar
-decodes it from its own registers through an AND and an OR only.
+to an idle pipeline in its own cycle. It must arrive early, so it comes
+straight from the crossbar output register.
 
 4.9 Crossbar
 ------------
 
 Each half has one crossbar. It receives the records of its two links from
 the ingress FIFO heads and the lookups and restores from its spine register,
-and it offers at most one operation to each bank queue in a cycle. Records
-to different banks are dispatched in the same cycle.
+and it loads at most one operation into the output register of each bank in
+a cycle. Records to different banks are dispatched in the same cycle. An
+output register can load when it is empty or when its bank queue takes its
+operation at that edge, and it offers its operation from the next cycle.
 
 The following priority applies for each bank.
 
@@ -414,7 +428,7 @@ be empty after the current edge, so the spine takes at most one operation
 every two cycles while operations wait. A held restore is offered at once.
 A held lookup is offered from the cycle after the edge at which both
 dispatch counts have reached its snapshot. Without contention a lookup
-therefore enters its bank queue at t2.
+therefore enters its output register at t2 and its bank queue at t3.
 
 A snapshot is still ahead of a link while it lies 1 to (transfer count -
 dispatch count) records past the dispatch count, modulo 16, because at most
@@ -432,15 +446,20 @@ A record with bad parity is taken from its FIFO head without a bank, counted
 in the dispatch count, and sets the link's parity flag at that edge. It
 gives one `parity_event` pulse in the following cycle. A flag that is set and
 cleared by `parity_clear` in the same cycle stays set. The current flags are
-ORed into the `force` bits of a lookup as it enters its bank queue.
+ORed into the `force` bits of a lookup on its way from the output register to
+the bank queue, so a record dropped while the lookup waits there is still
+seen.
 
 4.10 Record ingress
 -------------------
 
 The port register of a link doubles as the skid entry in front of the
-4-entry FIFO. `record_ready` is registered and is high when the port
-register and the FIFO together will hold at most four records after the
-current edge, the port is open and reset is not asserted. The parity check
+4-entry FIFO. The FIFO head register drives the crossbar, and `out_valid` is
+a flip-flop of its own, loaded with the FIFO count after the edge, so the
+crossbar arbitration starts from flip-flops. `record_ready` is registered
+and is high when the port register and the FIFO together will hold at most
+four records after the current edge, the port is open and reset is not
+asserted. The parity check
 and the last page (start + pages minus one) are computed between the port
 register and the FIFO. The FIFO and its count are behind the port's clock
 gate, whose registered enable is set when the port register or the FIFO
@@ -629,11 +648,12 @@ crossbar never sees a clear together with a new error.
 5.8 Return path
 ---------------
 
-Each half's return path takes one lookup outcome a cycle from the eight bank
-channels, in round-robin order starting after the bank last served. In the
-same cycle it writes the reads into the link queues (t6) and registers the
-report for the tracker. The port register is loaded from the queue head at
-the next edge (t7).
+Each half's return path takes one lookup outcome a cycle from the bank
+channels, in round-robin order starting after the bank last served, and
+registers the report for the tracker. In the same cycle (t7) it writes each
+read into the link's read port register when the link's queue and port
+register are both empty, and otherwise into the queue. The port register is
+loaded from the queue head at a later edge.
 
 The reservation count of a link includes its port register, so a link holds
 at most eight requests between its queue and its port. `reserve_ok` is

@@ -118,6 +118,29 @@ module pfe_crossbar
     snapshot_reached = (ahead == 4'd0) || (ahead > in_flight);
   endfunction
 
+  // Every compare is made for both outcomes of this cycle's dispatch, which
+  // comes late from the arbitration and only selects the result.
+  logic [1:0]      dispatch_step;
+  logic [1:0][3:0] dispatch_plus;
+  logic [1:0]      drained;
+  logic [1:0]      drained_after_step;
+  logic [1:0]      load_reached;
+  logic [1:0]      load_reached_after_step;
+  logic [1:0]      held_reached;
+  logic [1:0]      held_reached_after_step;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      dispatch_plus[l]           = dispatch_count[l] + 4'd1;
+      drained[l]                 = transfer_count[l] == dispatch_count[l];
+      drained_after_step[l]      = transfer_count[l] == dispatch_plus[l];
+      load_reached[l]            = snapshot_reached(spine_snapshot[4*l +: 4], dispatch_count[l], transfer_count[l]);
+      load_reached_after_step[l] = snapshot_reached(spine_snapshot[4*l +: 4], dispatch_plus[l], transfer_count[l]);
+      held_reached[l]            = snapshot_reached(spine_held_snapshot[4*l +: 4], dispatch_count[l], transfer_count[l]);
+      held_reached_after_step[l] = snapshot_reached(spine_held_snapshot[4*l +: 4], dispatch_plus[l], transfer_count[l]);
+    end
+  end
+
   // A direct lookup needs no snapshot compare. Its snapshot was taken no
   // later than the previous cycle, so it is reached when every record
   // transferred by then had been dispatched, which a register keeps.
@@ -126,7 +149,7 @@ module pfe_crossbar
       direct_reached <= '0;
     end else begin
       for (int l = 0; l < 2; l++) begin
-        direct_reached[l] <= transfer_count[l] == dispatch_next[l];
+        direct_reached[l] <= dispatch_step[l] ? drained_after_step[l] : drained[l];
       end
     end
   end
@@ -134,9 +157,9 @@ module pfe_crossbar
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       if (spine_load) begin
-        reached_next[l] = snapshot_reached(spine_snapshot[4*l +: 4], dispatch_next[l], transfer_count[l]);
+        reached_next[l] = dispatch_step[l] ? load_reached_after_step[l] : load_reached[l];
       end else begin
-        reached_next[l] = reached[l] || snapshot_reached(spine_held_snapshot[4*l +: 4], dispatch_next[l], transfer_count[l]);
+        reached_next[l] = reached[l] || (dispatch_step[l] ? held_reached_after_step[l] : held_reached[l]);
       end
     end
   end
@@ -173,12 +196,18 @@ module pfe_crossbar
   // Arbitration for each bank
   // ---------------------------------------------------------------------------
 
+  // A bank's output register can load when it is empty or its operation
+  // enters the bank queue at this edge. Both terms are flops.
+  logic [NUM_BANKS-1:0]      room;
   logic [1:0][NUM_BANKS-1:0] record_request;
   logic [NUM_BANKS-1:0]      spine_request;
   logic [NUM_BANKS-1:0]      spine_wins;
   logic [1:0][NUM_BANKS-1:0] record_wins;
+  logic [NUM_BANKS-1:0]      offer_valid;
   logic [NUM_BANKS-1:0]      favor_link1;
   logic [NUM_BANKS-1:0]      favor_link1_next;
+
+  assign room = ~bank_op_valid | bank_op_ready;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -194,11 +223,11 @@ module pfe_crossbar
       record_wins[1][b] = !spine_wins[b] && record_request[1][b] && !(record_request[0][b] && !favor_link1[b]);
 
       favor_link1_next[b] = favor_link1[b];
-      if (record_request[0][b] && record_request[1][b] && !spine_wins[b] && bank_op_ready[b]) begin
+      if (record_request[0][b] && record_request[1][b] && !spine_wins[b] && room[b]) begin
         favor_link1_next[b] = !favor_link1[b];
       end
 
-      bank_op_valid[b] = record_request[0][b] || record_request[1][b] || spine_request[b];
+      offer_valid[b] = record_request[0][b] || record_request[1][b] || spine_request[b];
     end
   end
 
@@ -211,50 +240,87 @@ module pfe_crossbar
   end
 
   // ---------------------------------------------------------------------------
-  // Operations to the bank queues
+  // Output registers to the bank queues
   // ---------------------------------------------------------------------------
 
-  logic [1:0] lookup_force;
+  // The parity flags are ORed into a lookup's forced links as it leaves the
+  // output register, so that a record dropped while the lookup waits there
+  // is still seen.
+  logic [NUM_BANKS-1:0][1:0] queued_force;
 
-  assign lookup_force = current_force | ((current_kind == OP_LOOKUP) ? parity_flag : 2'b00);
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_force
+    assign bank_op_force[b] = queued_force[b] | ((bank_op_kind[b] == OP_LOOKUP) ? parity_flag : 2'b00);
+  end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_op_valid <= '0;
+    end else begin
+      bank_op_valid <= offer_valid | ~room;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      if (spine_wins[b]) begin
-        bank_op_kind[b]    = current_kind;
-        bank_op_link[b]    = current_link;
-        bank_op_row[b]     = ROW_BITS'(current_queue >> BANK_BITS);
-        bank_op_start[b]   = current_start;
-        bank_op_last[b]    = current_last;
-        bank_op_whole[b]   = current_whole;
-        bank_op_context[b] = current_context;
-        bank_op_force[b]   = lookup_force;
-      end else begin
-        bank_op_kind[b]    = OP_RECORD;
-        bank_op_link[b]    = record_wins[1][b];
-        bank_op_row[b]     = ROW_BITS'(in_queue[record_wins[1][b]] >> BANK_BITS);
-        bank_op_start[b]   = in_start[record_wins[1][b]];
-        bank_op_last[b]    = in_last[record_wins[1][b]];
-        bank_op_whole[b]   = 1'b0;
-        bank_op_context[b] = '0;
-        bank_op_force[b]   = 2'b00;
+      if (room[b] && spine_wins[b]) begin
+        bank_op_kind[b]    <= current_kind;
+        bank_op_link[b]    <= current_link;
+        bank_op_row[b]     <= ROW_BITS'(current_queue >> BANK_BITS);
+        bank_op_start[b]   <= current_start;
+        bank_op_last[b]    <= current_last;
+        bank_op_whole[b]   <= current_whole;
+        bank_op_context[b] <= current_context;
+        queued_force[b]    <= current_force;
+      end else if (room[b] && offer_valid[b]) begin
+        bank_op_kind[b]    <= OP_RECORD;
+        bank_op_link[b]    <= record_wins[1][b];
+        bank_op_row[b]     <= ROW_BITS'(in_queue[record_wins[1][b]] >> BANK_BITS);
+        bank_op_start[b]   <= in_start[record_wins[1][b]];
+        bank_op_last[b]    <= in_last[record_wins[1][b]];
+        bank_op_whole[b]   <= 1'b0;
+        bank_op_context[b] <= '0;
+        queued_force[b]    <= 2'b00;
       end
     end
   end
 
-  assign spine_taken = |(spine_wins & bank_op_ready);
+  assign spine_taken = |(spine_wins & room);
 
   // ---------------------------------------------------------------------------
   // Dispatch counts and parity
   // ---------------------------------------------------------------------------
 
   logic [1:0] dropped;
+  logic [1:0] record_taken;
+
+  // Each link's grant is formed again at its own target bank, so that
+  // in_valid enters only the last gates before in_ready. It equals
+  // record_wins gated by room.
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      logic [BANK_BITS-1:0] bank;
+      logic                 same_bank;
+      logic                 other_first;
+      logic                 spine_first;
+
+      bank        = in_queue[l][BANK_BITS-1:0];
+      same_bank   = in_queue[1-l][BANK_BITS-1:0] == bank;
+      other_first = (l == 0) ? favor_link1[bank] : !favor_link1[bank];
+      spine_first = spine_offer && spine_waited && (current_queue[BANK_BITS-1:0] == bank);
+
+      record_taken[l] = in_valid[l]
+                     && room[bank]
+                     && !spine_first
+                     && !(in_valid[1-l] && in_parity_ok[1-l] && same_bank && other_first);
+    end
+  end
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       dropped[l]       = in_valid[l] && !in_parity_ok[l];
-      in_ready[l]      = !in_parity_ok[l] || (|(record_wins[l] & bank_op_ready));
-      dispatch_next[l] = dispatch_count[l] + 4'(in_valid[l] && in_ready[l]);
+      in_ready[l]      = !in_parity_ok[l] || record_taken[l];
+      dispatch_step[l] = in_valid[l] && in_ready[l];
+      dispatch_next[l] = dispatch_step[l] ? dispatch_plus[l] : dispatch_count[l];
     end
   end
 

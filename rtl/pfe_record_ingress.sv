@@ -48,15 +48,35 @@ module pfe_record_ingress
   logic                   port_valid_next;
   logic [COUNT_BITS-1:0]  fifo_count;
   logic [COUNT_BITS-1:0]  fifo_count_next;
+  logic [COUNT_BITS-1:0]  held_count;
+  logic                   room_for_one;
+  logic                   room_for_two;
+  logic                   ready_next;
 
+  // The pop is decoded from the count, so that out_valid drives only the
+  // crossbar.
   assign transfer        = record_valid && record_ready;
-  assign pop             = out_valid && out_ready;
+  assign pop             = (fifo_count != '0) && out_ready;
   assign move            = port_valid && ((fifo_count < COUNT_BITS'(FIFO_DEPTH)) || pop);
   assign port_valid_next = transfer || (port_valid && !move);
   assign fifo_count_next = fifo_count + COUNT_BITS'(move) - COUNT_BITS'(pop);
 
   // The port register is the skid entry, so ready falls only when the port
-  // register and the FIFO could not take one more record.
+  // register and the FIFO could not take one more record. The held count
+  // after the edge is the count before it plus the transfer minus the pop,
+  // and the two late terms only select the result.
+  assign held_count   = fifo_count + COUNT_BITS'(port_valid);
+  assign room_for_one = held_count < COUNT_BITS'(FIFO_DEPTH + 1);
+  assign room_for_two = held_count < COUNT_BITS'(FIFO_DEPTH);
+
+  always_comb begin
+    if (transfer) begin
+      ready_next = pop ? room_for_one : room_for_two;
+    end else begin
+      ready_next = pop || room_for_one;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       port_valid     <= 1'b0;
@@ -64,8 +84,7 @@ module pfe_record_ingress
       transfer_count <= '0;
     end else begin
       port_valid     <= port_valid_next;
-      record_ready   <= open
-                     && ((COUNT_BITS'(port_valid_next) + fifo_count_next) < COUNT_BITS'(FIFO_DEPTH + 1));
+      record_ready   <= open && ready_next;
       transfer_count <= transfer_count + 4'(transfer);
     end
   end
@@ -129,11 +148,15 @@ module pfe_record_ingress
     end
   end
 
+  // out_valid has its own flop, because the crossbar arbitration starts
+  // from it and the count decode would sit in series.
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       fifo_count <= '0;
+      out_valid  <= 1'b0;
     end else begin
       fifo_count <= fifo_count_next;
+      out_valid  <= (fifo_count_next != '0);
     end
   end
 
@@ -141,7 +164,6 @@ module pfe_record_ingress
     fifo_entry <= fifo_entry_next;
   end
 
-  assign out_valid     = (fifo_count != '0);
   assign out_queue     = fifo_entry[0].queue_number;
   assign out_start     = fifo_entry[0].start;
   assign out_last      = fifo_entry[0].last;

@@ -144,6 +144,18 @@ module pfe_return
   // ---------------------------------------------------------------------------
 
   logic [NUM_LINKS-1:0] reserve_room;
+  logic                 reserve_taken;
+
+  // The tracker's reserve is registered before it is counted, because it
+  // comes late from the allocation decision. The free count below adds it
+  // back, so reserve_ok still shows an allocation at the next edge.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserve_taken <= 1'b0;
+    end else begin
+      reserve_taken <= reserve;
+    end
+  end
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
     localparam int HALF = link / 2;
@@ -151,6 +163,8 @@ module pfe_return
 
     logic                    write;
     logic                    transfer;
+    logic                    bypass;
+    logic                    enqueue;
     logic                    load;
     logic                    empty;
     logic [POINTER_BITS:0]   write_pointer;
@@ -171,12 +185,14 @@ module pfe_return
     assign transfer = port_valid & read_ready[link];
     assign empty    = write_pointer == read_pointer;
     assign load     = ~empty & (~port_valid | transfer) & link_enable[link];
+    assign bypass   = write & empty & ~port_valid;
+    assign enqueue  = write & ~bypass;
     assign head     = entry[read_pointer[POINTER_BITS-1:0]];
 
     // Entries taken by lookups in flight, and entries holding a request. The
     // read port's ready only selects between the two sums.
     always_comb begin
-      reserved_next = reserved + 4'(reserve) - 4'(granted[HALF]);
+      reserved_next = reserved + 4'(reserve_taken) - 4'(granted[HALF]);
       if (!link_enable[link]) begin
         occupied_next = '0;
       end else if (transfer) begin
@@ -196,7 +212,7 @@ module pfe_return
       end
     end
 
-    assign reserve_room[link] = 5'(reserved) + 5'(occupied) < 5'(DEPTH);
+    assign reserve_room[link] = 5'(reserved) + 5'(reserve_taken) + 5'(occupied) < 5'(DEPTH);
 
     // Pointers; a disabled link withdraws every request it holds
     always_ff @(posedge clk) begin
@@ -206,7 +222,7 @@ module pfe_return
       end else if (!link_enable[link]) begin
         read_pointer <= write_pointer;
       end else begin
-        if (write) begin
+        if (enqueue) begin
           write_pointer <= write_pointer + 1'b1;
         end
         if (load) begin
@@ -216,7 +232,9 @@ module pfe_return
     end
 
     // The entries are written only in a report cycle, which always follows a
-    // reservation, so the gate opens while any entry is reserved.
+    // reservation, so the gate opens while any entry is reserved. A request
+    // that goes straight to the port register also writes its entry, which
+    // the pointers leave unused.
     always_ff @(posedge clk) begin
       if (reset) begin
         gate_request <= 1'b1;
@@ -238,11 +256,14 @@ module pfe_return
       end
     end
 
-    // Port register
+    // Port register. A request that finds the queue and the port register
+    // empty is written straight into the port register in its report cycle.
+    // The read port's ready is left out of that choice, because it arrives
+    // late from the controller.
     always_ff @(posedge clk) begin
       if (reset || !link_enable[link]) begin
         port_valid <= 1'b0;
-      end else if (load) begin
+      end else if (load || bypass) begin
         port_valid <= 1'b1;
       end else if (transfer) begin
         port_valid <= 1'b0;
@@ -250,7 +271,9 @@ module pfe_return
     end
 
     always_ff @(posedge clk) begin
-      if (load) begin
+      if (bypass) begin
+        port_entry <= {chosen_context[HALF], chosen_queue[HALF]};
+      end else if (load) begin
         port_entry <= head;
       end
     end

@@ -209,8 +209,7 @@ module pfe_summary_pipe
   logic       issue;
   logic       read_now;
 
-  assign head       = queue_entry[0];
-  assign head_valid = (queue_count != '0);
+  assign head = queue_entry[0];
 
   assign match_read    = read_valid && (read_op.row == head.row);
   assign match_correct = correct_valid && (correct_op.row == head.row);
@@ -248,8 +247,7 @@ module pfe_summary_pipe
   interval_t                    op_interval;
   operation_t                   incoming;
   operation_t                   tail;
-  interval_t                    tail_interval;
-  interval_t                    union_interval;
+  interval_t [1:0]              union_interval;
   logic                         accept;
   logic                         fold;
   logic [COUNT_BITS-1:0]        kept_count;
@@ -283,20 +281,21 @@ module pfe_summary_pipe
              && (tail.row == op_row)
              && !(issue && (queue_count == COUNT_BITS'(1)));
 
-  // Union of the update with the tail entry's interval of its link
+  // Union of the update with each of the tail entry's intervals. Both links
+  // have their own union, so that op_link only picks the entry field to write.
   always_comb begin
-    tail_interval = op_link ? tail.interval[1] : tail.interval[0];
-
-    union_interval           = tail_interval;
-    union_interval.all_dirty = tail_interval.all_dirty || op_whole;
-    if (op_start < tail_interval.start) begin
-      union_interval.start = op_start;
-    end
-    if (op_last > tail_interval.last) begin
-      union_interval.last = op_last;
-    end
-    if (tail_interval.clean) begin
-      union_interval = op_interval;
+    for (int l = 0; l < 2; l++) begin
+      union_interval[l]           = tail.interval[l];
+      union_interval[l].all_dirty = tail.interval[l].all_dirty || op_whole;
+      if (op_start < tail.interval[l].start) begin
+        union_interval[l].start = op_start;
+      end
+      if (op_last > tail.interval[l].last) begin
+        union_interval[l].last = op_last;
+      end
+      if (tail.interval[l].clean) begin
+        union_interval[l] = op_interval;
+      end
     end
   end
 
@@ -317,18 +316,22 @@ module pfe_summary_pipe
 
       for (int l = 0; l < 2; l++) begin
         if (fold && (COUNT_BITS'(i + 1) == kept_count) && (op_link == 1'(l))) begin
-          queue_entry_next[i].interval[l] = union_interval;
+          queue_entry_next[i].interval[l] = union_interval[l];
         end
       end
     end
   end
 
+  // head_valid has its own flop, because the count fans out to every entry
+  // and the macro enable would wait behind its buffers.
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       queue_count <= '0;
+      head_valid  <= 1'b0;
       op_ready    <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
+      head_valid  <= (queue_count_next != '0);
       op_ready    <= sweep_done_next && (queue_count_next < COUNT_BITS'(QUEUE_DEPTH));
     end
   end
