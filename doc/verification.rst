@@ -249,3 +249,30 @@ The following are not covered.
   flag rose early is not seen at the ports, because every bank ends its sweep
   in the same cycle.
 * Scan shift is not simulated by this testbench.
+
+7 Mutants and coverage
+======================
+
+The sign-off mutant check of the landing build (`make mutants`) caught 27 of
+30 mutants drawn over all modules (bar 26) and 15 of 20 in control logic
+(bar 14). Coverage (`make coverage`) is 99.8% of lines and 99.2% of branches.
+The survivors of that draw are listed below with what is known of each.
+
+========= ============================================== =======================================
+Survivor  Mutant                                         Status
+========= ============================================== =======================================
+15        one bank's sweep-done stuck at 1 in the AND    not observable at the ports: every
+          that feeds `STATUS`                            bank ends its sweep in the same cycle
+18        one bit of a context group's expiry pending    open: a timeout whose pending read is
+          mask stuck at 0                                on link 2 of a context in group 7
+                                                         needs a directed test
+21        one context's pending bit stuck at 1 in the    open: a completion that arrives for a
+          completion select                              context in group 4 with no read
+                                                         pending on link 0 needs a test
+98, 99    write squash and write-store reset in the      redundant macro writes, not observable
+          summary pipeline                               at the ports
+101       a held restore waits for the rule 1 snapshot   only delays the restore
+106       core reset not applied to the crossing's       open: a lost write looks like a
+          acknowledge toggle                             correct one in its timing window
+107       a context group's event decode stuck at 1      open, not analysed yet
+========= ============================================== =======================================
