@@ -291,7 +291,8 @@ four-entry bank queue carries both links' intervals in every entry and the
 stages after it carry the operation to the write-back without a stall. The
 tracker holds 39 flip-flops for each of its 128 contexts, where the plan
 counted the queue number and pending-link mask only. Both figures stay within
-the 150,000 cells that the size check allows.
+the 150,000 cells that the size check allows. The timing fixes of runs 002 to
+004 added registers again, and the netlist of run 004 has 120,741 cells.
 
 7 Floorplan
 ===========
@@ -301,19 +302,19 @@ the 150,000 cells that the size check allows.
 
 The outline is derived from the synthesized cell area at 53% of the area
 left free by the macros and their halos, near 1.6:1, with the long edges north
-and south. The derivation for the netlist of run 003 is given below.
+and south. The derivation for the netlist of run 004 is given below.
 
 =================================== ===============
 Item                                Figure
 =================================== ===============
-standard-cell area after synthesis  14,507 um2
+standard-cell area after synthesis  14,764 um2
 macros with 1.08 um halos           12,987 um2
-core area, 14,507 / 0.53 + 12,987   40,359 um2
-core                                251.776 x 159.840 um (1.58:1)
-die, with 1.08 um margins           253.936 x 162.000 um
-die area                            41,138 um2
-free row area                       27,203 um2
-starting utilization                53.3%
+core area, 14,764 / 0.53 + 12,987   40,844 um2
+core                                255.232 x 159.840 um (1.60:1)
+die, with 1.08 um margins           257.392 x 162.000 um
+die area                            41,698 um2
+free row area                       27,755 um2
+starting utilization                53.2%
 =================================== ===============
 
 The core width is rounded to whole streets on the 0.432 um macro grid and the
@@ -327,7 +328,7 @@ from one netlist to the next. The outline is fixed at RTL freeze through
 The 16 summary macros stand in two rows of eight, one along the north edge
 and one along the south edge, in portrait orientation (R0 or MY only, because
 their pins are on M4 at one side edge). In each row the macros face each
-other in pairs across four vertical streets of 29.4 um, with their backs
+other in pairs across four vertical streets of 30.2 um, with their backs
 together. The west two streets hold the macros of links 0 and 1, the east two
 those of links 2 and 3, and the east half mirrors the west, so a bank sits at
 the same distance from the centre in both halves. A pipeline's two macros

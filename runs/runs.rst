@@ -18,8 +18,10 @@ Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) 
                                 setup repair
 003    as 002b, macro pairs     placement and -218.5       -373.5     -9.3      --         --         14,507 um2
                                 setup repair
+004    registered spine paths   placement and -151.7       -2.6       -9.6      --         --         14,764 um2
+                                setup repair
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 
 The cell area is the standard-cell area after synthesis, without the macros.
 Records of the runs that decided something are in this folder
-(`001_sizing.rst`, `002_first_placement.rst`, `003_pipeline_macro_pairs.rst`).
+(`001_sizing.rst`, `002_first_placement.rst`, `003_pipeline_macro_pairs.rst`, `004_registered_spine_paths.rst`).

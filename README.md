@@ -8,9 +8,9 @@ once every read has completed. It is one flat ASAP7 block with 16 summary
 macros (`fakeram_256x64`) and one context macro (`fakeregfile_128x64`), built
 for 1.0625 GHz (0.941 ns) at SS 0.63 V 100 C.
 
-![Placed design, coloured by unit](runs/003_placed_units.png)
+![Placed design, coloured by unit](runs/004_placed_units.png)
 
-The picture is the placed design of run 003: summary pipelines of links 0 and 1
+The picture is the placed design of run 004: summary pipelines of links 0 and 1
 in blue and of links 2 and 3 in green, each in the street between its two
 macros (grey), the flush tracker in red around the context macro, ingress in
 yellow, return path in orange, crossbars in cyan and registers in violet.
@@ -20,8 +20,8 @@ yellow, return path in orange, crossbars in cyan and registers in violet.
 The design is **not signed off**. It is at the trial-netlist stage: full-size
 RTL, testbench, protocol models, constraints and the flow through detailed
 placement. Clock tree, routing, GDS and the whole sign-off run are not done
-yet, and placed setup timing misses its goal. The figures below come from
-commit `HEAD` of this file's landing unless a run is named.
+yet, and placed setup timing misses its goal. The figures come from the
+commit that added run 004 to `runs/runs.rst`.
 
 ## Targets
 
@@ -30,37 +30,39 @@ and the run that gave it.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Records per cycle, sustained | at least 2.0 | 3.376 | `+test=throughput` (signoff bench) | met |
+| Records per cycle, sustained | at least 2.0 | 3.390 | `+test=throughput` | met |
 | Cycles per FLUSH | at most 8.0 | 8.0 | `+test=throughput` | met |
-| FLUSH lookup, every bank | at most 8 cycles | 7 on each of banks 0 to 7 (queue mod 8) | `+test=lookup` | met |
-| Setup at SS, 5% OCV, 30 ps uncertainty | WNS 0 (placement goal -47 ps) | -218.5 ps at placement, ideal clocks | run 003 | open |
-| Hold at SS and FF, 8 ps uncertainty | 0 | -9.3 ps at FF before the clock tree | run 003 | open (no tree yet) |
-| South link ports | 470 ps in and out | in the SDC; met at placement | run 003 | met at placement |
-| North transport ports | 380 ps | in the SDC; met at placement | run 003 | met at placement |
-| APB ports | 4.0 ns of 10 ns | in the SDC; met at placement | run 003 | met at placement |
-| SLVT share of cells | at most 28% | 22.1% | synthesis of run 003 | met |
-| Starting utilization | 53% of free area | 53.3% of 27,203 um2 | run 003 floorplan | met |
+| FLUSH lookup, every bank | at most 8 cycles | 7 on every bank | `+test=lookup` | met |
+| Setup at SS, 5% OCV, 30 ps uncertainty | WNS 0; -47 ps at placement | -151.7 ps at placement, ideal clocks | run 004 | open |
+| Hold at SS and FF, 8 ps uncertainty | 0 | -9.6 ps at FF before the clock tree | run 004 | open, no tree yet |
+| South link ports | 470 ps in and out | met at placement | run 004 | met at placement |
+| North transport ports | 380 ps | met at placement | run 004 | met at placement |
+| APB ports | 4.0 ns of 10 ns | met at placement | run 004 | met at placement |
+| SLVT share of cells | at most 28% | 22.0% after synthesis, 20.9% placed | run 004 | met |
+| Starting utilization | 53% of free area | 53.2% of 27,755 um2 | run 004 | met |
 | Static IR drop per rail | at most 2.5% | not measured | none | open |
 | Idle-to-load standard-cell power | at most 15% | not measured | none | open |
-| Cell count | planned about 50,000, size check at most 150,000 | 119,577 after synthesis | run 003 | over the plan, within the check |
+| Cell count | planned about 50,000; size check at most 150,000 | 120,741 after synthesis | run 004 | over the plan, within the check |
 
-Figures of the function checks are from `signoff run signoff/pfe.toml --only
-lock,design,bench` and `--only mutants,coverage`; the mutant check catches 29
-of 30 drawn mutants and 15 of 20 in control logic, and coverage is 99.7% of
-lines and 99.2% of branches (both without the two runs added last). Timing
-figures are from the project's own placement report
-(`build/flow/stages/placed_timing.rpt`), not from sign-off, which needs a
-routed layout.
+The bench figures are from `signoff run signoff/pfe.toml --only
+lock,design,bench`. In the CI run of the commit before the run 004 RTL, the
+mutant check caught 27 of 30 mutants over all modules and 15 of 20 in control
+logic, and coverage was 99.8% of lines and 99.2% of branches. Timing figures
+are from the project's own placement report, not from sign-off, which needs a
+routed layout. The outline of run 004 is 257.392 x 162.000 um (41,698 um2);
+it is not frozen yet.
 
 ## What is open
 
-* Placed WNS is -218.5 ps against the goal of -47 ps. The limiting paths are
-  listed in `runs/003_pipeline_macro_pairs.rst` and in `signoff/pending`.
-* Scan chains are not stitched. The flops are scan flops, with each scan
+* Placed WNS is -151.7 ps against the goal of -47 ps, on 56 endpoints. The
+  limiting paths are in `runs/004_registered_spine_paths.rst` and
+  `signoff/pending`.
+* Scan chains are not stitched. Every flop is a scan flop, with its scan
   input tied to its own output until stitching.
-* Clock tree, routing, GDS, IR drop, power and the whole sign-off run are not
-  done.
+* Clock tree, routing, GDS, IR drop, power and the whole sign-off run are
+  not done. Each stands in `signoff/pending`.
 * Flat timing across a hierarchy does not apply: the block is flat.
+* CI takes about 31 minutes against an aim of 20.
 
 ## Layout of the repository
 
