@@ -103,7 +103,7 @@ under `runs/`.
      - serious
      - The `error` status bit is set when a disabled link would have been
        read, and its interval is left unchanged.
-     - `errors`; case `disabled_link`
+     - `errors`; case `disabled_link_kept`
    * - DR-11
      - A read issued before a core reset completes after the drain, on a
        slow host, and matches a new FLUSH of the same context. A re-enabled
@@ -122,7 +122,7 @@ under `runs/`.
      - A failed or timed-out read counts as unproven for rule 2 until its
        restore has entered its bank.
      - `ordering` (error completion followed at once by a FLUSH of the
-       queue); case `restore_race`; message model
+       queue); case `restore_then_flush`; message model
    * - DR-13
      - A core reset of 4 core cycles falls between two `pclk` edges, so the
        APB side of the crossing misses it, and a toggle handshake loses or
@@ -141,3 +141,12 @@ The word widths, the 8,192 intervals in 16 x 256 rows, the macro load at the
 planned rate, 121 of 128 contexts for a context life of about 970 cycles, the
 port budgets against the crossing distances and the pin counts per edge
 (312 south, 70 north, 101 east) were recomputed and hold.
+
+3 Protocol models
+=================
+
+The two protocol models found no counterexample with the rules as the
+specification now states them. Each rule was also removed in turn from a copy
+of a model, and the counterexample that followed became a directed case
+(Masterton-PFE protocol models, section 5). No finding beyond DR-1 to DR-13
+came out of them.

@@ -154,7 +154,7 @@ progress                        a cycle with no input and a ready result
 
 The model has one clock rule with 648 input combinations and one invariant
 besides the assertions. It explored 7,069,646 states with 24,392,986 rules
-fired in 185 s on 15 threads of a shared machine (153 s to 204 s over the
+fired in 185 s on 15 threads of a loaded machine (153 s to 204 s over the
 runs), and no error was found. The margin to the 300 s limit is small, so a
 busier machine can fail the run.
 
