@@ -253,7 +253,7 @@ The following are not covered.
 7 Mutants and coverage
 ======================
 
-The sign-off mutant check of the landing build (`make mutants`) caught 27 of
+The sign-off mutant check of the run 004 RTL (`make mutants`) caught 27 of
 30 mutants drawn over all modules (bar 26) and 15 of 20 in control logic
 (bar 14). Coverage (`make coverage`) is 99.8% of lines and 99.2% of branches.
 The survivors of that draw are listed below with what is known of each.
@@ -274,5 +274,5 @@ Survivor  Mutant                                         Status
 101       a held restore waits for the rule 1 snapshot   only delays the restore
 106       core reset not applied to the crossing's       open: a lost write looks like a
           acknowledge toggle                             correct one in its timing window
-107       a context group's event decode stuck at 1      open, not analysed yet
+108       a context group's event decode stuck at 1      open, not analysed yet
 ========= ============================================== =======================================

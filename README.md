@@ -45,9 +45,9 @@ and the run that gave it.
 | Cell count | planned about 50,000; size check at most 150,000 | 120,741 after synthesis | run 004 | over the plan, within the check |
 
 The bench figures are from `signoff run signoff/pfe.toml --only
-lock,design,bench`. In the CI run of the commit before the run 004 RTL, the
-mutant check caught 27 of 30 mutants over all modules and 15 of 20 in control
-logic, and coverage was 99.8% of lines and 99.2% of branches. Timing figures
+lock,design,bench`. In the CI run of the run 004 RTL, the mutant check
+caught 27 of 30 mutants over all modules and 15 of 20 in control logic, and
+coverage was 99.8% of lines and 99.2% of branches. Timing figures
 are from the project's own placement report, not from sign-off, which needs a
 routed layout. The outline of run 004 is 257.392 x 162.000 um (41,698 um2);
 it is not frozen yet.
@@ -62,7 +62,7 @@ it is not frozen yet.
 * Clock tree, routing, GDS, IR drop, power and the whole sign-off run are
   not done. Each stands in `signoff/pending`.
 * Flat timing across a hierarchy does not apply: the block is flat.
-* CI takes about 31 minutes against an aim of 20.
+* CI takes about 36 minutes against an aim of 20.
 
 ## Layout of the repository
 
