@@ -294,6 +294,12 @@ Distance  Starting value of the younger operation
 5 or more macro read, which already holds the older write
 ========= ================================================================
 
+The macro that holds the head's row is enabled for a read in every cycle in
+which the head is valid and no write uses that macro, whether or not the
+head issues. The issue decision comes from the row compares above and
+arrives too late for the chip enable of the pipeline's farther macro. The
+data of a read is used only when the head issues without folding.
+
 An operation that moves from the merge stage to the write stage writes its
 row only when no younger operation of the same row is in the correct or read
 stage or issues from the queue head in that cycle, because that operation
@@ -579,6 +585,14 @@ ignored. It is not counted as an error and does not clear the parity flag.
 A completion with error on any other read owes a restore, sets the `error`
 status bit and is counted in `COMPLETION_ERRORS`.
 
+The groups apply a completion at the edge after its port register. Each
+group's answer for the completion (read pending, issued after the last
+parity error, timed out) is registered in that cycle, and the eight answers
+are ORed in the next, because the context number fans out to every group.
+The stray and completion error events and the parity flag clear therefore
+leave the tracker two cycles after the port register, from the state that
+the groups saw.
+
 5.4 Timeout
 -----------
 
@@ -642,8 +656,9 @@ request is not reported as read.
 A read counts as issued when it is transferred at its read port. A read
 transferred in the same cycle as a parity event of its link, or one cycle
 later, counts as issued before the event. `parity_clear` is registered, and
-it is held low in a cycle with a parity event of the same link, so the
-crossbar never sees a clear together with a new error.
+it is held low when a parity event of the same link falls in any cycle from
+the completion's port register to the clear, so the crossbar never sees a
+clear together with a new error.
 
 5.8 Return path
 ---------------
@@ -693,8 +708,8 @@ Counter events are counted into a register before they are added, and a
 write to a counter clears it at its own edge. Events of the cycle before the
 write are added after the clear. The tracker registers its stray, timeout
 and completion error events before they leave it, so `STRAY_COMPLETIONS`,
-`TIMEOUTS` and `COMPLETION_ERRORS` count an event one cycle later than the
-other counters. A write to `ECC_INJECT` with `ARM` 0 disarms
+`TIMEOUTS` and `COMPLETION_ERRORS` count an event later than the other
+counters (section 5.3). A write to `ECC_INJECT` with `ARM` 0 disarms
 the hook. An access to an address that is not word-aligned completes with
 `apb_slverr`.
 

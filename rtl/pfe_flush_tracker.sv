@@ -771,20 +771,50 @@ module pfe_flush_tracker
   // Completions during the drain or on a disabled link are dropped.
   assign completion_valid = cpl_valid_q & link_enable & {NUM_LINKS{drain_done}};
 
-  logic [NUM_LINKS-1:0] completion_timed_out;
+  // Each group's answer for the completion is registered before the answers
+  // are combined, because the context number fans out to all eight groups.
+  // The events therefore leave one cycle after the groups apply the
+  // completion, from the state that the groups saw.
+  logic [NUM_GROUPS-1:0][NUM_LINKS-1:0] group_pending_q;
+  logic [NUM_GROUPS-1:0][NUM_LINKS-1:0] group_after_q;
+  logic [NUM_GROUPS-1:0][NUM_LINKS-1:0] group_timed_out_q;
+  logic [NUM_LINKS-1:0]                 expire_match_q;
+  logic [NUM_LINKS-1:0]                 answer_cpl_q;
+  logic [NUM_LINKS-1:0]                 answer_valid_q;
+  logic [NUM_LINKS-1:0]                 answer_error_q;
+  logic [NUM_LINKS-1:0]                 answer_clean_q;
 
-  // Every use is qualified by completion_valid.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      answer_cpl_q   <= '0;
+      answer_valid_q <= '0;
+    end else begin
+      answer_cpl_q   <= cpl_valid_q;
+      answer_valid_q <= completion_valid;
+    end
+  end
+
+  // Parity events of the completion's cycle and the one before have not
+  // reached the groups' after flags
+  always_ff @(posedge clk) begin
+    group_pending_q   <= group_completion_pending;
+    group_after_q     <= group_completion_after;
+    group_timed_out_q <= group_completion_timed_out;
+    answer_error_q    <= cpl_error_q;
+    answer_clean_q    <= ~parity_event_q & ~parity_event;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      expire_match_q[link] <= expire_valid_q && (expire_context_q == cpl_context_q[link]);
+    end
+  end
+
   always_comb begin
     completion_pending   = '0;
     completion_after     = '0;
-    completion_timed_out = '0;
+    completion_late      = expire_match_q;
     for (int group = 0; group < NUM_GROUPS; group++) begin
-      completion_pending   = completion_pending | group_completion_pending[group];
-      completion_after     = completion_after | group_completion_after[group];
-      completion_timed_out = completion_timed_out | group_completion_timed_out[group];
-    end
-    for (int link = 0; link < NUM_LINKS; link++) begin
-      completion_late[link] = completion_timed_out[link] | (expire_valid_q && expire_context_q == cpl_context_q[link]);
+      completion_pending = completion_pending | group_pending_q[group];
+      completion_after   = completion_after | group_after_q[group];
+      completion_late    = completion_late | group_timed_out_q[group];
     end
   end
 
@@ -793,16 +823,16 @@ module pfe_flush_tracker
       stray_event            <= '0;
       completion_error_event <= '0;
     end else begin
-      stray_event            <= cpl_valid_q & ~(completion_valid & completion_pending);
-      completion_error_event <= completion_valid & completion_pending & ~completion_late & cpl_error_q;
+      stray_event            <= answer_cpl_q & ~(answer_valid_q & completion_pending);
+      completion_error_event <= answer_valid_q & completion_pending & ~completion_late & answer_error_q;
     end
   end
 
   // A good completion clears the parity flag only for a read issued after the
-  // last parity error. Errors in this cycle or not yet seen by the groups
+  // last parity error. Errors from the completion's cycle up to the clear
   // hold the flag.
-  assign clear_candidate = completion_valid & completion_pending & ~completion_late & ~cpl_error_q
-                         & completion_after & ~parity_event_q & ~parity_event;
+  assign clear_candidate = answer_valid_q & completion_pending & ~completion_late & ~answer_error_q
+                         & completion_after & answer_clean_q & ~parity_event;
 
   always_ff @(posedge clk) begin
     if (reset) begin

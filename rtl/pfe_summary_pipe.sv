@@ -347,13 +347,16 @@ module pfe_summary_pipe
   logic [MACROS_PER_PIPE-1:0][WORD_BITS-1:0] macro_data;
   logic [WORD_BITS-1:0]                      read_word;
 
+  // The head's macro is read whenever the head is valid, also in a cycle in
+  // which it folds or waits, because the issue decision arrives too late for
+  // the far macro's chip enable. Only a read at issue is used.
   for (genvar m = 0; m < MACROS_PER_PIPE; m++) begin : g_macro
     logic write_here;
     logic read_here;
 
     assign write_here = write_store
                      && (write_all_macros || (macro_of(write_row) == (SELECT_BITS + 1)'(m)));
-    assign read_here  = read_now && (macro_of(head.row) == (SELECT_BITS + 1)'(m));
+    assign read_here  = head_valid && (macro_of(head.row) == (SELECT_BITS + 1)'(m));
 
     pfe_sram_sp256x64 u_sram (
       .clk          (gated_clk),
