@@ -31,7 +31,7 @@ include model/model.mk
 
 include flow/flow.mk
 
-early: place
+early: $(PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out $(BUILD)/signoff/early
 
 # ------------------------------------------------------------------------------

@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 SYNTH_DB   := $(FLOW_BUILD)/orfs/results/asap7/pfe/base/1_synth.odb
 STAGE_DIR  := $(FLOW_BUILD)/stages
-PLACED_ODB := $(STAGE_DIR)/5_global.odb
+PLACED_ODB := $(STAGE_DIR)/5_stitched.odb
 export STAGE_DIR
 
 # Each stage runs as an openroad script in the ORFS environment
@@ -69,9 +69,15 @@ place: $(STAGE_DIR)/5_global.odb
 $(STAGE_DIR)/5_global.odb: $(STAGE_DIR)/4_scan.odb $(FLOW_DIR)/place.tcl
 	$(call stage,place)
 
+# ------------------------------------------------------------------------------
+# Scan stitching and detailed placement
+# ------------------------------------------------------------------------------
+
+include $(FLOW_DIR)/scan.mk
+
 detail: $(STAGE_DIR)/6_placed.odb
 
-$(STAGE_DIR)/6_placed.odb: $(STAGE_DIR)/5_global.odb $(FLOW_DIR)/detail.tcl $(FLOW_DIR)/timing_report.tcl
+$(STAGE_DIR)/6_placed.odb: $(STITCHED_ODB) $(FLOW_DIR)/detail.tcl $(FLOW_DIR)/timing_report.tcl
 	$(call stage,detail)
 
 images: $(STAGE_DIR)/6_placed.odb $(FLOW_DIR)/images.py $(FLOW_DIR)/unit_boxes.tcl
@@ -82,7 +88,7 @@ images: $(STAGE_DIR)/6_placed.odb $(FLOW_DIR)/images.py $(FLOW_DIR)/unit_boxes.t
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-flow-ci: place check-floorplan flow-damage
+flow-ci: stitch check-floorplan flow-damage
 
 # The check must pass on the design, and fail on the damaged copy with its own
 # verdict rather than a crash
