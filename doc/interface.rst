@@ -63,7 +63,7 @@ Port                         Dir    Width Clock Function
 ============================ ====== ===== ===== =================================
 
 In functional mode `scan_en` and `test_mode` are 0. In the RTL `scan_out` is
-tied to 0, and the chains are stitched after synthesis.
+tied to 0, and the chains are stitched after global placement.
 
 3 Data formats
 ==============

@@ -201,6 +201,31 @@ setup to be seen there. With margin for the phase between the clocks, both
 minimums are 4 `pclk` cycles (40 ns). `presetn` at that length gives the core
 side of the crossing 42 `clk` cycles, far more than it needs.
 
+4.5 Scan
+--------
+
+Every flip-flop is a scan flip-flop (`SDFH`, which has only an inverted
+output, so each chain inverts at every stage). The flip-flops of synthesis
+are replaced by their scan versions after the power grid, and the chains are
+stitched by location after global placement. Each chain holds the flip-flops
+of one clock, and no flip-flop is left off. A synchronizer's first stage is
+always followed on its chain by its own second stage, so that it feeds no
+other flip-flop. The chains of run 005 are listed below.
+
+========= ======= ============ ==================================
+Chain     Clock   Flip-flops   Order
+========= ======= ============ ==================================
+0 to 6    `clk`   2,227-2,228  seven horizontal strips, north to
+                               south, each walked west and back
+                               east so both ends lie at the east
+                               edge
+7         `pclk`  88           APB side of the crossing and the
+                               `pclk` synchronizers
+========= ======= ============ ==================================
+
+In shift mode `test_mode` takes both resets straight from their pins and
+holds every clock gate open through `scan_en`.
+
 5 Sizes and margins
 ===================
 
@@ -292,7 +317,8 @@ stages after it carry the operation to the write-back without a stall. The
 tracker holds 39 flip-flops for each of its 128 contexts, where the plan
 counted the queue number and pending-link mask only. Both figures stay within
 the 150,000 cells that the size check allows. The timing fixes of runs 002 to
-004 added registers again, and the netlist of run 004 has 120,741 cells.
+004 added registers again, and the netlist of run 004 has 120,741 cells. The
+registers of run 005 replaced some logic, and its netlist has 119,846.
 
 7 Floorplan
 ===========
@@ -302,19 +328,20 @@ the 150,000 cells that the size check allows. The timing fixes of runs 002 to
 
 The outline is derived from the synthesized cell area at 53% of the area
 left free by the macros and their halos, near 1.6:1, with the long edges north
-and south. The derivation for the netlist of run 004 is given below.
+and south. The derivation for the netlist of run 005 is given below.
 
 =================================== ===============
 Item                                Figure
 =================================== ===============
-standard-cell area after synthesis  14,764 um2
+cells after synthesis               119,846
+standard-cell area after synthesis  14,732 um2
 macros with 1.08 um halos           12,987 um2
-core area, 14,764 / 0.53 + 12,987   40,844 um2
-core                                255.232 x 159.840 um (1.60:1)
-die, with 1.08 um margins           257.392 x 162.000 um
-die area                            41,698 um2
-free row area                       27,755 um2
-starting utilization                53.2%
+core area, 14,732 / 0.53 + 12,987   40,782 um2
+core                                253.504 x 159.840 um (1.59:1)
+die, with 1.08 um margins           255.664 x 162.000 um
+die area                            41,418 um2
+free row area                       27,479 um2
+starting utilization                53.6%
 =================================== ===============
 
 The core width is rounded to whole streets on the 0.432 um macro grid and the

@@ -248,7 +248,8 @@ The following are not covered.
 * `STATUS` is read during the sweep and after it, but a bank whose own sweep
   flag rose early is not seen at the ports, because every bank ends its sweep
   in the same cycle.
-* Scan shift is not simulated by this testbench.
+* Scan shift is not simulated by this testbench. A separate shift
+  simulation of the stitched netlist (`make scan-shift`) covers the chains.
 
 7 Mutants and coverage
 ======================
