@@ -30,6 +30,7 @@ include model/model.mk
 # ------------------------------------------------------------------------------
 
 include flow/flow.mk
+include scripts/checks.mk
 
 early: $(PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out $(BUILD)/signoff/early
@@ -44,6 +45,7 @@ ci:
 
 ci-function:
 	$(MAKE) bench
+	$(MAKE) check-lookup check-lookup-bad check-idle-power-bad SIGNOFF_OUT=$(abspath $(BUILD))/signoff/bench
 	$(MAKE) mutants
 	$(MAKE) coverage
 
@@ -51,5 +53,11 @@ ci-layout:
 	$(MAKE) flow-ci
 	$(MAKE) early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+# Every check runs, whatever the verdict of those before it, and the target
+# fails if any of them failed
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/pfe || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

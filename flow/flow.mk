@@ -106,3 +106,9 @@ flow-damage: $(PLACED_ODB)
 	PFE_ROOT=$(PFE_ROOT) PLACED_ODB=$(PLACED_ODB) \
 	  $(ORFS) run RUN_SCRIPT=$(PFE_ROOT)/tests/cases/flow_damage.tcl RUN_LOG_NAME_STEM=flow_damage
 	grep -q "^flow_damage: PASS" $(FLOW_BUILD)/orfs/logs/asap7/pfe/base/flow_damage.log
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ------------------------------------------------------------------------------
+
+include $(FLOW_DIR)/backend.mk

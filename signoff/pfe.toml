@@ -5,6 +5,11 @@
 include = "signoff/pfe.limits.toml"
 design  = "design.json"
 
+# The workload's load window; the idle-to-load power ratio runs the power
+# check again with -D window=idle
+[vars]
+window = "load"
+
 [files]
 synth = "build/flow/orfs/results/asap7/pfe/base/1_2_yosys.v"
 odb   = "build/flow/stages/final.odb"
@@ -94,5 +99,5 @@ reason = "scan flops replace the synthesized flops after synthesis, and the chai
 
 [power]
 mode    = "func"
-from_ns = "load_start_ns"
-to_ns   = "load_end_ns"
+from_ns = "${window}_start_ns"
+to_ns   = "${window}_end_ns"
