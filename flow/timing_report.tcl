@@ -1,15 +1,50 @@
 # ==============================================================================
-# timing_report.tcl       Placed setup timing at SS by unit
+# timing_report.tcl       Stage timing summary and worst paths by unit
 # ==============================================================================
 
+if {![info exists timing_basis]} {
+  set timing_basis "ideal clocks, placement parasitics"
+}
 set channel [open $report w]
 set digits 1
 
-puts $channel "Setup at the slow corner, ideal clocks, placement parasitics"
-puts $channel [format "WNS %.1f ps  TNS %.1f ps  hold WNS at the fast corner %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
-  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]] \
-  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+# ------------------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------------------
+
+puts $channel "Timing with $timing_basis"
+puts $channel ""
+puts $channel [format "%-14s %10s %12s" Check "WNS ps" "TNS ps"]
+foreach {check corner side} {"setup slow" slow max "hold slow" slow min "hold fast" fast min} {
+  set scene [sta::find_scene $corner]
+  puts $channel [format "%-14s %10.1f %12.1f" $check \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+}
+
+# Cells without fill, taps and macros, their SLVT share, and the core's
+# utilization by cells, taps and macros
+set block [ord::get_db_block]
+set cells 0
+set slvt 0
+set used_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![regexp {^(FILLER|DECAP)} $name]} {
+    set used_area [expr {$used_area + [$master getWidth] * double([$master getHeight])}]
+  }
+  if {[$master isBlock] || [$master getType] ni {CORE CORE_FEEDTHRU CORE_TIEHIGH CORE_TIELOW} ||
+      [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+  incr cells
+  if {[string match *_SL $name]} {
+    incr slvt
+  }
+}
+set core [$block getCoreArea]
+puts $channel ""
+puts $channel [format "Cells %d, SLVT %.1f%%, utilization %.1f%%" $cells [expr {100.0 * $slvt / max($cells, 1)}] \
+  [expr {100.0 * $used_area / ([$core dx] * double([$core dy]))}]]
 
 # ------------------------------------------------------------------------------
 # Worst endpoint of each unit
@@ -65,3 +100,8 @@ foreach unit [dict keys $worst] {
     report_checks -path_delay max -scenes slow -to $end -fields {fanout cap slew} -digits $digits >> $report
   }
 }
+
+report_checks -path_delay min -scenes slow -group_path_count 5 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits $digits >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits $digits >> $report

@@ -1,0 +1,84 @@
+# ==============================================================================
+# backend.mk              Clock tree, routing, final database and GDS
+# ==============================================================================
+
+.PHONY: cts groute droute route final gds views
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+cts: $(STAGE_DIR)/7_cts.odb
+
+$(STAGE_DIR)/7_cts.odb: $(STAGE_DIR)/6_placed.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/timing_report.tcl
+	$(call stage,cts)
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+groute: $(STAGE_DIR)/8_grt.odb
+
+$(STAGE_DIR)/8_grt.odb: $(STAGE_DIR)/7_cts.odb $(FLOW_DIR)/groute.tcl
+	$(call stage,groute)
+
+droute: $(STAGE_DIR)/9_route.odb
+
+$(STAGE_DIR)/9_route.odb: $(STAGE_DIR)/8_grt.odb $(FLOW_DIR)/droute.tcl
+	$(call stage,droute)
+
+route: droute
+
+# ------------------------------------------------------------------------------
+# Final database and GDS
+# ------------------------------------------------------------------------------
+
+final: $(STAGE_DIR)/final.odb
+
+$(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def $(STAGE_DIR)/final.v &: $(STAGE_DIR)/9_route.odb $(FLOW_DIR)/final.tcl
+	$(call stage,final)
+
+gds: $(STAGE_DIR)/final.gds
+
+# The technology file names its LEFs relative to the DEF's folder, so it is
+# generated for STAGE_DIR. Streamed against another folder, the GDS would lose
+# its vias with only a warning.
+GDS_TECH_DIR := $(STAGE_DIR)/klayout
+
+$(STAGE_DIR)/final.gds: $(STAGE_DIR)/final.def
+	$(ORFS) do-klayout_tech do-klayout OBJECTS_DIR=$(GDS_TECH_DIR) RESULTS_DIR=$(STAGE_DIR)
+	gds_files="$$($(ORFS) print-GDS_FILES | sed -n 's/^GDS_FILES: //p')"; \
+	allow_empty="$$($(ORFS) print-GDS_ALLOW_EMPTY | sed -n 's/^GDS_ALLOW_EMPTY: //p')"; \
+	test -n "$$gds_files"; \
+	GDS_ALLOW_EMPTY="$$allow_empty" klayout -zz \
+	  -rd design_name=pfe \
+	  -rd in_def=$< \
+	  -rd in_files="$$gds_files" \
+	  -rd seal_file= \
+	  -rd layer_map= \
+	  -rd tech_file=$(GDS_TECH_DIR)/klayout.lyt \
+	  -rd out_file=$@.partial \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(STAGE_DIR)/gds.log; \
+	test "$${PIPESTATUS[0]}" -eq 0
+	! grep -q "WARNING\|ERROR" $(STAGE_DIR)/gds.log || { grep "WARNING\|ERROR" $(STAGE_DIR)/gds.log | grep -v "GDS_ALLOW_EMPTY"; false; } || true
+	mv $@.partial $@
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS_DIR := $(STAGE_DIR)/views
+
+views: $(VIEWS_DIR)/pfe_slow.lib $(VIEWS_DIR)/pfe_fast.lib $(VIEWS_DIR)/pfe.v $(VIEWS_DIR)/pfe_func.sdc
+
+# One session a corner
+$(VIEWS_DIR)/pfe_%.lib: $(STAGE_DIR)/final.odb $(FLOW_DIR)/views.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$* CORNERS=$*
+
+$(VIEWS_DIR)/pfe.v: $(STAGE_DIR)/final.v
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/pfe_func.sdc: $(PFE_ROOT)/constraints/pfe_func.sdc $(PFE_ROOT)/constraints/pfe_shift.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp $(PFE_ROOT)/constraints/pfe_func.sdc $(PFE_ROOT)/constraints/pfe_shift.sdc $(VIEWS_DIR)
