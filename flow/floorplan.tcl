@@ -214,6 +214,13 @@ proc place_edge_pins {names edge layer_name first last} {
   }
   set pitch [expr {[$layer getPitch] / double($dbu)}]
 
+  # The size is given as x and y, so an east pin on the horizontal M4 is
+  # long in x
+  set size [list $width $length]
+  if {$edge eq "east"} {
+    set size [list $length $width]
+  }
+
   set step [expr {($last - $first) / [llength $names]}]
   set index 0
   foreach name $names {
@@ -225,7 +232,7 @@ proc place_edge_pins {names edge layer_name first last} {
       east  { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
     }
     place_pin -pin_name $name -layer $layer_name -location $location \
-      -pin_size [list $width $length] -force_to_die_boundary -placed_status
+      -pin_size $size -force_to_die_boundary -placed_status
     incr index
   }
 }
