@@ -50,8 +50,18 @@ global_placement {*}$timing_driven -routability_driven \
 # Electrical repair
 # ------------------------------------------------------------------------------
 
+# The functional SDC holds scan_en and test_mode by case analysis, and
+# repair_design leaves a constant net alone, so scan_en would reach all 15,700
+# scan flops on one wire. Their constants are lifted for the repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+set scan_enable_pins [llength [[[ord::get_db_block] findNet scan_en] getITerms]]
+if {$scan_enable_pins > 64} {
+  utl::error FLW 31 "scan_en still drives $scan_enable_pins pins"
+}
 
 check_macros
 connect_supplies
