@@ -45,12 +45,16 @@ set antenna_nets [check_antennas -report_file [stage_path droute_antennas.rpt]]
 
 utl::info FLW 61 "$violations routing violations, $unrouted unrouted nets, $antenna_nets antenna nets"
 
-# The database is written before extraction, which drops the router's patches
-if {$violations || $unrouted || $antenna_nets} {
-  write_db [stage_path 9_route_failed.odb]
-  utl::error FLW 62 "routing is not clean"
+# The database is written before extraction, which drops the router's
+# patches. Violations and antenna nets are left to sign-off's routing check,
+# so that a dirty route still reaches the GDS, but an unrouted net stops here.
+if {$unrouted} {
+  utl::error FLW 62 "$unrouted nets are not routed"
 }
 write_db [stage_path 9_route.odb]
+if {$violations || $antenna_nets} {
+  utl::warn FLW 63 "routing is not clean: $violations violations, $antenna_nets antenna nets"
+}
 
 # ------------------------------------------------------------------------------
 # Routed timing
