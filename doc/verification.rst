@@ -93,7 +93,11 @@ Run                              Coverage
                                  a write after it has counted. Two single errors and one double
                                  error go into each of the 16 summary macros, at `BIT` values
                                  spread over the word, and each is checked in the status, the
-                                 counters and the all-dirty row that follows.
+                                 counters and the all-dirty row that follows. A stray
+                                 completion on every context of every link, half with the error
+                                 bit. Good completions on link 1 from 4 cycles before to 8
+                                 cycles after a later parity error, which must leave the flag
+                                 set.
 `+test=resets ...`               DR-5 and DR-6, register reset values, each reset alone and both
                                  together, at 4 `pclk` cycles and longer, in each phase of an APB
                                  write, with accesses in the first cycle after each reset. Core
@@ -112,7 +116,10 @@ Run                              Coverage
                                  contexts hold reads issued before them, which must leave the
                                  flags set. 192 FLUSHes at the full port rate, each with a failed
                                  or timed-out read, and a second FLUSH of each range that must
-                                 find it restored.
+                                 find it restored. 128 FLUSHes on silent links with `TIMEOUT`
+                                 100 take every context and time out on every link, so
+                                 `TIMEOUTS` must read 512, and late completions, half with the
+                                 error bit, must free the contexts without being counted.
 ================================ ===============================================================
 
 The runs print the following figures.
@@ -254,26 +261,35 @@ The following are not covered.
 7 Mutants and coverage
 ======================
 
-The sign-off mutant check of the run 004 RTL (`make mutants`) caught 27 of
-30 mutants drawn over all modules (bar 26) and 15 of 20 in control logic
-(bar 14). Coverage (`make coverage`) is 99.8% of lines and 99.2% of branches.
-The survivors of that draw are listed below with what is known of each.
+The sign-off mutant check of the run 005 RTL caught 29 of 30 mutants drawn
+over all modules (bar 26) and 15 of 20 in control logic (bar 14). Mutants 18
+(a context group's expiry pending mask), 21 (one context's pending bit in the
+completion select) and 26 (the parity hold of the registered completion
+answer) are caught by directed checks of the `contexts` and `errors` runs.
+Coverage (`make coverage`) is 99.8% of lines and 99.2% of branches (run 004
+RTL). The survivors are listed below with the reason that none of them shows
+at the ports.
 
 ========= ============================================== =======================================
-Survivor  Mutant                                         Status
+Survivor  Mutant                                         Reason
 ========= ============================================== =======================================
-15        one bank's sweep-done stuck at 1 in the AND    not observable at the ports: every
-          that feeds `STATUS`                            bank ends its sweep in the same cycle
-18        one bit of a context group's expiry pending    open: a timeout whose pending read is
-          mask stuck at 0                                on link 2 of a context in group 7
-                                                         needs a directed test
-21        one context's pending bit stuck at 1 in the    open: a completion that arrives for a
-          completion select                              context in group 4 with no read
-                                                         pending on link 0 needs a test
-98, 99    write squash and write-store reset in the      redundant macro writes, not observable
-          summary pipeline                               at the ports
-101       a held restore waits for the rule 1 snapshot   only delays the restore
-106       core reset not applied to the crossing's       open: a lost write looks like a
-          acknowledge toggle                             correct one in its timing window
-108       a context group's event decode stuck at 1      open, not analysed yet
+15        one bank's sweep-done stuck at 1 in the AND    every bank ends its sweep in the same
+          that feeds `STATUS`                            cycle
+99, 100   write squash and write-store reset in the      redundant macro writes
+          summary pipeline
+102       a held restore waits for the rule 1 snapshot   only delays the restore
+107       core reset not applied to the crossing's       the APB side is reset two `pclk` edges
+          acknowledge toggle                             after `rst_n` falls, before a toggle
+                                                         can pass its synchronizer, and the
+                                                         crossing reset then clears it; the
+                                                         access is repeated after the reset
+109       a context group's event decode stuck at 1 in   the group's registers reload their own
+          its clock-gate enable                          values, and a read pending on a
+                                                         disabled link retires one cycle
+                                                         earlier, within the 16 cycles allowed
 ========= ============================================== =======================================
+
+The reason for 107 was also checked in a simulation outside the testbench,
+with a register access at 60 positions around a core reset pulse, which gave
+the same data with and without the mutant. The reason for 109 was not
+simulated beyond the passing runs.

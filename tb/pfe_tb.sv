@@ -2153,6 +2153,46 @@ module pfe_tb;
     wait_flush(id, 4000);
     flush_and_wait(q + 5, 0, 50, 7'h02, 7'h7F);
     flush_and_wait(q + 5, 0, 50, 7'h00, 7'h7F);
+
+    // Good completions from 4 cycles before to 8 cycles after a parity
+    // error that follows their read. The flag must end up set at every
+    // distance.
+    clean_queue(q + 6);
+    clean_queue(q + 7);
+    for (int offset = -4; offset <= 8; offset++) begin
+      int read_index = -1;
+      completion_t c;
+      set_reply(1, 2, 1);
+      send_record(1, q + 6, 80, 0, 1'b0);
+      wait_cycles(30);
+      reads_before = reads_total[1];
+      id = send_flush(q + 6, 80, 0, 7'h02, 7'h7F);
+      while (reads_total[1] == reads_before) @(posedge clk);
+      for (int r = read_count - 1; r >= 0 && read_index < 0; r--) if (reads[r].link == 1) read_index = r;
+      wait_cycles(8);
+      c.due = edge_count + 6 + offset;
+      c.read_index = read_index;
+      c.context_id = 7'(reads[read_index].context_id);
+      c.error = 1'b0;
+      completion_insert(1, c);
+      wait_cycles(4);
+      send_record(1, q, 30, 0, 1'b1);
+      wait_flush(id, 4000);
+      wait_cycles(20);
+      if (last_record_edge[1] + offset != reads[read_index].t_cpl) begin
+        fail($sformatf("stimulus: completion at edge %0d, parity error at edge %0d, wanted %0d apart",
+                       reads[read_index].t_cpl, last_record_edge[1], offset));
+      end
+      register_read(ADDR_STATUS, value);
+      if (value[7:4] != 4'b0010) begin
+        fail($sformatf("STATUS parity flags %b after a good completion %0d cycles from a later parity error",
+                       value[7:4], offset));
+      end
+      set_reply(1, 0, 16);
+      flush_and_wait(q + 7, 0, 50, 7'h02, 7'h7F);
+      register_read(ADDR_STATUS, value);
+      if (value[7:4] != 0) fail($sformatf("STATUS parity flags %b after a good read issued after the error", value[7:4]));
+    end
     set_reply(1, 0, 16);
   endtask
 
@@ -2215,6 +2255,19 @@ module pfe_tb;
     check_counter(ADDR_STRAY_COMPLETIONS, stray_expected, "STRAY_COMPLETIONS");
     register_write(ADDR_STRAY_COMPLETIONS, 0);
     check_counter(ADDR_STRAY_COMPLETIONS, 0, "STRAY_COMPLETIONS after a write");
+
+    // Stray completions for every context and link
+    register_write(ADDR_COMPLETION_ERRORS, 0);
+    for (int link = 0; link < LINKS; link++) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (outstanding[link][c] >= 0) fail($sformatf("stimulus: link %0d context %0d has a read pending", link, c));
+        else inject_completion(link, c, c[0] ^ link[0]);
+      end
+    end
+    wait_idle(2000);
+    check_counter(ADDR_STRAY_COMPLETIONS, CONTEXTS * LINKS, "STRAY_COMPLETIONS after one for every context and link");
+    check_counter(ADDR_COMPLETION_ERRORS, 0, "COMPLETION_ERRORS after stray completions");
+    register_write(ADDR_STRAY_COMPLETIONS, 0);
   endtask
 
   // A silent link holds contexts until it is disabled
@@ -2688,6 +2741,54 @@ module pfe_tb;
     wait_all(ids, 8000);
   endtask
 
+  // Silent links keep every timed-out context allocated, so all 128 contexts
+  // are taken and each one times out with a read pending on every link.
+  task automatic contexts_silent_timeouts();
+    int ids [$];
+    int first_read = read_count;
+    bit [CONTEXTS-1:0] seen [LINKS];
+    int late [$];
+
+    wait_idle(4000);
+    register_write(ADDR_TIMEOUT, 100);
+    register_write(ADDR_TIMEOUTS, 0);
+    register_write(ADDR_COMPLETION_ERRORS, 0);
+    set_reply_all(2, 1);
+    for (int i = 0; i < CONTEXTS; i++) ids.push_back(send_flush(1024 + i, 0, WHOLE, 7'h1F, 7'h7F));
+    wait_all(ids, 6000);
+
+    for (int link = 0; link < LINKS; link++) seen[link] = '0;
+    for (int r = first_read; r < read_count; r++) seen[reads[r].link][reads[r].context_id] = 1'b1;
+    for (int link = 0; link < LINKS; link++) begin
+      if (seen[link] != '1) begin
+        fail($sformatf("stimulus: link %0d reads named contexts %h, wanted all 128", link, seen[link]));
+      end
+    end
+    check_counter(ADDR_TIMEOUTS, CONTEXTS * LINKS, "TIMEOUTS after every context timed out on every link");
+
+    // Late completions, half with the error bit
+    for (int link = 0; link < LINKS; link++) begin
+      late.delete();
+      for (int c = 0; c < CONTEXTS; c++) if (outstanding[link][c] >= 0) late.push_back(outstanding[link][c]);
+      if (late.size() != CONTEXTS) fail($sformatf("%0d reads pending on link %0d, expected 128", late.size(), link));
+      foreach (late[i]) begin
+        completion_t c;
+        c.due = edge_count + 1 + i;
+        c.read_index = late[i];
+        c.context_id = 7'(reads[late[i]].context_id);
+        c.error = i[0];
+        completion_insert(link, c);
+      end
+    end
+    set_reply_all(0, 16);
+    wait_idle(4000);
+    check_counter(ADDR_STRAY_COMPLETIONS, stray_expected, "STRAY_COMPLETIONS after late completions on every context");
+    check_counter(ADDR_TIMEOUTS, CONTEXTS * LINKS, "TIMEOUTS after late completions");
+    check_counter(ADDR_COMPLETION_ERRORS, 0, "COMPLETION_ERRORS after late completions with error");
+    register_write(ADDR_TIMEOUT, TIMEOUT_RESET);
+    flush_and_wait(1024, 0, WHOLE, 7'h0F, 7'h7F);
+  endtask
+
   task automatic run_contexts();
     start_up(100);
     strict_force = 1'b1;
@@ -2695,6 +2796,7 @@ module pfe_tb;
     contexts_held_acknowledgments();
     contexts_parity_flags();
     contexts_restores();
+    contexts_silent_timeouts();
     final_checks();
   endtask
 
