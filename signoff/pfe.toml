@@ -38,6 +38,19 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 6
 
+# The specification gives the scan ports no functional budget. The SDC gives
+# chains 0 to 6 the link ports' 470 ps and chain 7 the APB ports' 4.0 ns, so
+# 470 ps holds for all of them.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.470]
+
 # The tester drives and strobes every port at 40% of the shift period
 [[timing.port]]
 name      = "*"
