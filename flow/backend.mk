@@ -49,7 +49,7 @@ $(STAGE_DIR)/final.gds: $(STAGE_DIR)/final.def
 	$(ORFS) do-klayout_tech do-klayout OBJECTS_DIR=$(GDS_TECH_DIR) RESULTS_DIR=$(STAGE_DIR)
 	gds_files="$$($(ORFS) print-GDS_FILES | sed -n 's/^GDS_FILES: //p')"; \
 	allow_empty="$$($(ORFS) print-GDS_ALLOW_EMPTY | sed -n 's/^GDS_ALLOW_EMPTY: //p')"; \
-	test -n "$$gds_files"; \
+	test -n "$$gds_files" && \
 	GDS_ALLOW_EMPTY="$$allow_empty" klayout -zz \
 	  -rd design_name=pfe \
 	  -rd in_def=$< \
@@ -57,11 +57,11 @@ $(STAGE_DIR)/final.gds: $(STAGE_DIR)/final.def
 	  -rd seal_file= \
 	  -rd layer_map= \
 	  -rd tech_file=$(GDS_TECH_DIR)/klayout.lyt \
-	  -rd out_file=$@.partial \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(STAGE_DIR)/gds.log; \
-	test "$${PIPESTATUS[0]}" -eq 0
-	! grep -q "WARNING\|ERROR" $(STAGE_DIR)/gds.log || { grep "WARNING\|ERROR" $(STAGE_DIR)/gds.log | grep -v "GDS_ALLOW_EMPTY"; false; } || true
-	mv $@.partial $@
+	  -rd out_file=$(STAGE_DIR)/final_partial.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(STAGE_DIR)/gds.log 2>&1 \
+	  || { cat $(STAGE_DIR)/gds.log; false; }
+	! grep "Cannot determine routing layers" $(STAGE_DIR)/gds.log
+	mv $(STAGE_DIR)/final_partial.gds $@
 
 # ------------------------------------------------------------------------------
 # Hand-off views

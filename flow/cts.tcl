@@ -109,6 +109,7 @@ foreach pin [get_pins -of_objects $macros] {
     $iterm disconnect
   }
 }
+# 16 summary macros with one clock pin, the context macro with two
 if {[llength $macro_clocks] != 18} {
   utl::error FLW 42 "[llength $macro_clocks] SRAM clock pins found, 18 expected"
 }
@@ -117,9 +118,10 @@ if {[llength $macro_clocks] != 18} {
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The platform's clock wire estimate is close to M2's resistance, while the
-# tree routes on M4 to M7. The non-default rule is left off because repair
-# after the tree stops with ODB-0445 on rule-bearing nets.
+# The platform's clock wire estimate (51 ohm/um) is above every routing
+# layer's, while the tree routes on M4 to M7, so M5's values are used. The
+# non-default rule is left off because repair after the tree stops with
+# ODB-0445 on nets that carry one.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -buf_list BUFx12f_ASAP7_75t_L \
@@ -128,12 +130,10 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
-# Each SRAM gets a buffer of its own, fed two levels above the leaf buffer of
-# its root that lies nearest its pin. A macro clock pin loads as much as 50
-# flip-flops, and hung on a leaf net it was clocked 100 ps after its
-# registers. One level up it still came late, at the far end of a wide net.
-# Two levels up it leads its registers a little, which eases the 50 ps hold
-# at its inputs and gives its read path the time.
+# Each SRAM gets a buffer of its own, fed two levels above the leaf buffer
+# nearest its pin. A macro clock pin loads as much as 50 flip-flops, and on a
+# leaf net it arrived about 100 ps after its registers. Fed from two levels
+# up, it leads them slightly, which also eases the 50 ps hold at its inputs.
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set index 0
 foreach entry $macro_clocks {
@@ -227,8 +227,7 @@ report_clock_skew -hold -scenes fast
 
 repair_timing -setup -setup_margin 0 -max_passes 10
 
-# The SRAM inputs need about 50 ps of hold at every corner, so most of the
-# hold buffers land on the macro input nets
+# Hold at both corners, with a margin for the routed parasitics
 repair_timing -hold -hold_margin 15
 
 detailed_placement

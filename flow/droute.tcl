@@ -20,6 +20,11 @@ set drc_report [stage_path droute_drc.rpt]
 file delete $drc_report
 detailed_route -output_drc $drc_report -verbose 1
 
+# The database is written before extraction, which drops the router's
+# patches, and before the checks, since check_antennas can run for most of an
+# hour on a net with thousands of pins
+write_db [stage_path 9_route.odb]
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -45,13 +50,12 @@ set antenna_nets [check_antennas -report_file [stage_path droute_antennas.rpt]]
 
 utl::info FLW 61 "$violations routing violations, $unrouted unrouted nets, $antenna_nets antenna nets"
 
-# The database is written before extraction, which drops the router's
-# patches. Violations and antenna nets are left to sign-off's routing check,
-# so that a dirty route still reaches the GDS, but an unrouted net stops here.
+# Violations and antenna nets are left to sign-off's routing check, so that a
+# dirty route still reaches the GDS, but an unrouted net stops here
 if {$unrouted} {
+  file rename -force [stage_path 9_route.odb] [stage_path 9_route_failed.odb]
   utl::error FLW 62 "$unrouted nets are not routed"
 }
-write_db [stage_path 9_route.odb]
 if {$violations || $antenna_nets} {
   utl::warn FLW 63 "routing is not clean: $violations violations, $antenna_nets antenna nets"
 }

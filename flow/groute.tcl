@@ -56,6 +56,8 @@ connect_supplies
 # Antennas
 # ------------------------------------------------------------------------------
 
+# The kit's LEF gives no antenna rules and no diode cell, so with this PDK
+# the repair only reports GRT-0246
 repair_antennas -iterations 3 -ratio_margin 10
 check_placement -verbose
 

@@ -46,6 +46,10 @@ puts $channel ""
 puts $channel [format "Cells %d, SLVT %.1f%%, utilization %.1f%%" $cells [expr {100.0 * $slvt / max($cells, 1)}] \
   [expr {100.0 * $used_area / ([$core dx] * double([$core dy]))}]]
 
+# The fanout count is left out, since it crashes OpenSTA on this netlist
+puts $channel [format "Pins over the slew limit %d, over the capacitance limit %d" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
 # ------------------------------------------------------------------------------
 # Worst endpoint of each unit
 # ------------------------------------------------------------------------------
