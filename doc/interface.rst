@@ -62,8 +62,11 @@ Port                         Dir    Width Clock Function
 `scan_out`                   out    8     --    scan chain outputs
 ============================ ====== ===== ===== =================================
 
-In functional mode `scan_en` and `test_mode` are 0. In the RTL `scan_out` is
-tied to 0, and the chains are stitched after global placement.
+In functional mode `scan_en` and `test_mode` are 0. The chains are stitched
+after global placement, so in the RTL `scan_out` is tied to 0, while in the
+netlist each `scan_out` bit follows the inverted output of the last flip-flop
+of its chain. Its value in functional mode is therefore not defined and must
+not be used.
 
 3 Data formats
 ==============
