@@ -82,9 +82,9 @@ reason = "asynchronous reset pins, each taken through a two-stage reset synchron
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "presetn"]
+from   = ["rst_n"]
 modes  = ["shift"]
-reason = "test mode takes both resets straight from their pins, which the tester holds during shift"
+reason = "test mode takes the core reset straight from its pin, which the tester holds during shift"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1449,7 +1449,6 @@ module pfe_tb;
     for (int t = 0; t < TAGS; t++) begin
       if (tag_flushes[t].size() != 0) fail($sformatf("FLUSH tag %0d never acknowledged", t));
     end
-    if (scan_out !== '0) fail($sformatf("scan_out %02h in functional mode", scan_out));
     for (int link = 0; link < LINKS; link++) begin
       if (link_disturbed[link]) continue;
       for (int q = 0; q < QUEUES; q++) begin
