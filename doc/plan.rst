@@ -347,7 +347,8 @@ starting utilization                53.6%
 The core width is rounded to whole streets on the 0.432 um macro grid and the
 height to whole 2.16 um row pairs, so the figures move by less than a row
 from one netlist to the next. The outline is fixed at RTL freeze through
-`CORE_WIDTH` and `CORE_HEIGHT`.
+`CORE_WIDTH` and `CORE_HEIGHT`. The outline of run 005 (die 255.664 x
+162.000 um, 41,418 um2) is the one proposed for the freeze.
 
 7.2 Macros
 ----------

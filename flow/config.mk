@@ -72,6 +72,10 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+# Setup margin of the repair at global route (ps). Extraction after detailed
+# routing took back 43 ps of the global route's estimate in run 005.
+export GROUTE_SETUP_MARGIN ?= 45
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------

@@ -26,7 +26,7 @@ export STAGE_DIR
 # Each stage runs as an openroad script in the ORFS environment
 stage = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 
-.PHONY: synth floorplan pdn scan place detail images flow-ci check-floorplan flow-damage
+.PHONY: synth floorplan pdn scan place detail images layout-image flow-ci check-floorplan flow-damage
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -83,6 +83,9 @@ $(STAGE_DIR)/6_placed.odb: $(STITCHED_ODB) $(FLOW_DIR)/detail.tcl $(FLOW_DIR)/ti
 images: $(STAGE_DIR)/6_placed.odb $(FLOW_DIR)/images.py $(FLOW_DIR)/unit_boxes.tcl
 	STAGE_DIR=$(STAGE_DIR) openroad -exit -no_init -no_splash $(FLOW_DIR)/unit_boxes.tcl
 	STAGE_DIR=$(STAGE_DIR) klayout -zz -r $(FLOW_DIR)/images.py
+
+layout-image: $(STAGE_DIR)/final.gds $(FLOW_DIR)/gds_image.py
+	STAGE_DIR=$(STAGE_DIR) klayout -zz -r $(FLOW_DIR)/gds_image.py
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -42,7 +42,9 @@ report_worst_slack -min
 # ------------------------------------------------------------------------------
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -max_passes 10
+# The margin allows for the setup that detailed routing takes back from the
+# global route's estimate
+repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -max_passes 10
 repair_timing -hold -hold_margin 15
 
 global_route -start_incremental

@@ -3,10 +3,11 @@ Masterton-PFE run log
 ======================
 
 The table lists every run that reached a stage of the flow. Timing is at the
-SS corner with 5% derate, 10% on the macros and 30 ps setup uncertainty, with
-ideal clocks and placement parasitics. Hold is at the FF corner before the
-clock tree. No run has reached global routing, so overflow and DRC counts do
-not exist yet.
+SS corner with 5% derate, 10% on the macros and 30 ps setup uncertainty. Up
+to run 004 it is with ideal clocks and placement parasitics, and hold is at
+the FF corner before the clock tree. Run 005 is the first routed run: its
+timing is from the whole sign-off run, with propagated clocks and extracted
+parasitics, and its overflow is that of global route.
 
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) Overflow   DRC        Cell area
@@ -20,8 +21,12 @@ Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) 
                                 setup repair
 004    registered spine paths   placement and -151.7       -2.6       -9.6      --         --         14,764 um2
                                 setup repair
+005    registered completion    routed, GDS,  -42.4        -0.45      +3.7      0          0          14,732 um2
+       answers, early macro     whole
+       read, scan stitched      sign-off
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 
 The cell area is the standard-cell area after synthesis, without the macros.
 Records of the runs that decided something are in this folder
-(`001_sizing.rst`, `002_first_placement.rst`, `003_pipeline_macro_pairs.rst`, `004_registered_spine_paths.rst`).
+(`001_sizing.rst`, `002_first_placement.rst`, `003_pipeline_macro_pairs.rst`,
+`004_registered_spine_paths.rst`, `005_first_full_pass.rst`).

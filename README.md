@@ -8,20 +8,26 @@ once every read has completed. It is one flat ASAP7 block with 16 summary
 macros (`fakeram_256x64`) and one context macro (`fakeregfile_128x64`), built
 for 1.0625 GHz (0.941 ns) at SS 0.63 V 100 C.
 
-![Placed design, coloured by unit](runs/004_placed_units.png)
+![Routed layout of run 005](runs/005_routed_layout.png)
 
-The picture is the placed design of run 004: summary pipelines of links 0 and 1
-in blue and of links 2 and 3 in green, each in the street between its two
-macros (grey), the flush tracker in red around the context macro, ingress in
-yellow, return path in orange, crossbars in cyan and registers in violet.
+The picture is the routed layout of run 005 (M2 blue, M3 cyan, M4 green, M5
+yellow, M6 orange, M7 red, supply straps on M8 and M9 grey). The 16 summary
+macros stand in a north and a south row, each pipeline in the street between
+its two macros, and the flush tracker with its context macro in the centre.
+`runs/005_placed_units.png` shows the placement coloured by unit.
 
 ## Status
 
-The design is **not signed off**. It is at the trial-netlist stage: full-size
-RTL, testbench, protocol models, constraints and the flow through detailed
-placement. Clock tree, routing, GDS and the whole sign-off run are not done
-yet, and placed setup timing misses its goal. The figures come from the
-commit that added run 004 to `runs/runs.rst`.
+The design is **not signed off**. Run 005 is its first pass through every
+stage to GDS, and the first whole sign-off run (`signoff run
+signoff/pfe.toml`) read its routed database and GDS. That run ended in
+SIGNOFF FAIL. Setup at SS misses by 42.4 ps, seven pins miss the slew limit,
+and every item that still fails stands in `signoff/pending` with its figure
+and cause. The testbench, mutants, coverage, equivalence, the RTL
+comparison, structure, placement, macros, grid, routing, clocks, port skew,
+parasitics, corners, DRC and LVS had nothing to report beyond the pending
+rows of the earlier stages, which have since been removed. The outline is
+proposed for the RTL freeze but is not frozen yet.
 
 ## Targets
 
@@ -30,39 +36,42 @@ and the run that gave it.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Records per cycle, sustained | at least 2.0 | 3.390 | `+test=throughput` | met |
-| Cycles per FLUSH | at most 8.0 | 8.0 | `+test=throughput` | met |
-| FLUSH lookup, every bank | at most 8 cycles | 7 on every bank | `+test=lookup` | met |
-| Setup at SS, 5% OCV, 30 ps uncertainty | WNS 0; -47 ps at placement | -151.7 ps at placement, ideal clocks | run 004 | open |
-| Hold at SS and FF, 8 ps uncertainty | 0 | -9.6 ps at FF before the clock tree | run 004 | open, no tree yet |
-| South link ports | 470 ps in and out | met at placement | run 004 | met at placement |
-| North transport ports | 380 ps | met at placement | run 004 | met at placement |
-| APB ports | 4.0 ns of 10 ns | met at placement | run 004 | met at placement |
-| SLVT share of cells | at most 28% | 22.0% after synthesis, 20.9% placed | run 004 | met |
-| Starting utilization | 53% of free area | 53.2% of 27,755 um2 | run 004 | met |
-| Static IR drop per rail | at most 2.5% | not measured | none | open |
-| Idle-to-load standard-cell power | at most 15% | not measured | none | open |
-| Cell count | planned about 50,000; size check at most 150,000 | 120,741 after synthesis | run 004 | over the plan, within the check |
+| Records per cycle, sustained | at least 2.0 | 3.390 | `+test=throughput`, run 005 RTL | met |
+| Cycles per FLUSH | at most 8.0 | 8.0 | `+test=throughput`, run 005 RTL | met |
+| FLUSH lookup, every bank | at most 8 cycles | 7 on every bank (`check_lookup`) | `+test=lookup`, run 005 RTL | met |
+| Setup at SS, 5% OCV, 30 ps uncertainty | WNS 0 | -42.4 ps on 39 endpoints, sign-off | run 005 | open |
+| Hold at SS and FF, 8 ps uncertainty | 0 | met, +3.7 ps at FF in sign-off | run 005 | met |
+| South link ports | 470 ps in and out | met, sign-off | run 005 | met |
+| North transport ports | 380 ps | met, sign-off | run 005 | met |
+| APB ports | 4.0 ns of 10 ns | met, sign-off | run 005 | met |
+| SLVT share of cells | at most 28% | 22.3% of 129,851 logic cells (`check_slvt`) | run 005 | met |
+| Starting utilization | 53% of free area | 53.6% of 27,479 um2 | run 005 | met |
+| Static IR drop per rail | at most 2.5% | 2.32% (16.3 mV), both rails fed over their M9 pins | run 005 | met |
+| Idle-to-load standard-cell power | at most 15% | 22.4% (6.58 mW idle over 29.41 mW load) | run 005 | open |
+| Cell count | planned about 50,000; size check at most 150,000 | 119,846 after synthesis, 129,851 routed | run 005 | over the plan, within the check |
 
 The bench figures are from `signoff run signoff/pfe.toml --only
-lock,design,bench`. In the CI run of the run 004 RTL, the mutant check
-caught 27 of 30 mutants over all modules and 15 of 20 in control logic, and
-coverage was 99.8% of lines and 99.2% of branches. Timing figures
-are from the project's own placement report, not from sign-off, which needs a
-routed layout. The outline of run 004 is 257.392 x 162.000 um (41,698 um2);
-it is not frozen yet.
+lock,design,bench`. In the whole sign-off run of run 005 the mutant check
+caught 29 of 30 mutants over all modules and 15 of 20 in control logic, and
+coverage was 99.8% of lines and 99.2% of branches. The scan shift simulation
+(`make scan-shift`) passed all eight chains (15,683 flip-flops) of the final
+netlist, and the four-state simulation (`check_xstate`) found no unknown
+control output after reset. Figures that touch the SRAMs rest on their
+typical-only timing views and are estimates.
 
 ## What is open
 
-* Placed WNS is -151.7 ps against the goal of -47 ps, on 56 endpoints. The
-  limiting paths are in `runs/004_registered_spine_paths.rst` and
-  `signoff/pending`.
-* Scan chains are not stitched. Every flop is a scan flop, with its scan
-  input tied to its own output until stitching.
-* Clock tree, routing, GDS, IR drop, power and the whole sign-off run are
-  not done. Each stands in `signoff/pending`.
+* Setup misses by 42.4 ps at SS on 39 endpoints, led by the tracker's
+  restore context register. Global route estimated these paths 43 ps
+  better than extraction, so the repair at that stage had no margin.
+  `runs/005_first_full_pass.rst` gives the paths and the next fix.
+* Seven pins in the tracker miss the 320 ps slew limit by up to 25 ps.
+* `runs/signoff.csv` is not written yet, so the record check is open.
+* The outline is not frozen. The proposal is in `doc/plan.rst` section 7.1.
 * Flat timing across a hierarchy does not apply: the block is flat.
-* CI takes about 36 minutes against an aim of 20.
+* The SDCs do not limit clock-path slew, so no clock-pin slew script is
+  needed. Sign-off measured a clock slew of 33 ps.
+* CI takes about 32 minutes against an aim of 20.
 
 ## Layout of the repository
 
@@ -70,12 +79,12 @@ it is not frozen yet.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `sim/` | simulation models of the macros and the clock-gate cell |
-| `tb/` | top-level testbench |
+| `tb/` | top-level testbench, scan shift and four-state benches |
 | `model/` | Murphi protocol models, Python reference model and case generator |
 | `tests/cases/` | directed cases (generated), flow and floorplan bad inputs |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | ORFS settings and the project's Tcl stages |
-| `scripts/` | floorplan and scan check |
+| `scripts/` | floorplan check, scan shift simulation, four-state simulation, SLVT, lookup and idle-power checks |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, microarchitecture, review, verification, models |
 | `runs/` | run table, run records and pictures |
@@ -84,18 +93,21 @@ it is not frozen yet.
 
 The project needs the `signoff` command (the project's sign-off tool), Verilator
 5, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts with the ASAP7
-platform, KLayout and Python 3. `make model` also needs rumur (Debian package).
+platform, KLayout, Icarus Verilog and Python 3. `make model` also needs rumur
+(Debian package).
 
 | Command | What it does |
 |---|---|
 | `make bench` | `signoff run signoff/pfe.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | the mutant and coverage checks |
 | `make model` | both Murphi models and the reference model's self-test |
-| `make synth floorplan pdn scan place detail images` | the flow stages, each saving its database under `build/flow/stages/` |
+| `make synth floorplan pdn scan place stitch detail cts groute droute final gds` | the flow stages, each saving its database under `build/flow/stages/` |
+| `make views` | hand-off views: Liberty and SPEF by corner, abstract LEF, netlist and SDC |
+| `make scan-shift`, `make own-checks` | the scan shift simulation and the project's other checks on the final files |
 | `make flow-ci` | the flow through global placement, the floorplan check and the flow's bad-input test |
 | `make early` | `signoff run signoff/pfe.toml --early` on the placed database |
 | `make ci` | what CI runs: `.ci/run` calls it |
-| `make signoff` | `signoff run signoff/pfe.toml`, every check |
+| `make signoff` | the flow to GDS, then `signoff run signoff/pfe.toml` (every check), the scan shift simulation and the project's own checks |
 
 `build/` may be a link to a folder elsewhere; every result rebuilds from the
 committed files.
