@@ -7,7 +7,8 @@ SS corner with 5% derate, 10% on the macros and 30 ps setup uncertainty. Up
 to run 004 it is with ideal clocks and placement parasitics, and hold is at
 the FF corner before the clock tree. Run 005 is the first routed run: its
 timing is from the whole sign-off run, with propagated clocks and extracted
-parasitics, and its overflow is that of global route.
+parasitics, and its overflow is that of global route. Run 006 repeats the
+routing of run 005 with a setup margin at global route.
 
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) Overflow   DRC        Cell area
@@ -24,9 +25,16 @@ Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) 
 005    registered completion    routed, GDS,  -42.4        -0.45      +3.7      0          0          14,732 um2
        answers, early macro     whole
        read, scan stitched      sign-off
+006    as 005                   routed with   -2.0         -0.002     +4.5      0          0          14,732 um2
+                                45 ps margin,
+                                whole
+                                sign-off
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 
 The cell area is the standard-cell area after synthesis, without the macros.
+`signoff.csv` holds the main figures of run 006 for the record check. It is
+written by `signoff run signoff/pfe.toml --record`.
 Records of the runs that decided something are in this folder
 (`001_sizing.rst`, `002_first_placement.rst`, `003_pipeline_macro_pairs.rst`,
-`004_registered_spine_paths.rst`, `005_first_full_pass.rst`).
+`004_registered_spine_paths.rst`, `005_first_full_pass.rst`,
+`006_global_route_margin.rst`).

@@ -1,0 +1,29 @@
+name,figure,value
+pfe,bench_cycles_per_flush,8
+pfe,bench_idle_end_ns,11630
+pfe,bench_idle_start_ns,9748
+pfe,bench_load_end_ns,8790
+pfe,bench_load_start_ns,3415
+pfe,bench_lookup_cycles,7
+pfe,bench_lookup_cycles_bank0,7
+pfe,bench_lookup_cycles_bank1,7
+pfe,bench_lookup_cycles_bank2,7
+pfe,bench_lookup_cycles_bank3,7
+pfe,bench_lookup_cycles_bank4,7
+pfe,bench_lookup_cycles_bank5,7
+pfe,bench_lookup_cycles_bank6,7
+pfe,bench_lookup_cycles_bank7,7
+pfe,bench_records_per_cycle,3.39
+pfe,cell_area_um2,17197.2
+pfe,core_area_um2,40515.6
+pfe,die_area_um2,41417.6
+pfe,excepted_endpoints,5972
+pfe,exceptions,20
+pfe,hold_slack_ns,0.004506
+pfe,max_delays_ns,10.941
+pfe,period_ns,0.941
+pfe,power_mw,85.4447
+pfe,setup_slack_ns,-0.002049
+pfe,synth_cells,119829
+pfe,timed_endpoints,65613
+pfe,wire_length_um,821892
