@@ -293,3 +293,28 @@ The reason for 107 was also checked in a simulation outside the testbench,
 with a register access at 60 positions around a core reset pulse, which gave
 the same data with and without the mutant. The reason for 109 was not
 simulated beyond the passing runs.
+
+8 Checks outside the sign-off command
+=====================================
+
+The project's own scripts cover the targets that the sign-off command does
+not measure. `make signoff` runs them on the final files after the whole
+sign-off run, and each was seen to fail on a damaged input. Their results on
+run 006 are listed below.
+
+====================== ================================================ ======= ============
+Script                 Check                                            Limit   Run 006
+====================== ================================================ ======= ============
+`scan_shift.py`        random bits shifted through all eight chains of  --      pass, 15,683
+                       the final netlist in Verilator, with each                flip-flops
+                       chain's length and inversion
+`check_xstate.py`      four-state Icarus run of the final netlist from  --      pass
+                       unknown flip-flops through both resets at 40
+                       ns, no unknown control output in any cycle after
+`check_slvt.py`        SLVT share of the logic cells of the final       28%     22.4%
+                       database
+`check_lookup.py`      lookup latency of every bank from the lookup     8       7
+                       run
+`check_idle_power.py`  standard-cell power over the workload's idle     15%     22.4% (fail)
+                       window against its load window
+====================== ================================================ ======= ============
