@@ -444,9 +444,15 @@ while the lookup is loaded no more than 10 records after its snapshot was
 taken. A snapshot taken later than the FLUSH transfer is also safe, because
 it only makes the lookup observe more records.
 
-The crossbar has no clock gate. Its spine register must take a lookup in the
-cycle that it is offered, so it runs on the free-running clock with the
-crossbar's other flip-flops.
+The crossbar's operation registers, the holding register and the four bank
+output registers (about 310 flip-flops of each crossbar), are behind one
+clock gate. They load only for an operation in hand, so the gate's enable is
+the OR of the flip-flops that offer one: the two records' `in_valid`, the
+tracker's `spine_valid` and the crossbar's own `spine_held`. It is not a
+look-ahead: the spine register must take a lookup in the cycle that it is
+offered, and all four terms are flip-flop outputs, which leaves the gate the
+whole cycle. The counts, flags, arbitration state and the output valid bits
+stay on the free-running clock.
 
 A record with bad parity is taken from its FIFO head without a bank, counted
 in the dispatch count, and sets the link's parity flag at that edge. It
@@ -682,6 +688,14 @@ cycles. The `sequence` field counts requests transferred at
 the port since the core reset, and a withdrawn request is not counted. The
 eight queue entries of a link are written only behind the queue's clock
 gate, whose registered enable is high while the link has an entry reserved.
+A second gate of each link covers its reserved and occupied counts and its
+queue pointers. Its registered enable is high while an entry is reserved or
+occupied, and `reserve_taken` opens it in the cycle of a new reservation;
+the counts and pointers change in no other cycle, because a report follows a
+reservation, a transfer needs an occupied entry, and a disable changes
+nothing while the queue is empty. The port register and the sequence count
+drive the read port and stay on the free-running clock, so that the port
+registers keep one clock path.
 
 5.9 Registers and crossing
 --------------------------
@@ -712,6 +726,14 @@ and completion error events before they leave it, so `STRAY_COMPLETIONS`,
 counters (section 5.3). A write to `ECC_INJECT` with `ARM` 0 disarms
 the hook. An access to an address that is not word-aligned completes with
 `apb_slverr`.
+
+The counter totals are behind a clock gate whose enable is high while a
+registered event count is not zero (a flip-flop set from the same events as
+the counts), on a parity event, during an access and in reset; a total
+changes in no other cycle. The core side's access and reply words are behind
+a gate that is open while the synchronized request differs from the
+acknowledge toggle or an access is pending, which are the only cycles in
+which they load.
 
 5.10 Reset distribution
 -----------------------

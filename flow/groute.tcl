@@ -41,11 +41,16 @@ report_worst_slack -min
 # Repair on routed parasitics
 # ------------------------------------------------------------------------------
 
-repair_design -slew_margin 10 -cap_margin 10
+# Detailed routing raised slews by up to 21% over the global route's
+# estimate in run 006 (a 64 um net on an INVx1 reached 349 ps against 320 ps),
+# so the slew and capacitance margins are 25%, and the electrical repair runs
+# again after the timing repair, whose hold buffers and resizing it follows.
+repair_design -slew_margin 25 -cap_margin 25
 # The margin allows for the setup that detailed routing takes back from the
 # global route's estimate
 repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -max_passes 10
 repair_timing -hold -hold_margin 15
+repair_design -slew_margin 25 -cap_margin 25
 
 global_route -start_incremental
 detailed_placement

@@ -518,6 +518,7 @@ module pfe
     .apb_slverr      (apb_slverr),
     .clk             (clk),
     .reset           (register_reset),
+    .scan_en         (scan_en),
     .access          (access),
     .access_write    (access_write),
     .access_address  (access_address),
@@ -529,6 +530,7 @@ module pfe
   pfe_apb_regs u_registers (
     .clk                    (clk),
     .reset                  (register_reset),
+    .scan_en                (scan_en),
     .access                 (access),
     .access_write           (access_write),
     .access_address         (access_address),

@@ -7,6 +7,7 @@ module pfe_apb_regs
 (
   input  logic                      clk,
   input  logic                      reset,
+  input  logic                      scan_en,
 
   // Access from the crossing
   input  logic                      access,
@@ -183,13 +184,36 @@ module pfe_apb_regs
     end
   end
 
+  // Clock gate of the totals. A total changes only when its registered
+  // count is not zero, on a parity event, on a clearing write or in reset.
+  // counts_pending is registered from the same events as the counts, so it
+  // is set exactly when some count is not zero. parity_event comes from
+  // flops, and access is a flop output gated by the reset flops.
+  logic counts_pending;
+  logic totals_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      counts_pending <= 1'b0;
+    end else begin
+      counts_pending <= (|ecc_corrected) | (|ecc_uncorrected) | (|stray_event) | (|timeout_event) | (|completion_error_event);
+    end
+  end
+
+  pfe_clock_gate u_totals_gate (
+    .clk         (clk),
+    .enable      (counts_pending | (|parity_event) | access | reset),
+    .test_enable (scan_en),
+    .gated_clk   (totals_clk)
+  );
+
   logic [15:0] ecc_corrected_total;
   logic [15:0] ecc_uncorrected_total;
   logic [15:0] stray_total;
   logic [15:0] timeout_total;
   logic [15:0] completion_error_total;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge totals_clk) begin
     if (reset || (write_ok && select_ecc_corrected)) begin
       ecc_corrected_total <= '0;
     end else begin
@@ -197,7 +221,7 @@ module pfe_apb_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge totals_clk) begin
     if (reset || (write_ok && select_ecc_uncorrected)) begin
       ecc_uncorrected_total <= '0;
     end else begin
@@ -205,7 +229,7 @@ module pfe_apb_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge totals_clk) begin
     if (reset || (write_ok && select_stray)) begin
       stray_total <= '0;
     end else begin
@@ -213,7 +237,7 @@ module pfe_apb_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge totals_clk) begin
     if (reset || (write_ok && select_timeouts)) begin
       timeout_total <= '0;
     end else begin
@@ -221,7 +245,7 @@ module pfe_apb_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge totals_clk) begin
     if (reset || (write_ok && select_completion_errors)) begin
       completion_error_total <= '0;
     end else begin
@@ -232,7 +256,7 @@ module pfe_apb_regs
   // Parity errors, one 8-bit count for each link
   logic [NUM_LINKS-1:0][7:0] parity_total;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge totals_clk) begin
     for (int link = 0; link < NUM_LINKS; link++) begin
       if (reset || (write_ok && select_parity_errors)) begin
         parity_total[link] <= '0;

@@ -19,6 +19,7 @@ module pfe_cdc (
   // Core side
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   output logic        access,
   output logic        access_write,
   output logic [11:0] access_address,
@@ -143,8 +144,21 @@ module pfe_cdc (
     end
   end
 
+  // Clock gate of the access and reply words. The access word loads only
+  // while a synchronized request differs from the acknowledge toggle, and
+  // the reply word only while pending is set, so an OR of those flops opens
+  // the gate in every cycle in which either word loads.
+  logic word_clk;
+
+  pfe_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      ((request_seen ^ acknowledge_toggle) | pending),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
   // Held request, taken once the toggle has been synchronized
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (!crossing_reset && !reset && !pending && request_seen != acknowledge_toggle) begin
       access_write   <= held_write;
       access_address <= held_address;
@@ -155,7 +169,7 @@ module pfe_cdc (
   assign access = pending & ~reset & ~crossing_reset;
 
   // Reply, held until the next access
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (access) begin
       reply_rdata <= access_rdata;
       reply_error <= access_error;

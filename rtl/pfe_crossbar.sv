@@ -178,7 +178,30 @@ module pfe_crossbar
     end
   end
 
-  always_ff @(posedge clk) begin
+  // ---------------------------------------------------------------------------
+  // Clock gate of the operation registers
+  // ---------------------------------------------------------------------------
+
+  // The holding register and the bank output registers below load only for
+  // an operation in hand: the holding register on spine_load, which needs
+  // spine_valid, and a bank output register on offer_valid, which needs a
+  // record (in_valid) or a spine operation (spine_valid or spine_held). The
+  // gate is open whenever any of these flops is set, so no load is lost, and
+  // it is shut only in cycles in which no register behind it changes. The
+  // enable is an OR of four flop outputs.
+  logic operation_clk;
+  logic operation_in_hand;
+
+  assign operation_in_hand = in_valid[0] | in_valid[1] | spine_valid | spine_held;
+
+  pfe_clock_gate u_operation_gate (
+    .clk         (clk),
+    .enable      (operation_in_hand),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk) begin
     if (spine_load) begin
       spine_held_kind     <= spine_kind;
       spine_held_context  <= spine_context;
@@ -260,7 +283,7 @@ module pfe_crossbar
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operation_clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (room[b] && spine_wins[b]) begin
         bank_op_kind[b]    <= current_kind;

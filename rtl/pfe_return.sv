@@ -202,7 +202,34 @@ module pfe_return
       end
     end
 
+    // Clock gate of the queue counts and pointers. The counts change only
+    // on a reservation (reserve_taken), a report (granted, which follows a
+    // reservation), a transfer (which needs an occupied entry) or a disable
+    // (which clears counts that are then already zero if nothing is held).
+    // The pointers move only on a write or a load, or are set equal on a
+    // disable, which changes nothing while the queue is empty. queue_busy is
+    // registered from the next counts, so the gate is open in every cycle
+    // in which an entry is reserved or occupied, and reserve_taken opens it
+    // in the cycle of a new reservation.
+    logic queue_busy;
+    logic queue_clk;
+
     always_ff @(posedge clk) begin
+      if (reset) begin
+        queue_busy <= 1'b1;
+      end else begin
+        queue_busy <= (reserved_next != '0) | (occupied_next != '0);
+      end
+    end
+
+    pfe_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (queue_busy | reserve_taken | reset),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
       if (reset) begin
         reserved <= '0;
         occupied <= '0;
@@ -215,7 +242,7 @@ module pfe_return
     assign reserve_room[link] = 5'(reserved) + 5'(reserve_taken) + 5'(occupied) < 5'(DEPTH);
 
     // Pointers; a disabled link withdraws every request it holds
-    always_ff @(posedge clk) begin
+    always_ff @(posedge queue_clk) begin
       if (reset) begin
         write_pointer <= '0;
         read_pointer  <= '0;
