@@ -10,7 +10,7 @@
 
 cts: $(STAGE_DIR)/7_cts.odb
 
-$(STAGE_DIR)/7_cts.odb: $(STAGE_DIR)/6_placed.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/timing_report.tcl
+$(STAGE_DIR)/7_cts.odb: $(STAGE_DIR)/6_placed.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/port_skew.tcl $(FLOW_DIR)/timing_report.tcl
 	$(call stage,cts)
 
 # ------------------------------------------------------------------------------
@@ -24,7 +24,7 @@ $(STAGE_DIR)/8_grt.odb: $(STAGE_DIR)/7_cts.odb $(FLOW_DIR)/groute.tcl
 
 droute: $(STAGE_DIR)/9_route.odb
 
-$(STAGE_DIR)/9_route.odb: $(STAGE_DIR)/8_grt.odb $(FLOW_DIR)/droute.tcl
+$(STAGE_DIR)/9_route.odb: $(STAGE_DIR)/8_grt.odb $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/port_skew.tcl
 	$(call stage,droute)
 
 route: droute

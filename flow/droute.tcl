@@ -78,6 +78,9 @@ set report [stage_path droute_timing.rpt]
 set timing_basis "propagated clocks, extracted parasitics"
 source [file join [file dirname [info script]] timing_report.tcl]
 
+source [file join [file dirname [info script]] port_skew.tcl]
+report_port_skew [port_registers clk] "routed, extracted parasitics"
+
 report_clock_skew -setup -digits 1 > [stage_path droute_clock.rpt]
 report_clock_skew -hold -digits 1 >> [stage_path droute_clock.rpt]
 report_clock_latency -digits 1 >> [stage_path droute_clock.rpt]
