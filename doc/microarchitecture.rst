@@ -763,3 +763,52 @@ lengths of the interface specification (section 9.3) still hold, because a
 copy delays both edges of the reset alike. Every clock gate enable of a unit
 is held high by the unit's own copy. In test mode each copy passes `rst_n`
 straight through, like the common synchronizer.
+
+5.11 Clock gating in the tracker
+--------------------------------
+
+Apart from the context registers of each group, the tracker gates every
+register that stands still while no context is live and no event arrives.
+An enable is high at every edge at which a register behind it could change,
+so the registers hold the same values as on the free-running clock. Each
+enable is a flip-flop, or an OR of a registered look-ahead with valid flags
+taken straight from flip-flops, so no port, arbiter or wide compare reaches a
+gate. Every enable also takes the tracker's reset. The gates are listed
+below.
+
+================= =========================== ===============================
+Gate              Registers                   Enable
+================= =========================== ===============================
+`u_pick_gate`     candidate picks and retire  a context of the group live, or
+(each group)      request of the group        allocated at this edge
+                                              (`active`, registered)
+`u_engine_gate`   next free context, restore  a context live at this edge or
+                  and acknowledgment engines  one of the two before (from
+                  without their port          the groups' `active` and the
+                  registers, expiry, timeout  allocation flag, registered)
+                  events
+`u_spine_gate`    spine registers,            FLUSH port register, restore
+                  allocation event            send state or a spine register
+                                              valid after the edge
+                                              (registered)
+`u_event_gate`    registered reports, issued  report, read port register or
+                  reads and parity events,    parity event valid in this
+                  parity answer               cycle or the one before
+`u_answer_gate`   completion answers, stray   completion port register or
+                  and error events, parity    expiry valid in this cycle, or
+                  clear                       an answer or a group gate
+                                              enable in the cycle before
+`u_drain_gate`    drain count and flag        drain not ended
+================= =========================== ===============================
+
+The enable of `u_engine_gate` rests on the engines acting only for a live
+context. A read is pending, and a restore owed, only while its context is
+live, and the free pick and then `next_free` settle within two edges after
+the last context is freed.
+
+The port registers, the tick counter with the epoch, and the reset
+synchronizer stay on the free-running clock. The FLUSH and completion port
+registers load on their ports' valid, which is too late for a gate, and the
+acknowledgment port registers keep the clock path of the block's other port
+registers. The tick counter runs in every cycle, so that a later FLUSH times
+out in the same cycle as without gating (5.4).

@@ -155,12 +155,24 @@ an acknowledge toggle with the read data crosses back the same way.
 
 A clock gate (`ICGx2_ASAP7_75t_L` in `pfe_clock_gate`) sits near the root of
 each gated group: one per summary pipeline with its macro, one per ingress
-port, one per read-request queue, and one per group of 16 tracker contexts.
-Each enable is a registered look-ahead that opens the gate one cycle before
-work reaches the group. Every enable is held high while the synchronized core
-reset is asserted, because the flip-flops use synchronous resets (ASAP7 scan
-flops have no asynchronous clear) and need clock edges. The gate's test
-enable is `scan_en`.
+port, two per read-request queue (the entries; the counts and pointers), two
+per group of 16 tracker contexts (the context registers and the candidate
+picks), five for the tracker's own registers, one per crossbar for its
+operation registers, one for the counter totals and one for the access and
+reply words of the register crossing: 45 in all. Each enable is a registered
+look-ahead that opens the gate one cycle before work reaches the group, or
+an OR of valid flags taken straight from flip-flops, or both, and is true in
+every cycle in which a register behind the gate loads. Every enable is held
+high while the synchronized core reset is asserted, because the flip-flops
+use synchronous resets (ASAP7 scan flops have no asynchronous clear) and
+need clock edges. The gate's test enable is `scan_en`.
+
+With no traffic, the gates leave on the free-running clock only the port
+registers, the timeout tick counter, the reset synchronizers, control
+registers and the flags that open the gates. Run 006, with 24 gates, still
+clocked 2,219 flip-flops in the workload's idle window and measured an idle
+standard-cell power of 22.4% of the load figure against the 15% cap; the
+gates added after it cover about 1,500 of those flip-flops.
 
 4.3 Resets
 ----------

@@ -486,6 +486,7 @@ module pfe
     .report_ecc             (report_ecc),
     .issue_valid            (issue_valid),
     .issue_context          (issue_context),
+    .read_valid             (read_valid),
     .parity_event           (parity_event),
     .parity_clear           (parity_clear),
     .stray_event            (stray_event),

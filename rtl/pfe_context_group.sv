@@ -66,6 +66,10 @@ module pfe_context_group
   output logic [1:0]                              report_timed_out,
   output logic [NUM_LINKS-1:0]                    restore_owed,
 
+  // Clock gate state for the tracker
+  output logic                                    active,
+  output logic                                    updating,
+
   // Lowest candidate of the group, registered
   output logic                                    expire_any,
   output logic [3:0]                              expire_index,
@@ -208,7 +212,7 @@ module pfe_context_group
   end
 
   // ---------------------------------------------------------------------------
-  // Clock gate
+  // Clock gates
   // ---------------------------------------------------------------------------
 
   function automatic logic in_group(input logic valid, input logic [CONTEXT_BITS-1:0] number);
@@ -219,6 +223,7 @@ module pfe_context_group
   logic retire_request;
   logic event_here;
   logic gated_clk;
+  logic pick_clk;
 
   always_comb begin
     retire_waiting = 1'b0;
@@ -227,7 +232,7 @@ module pfe_context_group
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pick_clk) begin
     if (reset) begin
       retire_request <= 1'b1;
     end else begin
@@ -253,11 +258,36 @@ module pfe_context_group
     end
   end
 
+  assign updating = retire_request | event_here | reset;
+
   pfe_clock_gate u_gate (
     .clk         (clk),
-    .enable      (retire_request | event_here | reset),
+    .enable      (updating),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
+  );
+
+  // Pick gate, for the candidate picks and the retire request. Their inputs
+  // that move without a group event (the epoch, an expiry taken, a pending
+  // read on a disabled link) act only through a live context, and a read is
+  // pending only on a live context. With no context live before this edge
+  // or the one before, every pick and the request load the same constant at
+  // both edges ({0, 0}, {0, 0}, {1, 0} and 0), so the gate may stay closed.
+  // `active` holds the live contexts before the last edge and, through the
+  // allocation, after it. Its reset term opens the first edge after reset.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      active <= 1'b1;
+    end else begin
+      active <= (|live) | in_group(alloc_valid, alloc_context);
+    end
+  end
+
+  pfe_clock_gate u_pick_gate (
+    .clk         (clk),
+    .enable      (active | reset),
+    .test_enable (scan_en),
+    .gated_clk   (pick_clk)
   );
 
   // ---------------------------------------------------------------------------
@@ -362,8 +392,6 @@ module pfe_context_group
   // Candidate picks
   // ---------------------------------------------------------------------------
 
-  // These registers run on the free clock, because the epoch moves and the
-  // picks are taken without a group event.
   function automatic logic [4:0] lowest(input logic [SIZE-1:0] bits);
     logic [3:0] index;
     index = '0;
@@ -387,7 +415,7 @@ module pfe_context_group
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pick_clk) begin
     if (reset) begin
       {expire_any, expire_index} <= '0;
       {ack_any, ack_index}       <= '0;

@@ -58,6 +58,7 @@ module pfe_flush_tracker
   input  logic [1:0]                              report_ecc,
   input  logic [NUM_LINKS-1:0]                    issue_valid,
   input  logic [NUM_LINKS-1:0][CONTEXT_BITS-1:0]  issue_context,
+  input  logic [NUM_LINKS-1:0]                    read_valid,
 
   // Parity flags
   input  logic [NUM_LINKS-1:0]                    parity_event,
@@ -135,6 +136,8 @@ module pfe_flush_tracker
   logic [NUM_GROUPS-1:0][3:0]                  group_ack_index;
   logic [NUM_GROUPS-1:0]                       group_free_any;
   logic [NUM_GROUPS-1:0][3:0]                  group_free_index;
+  logic [NUM_GROUPS-1:0]                       group_active;
+  logic [NUM_GROUPS-1:0]                       group_updating;
 
   // Events registered for the groups
   logic                                        alloc_valid_q;
@@ -172,6 +175,13 @@ module pfe_flush_tracker
   logic [QUEUE_BITS-1:0]                       flush_queue;
   logic [PAGE_BITS-1:0]                        flush_start;
   logic [LENGTH_BITS-1:0]                      flush_pages;
+
+  // Gated clocks
+  logic                                        engine_clk;
+  logic                                        spine_clk;
+  logic                                        event_clk;
+  logic                                        answer_clk;
+  logic                                        drain_clk;
 
   for (genvar group = 0; group < NUM_GROUPS; group++) begin : g_group
     pfe_context_group #(
@@ -220,6 +230,8 @@ module pfe_flush_tracker
       .expire_pending       (group_expire_pending[group]),
       .report_timed_out     (group_report_timed_out[group]),
       .restore_owed         (group_restore_owed[group]),
+      .active               (group_active[group]),
+      .updating             (group_updating[group]),
       .expire_any           (group_expire_any[group]),
       .expire_index         (group_expire_index[group]),
       .ack_any              (group_ack_any[group]),
@@ -230,12 +242,53 @@ module pfe_flush_tracker
   end
 
   // ---------------------------------------------------------------------------
+  // Engine clock gate
+  // ---------------------------------------------------------------------------
+
+  // Engine gate, for the next free context, the restore, acknowledgment and
+  // expiry engines and the timeout events. These registers move only for a
+  // live context. An ack or expiry pick, an owed restore, a pending read and
+  // a report each name one, a read is pending or a restore owed only while
+  // its context is live, and an engine keeps its context live until its work
+  // is done. The free picks, and next_free after them, follow a change of the
+  // live flags by one and two edges. So the gate may stay closed when no
+  // context was live before this edge or either of the two before it. A
+  // group's active flag covers the two edges before, and the allocation flag
+  // adds this one. The reset terms open the first two edges after reset, in
+  // which the free picks and next_free take their first values.
+  logic engine_open;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      engine_open <= 1'b1;
+    end else begin
+      engine_open <= alloc_valid_q | (|group_active);
+    end
+  end
+
+  pfe_clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (engine_open | reset),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Sweep, drain and port opening
   // ---------------------------------------------------------------------------
 
   logic [11:0] drain_count;
 
-  always_ff @(posedge clk) begin
+  // Drain gate. The count and its flag load only while the drain has not
+  // ended, and nothing but a reset clears drain_done again.
+  pfe_clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (~drain_done | reset),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
     if (reset) begin
       drain_count <= '0;
       drain_done  <= 1'b0;
@@ -302,7 +355,7 @@ module pfe_flush_tracker
   assign flush_waiting  = flush_valid & ~allocate;
   assign reserve        = allocate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (reset) begin
       {next_free_valid, next_free} <= '0;
     end else begin
@@ -345,7 +398,7 @@ module pfe_flush_tracker
   assign macro_write_address = next_free;
   assign macro_write_data    = 64'({flush_tag, flush_queue, flush_start, flush_pages});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge spine_clk) begin
     if (reset) begin
       alloc_valid_q <= 1'b0;
     end else begin
@@ -353,7 +406,7 @@ module pfe_flush_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge spine_clk) begin
     if (allocate) begin
       alloc_context_q <= next_free;
       alloc_queue_q   <= flush_queue;
@@ -374,6 +427,7 @@ module pfe_flush_tracker
   } restore_state_t;
 
   restore_state_t          restore_state;
+  restore_state_t          restore_state_next;
   logic [NUM_CONTEXTS-1:0] owed_any;
   logic                    restore_found;
   logic [CONTEXT_BITS-1:0] restore_pick;
@@ -424,42 +478,48 @@ module pfe_flush_tracker
 
   assign restore_accepted = restore_state == RESTORE_WAIT && |(spine_accept & spine_restore);
 
-  always_ff @(posedge clk) begin
+  // The next state is also a term of the spine gate's enable.
+  always_comb begin
+    restore_state_next = restore_state;
+    case (restore_state)
+      RESTORE_IDLE: begin
+        if (restore_found) begin
+          restore_state_next = RESTORE_READ;
+        end
+      end
+      RESTORE_READ: begin
+        restore_state_next = RESTORE_CAPTURE;
+      end
+      RESTORE_CAPTURE: begin
+        restore_state_next = RESTORE_SEND;
+      end
+      RESTORE_SEND: begin
+        if (|restore_load) begin
+          restore_state_next = RESTORE_WAIT;
+        end
+      end
+      RESTORE_WAIT: begin
+        if (restore_accepted && restore_remaining != '0) begin
+          restore_state_next = RESTORE_SEND;
+        end else if (restore_accepted) begin
+          restore_state_next = RESTORE_SETTLE;
+        end
+      end
+      default: begin
+        restore_state_next = RESTORE_IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge engine_clk) begin
     if (reset) begin
       restore_state <= RESTORE_IDLE;
     end else begin
-      case (restore_state)
-        RESTORE_IDLE: begin
-          if (restore_found) begin
-            restore_state <= RESTORE_READ;
-          end
-        end
-        RESTORE_READ: begin
-          restore_state <= RESTORE_CAPTURE;
-        end
-        RESTORE_CAPTURE: begin
-          restore_state <= RESTORE_SEND;
-        end
-        RESTORE_SEND: begin
-          if (|restore_load) begin
-            restore_state <= RESTORE_WAIT;
-          end
-        end
-        RESTORE_WAIT: begin
-          if (restore_accepted && restore_remaining != '0) begin
-            restore_state <= RESTORE_SEND;
-          end else if (restore_accepted) begin
-            restore_state <= RESTORE_SETTLE;
-          end
-        end
-        default: begin
-          restore_state <= RESTORE_IDLE;
-        end
-      endcase
+      restore_state <= restore_state_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (restore_state == RESTORE_IDLE) begin
       restore_context <= restore_pick;
     end
@@ -477,7 +537,7 @@ module pfe_flush_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (reset) begin
       restore_done_q <= 1'b0;
     end else begin
@@ -489,11 +549,36 @@ module pfe_flush_tracker
   // Spine registers
   // ---------------------------------------------------------------------------
 
+  // Spine gate, for both spine registers and the allocation event. A spine
+  // register loads on an allocation, which needs the FLUSH port register, or
+  // on a restore load, which needs the restore engine in its send state, and
+  // it empties only while valid. The allocation flag falls at the edge after
+  // an allocation, when both spine registers are still valid. The enable is
+  // a register of the port's valid flag, the send state and the spine valid
+  // flags as they will stand after the edge.
+  logic spine_open;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spine_open <= 1'b1;
+    end else begin
+      spine_open <= flush_transfer | flush_waiting | allocate | (|restore_load)
+                  | (|(spine_valid & ~spine_ready)) | (restore_state_next == RESTORE_SEND);
+    end
+  end
+
+  pfe_clock_gate u_spine_gate (
+    .clk         (clk),
+    .enable      (spine_open | reset),
+    .test_enable (scan_en),
+    .gated_clk   (spine_clk)
+  );
+
   for (genvar half = 0; half < 2; half++) begin : g_spine
     assign spine_free[half]   = ~spine_valid[half] | spine_ready[half];
     assign spine_accept[half] = spine_valid[half] & spine_ready[half];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge spine_clk) begin
       if (reset) begin
         spine_valid[half]   <= 1'b0;
         spine_restore[half] <= 1'b0;
@@ -506,7 +591,7 @@ module pfe_flush_tracker
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge spine_clk) begin
       if (allocate) begin
         spine_kind[half]     <= OP_LOOKUP;
         spine_context[half]  <= next_free;
@@ -565,7 +650,7 @@ module pfe_flush_tracker
   assign ack_read  = ack_state == ACK_READ && restore_state != RESTORE_READ;
   assign fifo_push = ack_state == ACK_DATA;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (reset) begin
       ack_state  <= ACK_IDLE;
       ack_mark_q <= 1'b0;
@@ -589,7 +674,7 @@ module pfe_flush_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (ack_start) begin
       ack_context <= ack_pick;
     end
@@ -606,7 +691,7 @@ module pfe_flush_tracker
   assign ack_transfer = flush_ack_valid & flush_ack_ready;
   assign fifo_pop     = fifo_count != '0 && (!flush_ack_valid || flush_ack_ready);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (reset) begin
       fifo_count <= '0;
       fifo_head  <= 1'b0;
@@ -622,7 +707,7 @@ module pfe_flush_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (fifo_push) begin
       fifo_word[fifo_tail]    <= {stored_tag, ack_status};
       fifo_context[fifo_tail] <= ack_context;
@@ -639,14 +724,21 @@ module pfe_flush_tracker
     end
   end
 
+  // The port registers stay on the free clock with the block's other port
+  // registers.
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
-      flush_ack_data   <= fifo_word[fifo_head];
+      flush_ack_data <= fifo_word[fifo_head];
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (fifo_pop) begin
       ack_port_context <= fifo_context[fifo_head];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (reset) begin
       ack_sent_q <= 1'b0;
     end else begin
@@ -654,7 +746,7 @@ module pfe_flush_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (ack_transfer) begin
       ack_sent_context_q <= ack_port_context;
     end
@@ -675,6 +767,9 @@ module pfe_flush_tracker
 
   assign tick_period = 14'((17'(timeout) + 17'd7) >> 3);
 
+  // The tick counter and the epoch stay on the free clock. Stopping them
+  // while no context is live would move the ticks against a later
+  // allocation, and with them the cycle in which that FLUSH times out.
   always_ff @(posedge clk) begin
     if (reset) begin
       tick_count <= '0;
@@ -698,7 +793,7 @@ module pfe_flush_tracker
 
   assign {expire_found, expire_pick} = first_group(expire_offer, group_expire_index);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (reset) begin
       expire_valid_q <= 1'b0;
     end else begin
@@ -706,7 +801,7 @@ module pfe_flush_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (expire_found) begin
       expire_context_q <= expire_pick;
     end
@@ -716,7 +811,32 @@ module pfe_flush_tracker
   // Reports, issued reads and parity events
   // ---------------------------------------------------------------------------
 
+  // Event gate, for the registered reports, issued reads and parity events,
+  // and for the parity answer of a completion. Each source register (report,
+  // read port register, parity event) changes only at an edge after which
+  // its valid flag is high, and a read issues only from a valid read port
+  // register. So a copy changes only while a valid flag is high, or at the
+  // edge after, when the copy of the flag falls. The enable takes the valid
+  // flags as they are and a register of them from the cycle before. The
+  // parity answer looks back one cycle further, through parity_event_q.
+  logic event_open;
+
   always_ff @(posedge clk) begin
+    if (reset) begin
+      event_open <= 1'b1;
+    end else begin
+      event_open <= (|report_valid) | (|read_valid) | (|parity_event) | (|parity_event_q);
+    end
+  end
+
+  pfe_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_open | (|report_valid) | (|read_valid) | (|parity_event) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
     if (reset) begin
       report_valid_q <= '0;
       issue_valid_q  <= '0;
@@ -728,7 +848,7 @@ module pfe_flush_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     report_context_q <= report_context;
     report_read_q    <= report_read;
     report_error_q   <= report_error;
@@ -784,7 +904,33 @@ module pfe_flush_tracker
   logic [NUM_LINKS-1:0]                 answer_error_q;
   logic [NUM_LINKS-1:0]                 answer_clean_q;
 
+  // Answer gate, for the registered completion answers and the events and
+  // clear made from them. The completion port register changes only at a
+  // completion, which sets cpl_valid_q, a group's state only at an edge that
+  // opens the group's gate, and the expiry match needs expire_valid_q. The
+  // answers follow those by one edge, and the events and the clear rise at
+  // the edge after answer_cpl_q is set and fall at the next. The enable
+  // takes cpl_valid_q and expire_valid_q as they are, and a register of
+  // them, of answer_cpl_q and of the group gate enables from the cycle
+  // before.
+  logic answer_open;
+
   always_ff @(posedge clk) begin
+    if (reset) begin
+      answer_open <= 1'b1;
+    end else begin
+      answer_open <= (|cpl_valid_q) | (|answer_cpl_q) | expire_valid_q | (|group_updating);
+    end
+  end
+
+  pfe_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer_open | (|cpl_valid_q) | expire_valid_q | reset),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     if (reset) begin
       answer_cpl_q   <= '0;
       answer_valid_q <= '0;
@@ -794,17 +940,20 @@ module pfe_flush_tracker
     end
   end
 
-  // Parity events of the completion's cycle and the one before have not
-  // reached the groups' after flags
-  always_ff @(posedge clk) begin
+  always_ff @(posedge answer_clk) begin
     group_pending_q   <= group_completion_pending;
     group_after_q     <= group_completion_after;
     group_timed_out_q <= group_completion_timed_out;
     answer_error_q    <= cpl_error_q;
-    answer_clean_q    <= ~parity_event_q & ~parity_event;
     for (int link = 0; link < NUM_LINKS; link++) begin
       expire_match_q[link] <= expire_valid_q && (expire_context_q == cpl_context_q[link]);
     end
+  end
+
+  // Parity events of the completion's cycle and the one before have not
+  // reached the groups' after flags
+  always_ff @(posedge event_clk) begin
+    answer_clean_q <= ~parity_event_q & ~parity_event;
   end
 
   always_comb begin
@@ -818,7 +967,7 @@ module pfe_flush_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge answer_clk) begin
     if (reset) begin
       stray_event            <= '0;
       completion_error_event <= '0;
@@ -834,7 +983,7 @@ module pfe_flush_tracker
   assign clear_candidate = answer_valid_q & completion_pending & ~completion_late & ~answer_error_q
                          & completion_after & answer_clean_q & ~parity_event;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge answer_clk) begin
     if (reset) begin
       parity_clear_q <= '0;
     end else begin
@@ -867,7 +1016,7 @@ module pfe_flush_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (reset) begin
       timeout_event <= '0;
     end else begin
