@@ -319,6 +319,19 @@ module pfe_crossbar
   // Each link's grant is formed again at its own target bank, so that
   // in_valid enters only the last gates before in_ready. It equals
   // record_wins gated by room.
+  //
+  // A waiting spine operation is always in the holding register, so the
+  // grant reads only the holding register and not the tracker's spine
+  // register, which kept the tracker in the path to the ingress FIFOs. Proof:
+  // spine_waited is set after a cycle in which an operation was offered and
+  // not taken. If it was held, spine_held_next keeps it; if it came direct,
+  // spine_load holds it. So spine_waited implies spine_held. While an
+  // operation is held, spine_ready is low (it is loaded with the complement
+  // of spine_held_next), so nothing comes direct, and spine_offer and
+  // current_queue reduce to held_offer and spine_held_queue.
+  logic held_offer;
+
+  assign held_offer = spine_held && ((spine_held_kind != OP_LOOKUP) || (&reached));
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       logic [BANK_BITS-1:0] bank;
@@ -329,7 +342,7 @@ module pfe_crossbar
       bank        = in_queue[l][BANK_BITS-1:0];
       same_bank   = in_queue[1-l][BANK_BITS-1:0] == bank;
       other_first = (l == 0) ? favor_link1[bank] : !favor_link1[bank];
-      spine_first = spine_offer && spine_waited && (current_queue[BANK_BITS-1:0] == bank);
+      spine_first = spine_waited && held_offer && (spine_held_queue[BANK_BITS-1:0] == bank);
 
       record_taken[l] = in_valid[l]
                      && room[bank]

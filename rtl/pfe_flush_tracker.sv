@@ -998,15 +998,30 @@ module pfe_flush_tracker
   // ---------------------------------------------------------------------------
 
   // Counted events leave from registers, so that the context lookups stay
-  // out of the counter adders.
-  logic [7:0] timeout_found;
-  logic [1:0] report_timed_out;
+  // out of the counter adders. The reads pending at an expiry are first
+  // registered for each group, because the expiring context goes out to all
+  // eight groups and their answers come back to one OR, which missed the
+  // clock by 75 ps in the placement of this version. Those reads are
+  // therefore counted one cycle after the other timeout events. The
+  // registers change only in a cycle in which a context is live or was live
+  // at the edge before, when the engine gate is open.
+  logic [7:0]                           timeout_found;
+  logic [1:0]                           report_timed_out;
+  logic [NUM_GROUPS-1:0][NUM_LINKS-1:0] group_expire_pending_q;
+
+  always_ff @(posedge engine_clk) begin
+    if (reset) begin
+      group_expire_pending_q <= '0;
+    end else begin
+      group_expire_pending_q <= group_expire_pending;
+    end
+  end
 
   always_comb begin
     timeout_found    = '0;
     report_timed_out = '0;
     for (int group = 0; group < NUM_GROUPS; group++) begin
-      timeout_found[3:0] = timeout_found[3:0] | group_expire_pending[group];
+      timeout_found[3:0] = timeout_found[3:0] | group_expire_pending_q[group];
       report_timed_out   = report_timed_out | group_report_timed_out[group];
     end
     for (int half = 0; half < 2; half++) begin

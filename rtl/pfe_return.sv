@@ -210,7 +210,11 @@ module pfe_return
     // disable, which changes nothing while the queue is empty. queue_busy is
     // registered from the next counts, so the gate is open in every cycle
     // in which an entry is reserved or occupied, and reserve_taken opens it
-    // in the cycle of a new reservation.
+    // in the cycle of a new reservation. The occupied term is the count
+    // before a transfer, which is never below the next count, so that the
+    // read port's ready, which arrives late from the controller, stays out
+    // of the enable; the gate then stays open one cycle longer after the
+    // last transfer.
     logic queue_busy;
     logic queue_clk;
 
@@ -218,7 +222,7 @@ module pfe_return
       if (reset) begin
         queue_busy <= 1'b1;
       end else begin
-        queue_busy <= (reserved_next != '0) | (occupied_next != '0);
+        queue_busy <= (reserved_next != '0) | (occupied != '0) | write;
       end
     end
 
