@@ -5,6 +5,9 @@
 SIGNOFF_CONFIG := signoff/pfe.toml
 BUILD          := build
 JOBS           ?= 6
+# make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change
+# that moves the main figures
+SIGNOFF_FLAGS  ?=
 
 .PHONY: all bench mutants coverage early ci ci-function ci-layout signoff model
 
@@ -57,7 +60,7 @@ ci-layout:
 # fails if any of them failed
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/pfe || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) --out $(BUILD)/signoff/pfe || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -222,19 +222,9 @@ detailed_placement
 
 estimate_parasitics -placement
 
-# Port registers more than 20 ps after or 35 ps before their mean arrival
-# move to a leaf net of their own clock root within 40 um, in two passes since
-# each pass moves the mean. On run 006's tree this took the placement
-# estimate's spread from -58.8/+64.0 ps to -43.2/+48.6 ps about the mean;
-# moving the early ones by 25 ps as well raised the mean and left a gated
-# bank register 49 ps early, since a gated tree has few leaves to choose from.
-set port_registers [port_registers clk]
-foreach pass {1 2} {
-  set moved [balance_port_registers $port_registers [clock_roots] 20 35 40]
-  utl::info FLW 47 "pass $pass: $moved port register clock pins moved"
-  estimate_parasitics -placement
-}
-report_port_skew $port_registers "after the port register moves"
+# The spread of the port registers' clock arrival about their mean, which
+# sign-off holds within 47 ps (flow/port_skew.tcl)
+report_port_skew [port_registers clk] "clock tree, placement parasitics"
 
 report_worst_slack -max
 report_worst_slack -min

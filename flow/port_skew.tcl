@@ -6,9 +6,15 @@
 # (47 ps) of their mean clock arrival, at each corner. The tree builder
 # balances all sinks together, and in run 006 a leaf buffer at the die edge,
 # fed by a long wire, clocked the link 0 return port registers 49 ps after
-# the mean. These procedures measure the port registers and move the clock
-# pin of one that is far from the mean to a nearby leaf net of the same tree
-# whose arrival is closer to it.
+# the mean. These procedures find the port registers and report their spread.
+#
+# A step that moved the clock pin of a port register far from the mean to a
+# nearby leaf net was tried in the clock tree stage and taken out: on the
+# clock-gating version's tree it moved 151 clock pins, took the placement
+# estimate's spread from -38.2/+29.9 ps to -34.3/+43.3 ps about the mean,
+# and left 30 ps of setup and 47 ps of hold at FF to miss on the link 0
+# ingress port registers, because the load that the moves added to the chosen
+# leaf nets was not in its estimate.
 
 # Registers of the clock CLOCK that start or end a path at a port. Clock
 # ports and ports held by case analysis are left out.
@@ -79,71 +85,4 @@ proc report_port_skew {registers label} {
   utl::info FLW 71 [format "%s: %d port registers, mean arrival %.1f ps, from %.1f to +%.1f ps about it, worst at %s" \
                       $label $count $mean $earliest $latest $worst_cell]
   return $mean
-}
-
-# Moves the clock pin of each port register more than LATE ps after the mean,
-# or more than EARLY ps before it, to another leaf net of the same clock root (the clock port or a clock
-# gate's output, from ROOTS) within RADIUS um, whose driver output arrival
-# plus the register's own leaf delay lands nearest the mean. A move must gain
-# at least 5 ps.
-proc balance_port_registers {registers roots late early radius} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set mean [report_port_skew $registers "before the port register moves"]
-
-  # Driver output arrival and location of each leaf net, by root
-  set leaves {}
-  set root_of {}
-  foreach root $roots {
-    foreach net [lindex [clock_subtree $root] 1] {
-      # The SRAM clock nets from the clock tree stage are left alone
-      if {[string match clknet_macro_* [$net getName]]} continue
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set arrival [clock_arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
-        lassign [$inst getLocation] x y
-        dict lappend leaves $root [list $net $arrival $x $y]
-        dict set root_of $net [list $root $arrival]
-      }
-    }
-  }
-
-  set moved 0
-  dict for {cell pin} $registers {
-    set arrival [clock_arrival $pin]
-    if {$arrival - $mean <= $late && $mean - $arrival <= $early} continue
-    set inst [$block findInst $cell]
-    set iterm [$inst findITerm [lindex [split $pin /] end]]
-    set current [$iterm getNet]
-    if {![dict exists $root_of $current]} continue
-    lassign [dict get $root_of $current] root current_driver_arrival
-    set own_delay [expr {$arrival - $current_driver_arrival}]
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_distance [expr {abs($arrival - $mean) - 5.0}]
-    foreach leaf [dict get $leaves $root] {
-      lassign $leaf net driver_arrival leaf_x leaf_y
-      if {abs($leaf_x - $x) + abs($leaf_y - $y) > $radius * $units} continue
-      set distance [expr {abs($driver_arrival + $own_delay - $mean)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} continue
-    # The tree's nets are kept from repair; the mark is lifted for the move
-    set current_kept [$current isDoNotTouch]
-    set best_kept [$best isDoNotTouch]
-    $current setDoNotTouch 0
-    $best setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $best
-    $current setDoNotTouch $current_kept
-    $best setDoNotTouch $best_kept
-    incr moved
-    utl::info FLW 72 [format "%s moved from %s to %s (%.1f ps from the mean, about %.1f after)" \
-                        $cell [$current getName] [$best getName] [expr {$arrival - $mean}] $best_distance]
-  }
-  return $moved
 }
