@@ -65,7 +65,10 @@
       "+test=cases",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=contexts"
+      "+test=contexts",
+      "+test=gates",
+      "+test=errors +seed=4",
+      "+test=random +seed=29"
     ]
   },
   "spec": "doc/plan.rst",

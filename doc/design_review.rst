@@ -150,3 +150,90 @@ specification now states them. Each rule was also removed in turn from a copy
 of a model, and the counterexample that followed became a directed case
 (Masterton-PFE protocol models, section 5). No finding beyond DR-1 to DR-13
 came out of them.
+
+4 Review of the clock gating change
+===================================
+
+The change from 24 to 45 clock gates (plan section 4.2, after run 006) was
+reviewed in the same way, against the requirements and the plan only. The
+review found the enable timing sound: from a flip-flop at a south corner to
+a gate at the north centre, about 300 um, through an OR of up to 16 flags, it
+estimated 253 to 347 ps of slack at the slow corner with the gate one or two
+buffer levels from the root. Its findings, and what answers each, are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - CG-1
+     - Work that the logic times by itself (the 256-cycle sweep after reset,
+       the drain of `TIMEOUT` cycles, a FLUSH timeout) raises no valid flag,
+       so a gate opened only by valid flags would never let it finish.
+     - serious as written
+     - No change: the enables already hold these terms. A pipeline's
+       look-ahead includes `sweeping`; the drain gate's enable is the
+       complement of `drain_done`; the tick counter and epoch stay on the
+       free clock, and the tracker's engine and pick gates are open while
+       any context is live. Section 4.2 now says that every enable is true
+       in every cycle in which a register behind it loads.
+     - `resets` (sweep and drain after each reset), case `timeout_short`,
+       `errors`, `gates` (first FLUSH after 3,000 idle cycles times out in
+       its window); run 007
+   * - CG-2
+     - A link disable is a register write, not a valid flag, yet it must
+       withdraw queued reads and retire pending reads behind closed gates.
+     - serious as written
+     - No change: a read queue's count and pointer gate is open while an
+       entry is reserved or occupied, and a disable changes nothing in an
+       empty queue; a context group's retire request, set by a pending read
+       on a disabled link, opens its gate, and the pick gate is open while a
+       context of the group is live.
+     - cases `disable_retires_read`, `disabled_link_kept`; `gates` (link
+       disable and enable on an idle block)
+   * - CG-3
+     - `presetn` alone: if the crossing's gate were not opened by the core
+       side's copy of that reset, the acknowledge toggle would keep its old
+       value and the next read would complete at once with a stale reply.
+     - serious if the toggles were gated
+     - No change: both toggles and the pending flag stay on the free clock;
+       only the access and reply words are behind the gate, which is open
+       while the synchronized request differs from the acknowledge toggle or
+       an access is pending. A counter clear is an access, which opens the
+       counter totals' gate.
+     - `resets` (`presetn` alone in every phase of an access)
+   * - CG-4
+     - The plan gives no enable for each gate, so "true in every cycle in
+       which a register behind it loads" is stated, not shown.
+     - minor
+     - The enable of each gate and the argument for it are written next to
+       the gate in the RTL and summarized in the microarchitecture
+       (sections 4.8 to 5.11). A per-gate assertion that no register behind a
+       closed gate would have changed was not written.
+     - bench runs, `gates` (traffic 0 to 10 cycles after a gate closes); a
+       side-by-side simulation of the tracker before and after its gates (67
+       runs, every register compared after each edge), which is not kept in
+       the repository
+   * - CG-5
+     - The plan gives no tree figures (insertion delay, level of the gates,
+       port register window, hold margin at FF), so enable timing, hold and
+       port skew cannot be checked from it.
+     - minor
+     - Left to the flow's reports and sign-off: the clock tree stage moves
+       port registers far from their mean arrival, and sign-off checks the
+       47 ps port window and hold in both modes at every corner.
+     - run 007 (sign-off `clocks` and `slack`)
+   * - CG-6
+     - The plan does not show that the 15% idle cap is met: run 006's idle
+       figure was not split into the part that gating cannot remove and the
+       part that scales with clocked flip-flops.
+     - minor
+     - Run 006's idle standard-cell power was 6.58 mW: 2.85 mW in the
+       clock pins of 2,219 clocked flip-flops, 2.08 mW in their leaf
+       buffers, 0.68 mW in the tree above, 0.51 mW of leakage and the rest
+       in logic. The new gates stop about 1,500 of those flip-flops.
+     - run 007 (`check_idle_power`)

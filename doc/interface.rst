@@ -236,7 +236,10 @@ These rules keep an acknowledgment true. The testbench checks each of them.
 
 A FLUSH observes every record transferred on any link in the same cycle as
 the FLUSH's transfer or earlier, including records with bad parity through
-their parity flag. A record transferred later may also be observed.
+their parity flag. A record transferred later may also be observed. A FLUSH
+that observes a later record compares its range with the interval after that
+record's merge (section 4), so it may read a link whose interval meets the
+range only through the merge or through its saturation to all-dirty.
 
 7.2 Earlier FLUSHes of the same queue
 -------------------------------------

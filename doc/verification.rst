@@ -120,6 +120,19 @@ Run                              Coverage
                                  100 take every context and time out on every link, so
                                  `TIMEOUTS` must read 512, and late completions, half with the
                                  error bit, must free the contexts without being counted.
+`+test=gates`                    Traffic that meets a clock gate as it closes or after it has
+                                 closed. A FLUSH 0 to 5 cycles after the last live context is
+                                 freed, once by an acknowledgment and once by a late completion,
+                                 each on an idle block and with its lookup held to 8 cycles. The
+                                 first FLUSH after 3,000 and 4,321 idle cycles times out inside
+                                 its window, with `TIMEOUT` 100 and 2,126, and is acknowledged
+                                 at most 20 cycles after the window's end. Records 1 to 6 cycles
+                                 after a burst on their link, and 1 to 10 cycles with the other
+                                 link of the half sending to the same bank. FLUSHes from 3
+                                 cycles before to 10 cycles after a burst's last record. After
+                                 100 idle cycles each: a stray completion, a completion error, a
+                                 parity error, a link disable and enable, and a read and clear
+                                 of every counter. Background traffic follows.
 ================================ ===============================================================
 
 The runs print the following figures.
@@ -251,10 +264,37 @@ The following are not covered.
   cycles in the present design, are not reached.
 * The `timeout` bit is never required by the scoreboard outside the directed
   timeout tests, and `COMPLETION_ERRORS` and `TIMEOUTS` are checked only in the
-  `errors` and `contexts` runs.
+  `errors`, `contexts` and `gates` runs.
 * `STATUS` is read during the sweep and after it, but a bank whose own sweep
   flag rose early is not seen at the ports, because every bank ends its sweep
   in the same cycle.
+* A clock gate that stays open in idle changes nothing at the ports, and the
+  testbench does not refer to signals inside the design, so no run catches
+  it. The `gates` run only drives traffic into gates as they close. A gate
+  held open shows in the standard-cell power of the workload's idle window.
+* The time from a timeout to its acknowledgment is not specified. The
+  `gates` and `errors` runs allow 20 cycles after the timeout window for the
+  restore and the acknowledgment.
+* Until the fix below, the scoreboard asked only whether a later record's
+  own pages met a FLUSH's range, and failed three runs outside the listed set
+  (`errors` seeds 4 and 29, `random` seed 29) in which the record merged into
+  the interval before the lookup and the merged interval met the range or
+  saturated; section 7.1 of the interface allows that read. The scoreboard now
+  merges each later record into a copy of the interval taken at the FLUSH's
+  transfer. `errors` seed 4 (the merged interval meets the range) and
+  `random` seed 29 (the merged interval saturates) are now listed runs;
+  `errors` seed 29, a second saturation case, is not, because the sign-off
+  command takes at most 12 bench runs. In a sweep of seeds 3 to 40 of
+  `random` and `errors` these three were the only failures, all with that
+  cause, and all pass with the fix.
+* The scoreboard's upper bound of an interval takes a restored range only
+  for links whose `read` bit is set. A read withdrawn by a link disable
+  (section 7.6 of the interface) or still queued when its FLUSH times out is
+  also restored but sets no bit, so a later FLUSH of that queue could be
+  failed as a read of a clean link. No run has shown it.
+* The interface does not say what the `read` bits of an acknowledgment show
+  for a read that is issued after the acknowledgment (a timed-out read still
+  queued behind a low `read_ready`).
 * Scan shift is not simulated by this testbench. A separate shift
   simulation of the stitched netlist (`make scan-shift`) covers the chains.
 

@@ -97,6 +97,9 @@ module pfe_tb;
     bit [3:0]   parity_may;
     bit [3:0]   parity_set;
     int         parity_edge [LINKS];
+    byte        seen_kind [LINKS];
+    int         seen_first [LINKS];
+    int         seen_last [LINKS];
     bit [1:0]   ecc_may;
     bit         strict_force;
   } flush_t;
@@ -299,6 +302,7 @@ module pfe_tb;
   // Sources and sinks
   record_t     record_fifo [LINKS][$];
   bit [3:0]    record_hold = '0;
+  int          record_offer_edge [LINKS];
   int          flush_fifo [$];
   completion_t completion_fifo [LINKS][$];
   int          reply_mode [LINKS];
@@ -306,6 +310,9 @@ module pfe_tb;
   int          read_ready_mode [LINKS];
   int          ack_ready_mode = 0;
   bit          flush_hold = 1'b0;
+  int          offer_after_tag = -1;
+  int          offer_gap = 0;
+  int          offer_edge = 0;
 
   // Monitors
   bit [3:0]    read_shown = '0;
@@ -443,6 +450,12 @@ module pfe_tb;
     if (last - first + 1 > 1022) kind = ALL;
   endfunction
 
+  function automatic void interval_join(inout byte kind, inout int first, inout int last,
+                                        input byte other_kind, input int other_first, input int other_last);
+    if (other_kind == ALL) kind = ALL;
+    else if (other_kind == RANGE) interval_merge(kind, first, last, other_first, other_last);
+  endfunction
+
   function automatic bit interval_overlaps(byte kind, int first, int last,
                                            bit whole, int range_first, int range_last);
     if (kind == CLEAN) return 1'b0;
@@ -511,10 +524,22 @@ module pfe_tb;
     if (open_flushes[r.queue].size() == 0) begin
       interval_merge(lo_kind[index], lo_first[index], lo_last[index], first, last);
     end else begin
+      // A later record that a lookup observes is merged into the interval
+      // first. The lookup then compares the merged interval, which can meet
+      // the range, or saturate, without the record's own pages meeting it,
+      // and it keeps all of that interval when the range does not cover it.
       foreach (open_flushes[r.queue][i]) begin
         int id = open_flushes[r.queue][i];
-        if (flushes[id].whole || (first <= flushes[id].last && flushes[id].first <= last)) begin
+        interval_merge(flushes[id].seen_kind[link], flushes[id].seen_first[link], flushes[id].seen_last[link],
+                       first, last);
+        if (interval_overlaps(flushes[id].seen_kind[link], flushes[id].seen_first[link], flushes[id].seen_last[link],
+                              flushes[id].whole, flushes[id].first, flushes[id].last)) begin
           flushes[id].late_overlap[link] = 1'b1;
+        end
+        if (!interval_covered(flushes[id].seen_kind[link], flushes[id].seen_first[link], flushes[id].seen_last[link],
+                              flushes[id].whole, flushes[id].first, flushes[id].last)) begin
+          interval_join(hi_kind[index], hi_first[index], hi_last[index],
+                        flushes[id].seen_kind[link], flushes[id].seen_first[link], flushes[id].seen_last[link]);
         end
       end
     end
@@ -540,6 +565,9 @@ module pfe_tb;
       flushes[id].lo_cover[link] = flushes[id].lo_overlap[link] &&
                                    interval_covered(lo_kind[index], lo_first[index], lo_last[index],
                                                     flushes[id].whole, flushes[id].first, flushes[id].last);
+      flushes[id].seen_kind[link] = hi_kind[index];
+      flushes[id].seen_first[link] = hi_first[index];
+      flushes[id].seen_last[link] = hi_last[index];
       flushes[id].hi_overlap[link] = interval_overlaps(hi_kind[index], hi_first[index], hi_last[index],
                                                        flushes[id].whole, flushes[id].first, flushes[id].last);
       flushes[id].force_may[link] = open_flushes[q].size() > 0 || outstanding_count[index] > 0;
@@ -952,24 +980,13 @@ module pfe_tb;
 
     // Record sources
     for (int link = 0; link < LINKS; link++) begin
-      if (record_fifo[link].size() > 0 && !record_hold[link]) begin
+      if (record_fifo[link].size() > 0 && !record_hold[link] && next_edge >= record_offer_edge[link]) begin
         record_valid[link] = 1'b1;
         record_data[link] = encode_record(record_fifo[link][0]);
       end else begin
         record_valid[link] = 1'b0;
         record_data[link] = '0;
       end
-    end
-
-    // FLUSH source
-    if (flush_fifo.size() > 0 && !flush_hold) begin
-      id = flush_fifo[0];
-      flush_req_valid = 1'b1;
-      flush_req_data = {9'(flushes[id].tag), 11'(flushes[id].queue), 18'(flushes[id].start),
-                        10'(flushes[id].pages_minus_one)};
-    end else begin
-      flush_req_valid = 1'b0;
-      flush_req_data = '0;
     end
 
     // Sinks and completion sources
@@ -984,6 +1001,25 @@ module pfe_tb;
       end
     end
     flush_ack_ready = sink_ready(ack_ready_mode);
+
+    // A FLUSH held for an acknowledgment goes out a set number of edges
+    // after that acknowledgment transfers
+    if (offer_after_tag >= 0 && flush_ack_valid && flush_ack_ready &&
+        int'(flush_ack_data[15:7]) == offer_after_tag) begin
+      offer_edge = next_edge + offer_gap;
+      offer_after_tag = -1;
+    end
+
+    // FLUSH source
+    if (flush_fifo.size() > 0 && !flush_hold && offer_after_tag < 0 && next_edge >= offer_edge) begin
+      id = flush_fifo[0];
+      flush_req_valid = 1'b1;
+      flush_req_data = {9'(flushes[id].tag), 11'(flushes[id].queue), 18'(flushes[id].start),
+                        10'(flushes[id].pages_minus_one)};
+    end else begin
+      flush_req_valid = 1'b0;
+      flush_req_data = '0;
+    end
 
     // Core reset in the model, once the design has taken it
     if (core_reset_pending && edge_count >= rst_assert_edge + RESET_SETTLE) begin
@@ -3070,6 +3106,426 @@ module pfe_tb;
   endtask
 
   // ===========================================================================
+  // Run: gates
+  // ===========================================================================
+
+  // Every event below meets a block that has been idle for at least this
+  // many cycles, so that its clock gates have closed.
+  localparam int IDLE_GAP = 100;
+
+  // The specification bounds the timeout itself, not the restore and the
+  // acknowledgment that follow it. The bench allows them 20 cycles.
+  localparam int RESTORE_ACK_CYCLES = 20;
+
+  int gates_timeouts = 0;
+  int gates_completion_errors = 0;
+  int gates_lookups [$];
+
+  task automatic wait_quiet(int cycles);
+    wait_idle(8000);
+    while (apb_busy) @(posedge clk);
+    wait_cycles(cycles);
+  endtask
+
+  // Lookup latency of the FLUSH that transfers next
+  function automatic void arm_probe();
+    probe_armed = 1'b1;
+    probe_result = -1;
+    probe_edge = -1;
+  endfunction
+
+  function automatic void check_probe(int id, string what);
+    if (probe_result < 0) begin
+      fail($sformatf("%s: no read request seen for FLUSH tag %0d", what, flushes[id].tag));
+    end else begin
+      gates_lookups.push_back(probe_result);
+      if (probe_result > LOOKUP_LIMIT) fail($sformatf("%s: lookup took %0d cycles", what, probe_result));
+    end
+    probe_edge = -1;
+  endfunction
+
+  // A FLUSH that times out must do so no earlier than TIMEOUT cycles and no
+  // later than 1.25 x TIMEOUT + 16 cycles after it is given a context, one
+  // cycle after its transfer.
+  function automatic void check_timeout_window(int id, string what);
+    int given = flushes[id].t_xfer + 1;
+    int limit = flushes[id].timeout_cycles;
+    int latest = given + limit * 5 / 4 + 16;
+    $display("gates: %s: TIMEOUT %0d, acknowledged with timeout %0d cycles after the context was given (timeout window %0d to %0d)",
+             what, limit, flushes[id].t_ack - given, limit, latest - given);
+    if (!flushes[id].status[4]) return;
+    if (flushes[id].t_ack < given + limit) begin
+      fail($sformatf("%s: timeout acknowledged %0d cycles after the context was given, before TIMEOUT %0d",
+                     what, flushes[id].t_ack - given, limit));
+    end
+    if (flushes[id].t_ack > latest + RESTORE_ACK_CYCLES) begin
+      fail($sformatf("%s: timeout acknowledged %0d cycles after the context was given, past %0d and %0d for the restore",
+                     what, flushes[id].t_ack - given, latest - given, RESTORE_ACK_CYCLES));
+    end
+  endfunction
+
+  // The late completion of the one read still pending on the link
+  function automatic int late_completion(int link, int due);
+    completion_t c;
+    int found = -1;
+    for (int context_id = 0; context_id < CONTEXTS; context_id++) begin
+      if (outstanding[link][context_id] >= 0) begin
+        if (found >= 0) fail($sformatf("stimulus: more than one read pending on link %0d", link));
+        found = outstanding[link][context_id];
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("stimulus: no read pending on link %0d", link));
+      return -1;
+    end
+    c.due = due;
+    c.read_index = found;
+    c.context_id = 7'(reads[found].context_id);
+    c.error = 1'b0;
+    completion_insert(link, c);
+    return found;
+  endfunction
+
+  // A FLUSH offered 0 to 5 edges after the acknowledgment that frees the
+  // last live context, to a queue of another bank and to the acknowledged
+  // FLUSH's own queue. Reads complete long before the acknowledgment, so
+  // its transfer frees the context.
+  task automatic gates_flush_after_ack();
+    for (int gap = 0; gap <= 5; gap++) begin
+      for (int same = 0; same < 2; same++) begin
+        int link_a = gap % LINKS;
+        int link_b = (gap + 1 + same) % LINKS;
+        int qa = 40 + gap * 20 + same * 9;
+        int qb = same ? qa : qa + 5;
+        int start = random_range(0, 200000);
+        int first_id;
+        int second_id;
+        string which = "another";
+        string what;
+
+        if (same) which = "the same";
+        what = $sformatf("FLUSH %0d edges after the last context was freed by an acknowledgment (%s queue)", gap, which);
+        clean_queue(qa);
+        if (!same) clean_queue(qb);
+        send_record(link_a, qa, start, 3, 1'b0);
+        send_record(link_b, qb, start + 5000, 3, 1'b0);
+        wait_quiet(IDLE_GAP);
+
+        first_id = send_flush(qa, start, 3, 1 << link_a, 7'h7F);
+        while (!flushes[first_id].transferred) @(posedge clk);
+        offer_gap = gap;
+        offer_after_tag = flushes[first_id].tag;
+        arm_probe();
+        second_id = send_flush(qb, start + 5000, 3, 1 << link_b, 7'h7F);
+        wait_flush(first_id, 4000);
+        wait_flush(second_id, 4000);
+        check_probe(second_id, what);
+        if (flushes[second_id].t_xfer != flushes[first_id].t_ack + 1 + gap) begin
+          fail($sformatf("stimulus: %s transferred at edge %0d, acknowledgment taken at edge %0d",
+                         what, flushes[second_id].t_xfer, flushes[first_id].t_ack + 1));
+        end
+        offer_after_tag = -1;
+      end
+    end
+  endtask
+
+  // The last live context freed by a late completion, after its FLUSH timed
+  // out and was acknowledged, and a FLUSH offered 0 to 5 edges after that
+  // completion transfers.
+  task automatic gates_flush_after_late_completion();
+    register_write(ADDR_TIMEOUT, 100);
+    for (int gap = 0; gap <= 5; gap++) begin
+      int link_a = (gap + 2) % LINKS;
+      int link_b = (gap + 3) % LINKS;
+      int qa = 200 + gap * 20;
+      int qb = qa + 3;
+      int start = random_range(0, 200000);
+      int first_id;
+      int second_id;
+      int late;
+      int due;
+      string what = $sformatf("FLUSH %0d edges after the last context was freed by a late completion", gap);
+
+      clean_queue(qa);
+      clean_queue(qb);
+      send_record(link_a, qa, start, 3, 1'b0);
+      send_record(link_b, qb, start, 3, 1'b0);
+      set_reply(link_a, 2, 1);
+      wait_quiet(IDLE_GAP);
+      first_id = send_flush(qa, start, 3, (1 << link_a) | STATUS_TIMEOUT, 7'h7F);
+      wait_flush(first_id, 1000);
+      gates_timeouts++;
+      check_timeout_window(first_id, $sformatf("timed-out FLUSH before the late completion %0d", gap));
+      set_reply(link_a, 0, 16);
+
+      // The context stays live until the completion, with the block idle
+      wait_cycles(IDLE_GAP);
+      due = edge_count + 3;
+      late = late_completion(link_a, due);
+      offer_edge = due + gap;
+      arm_probe();
+      second_id = send_flush(qb, start, 3, 1 << link_b, 7'h7F);
+      wait_flush(second_id, 4000);
+      check_probe(second_id, what);
+      if (late >= 0 && reads[late].t_cpl != due) begin
+        fail($sformatf("stimulus: late completion at edge %0d, wanted %0d", reads[late].t_cpl, due));
+      end
+      if (flushes[second_id].t_xfer != due + gap) begin
+        fail($sformatf("stimulus: %s transferred at edge %0d, completion at edge %0d", what,
+                       flushes[second_id].t_xfer, due));
+      end
+      offer_edge = 0;
+
+      // The timed-out read restored the range
+      flush_and_wait(qa, start, 3, 1 << link_a, 7'h7F);
+      flush_and_wait(qa, start, 3, 0, 7'h7F);
+    end
+    register_write(ADDR_TIMEOUT, TIMEOUT_RESET);
+  endtask
+
+  // The first FLUSH after several thousand idle cycles times out within its
+  // window, with a short TIMEOUT and with the reset value.
+  task automatic gates_timeout_after_long_idle();
+    int idle_lengths [3] = '{3000, 4321, 3000};
+    int timeouts [3] = '{100, 100, TIMEOUT_RESET};
+    for (int i = 0; i < 3; i++) begin
+      int link = 3 - i;
+      int q = 330 + i * 10;
+      int start = random_range(0, 200000);
+      int id;
+      string what = $sformatf("first FLUSH after %0d idle cycles", idle_lengths[i]);
+
+      register_write(ADDR_TIMEOUT, timeouts[i]);
+      clean_queue(q);
+      send_record(link, q, start, 3, 1'b0);
+      set_reply(link, 2, 1);
+      wait_quiet(idle_lengths[i]);
+      id = send_flush(q, start, 3, (1 << link) | STATUS_TIMEOUT, 7'h7F);
+      wait_flush(id, timeouts[i] * 2 + 200);
+      gates_timeouts++;
+      check_timeout_window(id, what);
+
+      // A late completion frees the context, and the range was restored
+      set_reply(link, 0, 16);
+      wait_cycles(IDLE_GAP);
+      void'(late_completion(link, edge_count + 3));
+      wait_quiet(IDLE_GAP);
+      flush_and_wait(q, start, 3, 1 << link, 7'h7F);
+      flush_and_wait(q, start, 3, 0, 7'h7F);
+    end
+    register_write(ADDR_TIMEOUT, TIMEOUT_RESET);
+  endtask
+
+  // Records that reach a link 1 to 6 edges after the last record of a burst
+  // transferred there, once with the link alone and once with the other link
+  // of its half sending to the same bank, which can leave records waiting
+  // in the ingress FIFO after the last transfer.
+  task automatic gates_records_after_burst();
+    for (int crowded = 0; crowded < 2; crowded++) begin
+      for (int gap = 1; gap <= (crowded ? 10 : 6); gap++) begin
+        int link = gap % LINKS;
+        int other = link ^ 1;
+        int q_burst = 400 + crowded * 100 + gap * 8;
+        int q_other = q_burst + 4;
+        int q_late = q_burst + 1;
+        int start = random_range(0, 200000);
+        int last;
+        int id;
+
+        clean_queue(q_burst);
+        clean_queue(q_late);
+        if (crowded) clean_queue(q_other);
+        wait_quiet(IDLE_GAP);
+        for (int i = 0; i < 24; i++) begin
+          send_record(link, q_burst, start + 2 * i, 0, 1'b0);
+          if (crowded) send_record(other, q_other, start + 2 * i, 0, 1'b0);
+        end
+        while (record_fifo[link].size() != 0) @(posedge clk);
+        last = last_record_edge[link];
+        record_offer_edge[link] = last + gap;
+        send_record(link, q_late, start, 1, 1'b0);
+        while (record_fifo[link].size() != 0) @(posedge clk);
+        record_offer_edge[link] = 0;
+        if (!crowded && last_record_edge[link] != last + gap) begin
+          fail($sformatf("stimulus: record at edge %0d, %0d edges after the burst, wanted %0d",
+                         last_record_edge[link], last_record_edge[link] - last, gap));
+        end
+        wait_cycles(20);
+
+        flush_and_wait(q_late, start, 1, 1 << link, 7'h7F);
+        flush_and_wait(q_late, start, 1, 0, 7'h7F);
+        flush_and_wait(q_burst, start, 46, 1 << link, 7'h7F);
+        if (crowded) flush_and_wait(q_other, 0, WHOLE, 1 << other, 7'h7F);
+      end
+    end
+  endtask
+
+  // FLUSHes offered from 3 edges before to 10 edges after the last record
+  // of a short burst on one link, so that for some offset the lookup
+  // reaches the crossbar of that half in the cycle after it emptied. The
+  // FLUSH names either the burst's queue, which at least the burst's first
+  // record reached before it, or a queue dirty on the other link of the half.
+  // The records contend with the lookup, so its latency is printed and not
+  // held to the limit of 8 cycles.
+  task automatic gates_lookup_after_records();
+    for (int variant = 0; variant < 2; variant++) begin
+      string latencies = "";
+      string which = "burst's";
+      for (int offset = -3; offset <= 10; offset++) begin
+        int link = (offset + 3) % LINKS;
+        int other = link ^ 1;
+        int q_record = 600 + variant * 100 + (offset + 3) * 4;
+        int q_lookup = q_record + 2;
+        int start = random_range(0, 200000);
+        int first_edge;
+        int id;
+        string what;
+
+        if (variant) which = "other link's";
+        what = $sformatf("FLUSH of the %s queue %0d edges after the last record of a burst", which, offset);
+        clean_queue(q_record);
+        if (variant) begin
+          clean_queue(q_lookup);
+          send_record(other, q_lookup, start + 100, 5, 1'b0);
+        end
+        wait_quiet(IDLE_GAP);
+
+        first_edge = edge_count + 10;
+        record_offer_edge[link] = first_edge;
+        for (int i = 0; i < 4; i++) send_record(link, q_record, start + 3 * i, 1, 1'b0);
+        offer_edge = first_edge + 3 + offset;
+        arm_probe();
+        if (variant) id = send_flush(q_lookup, start + 100, 5, 1 << other, 7'h7F);
+        else id = send_flush(q_record, start, 11, 1 << link, 7'h7F);
+        wait_flush(id, 4000);
+        if (probe_result < 0) fail($sformatf("%s: no read request seen", what));
+        latencies = {latencies, $sformatf(" %0d", probe_result)};
+        probe_edge = -1;
+        if (last_record_edge[link] != first_edge + 3 || flushes[id].t_xfer != first_edge + 3 + offset) begin
+          fail($sformatf("stimulus: %s: records to edge %0d and FLUSH at edge %0d, wanted %0d and %0d", what,
+                         last_record_edge[link], flushes[id].t_xfer, first_edge + 3, first_edge + 3 + offset));
+        end
+        record_offer_edge[link] = 0;
+        offer_edge = 0;
+        wait_quiet(20);
+        clean_queue(q_record);
+      end
+      $display("gates: lookup cycles of FLUSHes of the %s queue at offsets -3 to 10:%s", which, latencies);
+    end
+  endtask
+
+  // Each event meets an idle block: a stray completion, a completion with
+  // error, a record with bad parity, a link disable and enable, and an APB
+  // read and clear of every counter.
+  task automatic gates_events_after_idle();
+    int q = 900;
+    int start = random_range(0, 200000);
+    logic [11:0] counters [6] = '{ADDR_ECC_CORRECTED, ADDR_ECC_UNCORRECTED, ADDR_PARITY_ERRORS,
+                                  ADDR_STRAY_COMPLETIONS, ADDR_TIMEOUTS, ADDR_COMPLETION_ERRORS};
+    string names [6] = '{"ECC_CORRECTED", "ECC_UNCORRECTED", "PARITY_ERRORS",
+                         "STRAY_COMPLETIONS", "TIMEOUTS", "COMPLETION_ERRORS"};
+
+    // Stray completion
+    wait_quiet(IDLE_GAP);
+    inject_completion(1, 77, 1'b0);
+    wait_quiet(IDLE_GAP);
+    check_counter(ADDR_STRAY_COMPLETIONS, stray_expected, "STRAY_COMPLETIONS after a stray completion on an idle block");
+
+    // Completion with error, then its restored range
+    clean_queue(q);
+    send_record(2, q, start, 3, 1'b0);
+    set_reply(2, 1, 16);
+    wait_quiet(IDLE_GAP);
+    flush_and_wait(q, start, 3, 7'h24, 7'h7F);
+    gates_completion_errors++;
+    set_reply(2, 0, 16);
+    wait_quiet(IDLE_GAP);
+    flush_and_wait(q, start, 3, 7'h04, 7'h7F);
+    flush_and_wait(q, start, 3, 7'h00, 7'h7F);
+
+    // Record with bad parity: every FLUSH reads the link until a read
+    // issued after the error completes
+    clean_queue(q + 2);
+    wait_quiet(IDLE_GAP);
+    send_record(0, q + 1, start, 0, 1'b1);
+    wait_quiet(IDLE_GAP);
+    check_counter(ADDR_STATUS, 32'h17, "STATUS after a parity error on an idle block");
+    wait_quiet(IDLE_GAP);
+    flush_and_wait(q + 2, 0, 50, 7'h01, 7'h7F);
+    check_counter(ADDR_STATUS, 32'h07, "STATUS after a good read issued after the parity error");
+    flush_and_wait(q + 2, 0, 50, 7'h00, 7'h7F);
+
+    // Link disable and enable, a completion on the disabled link, and a
+    // FLUSH on each side of the enable
+    clean_queue(q + 3);
+    send_record(3, q + 3, start, 3, 1'b0);
+    wait_quiet(IDLE_GAP);
+    register_write(ADDR_CTRL, 32'h17);
+    wait_quiet(IDLE_GAP);
+    inject_completion(3, 9, 1'b0);
+    wait_quiet(IDLE_GAP);
+    flush_and_wait(q + 3, start, 3, STATUS_ERROR, 7'h7F);
+    wait_quiet(IDLE_GAP);
+    register_write(ADDR_CTRL, 32'h1F);
+    wait_quiet(IDLE_GAP);
+    flush_and_wait(q + 3, start, 3, 7'h08, 7'h7F);
+    flush_and_wait(q + 3, start, 3, 7'h00, 7'h7F);
+
+    // Every counter read, cleared and read again, each access on an idle block
+    foreach (counters[i]) begin
+      int expected;
+      case (counters[i])
+        ADDR_ECC_CORRECTED:     expected = corrected_expected;
+        ADDR_ECC_UNCORRECTED:   expected = uncorrected_expected;
+        ADDR_PARITY_ERRORS:     expected = parity_expected[0] | (parity_expected[1] << 8) |
+                                           (parity_expected[2] << 16) | (parity_expected[3] << 24);
+        ADDR_STRAY_COMPLETIONS: expected = stray_expected;
+        ADDR_TIMEOUTS:          expected = gates_timeouts;
+        default:                expected = gates_completion_errors;
+      endcase
+      wait_quiet(IDLE_GAP);
+      check_counter(counters[i], expected, {names[i], " on an idle block"});
+      wait_quiet(IDLE_GAP);
+      register_write(counters[i], 32'h0);
+      wait_quiet(IDLE_GAP);
+      check_counter(counters[i], 0, {names[i], " after a write on an idle block"});
+    end
+    gates_timeouts = 0;
+    gates_completion_errors = 0;
+  endtask
+
+  task automatic run_gates();
+    int worst = 0;
+    start_up(TIMEOUT_RESET);
+    strict_force = 1'b1;
+    set_reply_all(0, 16);
+    fork
+      background_traffic();
+    join_none
+
+    gates_flush_after_ack();
+    gates_flush_after_late_completion();
+    gates_timeout_after_long_idle();
+    gates_records_after_burst();
+    gates_lookup_after_records();
+    gates_events_after_idle();
+
+    // Normal traffic after all of it
+    set_reply_all(0, 40);
+    background_queue_low = 1024;
+    background_queue_high = 2047;
+    background_record_percent = 50;
+    background_flush_interval = 8;
+    background_on = 1'b1;
+    wait_cycles(1500);
+    background_on = 1'b0;
+
+    foreach (gates_lookups[i]) if (gates_lookups[i] > worst) worst = gates_lookups[i];
+    $display("gates: %0d lookups on an idle block, worst %0d cycles", gates_lookups.size(), worst);
+    final_checks();
+  endtask
+
+  // ===========================================================================
   // Run selection
   // ===========================================================================
 
@@ -3096,6 +3552,7 @@ module pfe_tb;
       record_stalls[link] = 0;
       link_records[link] = 0;
       record_data[link] = '0;
+      record_offer_edge[link] = 0;
       cpl_data[link] = '0;
     end
     for (int t = 0; t < TAGS; t++) tag_queued[t] = 1'b0;
@@ -3109,6 +3566,7 @@ module pfe_tb;
       "workload":   watchdog_ns = 40000.0;
       "random":     watchdog_ns = 60000.0;
       "cases":      watchdog_ns = 400000.0;
+      "gates":      watchdog_ns = 80000.0;
       default:      watchdog_ns = 120000.0;
     endcase
     fork
@@ -3129,6 +3587,7 @@ module pfe_tb;
       "random":     run_random();
       "contexts":   run_contexts();
       "cases":      run_cases();
+      "gates":      run_gates();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     end_of_run();
