@@ -67,8 +67,7 @@
       "+test=random +seed=2",
       "+test=contexts",
       "+test=gates",
-      "+test=errors +seed=4",
-      "+test=random +seed=29"
+      "+test=errors +seed=4"
     ]
   },
   "spec": "doc/plan.rst",

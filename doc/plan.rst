@@ -340,27 +340,29 @@ registers of run 005 replaced some logic, and its netlist has 119,846.
 
 The outline is derived from the synthesized cell area at 53% of the area
 left free by the macros and their halos, near 1.6:1, with the long edges north
-and south. The derivation for the netlist of run 005 is given below.
+and south. The derivation for the netlist of run 007 (the clock-gating
+version) is given below, from the floorplan stage's log (FLW-0011, FLW-0015).
 
 =================================== ===============
 Item                                Figure
 =================================== ===============
-cells after synthesis               119,846
-standard-cell area after synthesis  14,732 um2
+cells after synthesis               119,505
+standard-cell area after synthesis  14,715 um2
 macros with 1.08 um halos           12,987 um2
-core area, 14,732 / 0.53 + 12,987   40,782 um2
+core area, 14,715 / 0.53 + 12,987   40,751 um2
 core                                253.504 x 159.840 um (1.59:1)
 die, with 1.08 um margins           255.664 x 162.000 um
-die area                            41,418 um2
+die area                            41,417.568 um2
 free row area                       27,479 um2
 starting utilization                53.6%
 =================================== ===============
 
 The core width is rounded to whole streets on the 0.432 um macro grid and the
 height to whole 2.16 um row pairs, so the figures move by less than a row
-from one netlist to the next. The outline is fixed at RTL freeze through
-`CORE_WIDTH` and `CORE_HEIGHT`. The outline of run 005 (die 255.664 x
-162.000 um, 41,418 um2) is the one proposed for the freeze.
+from one netlist to the next: run 005's netlist (14,732 um2) gave the same
+outline. The outline is fixed at RTL freeze through `CORE_WIDTH` and
+`CORE_HEIGHT`. The outline proposed for the freeze is die 255.664 x 162.000
+um, die_area_um2 41,417.568.
 
 7.2 Macros
 ----------

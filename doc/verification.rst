@@ -281,12 +281,13 @@ The following are not covered.
   the interval before the lookup and the merged interval met the range or
   saturated; section 7.1 of the interface allows that read. The scoreboard now
   merges each later record into a copy of the interval taken at the FLUSH's
-  transfer. `errors` seed 4 (the merged interval meets the range) and
-  `random` seed 29 (the merged interval saturates) are now listed runs;
-  `errors` seed 29, a second saturation case, is not, because the sign-off
-  command takes at most 12 bench runs. In a sweep of seeds 3 to 40 of
-  `random` and `errors` these three were the only failures, all with that
-  cause, and all pass with the fix.
+  transfer. `errors` seed 4 (the merged interval meets the range) is now a
+  listed run. `random` seed 29 and `errors` seed 29 (the merged interval
+  saturates) are not, because the sign-off command takes at most 12 bench
+  runs. In a sweep of seeds 3 to 40 of `random` and `errors` these three
+  were the only failures, all with that cause; with the fix all three
+  passed, together with every listed run, in one bench run of 14 runs that
+  the design check then rejected for its run count.
 * The scoreboard's upper bound of an interval takes a restored range only
   for links whose `read` bit is set. A read withdrawn by a link disable
   (section 7.6 of the interface) or still queued when its FLUSH times out is
