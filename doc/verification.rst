@@ -296,44 +296,64 @@ The following are not covered.
 * The interface does not say what the `read` bits of an acknowledgment show
   for a read that is issued after the acknowledgment (a timed-out read still
   queued behind a low `read_ready`).
+* No run reaches a read that is reported after its FLUSH has timed out
+  (interface section 8). The tracker's branch that counts such a read as a
+  timeout holds both lines and one of the three branches that coverage
+  leaves uncovered (CI run of the twelve-run bench: 1,212 of 1,214 lines,
+  405 of 408 branches).
 * Scan shift is not simulated by this testbench. A separate shift
   simulation of the stitched netlist (`make scan-shift`) covers the chains.
 
 7 Mutants and coverage
 ======================
 
-The sign-off mutant check of the run 005 RTL caught 29 of 30 mutants drawn
-over all modules (bar 26) and 15 of 20 in control logic (bar 14). Mutants 18
-(a context group's expiry pending mask), 21 (one context's pending bit in the
-completion select) and 26 (the parity hold of the registered completion
-answer) are caught by directed checks of the `contexts` and `errors` runs.
-Coverage (`make coverage`) is 99.8% of lines and 99.2% of branches (run 004
-RTL). The survivors are listed below with the reason that none of them shows
-at the ports.
+The sign-off mutant check of the clock-gating RTL with the twelve bench
+runs (CI run of the commit that lists them) caught 27 of 30 mutants drawn
+over all modules (bar 85%; one more was proved equivalent) and 15 of 20 in
+control logic (bar 70%; one was set aside by the command's rule for RAM idle
+pins and redrawn). In run 005 the same check caught 29 of 30 and 15 of 20;
+mutants 18 (a context group's expiry pending mask), 21 (one context's
+pending bit in the completion select) and 26 (the parity hold of the
+registered completion answer) are caught by directed checks of the
+`contexts` and `errors` runs. Coverage (`make coverage`) is 99.8% of lines
+(1,212 of 1,214) and 99.3% of branches (405 of 408), in the same CI run and
+in the whole sign-off run of run 007 (ten bench runs). The whole sign-off
+run of run 007 drew the same mutants with the same result. The survivors are
+listed below with the reason that none of them shows at the ports.
 
 ========= ============================================== =======================================
 Survivor  Mutant                                         Reason
 ========= ============================================== =======================================
+10        a parity event stuck at 1 in the counter       the gate is open in more cycles; the
+          totals' clock-gate enable                      totals load their own values
 15        one bank's sweep-done stuck at 1 in the AND    every bank ends its sweep in the same
           that feeds `STATUS`                            cycle
-99, 100   write squash and write-store reset in the      redundant macro writes
+16        the tracker's engine gate enable stuck at 1    the gate never closes; its registers
+                                                         load their own values when idle
+100, 101  write squash and write-store reset in the      redundant macro writes
           summary pipeline
 102       a held restore waits for the rule 1 snapshot   only delays the restore
-107       core reset not applied to the crossing's       the APB side is reset two `pclk` edges
+108       core reset not applied to the crossing's       the APB side is reset two `pclk` edges
           acknowledge toggle                             after `rst_n` falls, before a toggle
                                                          can pass its synchronizer, and the
                                                          crossing reset then clears it; the
                                                          access is repeated after the reset
-109       a context group's event decode stuck at 1 in   the group's registers reload their own
+110       a context group's event decode stuck at 1 in   the group's registers reload their own
           its clock-gate enable                          values, and a read pending on a
                                                          disabled link retires one cycle
                                                          earlier, within the 16 cycles allowed
 ========= ============================================== =======================================
 
-The reason for 107 was also checked in a simulation outside the testbench,
-with a register access at 60 positions around a core reset pulse, which gave
-the same data with and without the mutant. The reason for 109 was not
-simulated beyond the passing runs.
+Survivors 10, 16 and 110 hold a clock gate open. The bench may not refer to
+signals inside the design, so no bench run can catch them; they show only
+in the idle window's standard-cell power (`check_idle_power`). A probe
+outside the repository that read every gate enable after 64 idle cycles
+passed on the RTL and failed on each of six gates forced open, but it is not
+part of the project's checks. The same mutation as 108 (numbered 107 in
+run 005's draw) was checked in a simulation outside the testbench, on the
+RTL of run 005, with a register access at 60 positions around a core reset
+pulse, which gave the same data with and without it. The reason for 110 was
+not simulated beyond the passing runs.
 
 8 Checks outside the sign-off command
 =====================================
@@ -341,21 +361,22 @@ simulated beyond the passing runs.
 The project's own scripts cover the targets that the sign-off command does
 not measure. `make signoff` runs them on the final files after the whole
 sign-off run, and each was seen to fail on a damaged input. Their results on
-run 006 are listed below.
+run 006 and on run 007 (the clock-gating version, through `make signoff`)
+are listed below.
 
-====================== ================================================ ======= ============
-Script                 Check                                            Limit   Run 006
-====================== ================================================ ======= ============
-`scan_shift.py`        random bits shifted through all eight chains of  --      pass, 15,683
-                       the final netlist in Verilator, with each                flip-flops
+====================== ================================================ ======= ============ ============
+Script                 Check                                            Limit   Run 006      Run 007
+====================== ================================================ ======= ============ ============
+`scan_shift.py`        random bits shifted through all eight chains of  --      pass, 15,683 pass, 15,735
+                       the final netlist in Verilator, with each                flip-flops   flip-flops
                        chain's length and inversion
-`check_xstate.py`      four-state Icarus run of the final netlist from  --      pass
+`check_xstate.py`      four-state Icarus run of the final netlist from  --      pass         pass
                        unknown flip-flops through both resets at 40
                        ns, no unknown control output in any cycle after
-`check_slvt.py`        SLVT share of the logic cells of the final       28%     22.4%
+`check_slvt.py`        SLVT share of the logic cells of the final       28%     22.4%        23.0%
                        database
-`check_lookup.py`      lookup latency of every bank from the lookup     8       7
+`check_lookup.py`      lookup latency of every bank from the lookup     8       7            7
                        run
-`check_idle_power.py`  standard-cell power over the workload's idle     15%     22.4% (fail)
+`check_idle_power.py`  standard-cell power over the workload's idle     15%     22.4% (fail) 11.5%
                        window against its load window
-====================== ================================================ ======= ============
+====================== ================================================ ======= ============ ============

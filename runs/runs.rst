@@ -8,7 +8,8 @@ to run 004 it is with ideal clocks and placement parasitics, and hold is at
 the FF corner before the clock tree. Run 005 is the first routed run: its
 timing is from the whole sign-off run, with propagated clocks and extracted
 parasitics, and its overflow is that of global route. Run 006 repeats the
-routing of run 005 with a setup margin at global route.
+routing of run 005 with a setup margin at global route. Run 007 is the
+clock-gating version through `make signoff` from a clean clone.
 
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) Overflow   DRC        Cell area
@@ -29,12 +30,17 @@ Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) 
                                 45 ps margin,
                                 whole
                                 sign-off
+007    45 clock gates, expiry   make signoff  -7.3         -0.007     +4.9      0          0          14,715 um2
+       reads registered per     from a clean
+       group                    clone, whole
+                                sign-off
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 
 The cell area is the standard-cell area after synthesis, without the macros.
-`signoff.csv` holds the main figures of run 006 for the record check. It is
-written by `signoff run signoff/pfe.toml --record`.
+`signoff.csv` holds the main figures of run 007 for the record check. It is
+written by `signoff run signoff/pfe.toml --record`, which
+`make signoff SIGNOFF_FLAGS=--record` runs.
 Records of the runs that decided something are in this folder
 (`001_sizing.rst`, `002_first_placement.rst`, `003_pipeline_macro_pairs.rst`,
 `004_registered_spine_paths.rst`, `005_first_full_pass.rst`,
-`006_global_route_margin.rst`).
+`006_global_route_margin.rst`, `007_clock_gating.rst`).

@@ -14,16 +14,16 @@ pfe,bench_lookup_cycles_bank5,7
 pfe,bench_lookup_cycles_bank6,7
 pfe,bench_lookup_cycles_bank7,7
 pfe,bench_records_per_cycle,3.39
-pfe,cell_area_um2,17197.2
+pfe,cell_area_um2,17395.2
 pfe,core_area_um2,40515.6
 pfe,die_area_um2,41417.6
-pfe,excepted_endpoints,5972
+pfe,excepted_endpoints,6112
 pfe,exceptions,20
-pfe,hold_slack_ns,0.004506
+pfe,hold_slack_ns,0.004946
 pfe,max_delays_ns,10.941
 pfe,period_ns,0.941
-pfe,power_mw,85.4447
-pfe,setup_slack_ns,-0.002049
-pfe,synth_cells,119829
-pfe,timed_endpoints,65613
-pfe,wire_length_um,821892
+pfe,power_mw,85.3632
+pfe,setup_slack_ns,-0.007281
+pfe,synth_cells,119488
+pfe,timed_endpoints,65863
+pfe,wire_length_um,827188

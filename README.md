@@ -8,9 +8,9 @@ once every read has completed. It is one flat ASAP7 block with 16 summary
 macros (`fakeram_256x64`) and one context macro (`fakeregfile_128x64`), built
 for 1.0625 GHz (0.941 ns) at SS 0.63 V 100 C.
 
-![Routed layout of run 006](runs/006_routed_layout.png)
+![Routed layout of run 007](runs/007_routed_layout.png)
 
-The picture is the routed layout of run 006 (M2 blue, M3 cyan, M4 green, M5
+The picture is the routed layout of run 007 (M2 blue, M3 cyan, M4 green, M5
 yellow, M6 orange, M7 red, supply straps on M8 and M9 grey). The 16 summary
 macros stand in a north and a south row, each pipeline in the street between
 its two macros, and the flush tracker with its context macro in the centre.
@@ -18,16 +18,18 @@ its two macros, and the flush tracker with its context macro in the centre.
 
 ## Status
 
-The design is **not signed off**. Run 005 was its first pass through every
-stage to GDS, and run 006 repeated the routing with a setup margin at global
-route. The whole sign-off run (`signoff run signoff/pfe.toml --record`) of
-run 006 ended in SIGNOFF FAIL, with 25 checks passed. Setup at SS misses by 2.0 ps on one endpoint,
-port skew exceeds its window by 1.6 ps, seven pins miss the slew limit and
-the idle-to-load power ratio is above its limit. Each stands in
-`signoff/pending` with its figure and cause. Every other check of the
-command passed, except the record check, which wrote `runs/signoff.csv` and
-failed only on a pending row left from run 005. The project's own scripts
-passed, apart from the idle power ratio. The outline is
+The design is **not signed off**. Run 007 is the clock-gating version (45
+clock gates, for the idle power cap) taken through `make signoff` from a
+clean clone: the flow to GDS, the whole sign-off run with `--record`, the
+scan shift simulation and the project's own checks. The run was stopped once
+in global routing and started again from the clock tree stage after a flow
+change (runs/007_clock_gating.rst, section 2). The sign-off ended in SIGNOFF
+FAIL with 24 checks passed. Setup at SS misses by 7.3 ps on one endpoint,
+port skew is 59.3 ps against its 47.05 ps window, six pins miss the slew
+limit, and the static IR drop on VSS is 2.83% against 2.5%. The idle-to-load
+standard-cell power ratio now meets its cap at 11.5% (run 006: 22.4%), and
+the project's own scripts all passed. Each
+miss stands in `signoff/pending` with its figure and cause. The outline is
 proposed for the RTL freeze but is not frozen yet.
 
 ## Targets
@@ -37,45 +39,63 @@ and the run that gave it.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Records per cycle, sustained | at least 2.0 | 3.390 | `+test=throughput`, run 006 | met |
-| Cycles per FLUSH | at most 8.0 | 8.0 | `+test=throughput`, run 006 | met |
-| FLUSH lookup, every bank | at most 8 cycles | 7 on every bank (`check_lookup`) | `+test=lookup`, run 006 | met |
-| Setup at SS, 5% OCV, 30 ps uncertainty | WNS 0 | -2.0 ps on 1 of 32,640 endpoints | run 006 | open |
-| Hold at SS and FF, 8 ps uncertainty | 0 | met, +4.5 ps at FF and +21.3 ps at SS | run 006 | met |
-| South link ports | 470 ps in and out | met | run 006 | met |
-| North transport ports | 380 ps | met | run 006 | met |
-| APB ports | 4.0 ns of 10 ns | met | run 006 | met |
-| Port register skew | 5% of the period (47.05 ps) | 48.6 ps, 21 of 462 port registers over | run 006 | open |
-| SLVT share of cells | at most 28% | 22.4% of 129,888 logic cells (`check_slvt`) | run 006 | met |
-| Starting utilization | 53% of free area | 53.6% of 27,479 um2 | run 005 floorplan | met |
-| Static IR drop per rail | at most 2.5% | 2.34% (16.4 mV) | run 006 | met |
-| Idle-to-load standard-cell power | at most 15% | 22.4% (6.58 mW idle over 29.41 mW load, `check_idle_power`) | run 006 | open |
-| Cell count | planned about 50,000; size check at most 150,000 | 119,846 after synthesis, 129,888 routed | run 006 | over the plan, within the check |
+| Records per cycle, sustained | at least 2.0 | 3.390 | `+test=throughput`, run 007 | met |
+| Cycles per FLUSH | at most 8.0 | 8.0 | `+test=throughput`, run 007 | met |
+| FLUSH lookup, every bank | at most 8 cycles | 7 on every bank (`check_lookup`) | `+test=lookup`, run 007 | met |
+| Setup at SS, 5% OCV, 30 ps uncertainty | WNS 0 | -7.3 ps on 1 of 32,765 endpoints | run 007 | open |
+| Hold at SS and FF, 8 ps uncertainty | 0 | met, +4.9 ps at FF and +13.0 ps at SS | run 007 | met |
+| South link ports | 470 ps in and out | met | run 007 | met |
+| North transport ports | 380 ps | met | run 007 | met |
+| APB ports | 4.0 ns of 10 ns | met | run 007 | met |
+| Port register skew | 5% of the period (47.05 ps) | 59.3 ps at SS, 175 of 463 port registers over | run 007 | open |
+| SLVT share of cells | at most 28% | 23.0% of 131,737 logic cells (`check_slvt`) | run 007 | met |
+| Starting utilization | 53% of free area | 53.6% of 27,479 um2 | run 007 floorplan | met |
+| Static IR drop per rail | at most 2.5% | 2.83% (19.8 mV) on VSS | run 007 | open |
+| Idle-to-load standard-cell power | at most 15% | 11.5% (3.38 mW idle over 29.33 mW load, `check_idle_power`) | run 007 | met |
+| Cell count | planned about 50,000; size check at most 150,000 | 119,488 after synthesis, 131,737 routed | run 007 | over the plan, within the check |
 
-The figures come from the whole sign-off run of run 006, and the bench
-figures from its bench check. In that run the mutant check caught 29 of 30 mutants over all modules and 15 of 20 in control logic,
-and coverage was 99.8% of lines and 99.2% of branches. The scan shift
-simulation (`make scan-shift`) passed all eight chains (15,683 flip-flops) of
-the final netlist, and the four-state simulation (`check_xstate`) found no
-unknown control output after reset. The IR drop is that of the block alone,
-with both rails fed over the block's 12 supply pins on M9. Figures that touch
-the SRAMs rest on their typical-only timing views and are estimates.
+The figures come from the whole sign-off run of run 007, and the bench
+figures from its bench check, which ran the ten bench runs of that commit.
+In that run the mutant check caught 27 of 30 mutants over all modules and
+15 of 20 in control logic, coverage was 99.8% of lines and 99.3% of
+branches, and the load window's power was 85.36 mW (56.04 mW in the
+macros). The twelve bench runs of the current commit (with `gates` and
+`errors` seed 4) passed in a CI run with the same mutant and coverage
+figures. The scan shift simulation (`make scan-shift`) passed all eight chains
+(15,735 flip-flops) of the final netlist, and the four-state simulation
+(`check_xstate`) found no unknown control output after reset. The IR drop is that of the block alone, with both rails
+fed over the block's 12 supply pins on M9. Figures that touch the SRAMs rest
+on their typical-only timing views and are estimates.
 
 ## What is open
 
-* Setup misses by 2.0 ps at SS on the tracker's expiry context register to
-  its timeout event register.
-* Port skew is 48.6 ps against 47.05 ps, led by the return path's link 0
-  port register, which the tree clocks 49 ps after the mean.
-* Seven pins in the tracker miss the 320 ps slew limit by up to 29 ps.
-* The idle standard-cell power is 22.4% of the load figure, against 15%.
-  Leakage is 2.7 mW of the 6.6 mW idle figure, and the clock network 3.2 mW.
-* An ECO stage on the routed database did not run (run 005, section 5).
+* Setup misses by 7.3 ps at SS on one endpoint: the tracker's expiry context
+  register out to the context groups and into the new per-group register of
+  the pending reads at an expiry.
+* Port skew is 59.3 ps against 47.05 ps, with 175 of 463 port registers
+  over. The tree has no skew target for the port registers, and the
+  registers behind the 45 clock gates hang on short subtrees of their own
+  (run 006, with 24 gates: 48.6 ps). A step that moved port registers to
+  other leaf nets made it worse and was taken out (runs/007_clock_gating.rst,
+  section 5).
+* Six pins miss the 320 ps slew limit by up to 19 ps. No electrical repair
+  runs after detailed routing.
+* The static IR drop on VSS is 2.83% against 2.5%, at a clock leaf buffer in
+  the first row pair of the south edge.
+* An ECO stage on the routed database has not been written (run 005,
+  section 5, for the attempt that did not run).
 * The outline is not frozen. The proposal is in `doc/plan.rst` section 7.1.
+* The bench takes at most 12 runs, so two seeds that failed before the
+  scoreboard fix (`random` and `errors` seed 29) are not listed runs
+  (doc/verification.rst, section 6).
+* No bench run catches a clock gate held open (mutants 10, 16 and 110
+  survive for that reason, doc/verification.rst, section 7); only the idle
+  power ratio shows it.
 * Flat timing across a hierarchy does not apply: the block is flat.
 * The SDCs do not limit clock-path slew, so no clock-pin slew script is
-  needed. Sign-off measured a clock slew of 34 ps.
-* CI takes about 32 minutes against an aim of 20.
+  needed. Sign-off measured a clock slew of 50.4 ps.
+* CI took 45 minutes in its last dry run (run beside the run 007 flow),
+  against an aim of 20.
 
 ## Layout of the repository
 
@@ -111,7 +131,7 @@ platform, KLayout, Icarus Verilog and Python 3. `make model` also needs rumur
 | `make flow-ci` | the flow through global placement, the floorplan check and the flow's bad-input test |
 | `make early` | `signoff run signoff/pfe.toml --early` on the placed database |
 | `make ci` | what CI runs: `.ci/run` calls it |
-| `make signoff` | the flow to GDS, then `signoff run signoff/pfe.toml` (every check), the scan shift simulation and the project's own checks |
+| `make signoff` | the flow to GDS, then `signoff run signoff/pfe.toml` (every check), the scan shift simulation and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `build/` may be a link to a folder elsewhere; every result rebuilds from the
 committed files.
