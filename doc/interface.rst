@@ -1,6 +1,6 @@
-====================================
+=====================================
 Masterton-PFE interface specification
-====================================
+=====================================
 
 1 Overview
 ==========

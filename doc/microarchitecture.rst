@@ -52,7 +52,7 @@ Every channel is valid/ready. The field names below are used in the RTL
 with the prefix given.
 
 3.1 Ingress to crossbar (`out_` in `pfe_record_ingress`, `in_` in `pfe_crossbar`)
---------------------------------------------------------------------------------
+---------------------------------------------------------------------------------
 
 =============== ===== ====================================================
 Field           Bits  Contents
@@ -71,7 +71,7 @@ counts a record when it enters the crossbar output register of its bank, or,
 for a record with bad parity, when its parity flag is set.
 
 3.2 Spine, tracker to crossbar (`spine_` in both)
-------------------------------------------------
+-------------------------------------------------
 
 One channel for each half carries lookups and restores in the order that the
 tracker issues them.
@@ -138,7 +138,7 @@ ecc             1     uncorrectable ECC error in the row
 =============== ===== ====================================================
 
 3.5 Return path to tracker (`report_` in both)
----------------------------------------------
+----------------------------------------------
 
 One report for each half and lookup, with the same fields less `queue`. The
 return path has already written the read requests into the link queues in
