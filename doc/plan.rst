@@ -172,7 +172,8 @@ registers, the timeout tick counter, the reset synchronizers, control
 registers and the flags that open the gates. Run 006, with 24 gates, still
 clocked 2,219 flip-flops in the workload's idle window and measured an idle
 standard-cell power of 22.4% of the load figure against the 15% cap; the
-gates added after it cover about 1,500 of those flip-flops.
+gates added after it cover about 1,500 of those flip-flops. Run 007, with
+45 gates, measured 11.5% (3.38 mW idle over 29.33 mW load).
 
 4.3 Resets
 ----------
