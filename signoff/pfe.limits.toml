@@ -80,3 +80,7 @@ max    = 8.0
 [[goal]]
 figure = "bench_lookup_cycles"      # lookup run, worst bank
 max    = 8
+
+[[goal]]
+figure = "die_area_um2"             # frozen outline: die 257.392 x 162.000 um,
+max    = 41697.6                    # 53% of the free area at RTL freeze
