@@ -339,10 +339,12 @@ registers of run 005 replaced some logic, and its netlist has 119,846.
 7.1 Outline
 -----------
 
-The outline is derived from the synthesized cell area at 53% of the area
-left free by the macros and their halos, near 1.6:1, with the long edges north
-and south. The derivation for the netlist of run 007 (the clock-gating
-version) is given below, from the floorplan stage's log (FLW-0011, FLW-0015).
+The outline is derived from the synthesized cell area at 53% of the row area
+left free by the macros and their halos, near 1.6:1, with the long edges
+north and south. It was frozen with the RTL, on the netlist of run 007 (the
+clock-gating version), and is held by `CORE_WIDTH` and `CORE_HEIGHT` in the
+flow settings. The figures below are from the floorplan stage's log
+(FLW-0011, FLW-0015) of run 008, on that netlist.
 
 =================================== ===============
 Item                                Figure
@@ -350,20 +352,26 @@ Item                                Figure
 cells after synthesis               119,505
 standard-cell area after synthesis  14,715 um2
 macros with 1.08 um halos           12,987 um2
-core area, 14,715 / 0.53 + 12,987   40,751 um2
-core                                253.504 x 159.840 um (1.59:1)
-die, with 1.08 um margins           255.664 x 162.000 um
-die area                            41,417.568 um2
-free row area                       27,479 um2
-starting utilization                53.6%
+estimated core area, 14,715 / 0.53  40,751 um2
+  + 12,987
+core from the estimate              253.504 x 159.840 um
+free row area of that core          27,479 um2 (53.6%)
+frozen core, one street step wider  255.232 x 159.840 um (1.60:1)
+free row area of the frozen core    27,755 um2
+starting utilization                53.0%
+die, with 1.08 um margins           257.392 x 162.000 um
+die area                            41,697.504 um2
 =================================== ===============
 
-The core width is rounded to whole streets on the 0.432 um macro grid and the
-height to whole 2.16 um row pairs, so the figures move by less than a row
-from one netlist to the next: run 005's netlist (14,732 um2) gave the same
-outline. The outline is fixed at RTL freeze through `CORE_WIDTH` and
-`CORE_HEIGHT`. The outline proposed for the freeze is die 255.664 x 162.000
-um, die_area_um2 41,417.568.
+The estimate counts the macros and halos as one block per row, while the
+floorplan measures the rows that are actually left, which are 285 um2
+fewer, so the estimated core gives 53.6%. The core width moves in whole
+street steps of 4 x 0.432 um (one 0.432 um step in each of the four
+streets), and the height in 2.16 um row pairs. One street step wider gives
+27,755 um2 of free rows and 53.0%, the frozen outline. The floorplan stage
+stops if the frozen width and height do not fall on those grids, and the
+floorplan check holds the frozen core and a starting utilization within 0.5
+points of 53%.
 
 7.2 Macros
 ----------

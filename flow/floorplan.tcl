@@ -80,10 +80,17 @@ while 1 {
   set core_height [expr {$core_height + $y_grid}]
 }
 
-# Four equal streets on the x grid
+# Four equal streets on the x grid. A frozen outline gives the width, which
+# must then be a whole number of street steps.
 set core_width [expr {$core_area_target / $core_height}]
-set street [expr {floor(($core_width - 4 * $pair_step - 4 * $macro_width) / 4 / $x_grid) * $x_grid}]
+set street [expr {floor(($core_width - 4 * $pair_step - 4 * $macro_width) / 4 / $x_grid + 1e-6) * $x_grid}]
 set core_width [expr {4 * $pair_step + 4 * $macro_width + 4 * $street}]
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
+  if {abs($core_width - $::env(CORE_WIDTH)) > 0.001 || abs($core_height - $::env(CORE_HEIGHT)) > 0.001} {
+    utl::error FLW 13 [format "frozen core %s x %s um gives %.3f x %.3f um on the street and row grids" \
+      $::env(CORE_WIDTH) $::env(CORE_HEIGHT) $core_width $core_height]
+  }
+}
 
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -94,7 +94,8 @@ layout-image: $(STAGE_DIR)/final.gds $(FLOW_DIR)/gds_image.py
 flow-ci: stitch check-floorplan flow-damage
 
 # The check must pass on the design, and fail on the damaged copy with its own
-# verdict rather than a crash
+# verdict rather than a crash. It must also fail on the design against an
+# outline one street step narrower than the frozen one.
 check-floorplan: $(PLACED_ODB)
 	FLOORPLAN_ODB=$(STAGE_DIR)/2_floorplan.odb PLACED_ODB=$(PLACED_ODB) \
 	  $(ORFS) run RUN_SCRIPT=$(PFE_ROOT)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan
@@ -103,6 +104,10 @@ check-floorplan: $(PLACED_ODB)
 	! FLOORPLAN_ODB=$(STAGE_DIR)/2_floorplan.odb PLACED_ODB=$(STAGE_DIR)/damaged.odb \
 	  $(ORFS) run RUN_SCRIPT=$(PFE_ROOT)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan_damaged
 	grep -q "^check_floorplan: FAIL" $(FLOW_BUILD)/orfs/logs/asap7/pfe/base/check_floorplan_damaged.log
+	! FLOORPLAN_ODB=$(STAGE_DIR)/2_floorplan.odb PLACED_ODB=$(PLACED_ODB) \
+	  $(ORFS) run RUN_SCRIPT=$(PFE_ROOT)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan_outline \
+	  CORE_WIDTH=253.504
+	grep -q "is not the frozen 253.504" $(FLOW_BUILD)/orfs/logs/asap7/pfe/base/check_floorplan_outline.log
 
 # The stages' own checks must stop on a damaged placed database and SDC
 flow-damage: $(PLACED_ODB)

@@ -45,7 +45,17 @@ def cell_area(block):
 
 def check_utilization(block):
     target = float(os.environ["CORE_UTILIZATION_TARGET"])
-    tolerance = 0.015
+    tolerance = 0.005
+
+    # The outline frozen at RTL freeze
+    core = block.getCoreArea()
+    width = microns(block, core.dx())
+    height = microns(block, core.dy())
+    frozen = (float(os.environ["CORE_WIDTH"]), float(os.environ["CORE_HEIGHT"]))
+    notes.append(f"core {width:.3f} x {height:.3f} um")
+    if abs(width - frozen[0]) > 0.001 or abs(height - frozen[1]) > 0.001:
+        fail(f"core {width:.3f} x {height:.3f} um is not the frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
+
     rows = sum(row.getBBox().dx() * row.getBBox().dy() for row in block.getRows())
     rows /= block.getDbUnitsPerMicron() ** 2
     utilization = cell_area(block) / rows
