@@ -43,10 +43,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ------------------------------------------------------------------------------
 
 # The SRAM supply rails are M4 bars across the macro, tapped by the M5 stripes
-# that pass over it
+# that pass over it.
+#
+# The grid's halo is the placement halo at the sides but only half of it
+# north and south. The core grid's M5 stripes stop where the halo starts, and
+# pdngen leaves out any M2 to M5 via that would cross that line. With the
+# full halo, the rail on the row edge that the halo starts on had no via
+# over the whole width of the macro row: in run 007 the first row pair
+# along the south edge drew its VSS current along 0.018 um rails from the
+# streets, up to 30 um away, and a clock leaf buffer there saw 19.8 mV of
+# drop (2.83%). Half a halo (two rows) lets the stripes reach past that rail.
 set halo $::env(MACRO_HALO)
+set halo_y [expr {$halo / 2}]
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeregfile_128x64} \
-  -voltage_domains CORE -orient {R0 MY} -halo [list $halo $halo $halo $halo] -grid_over_boundary
+  -voltage_domains CORE -orient {R0 MY} -halo [list $halo $halo_y $halo $halo_y] -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 3.24 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
