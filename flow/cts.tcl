@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] port_skew.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 set_thread_count $::env(NUM_CORES)
 load_stage [stage_path 6_placed.odb]
@@ -95,6 +96,15 @@ foreach root [clock_roots] {
 }
 
 # ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# Each gate at the centre of its registers (flow/clock_balance.tcl), then
+# legalized before the tree is built from it
+place_clock_gates
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 
@@ -183,6 +193,18 @@ foreach entry $macro_clocks {
   utl::info FLW 44 "[$iterm getName] on [$buffer getName] from [$feed getName]"
   incr index
 }
+
+# ------------------------------------------------------------------------------
+# Leaf balancing
+# ------------------------------------------------------------------------------
+
+# Delay buffers ahead of the leaves that arrive early (flow/clock_balance.tcl)
+set_propagated_clock [all_clocks]
+balance_clock clk slow 0.10 BUFx2_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Tree protection
+# ------------------------------------------------------------------------------
 
 # Setup repair treats gated clock nets as data, and rebuffered and resized
 # the tree, so every clock net, buffer and gate is kept from it. global_connect

@@ -3,7 +3,7 @@
 # ==============================================================================
 #
 # Sign-off holds every register on a port path within 5% of the period
-# (47 ps) of their mean clock arrival, at each corner. The tree builder
+# (47.05 ps) of their mean clock arrival, at each corner. The tree builder
 # balances all sinks together, and in run 006 a leaf buffer at the die edge,
 # fed by a long wire, clocked the link 0 return port registers 49 ps after
 # the mean. These procedures find the port registers and report their spread.
@@ -15,6 +15,9 @@
 # and left 30 ps of setup and 47 ps of hold at FF to miss on the link 0
 # ingress port registers, because the load that the moves added to the chosen
 # leaf nets was not in its estimate.
+
+# The window about the mean, 5% of the 941 ps period
+set ::port_skew_window 47.05
 
 # Registers of the clock CLOCK that start or end a path at a port. Clock
 # ports and ports held by case analysis are left out.
@@ -52,37 +55,52 @@ proc port_registers {clock} {
   return $registers
 }
 
-# Latest rising clock arrival at a pin, in ps
-proc clock_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
+# Clock arrival at a pin at CORNER, in ps, measured as sign-off measures it:
+# the mean of the early and the late rising arrival, which takes out the
+# timing derates
+proc clock_arrival {pin corner} {
+  set found [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  set clock [lindex [dict keys $found] 0]
+  if {$clock eq "" || ![dict exists $found $clock $corner]} {
+    utl::error FLW 72 "no clock arrival at $pin at $corner"
+  }
+  return [expr {[dict get $found $clock $corner] * 1e12}]
 }
 
-# Mean and worst distance from it of the port registers' clock arrivals
+# Mean and worst distance from it of the port registers' clock arrivals, at
+# each corner. Returns the worst distance over the corners.
 proc report_port_skew {registers label} {
-  set total 0.0
-  set count 0
-  dict for {cell pin} $registers {
-    set total [expr {$total + [clock_arrival $pin]}]
-    incr count
-  }
-  if {$count == 0} {
+  if {[dict size $registers] == 0} {
     utl::error FLW 70 "no port registers found"
   }
-  set mean [expr {$total / $count}]
-  set worst 0.0
-  set worst_cell ""
-  set earliest 0.0
-  set latest 0.0
-  dict for {cell pin} $registers {
-    set offset [expr {[clock_arrival $pin] - $mean}]
-    set earliest [expr {min($earliest, $offset)}]
-    set latest [expr {max($latest, $offset)}]
-    if {abs($offset) > $worst} {
-      set worst [expr {abs($offset)}]
-      set worst_cell $cell
+  sta::worst_slack_cmd max
+  set worst_all 0.0
+  foreach corner $::env(CORNERS) {
+    set arrivals {}
+    dict for {cell pin} $registers {
+      dict set arrivals $cell [clock_arrival $pin $corner]
     }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set worst 0.0
+    set worst_cell ""
+    set earliest 0.0
+    set latest 0.0
+    set over 0
+    dict for {cell arrival} $arrivals {
+      set offset [expr {$arrival - $mean}]
+      set earliest [expr {min($earliest, $offset)}]
+      set latest [expr {max($latest, $offset)}]
+      if {abs($offset) > $::port_skew_window} {
+        incr over
+      }
+      if {abs($offset) > $worst} {
+        set worst [expr {abs($offset)}]
+        set worst_cell $cell
+      }
+    }
+    set worst_all [expr {max($worst_all, $worst)}]
+    utl::info FLW 71 [format "%s, %s: %d port registers, mean arrival %.1f ps, from %.1f to +%.1f ps about it, %d over %.2f ps, worst at %s" \
+                        $label $corner [dict size $arrivals] $mean $earliest $latest $over $::port_skew_window $worst_cell]
   }
-  utl::info FLW 71 [format "%s: %d port registers, mean arrival %.1f ps, from %.1f to +%.1f ps about it, worst at %s" \
-                      $label $count $mean $earliest $latest $worst_cell]
-  return $mean
+  return $worst_all
 }
