@@ -2,7 +2,7 @@
 # backend.mk              Clock tree, routing, final database and GDS
 # ==============================================================================
 
-.PHONY: cts groute droute route final gds views
+.PHONY: cts groute droute route eco final gds views
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -10,7 +10,7 @@
 
 cts: $(STAGE_DIR)/7_cts.odb
 
-$(STAGE_DIR)/7_cts.odb: $(STAGE_DIR)/6_placed.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/port_skew.tcl $(FLOW_DIR)/timing_report.tcl
+$(STAGE_DIR)/7_cts.odb: $(STAGE_DIR)/6_placed.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/port_skew.tcl $(FLOW_DIR)/timing_report.tcl
 	$(call stage,cts)
 
 # ------------------------------------------------------------------------------
@@ -30,12 +30,21 @@ $(STAGE_DIR)/9_route.odb: $(STAGE_DIR)/8_grt.odb $(FLOW_DIR)/droute.tcl $(FLOW_D
 route: droute
 
 # ------------------------------------------------------------------------------
+# Repair on the routed database
+# ------------------------------------------------------------------------------
+
+eco: $(STAGE_DIR)/10_eco.odb
+
+$(STAGE_DIR)/10_eco.odb: $(STAGE_DIR)/9_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/port_skew.tcl $(FLOW_DIR)/timing_report.tcl
+	$(call stage,eco)
+
+# ------------------------------------------------------------------------------
 # Final database and GDS
 # ------------------------------------------------------------------------------
 
 final: $(STAGE_DIR)/final.odb
 
-$(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def $(STAGE_DIR)/final.v &: $(STAGE_DIR)/9_route.odb $(FLOW_DIR)/final.tcl
+$(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def $(STAGE_DIR)/final.v &: $(STAGE_DIR)/10_eco.odb $(FLOW_DIR)/final.tcl
 	$(call stage,final)
 
 gds: $(STAGE_DIR)/final.gds

@@ -11,7 +11,7 @@ set_thread_count $::env(NUM_CORES)
 suppress_message ODB 383
 
 set ::clock_tree_built 1
-load_stage [stage_path 9_route.odb]
+load_stage [stage_path 10_eco.odb]
 
 # ------------------------------------------------------------------------------
 # Routing state

@@ -1,0 +1,267 @@
+# ==============================================================================
+# eco.tcl                 Electrical and timing repair on the routed database
+# ==============================================================================
+#
+# Detailed routing leaves a few pins over the slew limit and a few ps of
+# setup that the global route's estimate did not see (run 007: 6 pins at up
+# to 338.7 ps against 320 ps, and -7.3 ps on one endpoint), and the routed
+# clock tree arrives apart from the placement estimate that the clock tree
+# stage balanced it with. This stage repairs both on the routed database,
+# with extracted parasitics, in two rounds:
+#
+# 1. Clock: delay buffers ahead of the leaves that arrive early
+#    (flow/clock_balance.tcl), measured on the routed tree.
+# 2. Data: electrical repair, then setup and hold repair.
+#
+# Only new and resized cells are legalized; every other cell stays locked
+# where it is. After each round the nets whose pins changed or moved lose
+# their wires and are routed again incrementally, and the database is
+# extracted and timed again. The changes are written to eco_changes.txt.
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+set_thread_count $::env(NUM_CORES)
+
+# The clock tree is marked do-not-touch, which global_connect reports once
+# for every buffer. Its supplies were joined in the clock tree stage.
+suppress_message ODB 383
+
+set ::clock_tree_built 1
+load_stage [stage_path 9_route.odb]
+check_constraints
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Routed timing before the repair
+# ------------------------------------------------------------------------------
+
+# Each corner reads the detailed-route stage's extraction itself
+proc read_routed_parasitics {spef} {
+  if {![file exists $spef]} {
+    utl::error FLW 90 "no extracted parasitics at $spef"
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+read_routed_parasitics [stage_path 9_route.spef]
+
+# Worst slack and total negative slack of both checks, and the pins over a
+# slew or capacitance limit
+proc report_state {label} {
+  utl::info FLW 91 "$label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+}
+
+report_state "routed, before the repair"
+
+# ------------------------------------------------------------------------------
+# Incremental routing of a round's changes
+# ------------------------------------------------------------------------------
+
+# Masters of all cells, taken before a round, with every placed cell locked
+proc start_round {} {
+  set block [ord::get_db_block]
+  set ::round_masters {}
+  set ::round_locked {}
+  foreach inst [$block getInsts] {
+    dict set ::round_masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend ::round_locked $inst
+    }
+  }
+  global_route -start_incremental
+}
+
+# Legalizes the new and resized cells, routes the nets on them again, and
+# extracts. LABEL names the round in the change log. Returns the number of
+# nets routed again.
+proc finish_round {label} {
+  set block [ord::get_db_block]
+  set added {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::round_masters $name]} {
+      lappend added $inst
+    } elseif {[dict get $::round_masters $name] ne $master} {
+      lappend resized $inst
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set removed {}
+  dict for {name master} $::round_masters {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend removed $name
+    }
+  }
+  detailed_placement
+  foreach inst $::round_locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  connect_supplies
+
+  # Every net on a new or resized cell loses its wires, so that it is routed
+  # again to the pins as they now stand
+  set touched {}
+  foreach inst [concat $added $resized] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 92 [format "%s: %d cells added, %d resized, %d removed; %d nets to route again" \
+    $label [llength $added] [llength $resized] [llength $removed] [dict size $touched]]
+  global_route -end_incremental -congestion_report_file [stage_path eco_congestion.rpt]
+
+  set channel [open [stage_path eco_changes.txt] a]
+  foreach inst $added {
+    puts $channel "$label added   [$inst getName] [[$inst getMaster] getName]"
+  }
+  foreach inst $resized {
+    puts $channel "$label resized [$inst getName] [dict get $::round_masters [$inst getName]] -> [[$inst getMaster] getName]"
+  }
+  foreach name $removed {
+    puts $channel "$label removed $name [dict get $::round_masters $name]"
+  }
+  close $channel
+
+  # The router runs again over the whole block, which takes most of a
+  # round, so it runs only when the round changed a net
+  if {[dict size $touched] == 0} {
+    utl::info FLW 95 "$label: nothing changed, so no net is routed again"
+    return 0
+  }
+  set drc_report [stage_path eco_drc_$label.rpt]
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -verbose 1
+  if {![file exists $drc_report]} {
+    utl::error FLW 93 "the router wrote no violation report"
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  if {$unrouted} {
+    utl::error FLW 94 "$unrouted nets are not routed after the $label round"
+  }
+
+  # Extraction drops the router's patches, so a copy is written first
+  write_db [stage_path 10_eco_$label.odb]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [stage_path 10_eco_$label.spef]
+  write_spef $spef
+  read_routed_parasitics $spef
+  return [dict size $touched]
+}
+
+set channel [open [stage_path eco_changes.txt] w]
+puts $channel "# Cells changed on the routed database by flow/eco.tcl, round by round"
+close $channel
+set last_odb [stage_path 9_route.odb]
+
+# ------------------------------------------------------------------------------
+# Round 1: clock
+# ------------------------------------------------------------------------------
+
+set port_registers [port_registers clk]
+report_port_skew $port_registers "routed, before the repair"
+
+# The tree is kept from the data repair by do-not-touch marks, which also
+# refuse new connections, so they are lifted for this round
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend kept_nets $net
+  }
+}
+set kept_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept_cells $inst
+  }
+}
+
+start_round
+balance_routed clk slow 0.10 BUFx2_ASAP7_75t_L
+
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
+foreach inst $kept_cells {
+  $inst setDoNotTouch 1
+}
+foreach inst [$block getInsts] {
+  if {[string match clkdelay_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+if {[finish_round clock]} {
+  set last_odb [stage_path 10_eco_clock.odb]
+}
+report_state "routed, after the clock round"
+report_port_skew $port_registers "routed, after the clock round"
+
+# ------------------------------------------------------------------------------
+# Round 2: data
+# ------------------------------------------------------------------------------
+
+# Electrical first, then setup, then hold, whose buffers the setup repair
+# would otherwise resize again. The margins are small, since the parasitics
+# are extracted from the routed wires.
+start_round
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 2 -max_passes 10 -skip_vt_swap
+repair_timing -hold -hold_margin 3 -skip_vt_swap
+if {[finish_round data]} {
+  set last_odb [stage_path 10_eco_data.odb]
+}
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+file copy -force $last_odb [stage_path 10_eco.odb]
+
+report_state "routed, after the repair"
+report_port_skew $port_registers "routed, after the repair"
+
+set report [stage_path eco_timing.rpt]
+set timing_basis "propagated clocks, extracted parasitics after the repair"
+source [file join [file dirname [info script]] timing_report.tcl]
+
+report_clock_skew -setup -digits 1 > [stage_path eco_clock.rpt]
+report_clock_skew -hold -digits 1 >> [stage_path eco_clock.rpt]
+report_clock_latency -digits 1 >> [stage_path eco_clock.rpt]
