@@ -9,7 +9,7 @@ JOBS           ?= 6
 # that moves the main figures
 SIGNOFF_FLAGS  ?=
 
-.PHONY: all bench mutants coverage early ci ci-function ci-layout signoff model
+.PHONY: all bench mutants coverage early ci ci-function ci-bench ci-mutants ci-coverage ci-layout signoff model
 
 all: bench
 
@@ -42,19 +42,28 @@ early: $(PLACED_ODB)
 # Landing checks and sign-off
 # ------------------------------------------------------------------------------
 
-# The function checks and the flow run side by side
+# The bench, the mutants, the coverage run and the flow run side by side,
+# each with a thread count of its own, so that the landing checks take about
+# as long as the longest of them rather than their sum (run 007's landing
+# run took 48 minutes with the function checks one after the other)
 ci:
-	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) -j 4 ci-bench ci-mutants ci-coverage ci-layout
 
-ci-function:
-	$(MAKE) bench
+ci-function: ci-bench ci-mutants ci-coverage
+
+ci-bench:
+	$(MAKE) bench JOBS=4
 	$(MAKE) check-lookup check-lookup-bad check-idle-power-bad SIGNOFF_OUT=$(abspath $(BUILD))/signoff/bench
-	$(MAKE) mutants
-	$(MAKE) coverage
+
+ci-mutants:
+	$(MAKE) mutants JOBS=4
+
+ci-coverage:
+	$(MAKE) coverage JOBS=3
 
 ci-layout:
 	$(MAKE) flow-ci
-	$(MAKE) early
+	$(MAKE) early JOBS=2
 
 # Every check runs, whatever the verdict of those before it, and the target
 # fails if any of them failed
