@@ -70,6 +70,7 @@ ci-layout:
 signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) --out $(BUILD)/signoff/pfe || status=1; \
+	$(MAKE) ir-map || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

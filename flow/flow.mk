@@ -26,7 +26,7 @@ export STAGE_DIR
 # Each stage runs as an openroad script in the ORFS environment
 stage = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 
-.PHONY: synth floorplan pdn scan place detail images layout-image flow-ci check-floorplan flow-damage
+.PHONY: synth floorplan pdn scan place detail images layout-image ir-map flow-ci check-floorplan flow-damage
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -86,6 +86,12 @@ images: $(STAGE_DIR)/6_placed.odb $(FLOW_DIR)/images.py $(FLOW_DIR)/unit_boxes.t
 
 layout-image: $(STAGE_DIR)/final.gds $(FLOW_DIR)/gds_image.py
 	STAGE_DIR=$(STAGE_DIR) klayout -zz -r $(FLOW_DIR)/gds_image.py
+
+# The static drop map of both rails, from the whole sign-off run's IR check
+IR_SIGNOFF_OUT ?= $(PFE_ROOT)/build/signoff/pfe
+
+ir-map:
+	python3 $(FLOW_DIR)/ir_map.py $(IR_SIGNOFF_OUT) $(IR_SIGNOFF_OUT)/ir_map.png
 
 # ------------------------------------------------------------------------------
 # Continuous integration
