@@ -394,4 +394,45 @@ transport ports and `clk` and `rst_n` at the centre of the north edge, and
 APB, `pclk`, `presetn` and scan on the east edge. Signals route on M2 to M7.
 The power grid has M1 and M2 rails, M5, M6 and M7 stripes and M8 and M9
 straps, with the via cut pitches that the kit's spacing rules need between
-M6 and M7 and between M8 and M9.
+M6 and M7 and between M8 and M9. The M9 straps are the block's supply pins,
+1.6 um wide at a 21.6 um pitch over the whole height of the core, twelve for
+each rail, which a chip grid straps onto. Over the macros, M5 stripes at a
+3.24 um pitch tap the SRAMs' M4 supply bars. The core grid stops at a halo
+around each macro: the placement halo of 1.08 um at the sides, and half of
+it north and south, so that the core's M5 stripes reach past the rail on the
+row edge where the placement halo starts. With the full halo that rail had
+no via over the width of a macro row, and run 007 read its worst VSS drop
+(2.83%) there.
+
+7.4 Clock tree
+--------------
+
+`clk` enters at the centre of the north edge and reaches 45 clock gates,
+about 620 free registers and 18 SRAM clock pins. The tree is designed in the
+clock tree stage (flow/cts.tcl, flow/clock_balance.tcl) and finished in the
+repair stage after routing (flow/eco.tcl):
+
+1. Buffers that placement repair put on gated clock nets are taken out, and
+   each clock gate moves to the centre of its registers, so that its own
+   tree starts where its registers are rather than beside its enable logic.
+2. The SRAM clock pins are taken off, and the tree builder builds BUFx12f
+   trees: one from the root to the gates, one to the free registers, and one
+   below each gate, with its own latency balancing between them. Each SRAM
+   clock pin then gets a buffer fed two levels above the leaf nearest it, so
+   that it leads its registers slightly, which eases the 50 ps hold at its
+   inputs.
+3. Leaf balancing: the arrival at each register's clock pin is measured at
+   the slow corner, as the mean of its early and late arrival. The target is
+   the arrival that a tenth of the registers exceed. A leaf net whose
+   registers arrive early gets a chain of BUFx2 delay buffers, placed as
+   high in the tree as all the leaves below that point allow, in passes
+   until no leaf lies a whole buffer early.
+4. After detailed routing, the repair stage measures the routed tree with
+   extracted parasitics and balances it once more in the same way, before
+   the setup and hold repair.
+
+Sign-off holds the port registers of every edge within 5% of the period
+(47 ps) of their mean arrival, at each corner. Since the balancing covers
+every register, the port registers lie within the tree's own spread. The
+flow reports their spread at each corner after the tree, after routing and
+after the repair (FLW-0071), measured as sign-off measures it.

@@ -222,14 +222,17 @@ foreach net $kept_nets {
 foreach inst $kept_cells {
   $inst setDoNotTouch 1
 }
+if {[finish_round clock]} {
+  set last_odb [stage_path 10_eco_clock.odb]
+}
+
+# The new delay buffers are kept from the data repair too, once
+# global_connect, which skips do-not-touch cells, has joined their supplies
 foreach inst [$block getInsts] {
   if {[string match clkdelay_* [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     [[$inst findITerm Y] getNet] setDoNotTouch 1
   }
-}
-if {[finish_round clock]} {
-  set last_odb [stage_path 10_eco_clock.odb]
 }
 report_state "routed, after the clock round"
 report_port_skew $port_registers "routed, after the clock round"

@@ -3,10 +3,13 @@
 # ==============================================================================
 #
 # Sign-off holds every register on a port path within 5% of the period
-# (47.05 ps) of their mean clock arrival, at each corner. The tree builder
-# balances all sinks together, and in run 006 a leaf buffer at the die edge,
-# fed by a long wire, clocked the link 0 return port registers 49 ps after
-# the mean. These procedures find the port registers and report their spread.
+# (47.05 ps) of the mean clock arrival of all the clock's registers, at each
+# corner: the point that the port delays count from. In run 006 a leaf
+# buffer at the die edge, fed by a long wire, clocked the link 0 return port
+# registers 49 ps after the mean, and in run 007 the free registers, most of
+# the port registers among them, arrived 34 ps after it on average. These
+# procedures find the port registers and report their spread, measured as
+# sign-off measures it.
 #
 # A step that moved the clock pin of a port register far from the mean to a
 # nearby leaf net was tried in the clock tree stage and taken out: on the
@@ -67,8 +70,9 @@ proc clock_arrival {pin corner} {
   return [expr {[dict get $found $clock $corner] * 1e12}]
 }
 
-# Mean and worst distance from it of the port registers' clock arrivals, at
-# each corner. Returns the worst distance over the corners.
+# The port registers' clock arrivals about the mean arrival of all the
+# clock's registers, at each corner. Returns the worst distance over the
+# corners.
 proc report_port_skew {registers label} {
   if {[dict size $registers] == 0} {
     utl::error FLW 70 "no port registers found"
@@ -80,7 +84,9 @@ proc report_port_skew {registers label} {
     dict for {cell pin} $registers {
       dict set arrivals $cell [clock_arrival $pin $corner]
     }
-    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    # The mean is over every register of the clock, the point that the
+    # port delays count from (at_mean_arrival in the SDC)
+    set mean [mean_clock_arrival clk $corner]
     set worst 0.0
     set worst_cell ""
     set earliest 0.0
@@ -99,7 +105,7 @@ proc report_port_skew {registers label} {
       }
     }
     set worst_all [expr {max($worst_all, $worst)}]
-    utl::info FLW 71 [format "%s, %s: %d port registers, mean arrival %.1f ps, from %.1f to +%.1f ps about it, %d over %.2f ps, worst at %s" \
+    utl::info FLW 71 [format "%s, %s: %d port registers about the clock's mean arrival of %.1f ps, from %.1f to +%.1f ps, %d over %.2f ps, worst at %s" \
                         $label $corner [dict size $arrivals] $mean $earliest $latest $over $::port_skew_window $worst_cell]
   }
   return $worst_all
