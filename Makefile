@@ -56,9 +56,9 @@ ci-layout:
 	$(MAKE) flow-ci
 	$(MAKE) early
 
-# Every check runs, whatever the verdict of those before it, and the target
-# fails if any of them failed
-signoff: gds
+# The hand-off views are built first. Every check runs, whatever the verdict
+# of those before it, and the target fails if any of them failed.
+signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) --out $(BUILD)/signoff/pfe || status=1; \
 	$(MAKE) scan-shift || status=1; \

@@ -67,18 +67,38 @@ $(STAGE_DIR)/final.gds: $(STAGE_DIR)/final.def
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-VIEWS_DIR := $(STAGE_DIR)/views
+# Timing models and SPEF at the slow (SS 0.63 V 100 C) and fast (FF 0.77 V
+# 0 C) corners, where the chip is timed: setup and hold at SS, hold at FF.
+# No typical model is written, because no timing check of the chip runs at
+# TT, and the block's power at the chip comes from its own power run rather
+# than from a Liberty view.
+VIEWS_DIR     := $(STAGE_DIR)/views
+VIEW_CORNERS  := slow fast
 
-views: $(VIEWS_DIR)/pfe_slow.lib $(VIEWS_DIR)/pfe_fast.lib $(VIEWS_DIR)/pfe.v $(VIEWS_DIR)/pfe_func.sdc
+VIEW_FILES := $(VIEWS_DIR)/pfe.gds $(VIEWS_DIR)/pfe.v $(VIEWS_DIR)/pfe.lef \
+              $(VIEWS_DIR)/pfe_func.sdc $(VIEWS_DIR)/pfe_shift.sdc \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pfe_$(corner).lib $(VIEWS_DIR)/pfe_$(corner).spef)
 
-# One session a corner
-$(VIEWS_DIR)/pfe_%.lib: $(STAGE_DIR)/final.odb $(FLOW_DIR)/views.tcl
+views: $(VIEW_FILES)
+
+# One openroad session a corner, which extracts, writes the SPEF and reads
+# it back for the model
+$(VIEWS_DIR)/pfe_%.lib $(VIEWS_DIR)/pfe_%.spef: $(STAGE_DIR)/final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/load.tcl $(PFE_ROOT)/constraints/pfe_func.sdc
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$* CORNERS=$*
+
+$(VIEWS_DIR)/pfe.lef: $(STAGE_DIR)/final.odb $(FLOW_DIR)/abstract.tcl
+	$(call stage,abstract)
+
+$(VIEWS_DIR)/pfe.gds: $(STAGE_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 $(VIEWS_DIR)/pfe.v: $(STAGE_DIR)/final.v
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/pfe_func.sdc: $(PFE_ROOT)/constraints/pfe_func.sdc $(PFE_ROOT)/constraints/pfe_shift.sdc
+# Both modes' SDC, as sign-off reads them
+$(VIEWS_DIR)/pfe_%.sdc: $(PFE_ROOT)/constraints/pfe_%.sdc
 	mkdir -p $(VIEWS_DIR)
-	cp $(PFE_ROOT)/constraints/pfe_func.sdc $(PFE_ROOT)/constraints/pfe_shift.sdc $(VIEWS_DIR)
+	cp $< $@
+

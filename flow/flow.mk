@@ -12,10 +12,13 @@ FLOW_HOME  ?= /opt/orfs/flow
 # the cells, since buffers gain least from it.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* BUF*_ASAP7_75t_SL
 
+# Threads of each openroad run; make NUM_CORES=4 on a shared machine
+NUM_CORES ?= 8
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
        WORK_HOME=$(FLOW_BUILD)/orfs \
-       NUM_CORES=8 \
+       NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 SYNTH_DB   := $(FLOW_BUILD)/orfs/results/asap7/pfe/base/1_synth.odb

@@ -1,5 +1,5 @@
 # ==============================================================================
-# views.tcl               Hand-off views for one corner
+# views.tcl               Timing model and SPEF for one corner
 # ==============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
@@ -25,7 +25,7 @@ file mkdir $views
 set channel [open $::env(SDC_FILE)]
 set text [read $channel]
 close $channel
-set sdc_copy [file join $views pfe_model_$corner.sdc]
+set sdc_copy [stage_path model_$corner.sdc]
 set channel [open $sdc_copy w]
 foreach line [split $text \n] {
   if {![string match "set_driving_cell *" [string trim $line]]} {
@@ -41,6 +41,10 @@ load_stage [stage_path final.odb] $sdc_copy
 # Parasitics
 # ------------------------------------------------------------------------------
 
+# The kit's extraction rules hold one model (index 0, nominal RC) and no
+# minimum or maximum RC corner. Each corner's SPEF is therefore this nominal
+# extraction under the corner's name, and the slow and fast files carry the
+# same RC; only the cells differ between the corners.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef [file join $views pfe_$corner.spef]
@@ -48,11 +52,11 @@ write_spef $spef
 read_spef $spef
 
 # ------------------------------------------------------------------------------
-# Models
+# Timing model
 # ------------------------------------------------------------------------------
 
-write_timing_model -library_name pfe_$corner -cell_name pfe [file join $views pfe_$corner.lib]
-
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers [file join $views pfe.lef]
-}
+# Written to a temporary name, so that a session that stops leaves no model
+# that make would take as done
+set model [file join $views pfe_$corner.lib]
+write_timing_model -library_name pfe_$corner -cell_name pfe $model.partial
+file rename -force $model.partial $model
