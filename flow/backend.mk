@@ -102,3 +102,38 @@ $(VIEWS_DIR)/pfe_%.sdc: $(PFE_ROOT)/constraints/pfe_%.sdc
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
+# ------------------------------------------------------------------------------
+# Views against the block
+# ------------------------------------------------------------------------------
+
+COMPARE_DIR    := $(STAGE_DIR)/views_compare
+COMPARE_LOGS   := $(FLOW_BUILD)/orfs/logs/asap7/pfe/base
+COMPARE_TIMING := $(foreach corner,$(VIEW_CORNERS),$(COMPARE_DIR)/timing_flat_$(corner).tsv $(COMPARE_DIR)/timing_model_$(corner).tsv)
+
+.PHONY: views-compare views-compare-bad
+
+# Port timing of the flat block, with the corner's SPEF, one session a corner
+$(COMPARE_DIR)/timing_flat_%.tsv: $(VIEWS_DIR)/pfe_%.spef $(FLOW_DIR)/compare_timing.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/compare_timing.tcl RUN_LOG_NAME_STEM=compare_flat_$* CORNERS=$* VIEW=flat
+
+# Port timing of the corner's model in a wrapper, under the same SDC
+$(COMPARE_DIR)/timing_model_%.tsv: $(VIEWS_DIR)/pfe_%.lib $(FLOW_DIR)/compare_timing.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/compare_timing.tcl RUN_LOG_NAME_STEM=compare_model_$* CORNERS=$* VIEW=model
+
+# The table goes to views_compare/compare_views.rst, and the target fails on
+# any miss
+views-compare: $(COMPARE_TIMING) $(VIEWS_DIR)/pfe.lef $(FLOW_DIR)/compare_views.tcl
+	LEF_FILE=$(VIEWS_DIR)/pfe.lef COMPARE_DIR=$(COMPARE_DIR) COMPARE_REPORT=$(COMPARE_DIR)/compare_views.rst \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/compare_views.tcl RUN_LOG_NAME_STEM=compare_views
+
+# A copy of the LEF with link1_record_valid moved into link 2's span must
+# fail with the comparison's own verdict, naming that pin
+views-compare-bad: $(COMPARE_TIMING) $(VIEWS_DIR)/pfe.lef $(FLOW_DIR)/compare_views.tcl
+	mkdir -p $(COMPARE_DIR)/bad
+	tclsh $(PFE_ROOT)/tests/cases/lef_damage.tcl $(VIEWS_DIR)/pfe.lef $(COMPARE_DIR)/bad/pfe.lef
+	! cmp -s $(VIEWS_DIR)/pfe.lef $(COMPARE_DIR)/bad/pfe.lef
+	! LEF_FILE=$(COMPARE_DIR)/bad/pfe.lef COMPARE_DIR=$(COMPARE_DIR) COMPARE_REPORT=$(COMPARE_DIR)/bad/compare_views.rst \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/compare_views.tcl RUN_LOG_NAME_STEM=compare_views_bad
+	grep -q "^compare_views: FAIL" $(COMPARE_LOGS)/compare_views_bad.log
+	grep -q "^compare_views: miss: pin link1_record_valid " $(COMPARE_LOGS)/compare_views_bad.log
+	grep -q "^compare_views: miss: link2 overlaps or precedes link1" $(COMPARE_LOGS)/compare_views_bad.log
