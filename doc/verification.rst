@@ -379,4 +379,10 @@ Script                 Check                                            Limit   
                        run
 `check_idle_power.py`  standard-cell power over the workload's idle     15%     22.4% (fail) 11.5%
                        window against its load window
+`compare_views.tcl`    timing models against the flat block on 25       5 ps    --           fail, 75 of
+                       ports at SS and FF, LEF pins against the                              100 figures
+                       floorplan, obstructions, M9 supply pins
 ====================== ================================================ ======= ============ ============
+
+`compare_views.tcl` was added after run 007 and ran on its final database,
+as recorded in the run 008 record.

@@ -2,9 +2,8 @@
 # compare_timing.tcl      Port timing of the block or of its model
 # ==============================================================================
 
-# VIEW is flat (the final database with the corner's SPEF) or model (the
-# corner's timing model inside a wrapper). Both read the functional SDC as
-# committed, so each port sees the same driver, load, uncertainty and derates.
+# Both views read the functional SDC as committed, so that each port sees the
+# same driver, load, uncertainty and derates in the block and in the model.
 
 source [file join [file dirname [info script]] load.tcl]
 
@@ -47,20 +46,22 @@ if {$view eq "flat"} {
   read_lef [file join $views pfe.lef]
 
   # The wrapper has the netlist's ports and one instance of the model
+  set names {}
   set declarations {}
   set connections {}
   set channel [open [stage_path final.v]]
   while {[gets $channel line] >= 0} {
     if {[regexp {^\s*wire\s} $line]} break
     if {[regexp {^\s*(input|output)\s+(\[[0-9]+:[0-9]+\]\s+)?(\w+);} $line -> direction range name]} {
+      lappend names $name
       lappend declarations "  $direction $range$name;"
       lappend connections ".$name\($name\)"
     }
   }
   close $channel
-  set wrapper [file join $out_dir wrapper.v]
+  set wrapper [file join $out_dir wrapper_$corner.v]
   set channel [open $wrapper w]
-  puts $channel "module pfe_wrapper ([join [lmap item $connections {regsub {^\.(\w+)\(.*$} $item {\1}}] {, }]);"
+  puts $channel "module pfe_wrapper ([join $names {, }]);"
   puts $channel [join $declarations \n]
   puts $channel "  pfe u_pfe ([join $connections {, }]);"
   puts $channel "endmodule"

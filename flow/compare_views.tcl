@@ -429,7 +429,7 @@ foreach corner $corners {
 }
 puts $channel "\nPins against the floorplan"
 puts $channel "--------------------------\n"
-puts $channel [rst_table {Group Edge Layer Pins "Span (um)" "Pitch (um)" "As placed"} $lef_rows]
+puts $channel [rst_table {Group Edge Layer Pins "Span (um)" "Pitch (um)" "Edge and layer"} $lef_rows]
 puts $channel "\nObstructions"
 puts $channel "------------\n"
 puts $channel [rst_table {Layer "Rectangles (um)" "Share of die (%)"} $obstruction_rows]
