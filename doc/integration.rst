@@ -1,0 +1,344 @@
+==================================
+Masterton-PFE integration notes
+==================================
+
+1 Block
+=======
+
+Masterton-PFE is the persistence flush engine of the NIC, delivered as one
+flat ASAP7 hard block (`pfe`) with 16 `fakeram_256x64` summary macros and one
+`fakeregfile_128x64` context macro inside. Signals are routed on M2 to M7 and
+the supply straps on M8 and M9. The block runs its core clock at 0.941 ns
+(1.0625 GHz) and its APB at 10 ns. What is seen at the ports is specified in
+the Masterton-PFE interface specification, and the floorplan and clocking in
+the Masterton-PFE block specification.
+
+`make views` builds the hand-off views from the final database into
+`build/flow/stages/views/`. They are listed below.
+
+================== ==========================================================
+File               Contents
+================== ==========================================================
+`pfe.gds`          layout, streamed from the final DEF with the kit's cells
+`pfe.v`            final netlist, without filler and tap cells and without
+                   supply ports
+`pfe.lef`          abstract with the outline, pins, obstructions and M9
+                   supply pins
+`pfe_slow.lib`     timing model at SS 0.63 V 100 C, functional mode
+`pfe_fast.lib`     timing model at FF 0.77 V 0 C, functional mode
+`pfe_slow.spef`    parasitics for SS
+`pfe_fast.spef`    parasitics for FF
+`pfe_func.sdc`     block constraints, functional mode
+`pfe_shift.sdc`    block constraints, scan shift mode
+================== ==========================================================
+
+The kit's extraction rules hold a single nominal RC model, so both SPEF files
+carry the same RC under their corner's name. The kit ships no layout for
+either SRAM, so the GDS holds their cell names without shapes, and the
+chip's GDS needs the memory layouts from elsewhere.
+
+The figures in this document come from run 007, the last routed run, and
+each is marked with its run. They will be renewed from the release run. Run
+007 is not signed off (section 11).
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The run 007 die is 255.664 x 162.000 um with its origin at the lower left
+corner, and the core is inset by 1.08 um on every side. The outline frozen
+for the release is 257.392 x 162.000 um (41,697.6 um2, the locked sign-off
+limit), 1.728 um wider than run 007, so the release LEF will differ in width
+and in the pin positions. The block is placed in R0, so that each edge faces
+the neighbours that the specification gives it and the links run 0 to 3 from
+west to east.
+
+2.2 Pin map
+-----------
+
+Every signal pin is a 0.024 x 0.192 um rectangle on a routing track, abutting
+the die edge. The west edge has no pins. The groups are listed below in their
+order along each edge, west to east on the north and south edges and north
+to south on the east edge (run 007).
+
+========== ===== ===== ==== ==================== ========== =========================================
+Group      Edge  Layer Pins Span (um)            Pitch (um) Order within the group
+========== ===== ===== ==== ==================== ========== =========================================
+link 0     south M5    78   x 1.500 to 64.044    0.768      records, read requests, completions,
+                                                            each with valid, data and ready
+link 1     south M5    78   x 64.860 to 127.404  0.768      as link 0
+link 2     south M5    78   x 128.220 to 190.812 0.768      as link 0
+link 3     south M5    78   x 191.628 to 254.172 0.768      as link 0
+FLUSH req  north M5    50   x 98.748 to 126.972  0.576      `flush_req_*`
+clocks     north M5    2    x 127.548 to 128.124 0.576      `clk`, `rst_n`
+FLUSH ack  north M5    18   x 128.700 to 138.492 0.576      `flush_ack_*`
+APB        east  M4    81   y 114.252 to 61.836  0.624      `apb_sel`, `apb_enable`, `apb_write`,
+                                                            `apb_addr`, `apb_wdata`, `apb_rdata`,
+                                                            `apb_ready`, `apb_slverr`
+APB clocks east  M4    2    y 61.164 to 60.540   0.624      `pclk`, `presetn`
+scan       east  M4    18   y 59.868 to 48.732   0.624      `scan_en`, `test_mode`, `scan_in`,
+                                                            `scan_out`
+========== ===== ===== ==== ==================== ========== =========================================
+
+Each link takes one quarter of the core width. The pitch column gives the
+smallest step between neighbouring pin centres of the group. Bus bits are
+placed in ascending order, west to east and north to south.
+
+3 Supplies
+==========
+
+The block has one supply pair, VDD and VSS, on the core supply. Each rail has
+12 straps on M9 that are its pins, 1.6 um wide and running the height of the
+core (y 1.071 to 160.929 um) at a pitch of 21.6 um. VSS straps start at
+x = 4.28 um and VDD straps at x = 6.68 um. The chip feeds the block by
+continuing these straps or landing its bumps on them, since the LEF closes
+M9 elsewhere over the block.
+
+The block's own static drop, from its M9 pins to its cells, is limited by the
+specification to 2.5% of the supply on each rail. The drops of the levels
+add, so the chip's grid up to the block's pins must fit in the chip's budget
+less the block's 2.5%. The figures of run 007 are listed below, with every
+M9 pin taken as an ideal source at 0.70 V.
+
+============================ =========================== =====
+Figure                       Value                       Run
+============================ =========================== =====
+VDD drop                     1.40% (9.8 mV)              007
+VSS drop                     2.83% (19.8 mV), over 2.5%  007
+power, workload load window  85.4 mW at TT (56.0 mW in   007
+                             the macros)
+============================ =========================== =====
+
+4 Clocks
+========
+
+The clocks and the uncertainty that the block's constraints assume are
+listed below. The uncertainty covers the clock's jitter at the block's pin,
+which the chip's clock source and tree must keep within it.
+
+====== ============= =========== ==================== =================
+Clock  Port          Period      Uncertainty, setup   Uncertainty, hold
+====== ============= =========== ==================== =================
+`clk`  `clk`         0.941 ns    30 ps                8 ps
+`pclk` `pclk`        10 ns       30 ps                8 ps
+shift  `clk`, `pclk` 10 ns each  30 ps                8 ps
+====== ============= =========== ==================== =================
+
+`clk` and `pclk` are asynchronous. The only paths between them are the
+register crossing, bounded inside the block.
+
+The insertion delay from the clock pin to the block's sinks is given below
+for run 007 with its SPEF, early and late with the 5% derates and with a
+BUFx4 driving the pin. The models give the same delay as a nominal minimum
+and maximum clock tree path, measured from an ideal edge at the pin.
+
+======= ======= ============ ============ ============ =================
+Clock   Corner  Registers,   Registers,   Registers,   Model clock
+                earliest     mean         latest       tree path
+======= ======= ============ ============ ============ =================
+`clk`   SS      267.1 ps     332.4 ps     421.9 ps     212.0 to 363.4 ps
+`clk`   FF      164.4 ps     202.1 ps     277.2 ps     137.6 to 250.0 ps
+`pclk`  SS      56.8 ps      64.2 ps      72.5 ps      46.2 to 54.1 ps
+`pclk`  FF      33.2 ps      37.8 ps      42.9 ps      29.1 to 34.6 ps
+======= ======= ============ ============ ============ =================
+
+The 18 SRAM clock pins arrive at 239.4 to 334.1 ps at SS and the 45 clock
+gates at 149.6 to 336.4 ps (run 007). The port budgets of section 6 count
+from the mean register arrival, so the chip's registers on paths to and from
+the block should be clocked at the block's clock pin arrival plus that mean
+(332 ps at SS, 202 ps at FF). The registers at the block's ports spread about
+their mean by 59.3 ps at SS, against the 47.05 ps that the specification
+allows (run 007, not met).
+
+5 Resets
+========
+
+Both resets are asynchronous, active low and synchronized inside by two
+flip-flops of each clock that they clear. Their minimum lengths are given in
+the Masterton-PFE interface specification, section 9.3, and repeated below.
+
+========= ============= ==========================================================
+Reset     Minimum       Clears
+========= ============= ==========================================================
+`rst_n`   40 ns         the core domain: intervals, contexts, queues, counters,
+          (4 `pclk`)    registers, and the APB side of the crossing
+`presetn` 40 ns         both sides of the register crossing, not the registers
+          (4 `pclk`)
+========= ============= ==========================================================
+
+After a core reset the FLUSH port is brought up as follows.
+
+1. `rst_n` is released. Every core `ready` and `valid` output stays low.
+2. The block sweeps every interval to all-dirty in 256 `clk` cycles, then the
+   record and completion ports become ready.
+3. For `TIMEOUT` cycles (2,126 at reset, 2.0 us) completions are accepted,
+   dropped and counted in `STRAY_COMPLETIONS`.
+4. Software waits until every link controller has discarded the reads that
+   it held before the reset, then sets `CTRL.FLUSH_EN`.
+5. The FLUSH port opens when the drain has ended and `FLUSH_EN` is set.
+   `STATUS.FLUSH_OPEN` shows it.
+
+A link is taken out and put back as follows.
+
+1. Software clears the link's bit of `CTRL.LINK_EN`. Within 16 `clk` cycles
+   of the write's completion its queued requests are withdrawn, its pending
+   reads are retired with their ranges restored, and later completions on it
+   are dropped and counted.
+2. The link controller discards every read that it holds for the link.
+3. Only then does software set the bit again, because a completion carries
+   no generation and a stale one would match a new read of the same context.
+
+6 Port budgets
+==============
+
+The block's constraints (`pfe_func.sdc`, `pfe_shift.sdc`) give each port a
+share of the cycle, counted from the mean register clock arrival inside the
+block at each corner. An input delay is the time that the chip's source
+takes from that edge to the pin. An output delay is the time that the chip's
+receiver needs from the pin to its setup. The budgets in functional mode are listed
+below.
+
+=============================== ====== ============ ============ ===========================
+Ports                           Clock  Input max,   Output max,  Neighbour
+                                       min          min
+=============================== ====== ============ ============ ===========================
+`link<N>_*`                     `clk`  470 ps, 0    470 ps, 0    PCIe controllers across
+                                                                 the die
+`flush_req_*`, `flush_ack_*`    `clk`  380 ps, 0    380 ps, 0    transport
+`apb_*`                         `pclk` 4.0 ns, 0    4.0 ns, 0    APB bridge
+`scan_in[0:6]`, `scan_out[0:6]` `clk`  470 ps, 0    470 ps, 0    tester, quiet in
+                                                                 functional mode
+`scan_in[7]`, `scan_out[7]`     `pclk` 4.0 ns, 0    4.0 ns, 0    tester
+`rst_n`, `presetn`              none   0, at most   none         reset sources
+                                       941 ps to
+                                       the first
+                                       synchronizer
+=============================== ====== ============ ============ ===========================
+
+The reset inputs have no hold check, because they are sampled at any phase.
+
+Every input is assumed to be driven by a BUFx4 repeater, and every output to
+see 6 fF (half of a 60 um repeater segment on M5 and the next repeater's
+input). In shift mode every port is driven and strobed at 4.0 ns of the
+10 ns period. The SDC files source the sign-off command's clock arrival
+procedures, which find the mean register arrival in the block's own netlist,
+so they serve flat timing of the block rather than the chip's SDC.
+
+7 Scan
+======
+
+The block has full scan with eight chains, stitched by location after
+placement (run 007 lengths below). Shift mode needs `scan_en` = 1 and
+`test_mode` = 1, which take both resets straight from their pins and hold
+every clock gate open. Both clocks shift at 10 ns. In functional mode both
+pins are 0 and `scan_out` is not defined.
+
+====== ======= ============ ===================== ======================
+Chain  Clock   Flip-flops   Ports                 Output against input
+====== ======= ============ ===================== ======================
+0      `clk`   2,235        `scan_in[0]`,         inverted
+                            `scan_out[0]`
+1      `clk`   2,236        `scan_*[1]`           not inverted
+2      `clk`   2,235        `scan_*[2]`           inverted
+3      `clk`   2,235        `scan_*[3]`           inverted
+4      `clk`   2,235        `scan_*[4]`           inverted
+5      `clk`   2,236        `scan_*[5]`           not inverted
+6      `clk`   2,235        `scan_*[6]`           inverted
+7      `pclk`  88           `scan_*[7]`           not inverted
+====== ======= ============ ===================== ======================
+
+Each scan flip-flop (`SDFH`) has only an inverted output, so every stage
+inverts and a chain of odd length returns its input inverted. The tester
+holds `rst_n` and `presetn` inactive during shift.
+
+8 Timing model
+==============
+
+The models were written by OpenROAD's `write_timing_model` from the routed
+block with its own SPEF, one corner a session, from the functional SDC
+without its driving cells. Each input has a scalar setup and hold check
+against its clock, each output a clock-to-output table over its load, and
+each clock pin a minimum and maximum clock tree path. `scan_en` and
+`test_mode` have no arcs, because functional mode holds them at 0.
+
+`make views-compare` times 25 ports of every interface in the flat block
+and in the model under the same SDC at each corner. Its table for run 007 is
+in the run 008 record. Against the flat block the models have the following
+weaknesses (run 007).
+
+* They carry none of the SDC's derates (5% on cells and nets, 10% on the
+  SRAMs), which `write_timing_model` sets aside. The setup and hold checks
+  of the core clock inputs ask 16 to 38 ps less at SS than the block needs,
+  and 7 to 26 ps less at FF. On the APB inputs the gap is 7 to 13 ps at SS.
+* Each output has one clock-to-output arc, the late one. Taken for hold at
+  the chip it is later than the block's earliest output by 15 to 35 ps on
+  the core clock ports and by up to 112 ps on the APB ports (`apb_ready`)
+  at SS.
+* The late clock-to-output is up to 9 ps earlier than the block's at SS.
+  The arcs were computed with an ideal edge at the clock pin, while the
+  block is timed with a BUFx4 driving it, which is one cause.
+* `VDD` and `VSS` appear as input pins without arcs.
+* The models hold functional mode only. Shift mode is timed flat.
+
+No port arc starts or ends at an SRAM pin, so no port figure rests on the
+SRAMs' typical-only views. The model's minimum clock tree path lies close to
+the SRAM clock pins' arrival, the earliest sinks after the clock gates, so it
+rests on those views and is an estimate. The chip therefore signs off its
+paths to and from the block flat, with `pfe.v` and the corner's SPEF, and
+uses the models for budgeting and early timing with the margins above.
+
+9 Keep-outs
+===========
+
+The LEF obstructs M1 to M9 over x 1.08 to 255.664 um for the whole height,
+so the chip routes no signal and places no cell over the block. The 1.08 um
+margin along the west edge is left open and holds no metal of the block.
+Pins are reached from outside the outline on their own layer, M5 on the
+north and south edges and M4 on the east edge. On M9 the chip joins only the
+block's supply straps.
+
+10 Measured figures
+===================
+
+The lookup latency, from a FLUSH transfer to `link<N>_read_valid`, was
+measured in simulation for each queue group (queue number modulo 8, which
+covers every bank at 4 banks) and is given below. The limit is 8 cycles.
+
+=========== =============== =====
+Queue group Lookup (cycles) Run
+=========== =============== =====
+0           7               007
+1           7               007
+2           7               007
+3           7               007
+4           7               007
+5           7               007
+6           7               007
+7           7               007
+=========== =============== =====
+
+The standard-cell idle power (clock running, no traffic) was 3.38 mW against
+29.33 mW in the sustained workload's load window, an idle-to-load ratio of
+11.5% against the 15% cap (run 007).
+
+11 Not signed off
+=================
+
+Run 007 ended its sign-off in SIGNOFF FAIL. Its open items are listed below,
+with the views' own comparison.
+
+=============== ============================================================
+Item            Finding (run 007)
+=============== ============================================================
+setup           -7.3 ps at SS on 1 of 32,765 endpoints, inside the tracker
+port skew       59.3 ps at SS against 47.05 ps, 175 of 463 port registers
+                over
+slew            6 pins over the 320 ps limit, by up to 19 ps
+IR drop         VSS 2.83% against 2.5%
+timing models   optimistic against the flat block on 75 of 100 sampled
+                figures (section 8)
+outline         run 007 predates the frozen outline (section 2.1)
+ECO             no ECO stage on the routed database yet
+=============== ============================================================

@@ -94,6 +94,10 @@ on their typical-only timing views and are estimates.
 * Flat timing across a hierarchy does not apply: the block is flat.
 * The SDCs do not limit clock-path slew, so no clock-pin slew script is
   needed. Sign-off measured a clock slew of 50.4 ps.
+* The timing models are optimistic against the flat block on 75 of 100
+  sampled port figures (run 008 record): they carry no derates and one
+  clock-to-output arc, the late one. The chip times the block's ports flat
+  until this is solved (Masterton-PFE integration notes, section 8).
 * CI took 45 minutes in its last dry run (run beside the run 007 flow),
   against an aim of 20.
 
@@ -110,7 +114,7 @@ on their typical-only timing views and are estimates.
 | `flow/` | ORFS settings and the project's Tcl stages |
 | `scripts/` | floorplan check, scan shift simulation, four-state simulation, SLVT, lookup and idle-power checks |
 | `signoff/` | sign-off configuration and locked limits |
-| `doc/` | specification, interface, microarchitecture, review, verification, models |
+| `doc/` | specification, interface, microarchitecture, review, verification, models, [integration notes](doc/integration.rst) |
 | `runs/` | run table, run records and pictures |
 
 ## Tools and commands
@@ -126,7 +130,8 @@ platform, KLayout, Icarus Verilog and Python 3. `make model` also needs rumur
 | `make mutants`, `make coverage` | the mutant and coverage checks |
 | `make model` | both Murphi models and the reference model's self-test |
 | `make synth floorplan pdn scan place stitch detail cts groute droute final gds` | the flow stages, each saving its database under `build/flow/stages/` |
-| `make views` | hand-off views: Liberty and SPEF by corner, abstract LEF, netlist and SDC |
+| `make views` | hand-off views in `build/flow/stages/views/`: GDS, netlist, SDC of both modes, abstract LEF, and a timing model and SPEF at SS and FF |
+| `make views-compare`, `make views-compare-bad` | the timing models and the LEF against the flat block, with a table in `build/flow/stages/views_compare/`; the bad-input run with one LEF pin moved |
 | `make scan-shift`, `make own-checks` | the scan shift simulation and the project's other checks on the final files |
 | `make flow-ci` | the flow through global placement, the floorplan check and the flow's bad-input test |
 | `make early` | `signoff run signoff/pfe.toml --early` on the placed database |
