@@ -117,18 +117,18 @@ $(COMPARE_DIR)/timing_flat_%.tsv: $(VIEWS_DIR)/pfe_%.spef $(FLOW_DIR)/compare_ti
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/compare_timing.tcl RUN_LOG_NAME_STEM=compare_flat_$* CORNERS=$* VIEW=flat
 
 # Port timing of the corner's model in a wrapper, under the same SDC
-$(COMPARE_DIR)/timing_model_%.tsv: $(VIEWS_DIR)/pfe_%.lib $(FLOW_DIR)/compare_timing.tcl
+$(COMPARE_DIR)/timing_model_%.tsv: $(VIEWS_DIR)/pfe_%.lib $(VIEWS_DIR)/pfe.lef $(FLOW_DIR)/compare_timing.tcl
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/compare_timing.tcl RUN_LOG_NAME_STEM=compare_model_$* CORNERS=$* VIEW=model
 
 # The table goes to views_compare/compare_views.rst, and the target fails on
 # any miss
-views-compare: $(COMPARE_TIMING) $(VIEWS_DIR)/pfe.lef $(FLOW_DIR)/compare_views.tcl
+views-compare: $(VIEW_FILES) $(COMPARE_TIMING) $(FLOW_DIR)/compare_views.tcl
 	LEF_FILE=$(VIEWS_DIR)/pfe.lef COMPARE_DIR=$(COMPARE_DIR) COMPARE_REPORT=$(COMPARE_DIR)/compare_views.rst \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/compare_views.tcl RUN_LOG_NAME_STEM=compare_views
 
 # A copy of the LEF with link1_record_valid moved into link 2's span must
 # fail with the comparison's own verdict, naming that pin
-views-compare-bad: $(COMPARE_TIMING) $(VIEWS_DIR)/pfe.lef $(FLOW_DIR)/compare_views.tcl
+views-compare-bad: $(VIEW_FILES) $(COMPARE_TIMING) $(FLOW_DIR)/compare_views.tcl
 	mkdir -p $(COMPARE_DIR)/bad
 	tclsh $(PFE_ROOT)/tests/cases/lef_damage.tcl $(VIEWS_DIR)/pfe.lef $(COMPARE_DIR)/bad/pfe.lef
 	! cmp -s $(VIEWS_DIR)/pfe.lef $(COMPARE_DIR)/bad/pfe.lef
