@@ -76,18 +76,73 @@ $(STAGE_DIR)/final.gds: $(STAGE_DIR)/final.def
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-VIEWS_DIR := $(STAGE_DIR)/views
+# Timing models and SPEF at the slow (SS 0.63 V 100 C) and fast (FF 0.77 V
+# 0 C) corners, where the chip is timed: setup and hold at SS, hold at FF.
+# No typical model is written, because no timing check of the chip runs at
+# TT, and the block's power at the chip comes from its own power run rather
+# than from a Liberty view.
+VIEWS_DIR     := $(STAGE_DIR)/views
+VIEW_CORNERS  := slow fast
 
-views: $(VIEWS_DIR)/pfe_slow.lib $(VIEWS_DIR)/pfe_fast.lib $(VIEWS_DIR)/pfe.v $(VIEWS_DIR)/pfe_func.sdc
+VIEW_FILES := $(VIEWS_DIR)/pfe.gds $(VIEWS_DIR)/pfe.v $(VIEWS_DIR)/pfe.lef \
+              $(VIEWS_DIR)/pfe_func.sdc $(VIEWS_DIR)/pfe_shift.sdc \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pfe_$(corner).lib $(VIEWS_DIR)/pfe_$(corner).spef)
 
-# One session a corner
-$(VIEWS_DIR)/pfe_%.lib: $(STAGE_DIR)/final.odb $(FLOW_DIR)/views.tcl
+views: $(VIEW_FILES)
+
+# One openroad session a corner, which extracts, writes the SPEF and reads
+# it back for the model
+$(VIEWS_DIR)/pfe_%.lib $(VIEWS_DIR)/pfe_%.spef: $(STAGE_DIR)/final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/load.tcl $(PFE_ROOT)/constraints/pfe_func.sdc
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$* CORNERS=$*
+
+$(VIEWS_DIR)/pfe.lef: $(STAGE_DIR)/final.odb $(FLOW_DIR)/abstract.tcl
+	$(call stage,abstract)
+
+$(VIEWS_DIR)/pfe.gds: $(STAGE_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 $(VIEWS_DIR)/pfe.v: $(STAGE_DIR)/final.v
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/pfe_func.sdc: $(PFE_ROOT)/constraints/pfe_func.sdc $(PFE_ROOT)/constraints/pfe_shift.sdc
+# Both modes' SDC, as sign-off reads them
+$(VIEWS_DIR)/pfe_%.sdc: $(PFE_ROOT)/constraints/pfe_%.sdc
 	mkdir -p $(VIEWS_DIR)
-	cp $(PFE_ROOT)/constraints/pfe_func.sdc $(PFE_ROOT)/constraints/pfe_shift.sdc $(VIEWS_DIR)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Views against the block
+# ------------------------------------------------------------------------------
+
+COMPARE_DIR    := $(STAGE_DIR)/views_compare
+COMPARE_LOGS   := $(FLOW_BUILD)/orfs/logs/asap7/pfe/base
+COMPARE_TIMING := $(foreach corner,$(VIEW_CORNERS),$(COMPARE_DIR)/timing_flat_$(corner).tsv $(COMPARE_DIR)/timing_model_$(corner).tsv)
+
+.PHONY: views-compare views-compare-bad
+
+# Port timing of the flat block, with the corner's SPEF, one session a corner
+$(COMPARE_DIR)/timing_flat_%.tsv: $(VIEWS_DIR)/pfe_%.spef $(FLOW_DIR)/compare_timing.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/compare_timing.tcl RUN_LOG_NAME_STEM=compare_flat_$* CORNERS=$* VIEW=flat
+
+# Port timing of the corner's model in a wrapper, under the same SDC
+$(COMPARE_DIR)/timing_model_%.tsv: $(VIEWS_DIR)/pfe_%.lib $(VIEWS_DIR)/pfe.lef $(FLOW_DIR)/compare_timing.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/compare_timing.tcl RUN_LOG_NAME_STEM=compare_model_$* CORNERS=$* VIEW=model
+
+# The table goes to views_compare/compare_views.rst, and the target fails on
+# any miss
+views-compare: $(VIEW_FILES) $(COMPARE_TIMING) $(FLOW_DIR)/compare_views.tcl
+	LEF_FILE=$(VIEWS_DIR)/pfe.lef COMPARE_DIR=$(COMPARE_DIR) COMPARE_REPORT=$(COMPARE_DIR)/compare_views.rst \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/compare_views.tcl RUN_LOG_NAME_STEM=compare_views
+
+# A copy of the LEF with link1_record_valid moved into link 2's span must
+# fail with the comparison's own verdict, naming that pin
+views-compare-bad: $(VIEW_FILES) $(COMPARE_TIMING) $(FLOW_DIR)/compare_views.tcl
+	mkdir -p $(COMPARE_DIR)/bad
+	tclsh $(PFE_ROOT)/tests/cases/lef_damage.tcl $(VIEWS_DIR)/pfe.lef $(COMPARE_DIR)/bad/pfe.lef
+	! cmp -s $(VIEWS_DIR)/pfe.lef $(COMPARE_DIR)/bad/pfe.lef
+	! LEF_FILE=$(COMPARE_DIR)/bad/pfe.lef COMPARE_DIR=$(COMPARE_DIR) COMPARE_REPORT=$(COMPARE_DIR)/bad/compare_views.rst \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/compare_views.tcl RUN_LOG_NAME_STEM=compare_views_bad
+	grep -q "^compare_views: FAIL" $(COMPARE_LOGS)/compare_views_bad.log
+	grep -q "^compare_views: miss: pin link1_record_valid " $(COMPARE_LOGS)/compare_views_bad.log
+	grep -q "^compare_views: miss: link2 overlaps or precedes link1" $(COMPARE_LOGS)/compare_views_bad.log
