@@ -65,14 +65,14 @@ ci-layout:
 	$(MAKE) flow-ci
 	$(MAKE) early JOBS=2
 
-# The hand-off views are built first and compared with the block last. Every
-# check runs, whatever the verdict of those before it, and the target fails
-# if any of them failed.
+# The hand-off views are built with the GDS. Every check runs, whatever the
+# verdict of those before it, and the target fails if any of them failed.
+# The views' comparison with the block (make views-compare) is run once for
+# each release's record, not here.
 signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) --out $(BUILD)/signoff/pfe || status=1; \
 	$(MAKE) ir-map || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) views-compare || status=1; \
 	exit $$status

@@ -265,7 +265,7 @@ each clock pin a minimum and maximum clock tree path. `scan_en` and
 
 `make views-compare` times 25 ports of every interface in the flat block
 and in the model under the same SDC at each corner. Its table for run 007 is
-in the run 008 record. Against the flat block the models have the following
+in the record of run 007's views (runs/007_views.rst). Against the flat block the models have the following
 weaknesses (run 007).
 
 * They carry none of the SDC's derates (5% on cells and nets, 10% on the

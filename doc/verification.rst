@@ -385,4 +385,4 @@ Script                 Check                                            Limit   
 ====================== ================================================ ======= ============ ============
 
 `compare_views.tcl` was added after run 007 and ran on its final database,
-as recorded in the run 008 record.
+as recorded in the record of run 007's views.

@@ -43,6 +43,6 @@ written by `signoff run signoff/pfe.toml --record`, which
 Records of the runs that decided something are in this folder
 (`001_sizing.rst`, `002_first_placement.rst`, `003_pipeline_macro_pairs.rst`,
 `004_registered_spine_paths.rst`, `005_first_full_pass.rst`,
-`006_global_route_margin.rst`, `007_clock_gating.rst`, `008_views.rst`).
-Run 008 made the hand-off views from run 007's final database and ran no
-flow stage, so it has no row in the table.
+`006_global_route_margin.rst`, `007_clock_gating.rst`, `007_views.rst`).
+`007_views.rst` records the hand-off views made from run 007's final
+database, with no flow stage run, so it has no row in the table.

@@ -1,6 +1,6 @@
-==============================================
-Run 008: hand-off views and their comparison
-==============================================
+==================================================
+Run 007 views: hand-off views and their comparison
+==================================================
 
 Draft. The views and the comparison below were made from run 007's final
 database (`final.odb`, `final.def` and `final.v` of run 007, unchanged). No

@@ -95,7 +95,7 @@ on their typical-only timing views and are estimates.
 * The SDCs do not limit clock-path slew, so no clock-pin slew script is
   needed. Sign-off measured a clock slew of 50.4 ps.
 * The timing models are optimistic against the flat block on 75 of 100
-  sampled port figures (run 008 record): they carry no derates and one
+  sampled port figures (runs/007_views.rst, on run 007's database): they carry no derates and one
   clock-to-output arc, the late one. The chip times the block's ports flat
   until this is solved (Masterton-PFE integration notes, section 8).
 * CI took 45 minutes in its last dry run (run beside the run 007 flow),
