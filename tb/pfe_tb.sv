@@ -93,6 +93,7 @@ module pfe_tb;
     bit [3:0]   lo_cover;
     bit [3:0]   hi_overlap;
     bit [3:0]   late_overlap;
+    bit [3:0]   unread_restore;
     bit [3:0]   force_may;
     bit [3:0]   parity_may;
     bit [3:0]   parity_set;
@@ -320,6 +321,7 @@ module pfe_tb;
   bit          ack_shown = 1'b0;
   logic [15:0] ack_shown_data;
   int          withdraw_until [LINKS];
+  int          read_held_edge [LINKS];
   int          probe_edge = -1;
   int          probe_result = -1;
   bit          probe_armed = 1'b0;
@@ -346,6 +348,8 @@ module pfe_tb;
   int          outstanding_count [LINKS*QUEUES];
   int          reads_seen [LINKS*QUEUES];
   int          read_bits_acked [LINKS*QUEUES];
+  int          late_reads_allowed [LINKS*QUEUES];
+  int          late_reads_required [LINKS*QUEUES];
   int          reads_total [LINKS];
   int          read_sequence [LINKS];
   bit [3:0]    sequence_resync = '0;
@@ -366,6 +370,7 @@ module pfe_tb;
   byte         hi_kind [LINKS*QUEUES];
   int          hi_first [LINKS*QUEUES];
   int          hi_last [LINKS*QUEUES];
+  bit          hi_unread_restore [LINKS*QUEUES];
 
   // Write proof
   written_t    unproven [LINKS][$];
@@ -407,6 +412,10 @@ module pfe_tb;
   int          stat_partial = 0;
   int          stat_cleared = 0;
 
+  // Scoreboard statistics, printed at the end of every run
+  int          stat_unread_restores = 0;
+  int          stat_unread_restore_reads = 0;
+
   // ===========================================================================
   // Reporting
   // ===========================================================================
@@ -423,6 +432,8 @@ module pfe_tb;
     finishing = 1'b1;
     $display("bench: %s, %0d FLUSHes, %0d acknowledgments, %0d reads, %0d records, %0d cycles",
              test_name, flushes_transferred, acks_seen, read_count, records_total, edge_count);
+    $display("scoreboard: %0d restores without a read bit in the upper bound, %0d reads that met one",
+             stat_unread_restores, stat_unread_restore_reads);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -481,6 +492,9 @@ module pfe_tb;
       outstanding_count[i] = 0;
       reads_seen[i] = 0;
       read_bits_acked[i] = 0;
+      late_reads_allowed[i] = 0;
+      late_reads_required[i] = 0;
+      hi_unread_restore[i] = 1'b0;
     end
   endfunction
 
@@ -570,6 +584,7 @@ module pfe_tb;
       flushes[id].seen_last[link] = hi_last[index];
       flushes[id].hi_overlap[link] = interval_overlaps(hi_kind[index], hi_first[index], hi_last[index],
                                                        flushes[id].whole, flushes[id].first, flushes[id].last);
+      flushes[id].unread_restore[link] = flushes[id].hi_overlap[link] && hi_unread_restore[index];
       flushes[id].force_may[link] = open_flushes[q].size() > 0 || outstanding_count[index] > 0;
       flushes[id].parity_set[link] = parity_last[link] >= 0 && parity_cleared_ack[link] < 0;
       flushes[id].parity_edge[link] = parity_last[link];
@@ -583,6 +598,7 @@ module pfe_tb;
       if (stable_enable && interval_covered(hi_kind[index], hi_first[index], hi_last[index],
                                             flushes[id].whole, flushes[id].first, flushes[id].last)) begin
         hi_kind[index] = CLEAN;
+        hi_unread_restore[index] = 1'b0;
       end
     end
     flushes[id].ecc_may = {ecc_risk[q*2+1], ecc_risk[q*2]};
@@ -654,7 +670,7 @@ module pfe_tb;
       outstanding[link][context_id] = id;
       outstanding_count[index]++;
       reads_seen[index]++;
-      if (reads_seen[index] > read_bits_acked[index] + open_flushes[q].size()) begin
+      if (reads_seen[index] > read_bits_acked[index] + open_flushes[q].size() + late_reads_allowed[index]) begin
         string history = "";
         for (int f = flush_count - 1; f >= 0 && f >= flush_count - 3000; f--) begin
           if (flushes[f].queue == q && flushes[f].transferred) begin
@@ -789,6 +805,10 @@ module pfe_tb;
     bit error_required = 1'b0;
     bit any_overlap = 1'b0;
     bit any_cover = 1'b0;
+    bit read_possible = 1'b0;
+    bit [3:0] may_read = '0;
+    bit [3:0] withdraw_may = '0;
+    bit [3:0] queued_may = '0;
     string name;
     if (flushes[id].whole) begin
       name = $sformatf("FLUSH tag %0d queue %0d whole (edge %0d, status %02h)",
@@ -807,6 +827,11 @@ module pfe_tb;
                    flushes[id].force_may[link] | flushes[id].parity_may[link] |
                    flushes[id].ecc_may[link/2];
       wanted_must = flushes[id].lo_overlap[link];
+      may_read[link] = wanted_may;
+      // The link may have been disabled while this FLUSH was live
+      withdraw_may[link] = !link_en_model[link] || link_en_edge[link] + 32 >= flushes[id].t_xfer;
+      // A request waited for read_ready on the link while this FLUSH was live
+      queued_may[link] = read_held_edge[link] >= flushes[id].t_xfer;
       if (flushes[id].parity_set[link] &&
           !good_read_between(link, flushes[id].parity_edge[link], flushes[id].t_ack)) begin
         wanted_must = 1'b1;
@@ -820,11 +845,17 @@ module pfe_tb;
 
       if (!stable) begin
         error_possible = 1'b1;
+        read_possible = 1'b1;
       end else if (link_en_model[link]) begin
+        if (wanted_may && queued_may[link]) read_possible = 1'b1;
         if (status[link] && !wanted_may) begin
           fail($sformatf("%s read link %0d, whose interval is clean or outside the range", name, link));
         end
-        if (!status[link] && wanted_must) begin
+        if (status[link] && flushes[id].unread_restore[link]) stat_unread_restore_reads++;
+        // A timed-out FLUSH can be acknowledged before its read leaves
+        if (!status[link] && wanted_must && status[4] && queued_may[link]) begin
+          late_reads_required[link * QUEUES + q]++;
+        end else if (!status[link] && wanted_must) begin
           fail($sformatf("%s did not read link %0d, which it must read", name, link));
         end
       end else begin
@@ -841,7 +872,9 @@ module pfe_tb;
       fail($sformatf("%s timed out after %0d cycles, before TIMEOUT %0d", name,
                      flushes[id].t_ack - flushes[id].t_xfer, flushes[id].timeout_cycles));
     end
-    if (status[4] && status[3:0] == 0) fail($sformatf("%s timed out without a read", name));
+    // A read still queued behind a low read_ready at the timeout sets the
+    // timeout bit, and transfers only after the acknowledgment
+    if (status[4] && status[3:0] == 0 && !read_possible) fail($sformatf("%s timed out without a read", name));
     if (status[6] && flushes[id].ecc_may == 0) fail($sformatf("%s reports ECC with no error injected", name));
     if (((status ^ flushes[id].expect_value) & flushes[id].expect_mask) != 0) begin
       fail($sformatf("%s expected status %02h under mask %02h", name,
@@ -852,14 +885,25 @@ module pfe_tb;
       check_proof(id, name);
     end
 
-    // Failed reads restore the range
+    // Failed reads restore the range. So do reads that set no read bit: a
+    // request withdrawn by a link disable, and one still queued at the
+    // timeout, which may transfer after this acknowledgment.
     if (status[5:4] != 0 || status[6]) begin
       for (int link = 0; link < LINKS; link++) begin
         int index = link * QUEUES + q;
-        if (status[link] || status[6]) begin
+        bit unread = !status[link] && may_read[link] &&
+                     ((status[4] && queued_may[link]) || (status[5] && withdraw_may[link]));
+        if (status[link] || status[6] || unread) begin
           if (flushes[id].whole || status[6]) hi_kind[index] = ALL;
           else interval_merge(hi_kind[index], hi_first[index], hi_last[index],
                               flushes[id].first, flushes[id].last);
+        end
+        if (unread && !status[6]) begin
+          hi_unread_restore[index] = 1'b1;
+          stat_unread_restores++;
+        end
+        if (!status[link] && status[4] && may_read[link] && queued_may[link] && link_en_model[link]) begin
+          late_reads_allowed[index]++;
         end
       end
     end
@@ -1051,6 +1095,7 @@ module pfe_tb;
       end
       for (int link = 0; link < LINKS; link++) begin
         if (read_valid[link]) begin
+          if (!read_ready[link]) read_held_edge[link] = next_edge;
           if (read_shown[link] && read_data[link] !== read_shown_data[link] && edge_count > withdraw_until[link]) begin
             fail($sformatf("link%0d_read_data changed while waiting for read_ready", link));
           end
@@ -1307,6 +1352,7 @@ module pfe_tb;
     flushes[id].acked = 1'b0;
     flushes[id].doomed = 1'b0;
     flushes[id].late_overlap = '0;
+    flushes[id].unread_restore = '0;
     flushes[id].t_ack = -1;
     tag_queued[tag] = 1'b1;
     flush_fifo.push_back(id);
@@ -1489,9 +1535,11 @@ module pfe_tb;
       if (link_disturbed[link]) continue;
       for (int q = 0; q < QUEUES; q++) begin
         int index = link * QUEUES + q;
-        if (reads_seen[index] != read_bits_acked[index]) begin
-          fail($sformatf("link %0d queue %0d: %0d reads against %0d acknowledged read bits",
-                         link, q, reads_seen[index], read_bits_acked[index]));
+        if (reads_seen[index] < read_bits_acked[index] + late_reads_required[index] ||
+            reads_seen[index] > read_bits_acked[index] + late_reads_allowed[index]) begin
+          fail($sformatf("link %0d queue %0d: %0d reads against %0d acknowledged read bits, %0d to %0d more after a timeout",
+                         link, q, reads_seen[index], read_bits_acked[index], late_reads_required[index],
+                         late_reads_allowed[index]));
         end
       end
     end
@@ -2305,6 +2353,77 @@ module pfe_tb;
     register_write(ADDR_STRAY_COMPLETIONS, 0);
   endtask
 
+  // A read still waiting behind a low read_ready when its FLUSH times out.
+  // It counts as pending at the timeout, so the acknowledgment reports the
+  // timeout and goes before the read transfers, without its read bit. The
+  // read is restored, and its completion after the acknowledgment is late.
+  task automatic errors_read_after_acknowledgment();
+    int q = 1320;
+    int link = 1;
+    int start = random_range(0, 200000);
+    int reads_before;
+    int id;
+    int waited = 0;
+
+    clean_queue(q);
+    send_record(link, q, start, 7, 1'b0);
+    wait_cycles(30);
+    wait_idle(2000);
+    register_write(ADDR_TIMEOUT, 100);
+    register_write(ADDR_TIMEOUTS, 0);
+    set_reply(link, 0, 20);
+    read_ready_mode[link] = 2;
+    reads_before = reads_total[link];
+    id = send_flush(q, start, 7, STATUS_TIMEOUT, 7'h7F);
+    wait_flush(id, 1000);
+    wait_cycles(10);
+    if (!read_valid[link] || reads_total[link] != reads_before) begin
+      fail("stimulus: no read request waiting on link 1 after the acknowledgment");
+    end
+    read_ready_mode[link] = 0;
+    while (reads_total[link] == reads_before && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (reads_total[link] == reads_before) fail("read request held past its acknowledgment never transferred");
+    wait_idle(2000);
+    check_counter(ADDR_TIMEOUTS, 1, "TIMEOUTS after a read held behind read_ready past its timeout");
+    check_counter(ADDR_STRAY_COMPLETIONS, stray_expected, "STRAY_COMPLETIONS after a read completed past its acknowledgment");
+    register_write(ADDR_TIMEOUT, TIMEOUT_RESET);
+
+    // The restored range, which no read bit named
+    flush_and_wait(q, start, 7, 1 << link, 7'h7F);
+    flush_and_wait(q, start, 7, 0, 7'h7F);
+  endtask
+
+  // A request withdrawn by a link disable while it waits for read_ready. It
+  // sets the error bit but no read bit, and its range is restored.
+  task automatic errors_withdrawn_request();
+    int q = 1321;
+    int link = 3;
+    int start = random_range(0, 200000);
+    int id;
+
+    clean_queue(q);
+    send_record(link, q, start, 7, 1'b0);
+    wait_cycles(30);
+    wait_idle(2000);
+    read_ready_mode[link] = 2;
+    id = send_flush(q, start, 7, STATUS_ERROR, 7'h7F);
+    wait_cycles(30);
+    if (!read_valid[link]) fail("stimulus: no read request waiting on link 3 before the disable");
+    register_write(ADDR_CTRL, 32'h1F & ~(1 << link));
+    read_ready_mode[link] = 0;
+    wait_flush(id, 1000);
+    wait_cycles(50);
+    register_write(ADDR_CTRL, 32'h1F);
+    wait_cycles(40);
+
+    // The restored range, which no read bit named
+    flush_and_wait(q, start, 7, 1 << link, 7'h7F);
+    flush_and_wait(q, start, 7, 0, 7'h7F);
+  endtask
+
   // A silent link holds contexts until it is disabled
   task automatic errors_link_disable();
     int silent = 2;
@@ -2378,6 +2497,8 @@ module pfe_tb;
     errors_ecc_every_macro();
     errors_parity();
     errors_completions();
+    errors_read_after_acknowledgment();
+    errors_withdrawn_request();
     errors_link_disable();
     errors_backpressure();
     final_checks();
@@ -3545,6 +3666,7 @@ module pfe_tb;
       proof_before[link] = -1;
       proof_edge[link] = -1;
       error_cpl_edge[link] = -1;
+      read_held_edge[link] = -1;
       reads_total[link] = 0;
       last_record_edge[link] = -1;
       first_record_edge[link] = 0;
