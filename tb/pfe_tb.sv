@@ -2424,6 +2424,57 @@ module pfe_tb;
     flush_and_wait(q, start, 7, 0, 7'h7F);
   endtask
 
+  // A read reported after its FLUSH has timed out (section 8 of the
+  // interface specification). A lookup was reported at most 41 cycles after
+  // its allocation in any stimulus tried, also behind a bank filled with
+  // records from all four links, while the earliest timeout at the smallest
+  // supported TIMEOUT (64) is 65 cycles. So this needs TIMEOUT below the
+  // supported range. It is set to 8, and the lookup is delayed by records
+  // to other rows of the queue's bank macro.
+  // The ports do not show whether the read was reported before or after the
+  // timeout, so the transfer's distance from the FLUSH is only printed.
+  task automatic errors_report_after_timeout();
+    int q = 400;
+    int link = 2;
+    int timeout_value = 8;
+    int start = random_range(0, 200000);
+    int reads_before;
+    int id;
+
+    clean_queue(q);
+    send_record(link, q, start, 3, 1'b0);
+    wait_cycles(30);
+    wait_idle(2000);
+    register_write(ADDR_TIMEOUTS, 0);
+    register_write(ADDR_TIMEOUT, timeout_value);
+    set_reply(link, 0, 20);
+    reads_before = reads_total[link];
+    for (int i = 0; i < 48; i++) begin
+      for (int other = 0; other < LINKS; other++) begin
+        send_record(other, (q + 8 * (1 + 4 * i + other)) % QUEUES, random_range(0, 200000), 0, 1'b0);
+      end
+    end
+    wait_cycles(4);
+    id = send_flush(q, start, 3, STATUS_TIMEOUT, STATUS_TIMEOUT | STATUS_ERROR | STATUS_ECC);
+    wait_flush(id, 1000);
+    wait_idle(2000);
+    register_write(ADDR_TIMEOUT, TIMEOUT_RESET);
+    if (reads_total[link] != reads_before + 1) begin
+      fail($sformatf("stimulus: %0d reads on link %0d for the FLUSH, expected 1", reads_total[link] - reads_before, link));
+    end else begin
+      int r = read_count - 1;
+      while (r > 0 && reads[r].link != link) r--;
+      $display("errors: read of a FLUSH with TIMEOUT %0d transferred %0d cycles after the FLUSH",
+               timeout_value, reads[r].t_xfer - flushes[id].t_xfer);
+    end
+    check_counter(ADDR_TIMEOUTS, 1, "TIMEOUTS after a read reported past its timeout");
+    check_counter(ADDR_STRAY_COMPLETIONS, stray_expected, "STRAY_COMPLETIONS after a read reported past its timeout");
+
+    // The read was restored
+    flush_and_wait(q, start, 3, 1 << link, 7'h7F);
+    flush_and_wait(q, start, 3, 0, 7'h7F);
+  endtask
+
   // A silent link holds contexts until it is disabled
   task automatic errors_link_disable();
     int silent = 2;
@@ -2499,6 +2550,7 @@ module pfe_tb;
     errors_completions();
     errors_read_after_acknowledgment();
     errors_withdrawn_request();
+    errors_report_after_timeout();
     errors_link_disable();
     errors_backpressure();
     final_checks();
