@@ -93,6 +93,7 @@ module pfe_tb;
     bit [3:0]   lo_cover;
     bit [3:0]   hi_overlap;
     bit [3:0]   late_overlap;
+    bit [3:0]   late_saturated;
     bit [3:0]   unread_restore;
     bit [3:0]   force_may;
     bit [3:0]   parity_may;
@@ -415,6 +416,8 @@ module pfe_tb;
   // Scoreboard statistics, printed at the end of every run
   int          stat_unread_restores = 0;
   int          stat_unread_restore_reads = 0;
+  int          stat_late_merge_reads = 0;
+  int          stat_late_saturated_reads = 0;
 
   // ===========================================================================
   // Reporting
@@ -434,6 +437,8 @@ module pfe_tb;
              test_name, flushes_transferred, acks_seen, read_count, records_total, edge_count);
     $display("scoreboard: %0d restores without a read bit in the upper bound, %0d reads that met one",
              stat_unread_restores, stat_unread_restore_reads);
+    $display("scoreboard: %0d reads met the range only through a later record's merge, %0d of them through its saturation",
+             stat_late_merge_reads, stat_late_saturated_reads);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -544,8 +549,10 @@ module pfe_tb;
       // and it keeps all of that interval when the range does not cover it.
       foreach (open_flushes[r.queue][i]) begin
         int id = open_flushes[r.queue][i];
+        byte kind_before = flushes[id].seen_kind[link];
         interval_merge(flushes[id].seen_kind[link], flushes[id].seen_first[link], flushes[id].seen_last[link],
                        first, last);
+        if (kind_before != ALL && flushes[id].seen_kind[link] == ALL) flushes[id].late_saturated[link] = 1'b1;
         if (interval_overlaps(flushes[id].seen_kind[link], flushes[id].seen_first[link], flushes[id].seen_last[link],
                               flushes[id].whole, flushes[id].first, flushes[id].last)) begin
           flushes[id].late_overlap[link] = 1'b1;
@@ -850,6 +857,11 @@ module pfe_tb;
         if (wanted_may && queued_may[link]) read_possible = 1'b1;
         if (status[link] && !wanted_may) begin
           fail($sformatf("%s read link %0d, whose interval is clean or outside the range", name, link));
+        end
+        if (status[link] && !(flushes[id].hi_overlap[link] | flushes[id].force_may[link] |
+                              flushes[id].parity_may[link] | flushes[id].ecc_may[link/2])) begin
+          stat_late_merge_reads++;
+          if (flushes[id].late_saturated[link]) stat_late_saturated_reads++;
         end
         if (status[link] && flushes[id].unread_restore[link]) stat_unread_restore_reads++;
         // A timed-out FLUSH can be acknowledged before its read leaves
@@ -1352,6 +1364,7 @@ module pfe_tb;
     flushes[id].acked = 1'b0;
     flushes[id].doomed = 1'b0;
     flushes[id].late_overlap = '0;
+    flushes[id].late_saturated = '0;
     flushes[id].unread_restore = '0;
     flushes[id].t_ack = -1;
     tag_queued[tag] = 1'b1;
@@ -1870,6 +1883,54 @@ module pfe_tb;
     end
   endtask
 
+  // Records 1 to 4 edges after the FLUSH whose own pages miss its range,
+  // but whose merge with the interval meets it, by the merged extent or by
+  // saturation to all-dirty. The FLUSH waits in the port register behind an
+  // earlier FLUSH whose lookup is held by records of the other link of the
+  // half, so the later record is transferred before the FLUSH takes its
+  // context and the lookup observes it. It may then read the link (section
+  // 7.1 of the interface specification).
+  task automatic ordering_late_merge();
+    int q = 1600;
+    for (int saturate = 0; saturate < 2; saturate++) begin
+      for (int gap = 1; gap <= 4; gap++) begin
+        for (int link = 0; link < LINKS; link++) begin
+          int other = link ^ 1;
+          int q_held = 1700 + 8 * gap + link;
+          int start = random_range(0, 200000);
+          int late_start = start + (saturate ? 1100 : 700);
+          int held_id;
+          int id;
+          q++;
+          if (q % 8 == q_held % 8) q++;
+          clean_queue(q);
+          send_record(link, q, start, 3, 1'b0);
+          wait_cycles(20);
+          wait_idle(4000);
+          for (int i = 0; i < 12; i++) begin
+            send_record(other, (q_held + 8 * (1 + i)) % QUEUES, random_range(0, 200000), 0, 1'b0);
+          end
+          wait_cycles(3);
+          held_id = send_flush(q_held, 0, 0, 0, 0);
+          id = send_flush(q, start + 600, 3, 0, 7'h7F & ~(1 << link));
+          while (!flushes[id].transferred) @(posedge clk);
+          record_offer_edge[link] = flushes[id].t_xfer + gap;
+          send_record(link, q, late_start, 0, 1'b0);
+          wait_flush(id, 4000);
+          record_offer_edge[link] = 0;
+          wait_flush(held_id, 4000);
+          wait_idle(4000);
+          if (last_record_edge[link] - flushes[id].t_xfer != gap) begin
+            fail($sformatf("stimulus: record at edge %0d and FLUSH at edge %0d, wanted %0d apart",
+                           last_record_edge[link], flushes[id].t_xfer, gap));
+          end
+        end
+      end
+    end
+    $display("ordering: %0d reads met the range only through a later record's merge, %0d of them through its saturation",
+             stat_late_merge_reads, stat_late_saturated_reads);
+  endtask
+
   // Two FLUSHes of one queue. The second must read the link on which the
   // first still has its read pending, and may read links of halves that
   // the first has not reported yet.
@@ -2060,6 +2121,7 @@ module pfe_tb;
       background_traffic();
     join_none
     ordering_records_before_flush();
+    ordering_late_merge();
     ordering_flush_pairs();
     ordering_bursts();
     ordering_collisions();
