@@ -48,7 +48,8 @@ ci:
 
 ci-function:
 	$(MAKE) bench
-	$(MAKE) check-lookup check-lookup-bad check-idle-power-bad SIGNOFF_OUT=$(abspath $(BUILD))/signoff/bench
+	$(MAKE) check-lookup check-lookup-bad check-idle-power-bad check-idle-gates check-idle-gates-bad \
+	  SIGNOFF_OUT=$(abspath $(BUILD))/signoff/bench
 	$(MAKE) mutants
 	$(MAKE) coverage
 

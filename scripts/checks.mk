@@ -26,7 +26,7 @@ LOOKUP_MAX_CYCLES := 8
 # at a bank count of 4 or 8
 LOOKUP_BANKS := 8
 
-OWN_CHECKS := check-xstate check-idle-power check-slvt check-lookup
+OWN_CHECKS := check-xstate check-idle-power check-idle-gates check-slvt check-lookup
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -86,6 +86,26 @@ check-idle-power-bad:
 	$(call expect_fail,$(PYTHON) $(CHECKS_ROOT)/scripts/check_idle_power.py --max $(IDLE_POWER_MAX) \
 	  --load $(CHECKS_ROOT)/tests/cases/idle_power_load.json \
 	  --idle $(CHECKS_ROOT)/tests/cases/idle_power_high.json,$(CHECKS_BUILD)/idle_power_bad/verdict.txt,check_idle_power)
+
+# ------------------------------------------------------------------------------
+# Clock-gate enables after idle
+# ------------------------------------------------------------------------------
+
+IDLE_GATES = $(PYTHON) $(CHECKS_ROOT)/scripts/check_idle_gates.py --jobs $(CHECKS_JOBS)
+
+check-idle-gates:
+	$(IDLE_GATES) --out $(CHECKS_BUILD)/idle_gates
+
+# A copy of the RTL in which the tracker's engine gate is always enabled
+check-idle-gates-bad:
+	rm -rf $(CHECKS_BUILD)/idle_gates_bad
+	mkdir -p $(CHECKS_BUILD)/idle_gates_bad
+	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_BUILD)/idle_gates_bad/rtl
+	sed -i "s/\.enable      (engine_open | reset)/.enable      (1'b1)/" \
+	  $(CHECKS_BUILD)/idle_gates_bad/rtl/pfe_flush_tracker.sv
+	! cmp -s $(CHECKS_ROOT)/rtl/pfe_flush_tracker.sv $(CHECKS_BUILD)/idle_gates_bad/rtl/pfe_flush_tracker.sv
+	$(call expect_fail,$(IDLE_GATES) --rtl $(CHECKS_BUILD)/idle_gates_bad/rtl \
+	  --out $(CHECKS_BUILD)/idle_gates_bad/run,$(CHECKS_BUILD)/idle_gates_bad/verdict.txt,check_idle_gates)
 
 # ------------------------------------------------------------------------------
 # SLVT share
