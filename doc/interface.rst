@@ -123,6 +123,18 @@ Bit   Name          Set when
 6     `ecc`         the lookup found an uncorrectable ECC error in the row
 ===== ============= ===========================================================
 
+The read bits show the requests that transferred before the acknowledgment
+was formed. A read counts as pending from its lookup until its completion,
+also while it still waits at its read port. Only a FLUSH that times out can
+be acknowledged while one of its requests still waits to transfer (a
+withdrawn request never transfers, 7.6). A request held by a low
+`read_ready` at the timeout is counted in `TIMEOUTS`, sets `timeout` and is
+restored (section 8), and the acknowledgment can be offered before the
+request transfers. Its read bit is then 0, so a timed-out acknowledgment
+may name fewer links than were read, or none. The request stays queued and
+transfers later with the FLUSH's context, its completion is late (7.4), and
+the context stays allocated until that completion or a disable of the link.
+
 3.4 Ordering-read request
 -------------------------
 
