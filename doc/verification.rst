@@ -26,8 +26,20 @@ again.
 The scoreboard keeps two bounds for each of the 8,192 intervals. The lower
 bound holds only what the design must have merged. The upper bound also holds
 records that a FLUSH may or may not observe (section 7.1 of the
-specification), restored ranges and rows hit by an injected ECC error. Every
-acknowledgment is checked as follows.
+specification), restored ranges and rows hit by an injected ECC error. A
+record that transfers while a FLUSH of its queue is live is merged into a
+copy of the interval taken at the FLUSH's transfer, so the FLUSH may read a
+link that the merged interval meets, also through saturation.
+
+The upper bound takes the range of an acknowledgment with `timeout` or
+`error` on every link with its read bit set, and also on a link that the
+FLUSH may have read without a read bit: one on which a request waited for
+`read_ready` while the FLUSH was live (a request still queued at the
+timeout) and, with `error`, one that was disabled while it was live (a
+withdrawn request). Without these restores both listed `errors` runs fail,
+because the FLUSHes that follow a read held past its timeout and a
+withdrawn request read the restored link, which the bound then holds clean.
+Every acknowledgment is checked as follows.
 
 * A link whose lower bound overlaps the range, whose parity flag is certainly
   set, or on which an older FLUSH of the same queue certainly has a read
@@ -36,7 +48,8 @@ acknowledgment is checked as follows.
   live FLUSH of the queue, must not be read.
 * A disabled link is never read, and a wanted read on it sets `error`.
 * `timeout` never comes before `TIMEOUT` cycles, `error` needs a failed read or
-  a disabled link, and `ecc` needs an injected error.
+  a disabled link, and `ecc` needs an injected error. `timeout` without a read
+  bit needs a request that waited for `read_ready`.
 * Each tag is acknowledged exactly once, and `flush_ack_data` holds still
   until its transfer.
 
@@ -49,7 +62,11 @@ as such writes.
 
 Every read request is checked for its `sequence`, for a context that has no
 other read pending on the link and no pending read of another queue, and
-against the acknowledged read bits of its queue. At the end of a run the
+against the acknowledged read bits of its queue. A timed-out acknowledgment
+may go before a read that is still queued (section 3.3 of the
+specification), so such a read may transfer after it: the scoreboard then
+allows one more read of the queue on that link, and requires it where the
+read was required. At the end of a run the
 counters `STRAY_COMPLETIONS` and `PARITY_ERRORS` must equal the bench's own
 counts, and every read must match an acknowledged read bit. `ECC_CORRECTED`
 and `ECC_UNCORRECTED` must equal the number of single and double errors that
@@ -68,7 +85,10 @@ cycles or more, and `apb_ready` may never be high while `apb_sel` is low.
 ======
 
 The runs are listed below with what each covers. Each run ends with
-`BENCH PASS` or `BENCH FAIL`, and a watchdog ends a run that hangs.
+`BENCH PASS` or `BENCH FAIL`, and a watchdog ends a run that hangs. The
+twelve runs take 3.7 s of simulation together, against the sign-off
+command's 40 s, in the bench check of `make bench` (919 s in all, nearly all
+of it the Verilator build).
 
 ================================ ===============================================================
 Run                              Coverage
@@ -86,16 +106,21 @@ Run                              Coverage
                                  link. Fails on a lookup over 8 cycles.
 `+test=ordering`                 Section 7.1 and DR-1, DR-2 (pairs and restores), DR-3 bursts,
                                  requests that meet (section 12), clean FLUSHes under full load.
+                                 A record 1 to 4 cycles after a FLUSH held in the port register,
+                                 whose merge meets the range by its extent or by saturation.
 `+test=errors`                   Register map and `apb_slverr`, ECC through `ECC_INJECT`, parity
                                  and DR-8, completion errors, timeouts and late completions,
                                  stray completions, DR-7 link disable, backpressure on
                                  `read_ready` and `flush_ack_ready`. Every counter is cleared by
-                                 a write after it has counted. Two single errors and one double
-                                 error go into each of the 16 summary macros, at `BIT` values
-                                 spread over the word, and each is checked in the status, the
-                                 counters and the all-dirty row that follows. A stray
-                                 completion on every context of every link, half with the error
-                                 bit. Good completions on link 1 from 4 cycles before to 8
+                                 a write after it has counted. A read held by `read_ready` past
+                                 its timeout, a request withdrawn by a disable, and a read
+                                 reported after its FLUSH timed out (`TIMEOUT` 8), each followed
+                                 by a FLUSH that must read the restored range. Two single errors
+                                 and one double error go into each of the 16 summary macros, at
+                                 `BIT` values spread over the word, and each is checked in the
+                                 status, the counters and the all-dirty row that follows. A
+                                 stray completion on every context of every link, half with the
+                                 error bit. Good completions on link 1 from 4 cycles before to 8
                                  cycles after a later parity error, which must leave the flag
                                  set.
 `+test=resets ...`               DR-5 and DR-6, register reset values, each reset alone and both
@@ -255,7 +280,7 @@ matches. The scoreboard of section 1.1 also runs during every case.
 6 Limits of the testbench
 =========================
 
-The following are not covered.
+The following are not covered, or only in part.
 
 * A completion in the exact cycle of its read's timeout (section 12 of the
   specification) is not aimed at, because that cycle is not visible at the
@@ -271,36 +296,45 @@ The following are not covered.
 * A clock gate that stays open in idle changes nothing at the ports, and the
   testbench does not refer to signals inside the design, so no run catches
   it. The `gates` run only drives traffic into gates as they close. A gate
-  held open shows in the standard-cell power of the workload's idle window.
+  held open is found by `check_idle_gates` (section 8) and shows in the
+  standard-cell power of the workload's idle window.
 * The time from a timeout to its acknowledgment is not specified. The
   `gates` and `errors` runs allow 20 cycles after the timeout window for the
   restore and the acknowledgment.
-* Until the fix below, the scoreboard asked only whether a later record's
-  own pages met a FLUSH's range, and failed three runs outside the listed set
-  (`errors` seeds 4 and 29, `random` seed 29) in which the record merged into
-  the interval before the lookup and the merged interval met the range or
-  saturated; section 7.1 of the interface allows that read. The scoreboard now
-  merges each later record into a copy of the interval taken at the FLUSH's
-  transfer. `errors` seed 4 (the merged interval meets the range) is now a
-  listed run. `random` seed 29 and `errors` seed 29 (the merged interval
-  saturates) are not, because the sign-off command takes at most 12 bench
-  runs. In a sweep of seeds 3 to 40 of `random` and `errors` these three
-  were the only failures, all with that cause; with the fix all three
-  passed, together with every listed run, in one bench run of 14 runs that
-  the design check then rejected for its run count.
-* The scoreboard's upper bound of an interval takes a restored range only
-  for links whose `read` bit is set. A read withdrawn by a link disable
-  (section 7.6 of the interface) or still queued when its FLUSH times out is
-  also restored but sets no bit, so a later FLUSH of that queue could be
-  failed as a read of a clean link. No run has shown it.
-* The interface does not say what the `read` bits of an acknowledgment show
-  for a read that is issued after the acknowledgment (a timed-out read still
-  queued behind a low `read_ready`).
-* No run reaches a read that is reported after its FLUSH has timed out
-  (interface section 8). The tracker's branch that counts such a read as a
-  timeout holds both lines and one of the three branches that coverage
-  leaves uncovered (CI run of the twelve-run bench: 1,212 of 1,214 lines,
-  405 of 408 branches).
+* The scoreboard first asked only whether a later record's own pages met a
+  FLUSH's range, and failed three runs outside the listed set (`errors`
+  seeds 4 and 29, `random` seed 29) in which the record merged into the
+  interval before the lookup and the merged interval met the range or
+  saturated. It now merges each later record into a copy of the interval
+  taken at the FLUSH's transfer (section 1.1). `errors` seed 4 is a listed
+  run. The two seeds 29, where the merged interval saturates, are not,
+  because the sign-off command takes at most 12 bench runs. The `ordering`
+  run now reaches both cases directly: of its 32 FLUSHes with a later record,
+  16 read the link only through that record's merge, 8 of them through
+  saturation (its `ordering:` and `scoreboard:` lines). Seeds 3 to 40 of
+  `random`, `errors`, `ordering`, `contexts` and `gates` (190 runs) passed
+  with the present bench.
+* A lookup takes a snapshot of the records transferred before its FLUSH is
+  given a context, so a record transferred after the FLUSH is observed only
+  while the FLUSH waits in the port register. Section 8 of the
+  specification names two causes of that wait (no free context, a link
+  that holds `read_ready` low with its reservations used). The design also
+  waits while the previous lookup is held in a crossbar by the records ahead
+  of it and while the restore engine claims the spine, which the `ordering`
+  run uses. A FLUSH that waits for these reasons also starts its timeout
+  later than the specification states. The difference is at most the time
+  that a lookup is held, and no run checks a timeout window under that
+  contention.
+* A read is reported after its FLUSH has timed out (section 8 of the
+  specification) only with `TIMEOUT` below its supported minimum of 64. The
+  longest time from an allocation to its lookup's report in any run or
+  stimulus tried was 41 cycles (a bank filled with records from all four
+  links), while the first timeout at `TIMEOUT` 64 is 65 cycles after the
+  allocation. The `errors` run therefore sets `TIMEOUT` to 8 for that one
+  FLUSH and fills its bank macro with records. The ports do not show
+  whether the read was reported before or after the timeout, so the run
+  only prints the read's distance from the FLUSH (23 cycles), and the
+  coverage check shows the tracker's branch reached.
 * Scan shift is not simulated by this testbench. A separate shift
   simulation of the stitched netlist (`make scan-shift`) covers the chains.
 
@@ -315,11 +349,26 @@ pins and redrawn). In run 005 the same check caught 29 of 30 and 15 of 20;
 mutants 18 (a context group's expiry pending mask), 21 (one context's
 pending bit in the completion select) and 26 (the parity hold of the
 registered completion answer) are caught by directed checks of the
-`contexts` and `errors` runs. Coverage (`make coverage`) is 99.8% of lines
-(1,212 of 1,214) and 99.3% of branches (405 of 408), in the same CI run and
-in the whole sign-off run of run 007 (ten bench runs). The whole sign-off
-run of run 007 drew the same mutants with the same result. The survivors are
-listed below with the reason that none of them shows at the ports.
+`contexts` and `errors` runs. The whole sign-off run of run 007 drew the
+same mutants with the same result. With the twelve bench runs of the
+present bench, `make mutants` drew the same mutants and again caught 27 of
+30 over all modules (one more proved equivalent) and 15 of 20 in control
+logic (one set aside and redrawn), with the same survivors. The new checks
+of the `errors` and `ordering` runs add no catch, because each survivor
+changes nothing at the ports.
+
+Coverage (`make coverage`) of the twelve bench runs is 100% of lines (1,214
+of 1,214) and 99.5% of branches (406 of 408). It was 99.8% of lines (1,212
+of 1,214) and 99.3% of branches (405 of 408) in the CI run above and in the
+whole sign-off run of run 007 (ten bench runs). The two lines and the branch
+added are the tracker's count of a read reported after its FLUSH has timed
+out, which the `errors` run reaches at `TIMEOUT` 8 (section 6). The two
+branches left are the saturation of a 16-bit counter total, which needs
+65,535 events between two clears, and the test-mode select of the reset
+synchronizer, which functional mode never takes.
+
+The survivors are listed below with the reason that none of them shows at
+the ports.
 
 ========= ============================================== =======================================
 Survivor  Mutant                                         Reason
@@ -345,11 +394,16 @@ Survivor  Mutant                                         Reason
 ========= ============================================== =======================================
 
 Survivors 10, 16 and 110 hold a clock gate open. The bench may not refer to
-signals inside the design, so no bench run can catch them; they show only
-in the idle window's standard-cell power (`check_idle_power`). A probe
-outside the repository that read every gate enable after 64 idle cycles
-passed on the RTL and failed on each of six gates forced open, but it is not
-part of the project's checks. The same mutation as 108 (numbered 107 in
+signals inside the design, so no bench run can catch them, and the mutant
+check, which runs only the bench, counts them as survivors. The project's
+own check `check_idle_gates` (section 8) reads every gate enable 64 cycles
+after traffic and sees each of them. Copies of the RTL in the build folder
+with the mutated term tied high each failed it: the tracker's engine gate
+enable (16, the check's own bad input) on that gate, the parity term of the
+counter totals' gate enable (10) on the totals gate, and group 1's event
+decode (110) on that group's gate and on the tracker's answer gate, which
+the group's update flag opens. They also show in the idle window's
+standard-cell power (`check_idle_power`). The same mutation as 108 (numbered 107 in
 run 005's draw) was checked in a simulation outside the testbench, on the
 RTL of run 005, with a register access at 60 positions around a core reset
 pulse, which gave the same data with and without it. The reason for 110 was
@@ -359,10 +413,10 @@ not simulated beyond the passing runs.
 =====================================
 
 The project's own scripts cover the targets that the sign-off command does
-not measure. `make signoff` runs them on the final files after the whole
-sign-off run, and each was seen to fail on a damaged input. Their results on
-run 006 and on run 007 (the clock-gating version, through `make signoff`)
-are listed below.
+not measure. `make signoff` runs them after the whole sign-off run, on the
+final files except `check_idle_gates.py`, which simulates the RTL. Each was
+seen to fail on a damaged input. Their results on run 006 and on run 007
+(the clock-gating version, through `make signoff`) are listed below.
 
 ====================== ================================================ ======= ============ ============
 Script                 Check                                            Limit   Run 006      Run 007
@@ -379,4 +433,23 @@ Script                 Check                                            Limit   
                        run
 `check_idle_power.py`  standard-cell power over the workload's idle     15%     22.4% (fail) 11.5%
                        window against its load window
+`check_idle_gates.py`  enable input of every clock-gate wrapper, 64     0 open  --           not run
+                       idle cycles after traffic, in a Verilator
+                       simulation of the RTL
 ====================== ================================================ ======= ============ ============
+
+`check_idle_gates.py` simulates the RTL rather than the final netlist,
+because the wrapper inputs name every gate there and the check runs in
+about 20 s (Verilator, one simulation thread, the C++ build at 4 jobs).
+After both resets, the sweep, the drain and the configuration, its bench
+(`tb/pfe_idle_gates_tb.sv`) sends records on every link, one with bad
+parity, 16 FLUSHes that read every link with one completion error, a FLUSH
+that times out on a silent link followed by its late completion, a stray
+completion and a register read. 64 cycles after the last port activity, a
+probe bound into every `pfe_clock_gate` instance prints its enable, and the
+check fails if any enable is not 0, if no gate reported or if the traffic
+did not complete. It came after run 007 and was not part of that run, but
+the RTL has not changed since: on it the check passed with all 45 enables
+low. `make check-idle-gates-bad` copies the RTL into the build folder with
+the tracker's engine gate enable tied high and sees the check fail on that
+gate. Both targets run in the function part of CI.

@@ -59,9 +59,12 @@ figures from its bench check, which ran the ten bench runs of that commit.
 In that run the mutant check caught 27 of 30 mutants over all modules and
 15 of 20 in control logic, coverage was 99.8% of lines and 99.3% of
 branches, and the load window's power was 85.36 mW (56.04 mW in the
-macros). The twelve bench runs of the current commit (with `gates` and
-`errors` seed 4) passed in a CI run with the same mutant and coverage
-figures. The scan shift simulation (`make scan-shift`) passed all eight chains
+macros). The twelve bench runs of the current commit pass (`make bench`,
+3.7 s of simulation against the 40 s allowed). With them the mutant check
+again catches 27 of 30 and 15 of 20, the survivors being the same, and
+coverage is 100% of lines (1,214 of 1,214) and 99.5% of branches (406 of
+408). The idle clock-gate check (`check_idle_gates`) finds all 45 enables
+low 64 cycles after traffic, on the RTL of run 007. The scan shift simulation (`make scan-shift`) passed all eight chains
 (15,735 flip-flops) of the final netlist, and the four-state simulation
 (`check_xstate`) found no unknown control output after reset. The IR drop is that of the block alone, with both rails
 fed over the block's 12 supply pins on M9. Figures that touch the SRAMs rest
@@ -85,12 +88,17 @@ on their typical-only timing views and are estimates.
 * An ECO stage on the routed database has not been written (run 005,
   section 5, for the attempt that did not run).
 * The outline is not frozen. The proposal is in `doc/plan.rst` section 7.1.
-* The bench takes at most 12 runs, so two seeds that failed before the
-  scoreboard fix (`random` and `errors` seed 29) are not listed runs
-  (doc/verification.rst, section 6).
-* No bench run catches a clock gate held open (mutants 10, 16 and 110
-  survive for that reason, doc/verification.rst, section 7); only the idle
-  power ratio shows it.
+* A read reported after its FLUSH has timed out is reached only with
+  `TIMEOUT` below its supported minimum of 64, so the `errors` run sets it to
+  8 for that case (verification plan, section 6).
+* The design also holds a FLUSH in its port register, and starts its timeout
+  later, while the previous lookup is held in a crossbar or the restore
+  engine claims the spine. Section 8 of the interface specification names
+  only a full context table and a held `read_ready` (verification plan,
+  section 6).
+* No bench run catches a clock gate held open, so mutants 10, 16 and 110
+  survive the mutant check. The project's own `check_idle_gates` sees each
+  of them.
 * Flat timing across a hierarchy does not apply: the block is flat.
 * The SDCs do not limit clock-path slew, so no clock-pin slew script is
   needed. Sign-off measured a clock slew of 50.4 ps.
@@ -103,12 +111,12 @@ on their typical-only timing views and are estimates.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `sim/` | simulation models of the macros and the clock-gate cell |
-| `tb/` | top-level testbench, scan shift and four-state benches |
+| `tb/` | top-level testbench, scan shift, four-state and idle clock-gate benches |
 | `model/` | Murphi protocol models, Python reference model and case generator |
 | `tests/cases/` | directed cases (generated), flow and floorplan bad inputs |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | ORFS settings and the project's Tcl stages |
-| `scripts/` | floorplan check, scan shift simulation, four-state simulation, SLVT, lookup and idle-power checks |
+| `scripts/` | floorplan check, scan shift simulation, four-state simulation, SLVT, lookup, idle-power and idle clock-gate checks |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, microarchitecture, review, verification, models |
 | `runs/` | run table, run records and pictures |
@@ -127,7 +135,7 @@ platform, KLayout, Icarus Verilog and Python 3. `make model` also needs rumur
 | `make model` | both Murphi models and the reference model's self-test |
 | `make synth floorplan pdn scan place stitch detail cts groute droute final gds` | the flow stages, each saving its database under `build/flow/stages/` |
 | `make views` | hand-off views: Liberty and SPEF by corner, abstract LEF, netlist and SDC |
-| `make scan-shift`, `make own-checks` | the scan shift simulation and the project's other checks on the final files |
+| `make scan-shift`, `make own-checks` | the scan shift simulation and the project's other checks, on the final files and, for the idle clock-gate check, on the RTL |
 | `make flow-ci` | the flow through global placement, the floorplan check and the flow's bad-input test |
 | `make early` | `signoff run signoff/pfe.toml --early` on the placed database |
 | `make ci` | what CI runs: `.ci/run` calls it |
