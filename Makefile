@@ -53,7 +53,8 @@ ci-function: ci-bench ci-mutants ci-coverage
 
 ci-bench:
 	$(MAKE) bench JOBS=4
-	$(MAKE) check-lookup check-lookup-bad check-idle-power-bad SIGNOFF_OUT=$(abspath $(BUILD))/signoff/bench
+	$(MAKE) check-lookup check-lookup-bad check-idle-power-bad check-idle-gates check-idle-gates-bad \
+	  SIGNOFF_OUT=$(abspath $(BUILD))/signoff/bench
 
 ci-mutants:
 	$(MAKE) mutants JOBS=4

@@ -93,6 +93,8 @@ module pfe_tb;
     bit [3:0]   lo_cover;
     bit [3:0]   hi_overlap;
     bit [3:0]   late_overlap;
+    bit [3:0]   late_saturated;
+    bit [3:0]   unread_restore;
     bit [3:0]   force_may;
     bit [3:0]   parity_may;
     bit [3:0]   parity_set;
@@ -320,6 +322,7 @@ module pfe_tb;
   bit          ack_shown = 1'b0;
   logic [15:0] ack_shown_data;
   int          withdraw_until [LINKS];
+  int          read_held_edge [LINKS];
   int          probe_edge = -1;
   int          probe_result = -1;
   bit          probe_armed = 1'b0;
@@ -346,6 +349,8 @@ module pfe_tb;
   int          outstanding_count [LINKS*QUEUES];
   int          reads_seen [LINKS*QUEUES];
   int          read_bits_acked [LINKS*QUEUES];
+  int          late_reads_allowed [LINKS*QUEUES];
+  int          late_reads_required [LINKS*QUEUES];
   int          reads_total [LINKS];
   int          read_sequence [LINKS];
   bit [3:0]    sequence_resync = '0;
@@ -366,6 +371,7 @@ module pfe_tb;
   byte         hi_kind [LINKS*QUEUES];
   int          hi_first [LINKS*QUEUES];
   int          hi_last [LINKS*QUEUES];
+  bit          hi_unread_restore [LINKS*QUEUES];
 
   // Write proof
   written_t    unproven [LINKS][$];
@@ -407,6 +413,12 @@ module pfe_tb;
   int          stat_partial = 0;
   int          stat_cleared = 0;
 
+  // Scoreboard statistics, printed at the end of every run
+  int          stat_unread_restores = 0;
+  int          stat_unread_restore_reads = 0;
+  int          stat_late_merge_reads = 0;
+  int          stat_late_saturated_reads = 0;
+
   // ===========================================================================
   // Reporting
   // ===========================================================================
@@ -423,6 +435,10 @@ module pfe_tb;
     finishing = 1'b1;
     $display("bench: %s, %0d FLUSHes, %0d acknowledgments, %0d reads, %0d records, %0d cycles",
              test_name, flushes_transferred, acks_seen, read_count, records_total, edge_count);
+    $display("scoreboard: %0d restores without a read bit in the upper bound, %0d reads that met one",
+             stat_unread_restores, stat_unread_restore_reads);
+    $display("scoreboard: %0d reads met the range only through a later record's merge, %0d of them through its saturation",
+             stat_late_merge_reads, stat_late_saturated_reads);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -481,6 +497,9 @@ module pfe_tb;
       outstanding_count[i] = 0;
       reads_seen[i] = 0;
       read_bits_acked[i] = 0;
+      late_reads_allowed[i] = 0;
+      late_reads_required[i] = 0;
+      hi_unread_restore[i] = 1'b0;
     end
   endfunction
 
@@ -530,8 +549,10 @@ module pfe_tb;
       // and it keeps all of that interval when the range does not cover it.
       foreach (open_flushes[r.queue][i]) begin
         int id = open_flushes[r.queue][i];
+        byte kind_before = flushes[id].seen_kind[link];
         interval_merge(flushes[id].seen_kind[link], flushes[id].seen_first[link], flushes[id].seen_last[link],
                        first, last);
+        if (kind_before != ALL && flushes[id].seen_kind[link] == ALL) flushes[id].late_saturated[link] = 1'b1;
         if (interval_overlaps(flushes[id].seen_kind[link], flushes[id].seen_first[link], flushes[id].seen_last[link],
                               flushes[id].whole, flushes[id].first, flushes[id].last)) begin
           flushes[id].late_overlap[link] = 1'b1;
@@ -570,6 +591,7 @@ module pfe_tb;
       flushes[id].seen_last[link] = hi_last[index];
       flushes[id].hi_overlap[link] = interval_overlaps(hi_kind[index], hi_first[index], hi_last[index],
                                                        flushes[id].whole, flushes[id].first, flushes[id].last);
+      flushes[id].unread_restore[link] = flushes[id].hi_overlap[link] && hi_unread_restore[index];
       flushes[id].force_may[link] = open_flushes[q].size() > 0 || outstanding_count[index] > 0;
       flushes[id].parity_set[link] = parity_last[link] >= 0 && parity_cleared_ack[link] < 0;
       flushes[id].parity_edge[link] = parity_last[link];
@@ -583,6 +605,7 @@ module pfe_tb;
       if (stable_enable && interval_covered(hi_kind[index], hi_first[index], hi_last[index],
                                             flushes[id].whole, flushes[id].first, flushes[id].last)) begin
         hi_kind[index] = CLEAN;
+        hi_unread_restore[index] = 1'b0;
       end
     end
     flushes[id].ecc_may = {ecc_risk[q*2+1], ecc_risk[q*2]};
@@ -654,7 +677,7 @@ module pfe_tb;
       outstanding[link][context_id] = id;
       outstanding_count[index]++;
       reads_seen[index]++;
-      if (reads_seen[index] > read_bits_acked[index] + open_flushes[q].size()) begin
+      if (reads_seen[index] > read_bits_acked[index] + open_flushes[q].size() + late_reads_allowed[index]) begin
         string history = "";
         for (int f = flush_count - 1; f >= 0 && f >= flush_count - 3000; f--) begin
           if (flushes[f].queue == q && flushes[f].transferred) begin
@@ -789,6 +812,10 @@ module pfe_tb;
     bit error_required = 1'b0;
     bit any_overlap = 1'b0;
     bit any_cover = 1'b0;
+    bit read_possible = 1'b0;
+    bit [3:0] may_read = '0;
+    bit [3:0] withdraw_may = '0;
+    bit [3:0] queued_may = '0;
     string name;
     if (flushes[id].whole) begin
       name = $sformatf("FLUSH tag %0d queue %0d whole (edge %0d, status %02h)",
@@ -807,6 +834,11 @@ module pfe_tb;
                    flushes[id].force_may[link] | flushes[id].parity_may[link] |
                    flushes[id].ecc_may[link/2];
       wanted_must = flushes[id].lo_overlap[link];
+      may_read[link] = wanted_may;
+      // The link may have been disabled while this FLUSH was live
+      withdraw_may[link] = !link_en_model[link] || link_en_edge[link] + 32 >= flushes[id].t_xfer;
+      // A request waited for read_ready on the link while this FLUSH was live
+      queued_may[link] = read_held_edge[link] >= flushes[id].t_xfer;
       if (flushes[id].parity_set[link] &&
           !good_read_between(link, flushes[id].parity_edge[link], flushes[id].t_ack)) begin
         wanted_must = 1'b1;
@@ -820,11 +852,22 @@ module pfe_tb;
 
       if (!stable) begin
         error_possible = 1'b1;
+        read_possible = 1'b1;
       end else if (link_en_model[link]) begin
+        if (wanted_may && queued_may[link]) read_possible = 1'b1;
         if (status[link] && !wanted_may) begin
           fail($sformatf("%s read link %0d, whose interval is clean or outside the range", name, link));
         end
-        if (!status[link] && wanted_must) begin
+        if (status[link] && !(flushes[id].hi_overlap[link] | flushes[id].force_may[link] |
+                              flushes[id].parity_may[link] | flushes[id].ecc_may[link/2])) begin
+          stat_late_merge_reads++;
+          if (flushes[id].late_saturated[link]) stat_late_saturated_reads++;
+        end
+        if (status[link] && flushes[id].unread_restore[link]) stat_unread_restore_reads++;
+        // A timed-out FLUSH can be acknowledged before its read leaves
+        if (!status[link] && wanted_must && status[4] && queued_may[link]) begin
+          late_reads_required[link * QUEUES + q]++;
+        end else if (!status[link] && wanted_must) begin
           fail($sformatf("%s did not read link %0d, which it must read", name, link));
         end
       end else begin
@@ -841,7 +884,9 @@ module pfe_tb;
       fail($sformatf("%s timed out after %0d cycles, before TIMEOUT %0d", name,
                      flushes[id].t_ack - flushes[id].t_xfer, flushes[id].timeout_cycles));
     end
-    if (status[4] && status[3:0] == 0) fail($sformatf("%s timed out without a read", name));
+    // A read still queued behind a low read_ready at the timeout sets the
+    // timeout bit, and transfers only after the acknowledgment
+    if (status[4] && status[3:0] == 0 && !read_possible) fail($sformatf("%s timed out without a read", name));
     if (status[6] && flushes[id].ecc_may == 0) fail($sformatf("%s reports ECC with no error injected", name));
     if (((status ^ flushes[id].expect_value) & flushes[id].expect_mask) != 0) begin
       fail($sformatf("%s expected status %02h under mask %02h", name,
@@ -852,14 +897,25 @@ module pfe_tb;
       check_proof(id, name);
     end
 
-    // Failed reads restore the range
+    // Failed reads restore the range. So do reads that set no read bit: a
+    // request withdrawn by a link disable, and one still queued at the
+    // timeout, which may transfer after this acknowledgment.
     if (status[5:4] != 0 || status[6]) begin
       for (int link = 0; link < LINKS; link++) begin
         int index = link * QUEUES + q;
-        if (status[link] || status[6]) begin
+        bit unread = !status[link] && may_read[link] &&
+                     ((status[4] && queued_may[link]) || (status[5] && withdraw_may[link]));
+        if (status[link] || status[6] || unread) begin
           if (flushes[id].whole || status[6]) hi_kind[index] = ALL;
           else interval_merge(hi_kind[index], hi_first[index], hi_last[index],
                               flushes[id].first, flushes[id].last);
+        end
+        if (unread && !status[6]) begin
+          hi_unread_restore[index] = 1'b1;
+          stat_unread_restores++;
+        end
+        if (!status[link] && status[4] && may_read[link] && queued_may[link] && link_en_model[link]) begin
+          late_reads_allowed[index]++;
         end
       end
     end
@@ -1051,6 +1107,7 @@ module pfe_tb;
       end
       for (int link = 0; link < LINKS; link++) begin
         if (read_valid[link]) begin
+          if (!read_ready[link]) read_held_edge[link] = next_edge;
           if (read_shown[link] && read_data[link] !== read_shown_data[link] && edge_count > withdraw_until[link]) begin
             fail($sformatf("link%0d_read_data changed while waiting for read_ready", link));
           end
@@ -1307,6 +1364,8 @@ module pfe_tb;
     flushes[id].acked = 1'b0;
     flushes[id].doomed = 1'b0;
     flushes[id].late_overlap = '0;
+    flushes[id].late_saturated = '0;
+    flushes[id].unread_restore = '0;
     flushes[id].t_ack = -1;
     tag_queued[tag] = 1'b1;
     flush_fifo.push_back(id);
@@ -1489,9 +1548,11 @@ module pfe_tb;
       if (link_disturbed[link]) continue;
       for (int q = 0; q < QUEUES; q++) begin
         int index = link * QUEUES + q;
-        if (reads_seen[index] != read_bits_acked[index]) begin
-          fail($sformatf("link %0d queue %0d: %0d reads against %0d acknowledged read bits",
-                         link, q, reads_seen[index], read_bits_acked[index]));
+        if (reads_seen[index] < read_bits_acked[index] + late_reads_required[index] ||
+            reads_seen[index] > read_bits_acked[index] + late_reads_allowed[index]) begin
+          fail($sformatf("link %0d queue %0d: %0d reads against %0d acknowledged read bits, %0d to %0d more after a timeout",
+                         link, q, reads_seen[index], read_bits_acked[index], late_reads_required[index],
+                         late_reads_allowed[index]));
         end
       end
     end
@@ -1822,6 +1883,54 @@ module pfe_tb;
     end
   endtask
 
+  // Records 1 to 4 edges after the FLUSH whose own pages miss its range,
+  // but whose merge with the interval meets it, by the merged extent or by
+  // saturation to all-dirty. The FLUSH waits in the port register behind an
+  // earlier FLUSH whose lookup is held by records of the other link of the
+  // half, so the later record is transferred before the FLUSH takes its
+  // context and the lookup observes it. It may then read the link (section
+  // 7.1 of the interface specification).
+  task automatic ordering_late_merge();
+    int q = 1600;
+    for (int saturate = 0; saturate < 2; saturate++) begin
+      for (int gap = 1; gap <= 4; gap++) begin
+        for (int link = 0; link < LINKS; link++) begin
+          int other = link ^ 1;
+          int q_held = 1700 + 8 * gap + link;
+          int start = random_range(0, 200000);
+          int late_start = start + (saturate ? 1100 : 700);
+          int held_id;
+          int id;
+          q++;
+          if (q % 8 == q_held % 8) q++;
+          clean_queue(q);
+          send_record(link, q, start, 3, 1'b0);
+          wait_cycles(20);
+          wait_idle(4000);
+          for (int i = 0; i < 12; i++) begin
+            send_record(other, (q_held + 8 * (1 + i)) % QUEUES, random_range(0, 200000), 0, 1'b0);
+          end
+          wait_cycles(3);
+          held_id = send_flush(q_held, 0, 0, 0, 0);
+          id = send_flush(q, start + 600, 3, 0, 7'h7F & ~(1 << link));
+          while (!flushes[id].transferred) @(posedge clk);
+          record_offer_edge[link] = flushes[id].t_xfer + gap;
+          send_record(link, q, late_start, 0, 1'b0);
+          wait_flush(id, 4000);
+          record_offer_edge[link] = 0;
+          wait_flush(held_id, 4000);
+          wait_idle(4000);
+          if (last_record_edge[link] - flushes[id].t_xfer != gap) begin
+            fail($sformatf("stimulus: record at edge %0d and FLUSH at edge %0d, wanted %0d apart",
+                           last_record_edge[link], flushes[id].t_xfer, gap));
+          end
+        end
+      end
+    end
+    $display("ordering: %0d reads met the range only through a later record's merge, %0d of them through its saturation",
+             stat_late_merge_reads, stat_late_saturated_reads);
+  endtask
+
   // Two FLUSHes of one queue. The second must read the link on which the
   // first still has its read pending, and may read links of halves that
   // the first has not reported yet.
@@ -2012,6 +2121,7 @@ module pfe_tb;
       background_traffic();
     join_none
     ordering_records_before_flush();
+    ordering_late_merge();
     ordering_flush_pairs();
     ordering_bursts();
     ordering_collisions();
@@ -2305,6 +2415,128 @@ module pfe_tb;
     register_write(ADDR_STRAY_COMPLETIONS, 0);
   endtask
 
+  // A read still waiting behind a low read_ready when its FLUSH times out.
+  // It counts as pending at the timeout, so the acknowledgment reports the
+  // timeout and goes before the read transfers, without its read bit. The
+  // read is restored, and its completion after the acknowledgment is late.
+  task automatic errors_read_after_acknowledgment();
+    int q = 1320;
+    int link = 1;
+    int start = random_range(0, 200000);
+    int reads_before;
+    int id;
+    int waited = 0;
+
+    clean_queue(q);
+    send_record(link, q, start, 7, 1'b0);
+    wait_cycles(30);
+    wait_idle(2000);
+    register_write(ADDR_TIMEOUT, 100);
+    register_write(ADDR_TIMEOUTS, 0);
+    set_reply(link, 0, 20);
+    read_ready_mode[link] = 2;
+    reads_before = reads_total[link];
+    id = send_flush(q, start, 7, STATUS_TIMEOUT, 7'h7F);
+    wait_flush(id, 1000);
+    wait_cycles(10);
+    if (!read_valid[link] || reads_total[link] != reads_before) begin
+      fail("stimulus: no read request waiting on link 1 after the acknowledgment");
+    end
+    read_ready_mode[link] = 0;
+    while (reads_total[link] == reads_before && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (reads_total[link] == reads_before) fail("read request held past its acknowledgment never transferred");
+    wait_idle(2000);
+    check_counter(ADDR_TIMEOUTS, 1, "TIMEOUTS after a read held behind read_ready past its timeout");
+    check_counter(ADDR_STRAY_COMPLETIONS, stray_expected, "STRAY_COMPLETIONS after a read completed past its acknowledgment");
+    register_write(ADDR_TIMEOUT, TIMEOUT_RESET);
+
+    // The restored range, which no read bit named
+    flush_and_wait(q, start, 7, 1 << link, 7'h7F);
+    flush_and_wait(q, start, 7, 0, 7'h7F);
+  endtask
+
+  // A request withdrawn by a link disable while it waits for read_ready. It
+  // sets the error bit but no read bit, and its range is restored.
+  task automatic errors_withdrawn_request();
+    int q = 1321;
+    int link = 3;
+    int start = random_range(0, 200000);
+    int id;
+
+    clean_queue(q);
+    send_record(link, q, start, 7, 1'b0);
+    wait_cycles(30);
+    wait_idle(2000);
+    read_ready_mode[link] = 2;
+    id = send_flush(q, start, 7, STATUS_ERROR, 7'h7F);
+    wait_cycles(30);
+    if (!read_valid[link]) fail("stimulus: no read request waiting on link 3 before the disable");
+    register_write(ADDR_CTRL, 32'h1F & ~(1 << link));
+    read_ready_mode[link] = 0;
+    wait_flush(id, 1000);
+    wait_cycles(50);
+    register_write(ADDR_CTRL, 32'h1F);
+    wait_cycles(40);
+
+    // The restored range, which no read bit named
+    flush_and_wait(q, start, 7, 1 << link, 7'h7F);
+    flush_and_wait(q, start, 7, 0, 7'h7F);
+  endtask
+
+  // A read reported after its FLUSH has timed out (section 8 of the
+  // interface specification). A lookup was reported at most 41 cycles after
+  // its allocation in any stimulus tried, also behind a bank filled with
+  // records from all four links, while the earliest timeout at the smallest
+  // supported TIMEOUT (64) is 65 cycles. So this needs TIMEOUT below the
+  // supported range. It is set to 8, and the lookup is delayed by records
+  // to other rows of the queue's bank macro.
+  // The ports do not show whether the read was reported before or after the
+  // timeout, so the transfer's distance from the FLUSH is only printed.
+  task automatic errors_report_after_timeout();
+    int q = 400;
+    int link = 2;
+    int timeout_value = 8;
+    int start = random_range(0, 200000);
+    int reads_before;
+    int id;
+
+    clean_queue(q);
+    send_record(link, q, start, 3, 1'b0);
+    wait_cycles(30);
+    wait_idle(2000);
+    register_write(ADDR_TIMEOUTS, 0);
+    register_write(ADDR_TIMEOUT, timeout_value);
+    set_reply(link, 0, 20);
+    reads_before = reads_total[link];
+    for (int i = 0; i < 48; i++) begin
+      for (int other = 0; other < LINKS; other++) begin
+        send_record(other, (q + 8 * (1 + 4 * i + other)) % QUEUES, random_range(0, 200000), 0, 1'b0);
+      end
+    end
+    wait_cycles(4);
+    id = send_flush(q, start, 3, STATUS_TIMEOUT, STATUS_TIMEOUT | STATUS_ERROR | STATUS_ECC);
+    wait_flush(id, 1000);
+    wait_idle(2000);
+    register_write(ADDR_TIMEOUT, TIMEOUT_RESET);
+    if (reads_total[link] != reads_before + 1) begin
+      fail($sformatf("stimulus: %0d reads on link %0d for the FLUSH, expected 1", reads_total[link] - reads_before, link));
+    end else begin
+      int r = read_count - 1;
+      while (r > 0 && reads[r].link != link) r--;
+      $display("errors: read of a FLUSH with TIMEOUT %0d transferred %0d cycles after the FLUSH",
+               timeout_value, reads[r].t_xfer - flushes[id].t_xfer);
+    end
+    check_counter(ADDR_TIMEOUTS, 1, "TIMEOUTS after a read reported past its timeout");
+    check_counter(ADDR_STRAY_COMPLETIONS, stray_expected, "STRAY_COMPLETIONS after a read reported past its timeout");
+
+    // The read was restored
+    flush_and_wait(q, start, 3, 1 << link, 7'h7F);
+    flush_and_wait(q, start, 3, 0, 7'h7F);
+  endtask
+
   // A silent link holds contexts until it is disabled
   task automatic errors_link_disable();
     int silent = 2;
@@ -2378,6 +2610,9 @@ module pfe_tb;
     errors_ecc_every_macro();
     errors_parity();
     errors_completions();
+    errors_read_after_acknowledgment();
+    errors_withdrawn_request();
+    errors_report_after_timeout();
     errors_link_disable();
     errors_backpressure();
     final_checks();
@@ -3545,6 +3780,7 @@ module pfe_tb;
       proof_before[link] = -1;
       proof_edge[link] = -1;
       error_cpl_edge[link] = -1;
+      read_held_edge[link] = -1;
       reads_total[link] = 0;
       last_record_edge[link] = -1;
       first_record_edge[link] = 0;
