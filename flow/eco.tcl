@@ -213,8 +213,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The target is the latest register. On the routed tree of the first clean
+# run of this flow, the latest leaves were free registers at the end of a
+# long wire, whose delay does not shrink at the fast corner as the cells'
+# does: the link 3 return port registers lay 48 ps after the mean at SS and
+# 59 ps at FF. Brought up to the 90th percentile, the rest would have left
+# them 57 ps after the mean at FF; brought up to the latest, 38 ps (an
+# estimate that adds the buffers' measured delay, 28.4 ps at SS and 15.6 ps
+# at FF, to the routed arrivals).
 start_round
-balance_routed clk slow 0.10 BUFx2_ASAP7_75t_L
+balance_routed clk slow 0.0 BUFx2_ASAP7_75t_L
 
 foreach net $kept_nets {
   $net setDoNotTouch 1
