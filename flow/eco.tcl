@@ -251,11 +251,14 @@ report_port_skew $port_registers "routed, after the clock round"
 
 # Electrical first, then setup, then hold, whose buffers the setup repair
 # would otherwise resize again. The margins are small, since the parasitics
-# are extracted from the routed wires.
+# are extracted from the routed wires; they cover the nets that the round
+# changes, which are estimated until they are routed again. With 2 ps of
+# setup and 3 ps of hold margin, the first clean run of this flow ended at
+# -0.2 ps of setup and +3.1 ps of hold after this round.
 start_round
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 2 -max_passes 10 -skip_vt_swap
-repair_timing -hold -hold_margin 3 -skip_vt_swap
+repair_timing -setup -setup_margin 6 -max_passes 10 -skip_vt_swap
+repair_timing -hold -hold_margin 5 -skip_vt_swap
 if {[finish_round data]} {
   set last_odb [stage_path 10_eco_data.odb]
 }
