@@ -428,8 +428,13 @@ repair stage after routing (flow/eco.tcl):
    high in the tree as all the leaves below that point allow, in passes
    until no leaf lies a whole buffer early.
 4. After detailed routing, the repair stage measures the routed tree with
-   extracted parasitics and balances it once more in the same way, before
-   the setup and hold repair.
+   extracted parasitics and balances it once more in the same way, with the
+   latest register as the target, before the setup and hold repair. The
+   latest leaves of the routed tree are free registers at the end of a long
+   wire, whose delay does not shrink at the fast corner as the cells' does,
+   so at FF they stand further from the mean than at SS; bringing every
+   other leaf up to them holds the port registers within the window at both
+   corners.
 
 Sign-off holds the port registers of every edge within 5% of the period
 (47 ps) of their mean arrival, at each corner. Since the balancing covers
