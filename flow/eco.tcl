@@ -197,24 +197,68 @@ set port_registers [port_registers clk]
 report_port_skew $port_registers "routed, before the repair"
 
 # The tree is kept from the data repair by do-not-touch marks, which also
-# refuse new connections, so they are lifted for this round
-set kept_nets {}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-    lappend kept_nets $net
+# refuse new connections, so they are lifted for the clock rounds
+proc lift_marks {} {
+  set ::kept_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend ::kept_nets $net
+    }
   }
-}
-set kept_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend kept_cells $inst
+  set ::kept_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend ::kept_cells $inst
+    }
   }
 }
 
-# The target is the latest register. On the routed tree of the first clean
-# run of this flow, the latest leaves were free registers at the end of a
+proc restore_marks {} {
+  foreach net $::kept_nets {
+    $net setDoNotTouch 1
+  }
+  foreach inst $::kept_cells {
+    $inst setDoNotTouch 1
+  }
+}
+
+# The new delay buffers are kept from the data repair too, once
+# global_connect, which skips do-not-touch cells, has joined their supplies
+proc keep_delay_buffers {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkdelay_* [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+  }
+}
+
+# Balancing at the fast corner, in the repair stage, for leaves at the end of
+# a long wire: a wire's delay does not shrink at the fast corner as the
+# cells' delays do, so those leaves stand further after the mean at FF than
+# at SS. The other leaves are brought up toward them at FF, to MARGIN ps
+# before the latest of REGISTERS (the port registers), with buffers counted
+# at what they give at FF. Returns the number of buffers inserted.
+proc balance_fast {clock registers margin master} {
+  set index 0
+  set latest 0.0
+  dict for {cell pin} $registers {
+    set latest [expr {max($latest, [clock_arrival $pin fast])}]
+  }
+  set target [expr {$latest - $margin}]
+  set unit [delay_unit $clock fast 50.0]
+  set inserted [balance_pass $clock fast $target $unit $master index]
+  utl::info FLW 107 [format "%s at fast, routed: %d delay buffers of %.1f ps inserted toward %.1f ps, %.1f ps before the latest port register" \
+    $clock $inserted $unit $target $margin]
+  return $inserted
+}
+
+lift_marks
+
+# The target is the latest register. On the routed tree of run 008's first
+# clone, the latest leaves were free registers at the end of a
 # long wire, whose delay does not shrink at the fast corner as the cells'
 # does: the link 3 return port registers lay 48 ps after the mean at SS and
 # 59 ps at FF. Brought up to the 90th percentile, the rest would have left
@@ -223,27 +267,34 @@ foreach inst [$block getInsts] {
 # at FF, to the routed arrivals).
 start_round
 balance_routed clk slow 0.0 BUFx2_ASAP7_75t_L
-
-foreach net $kept_nets {
-  $net setDoNotTouch 1
-}
-foreach inst $kept_cells {
-  $inst setDoNotTouch 1
-}
+restore_marks
 if {[finish_round clock]} {
   set last_odb [stage_path 10_eco_clock.odb]
 }
-
-# The new delay buffers are kept from the data repair too, once
-# global_connect, which skips do-not-touch cells, has joined their supplies
-foreach inst [$block getInsts] {
-  if {[string match clkdelay_* [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    [[$inst findITerm Y] getNet] setDoNotTouch 1
-  }
-}
+keep_delay_buffers
 report_state "routed, after the clock round"
-report_port_skew $port_registers "routed, after the clock round"
+set worst [report_port_skew $port_registers "routed, after the clock round"]
+
+# Balanced at SS, run 008's first clone still had the link 3 return port
+# registers 48.0 ps after the mean at FF, at the end of the free registers'
+# long wire. If any port register lies more than 40 ps from the mean, a
+# second clock round brings the other leaves up at FF to 25 ps before the
+# latest port register. On that clone's database the estimate gave -9/+33
+# ps at FF and -35/+17 ps at SS for 25 ps; with 20 ps the SS side reached
+# -46 ps, and with 30 ps the FF side +38 ps. The first round's estimate had
+# come out about 10 ps short on the late side after rerouting.
+if {$worst > 40.0} {
+  lift_marks
+  start_round
+  balance_fast clk $port_registers 25.0 BUFx2_ASAP7_75t_L
+  restore_marks
+  if {[finish_round clock_fast]} {
+    set last_odb [stage_path 10_eco_clock_fast.odb]
+  }
+  keep_delay_buffers
+  report_state "routed, after the fast clock round"
+  report_port_skew $port_registers "routed, after the fast clock round"
+}
 
 # ------------------------------------------------------------------------------
 # Round 2: data

@@ -47,10 +47,13 @@ def check_utilization(block):
     target = float(os.environ["CORE_UTILIZATION_TARGET"])
     tolerance = 0.005
 
-    # The outline frozen at RTL freeze
-    core = block.getCoreArea()
-    width = microns(block, core.dx())
-    height = microns(block, core.dy())
+    # The outline frozen at RTL freeze. The core is taken from the die less
+    # the floorplan's 1.08 um margin on each side (flow/floorplan.tcl), since
+    # the database's core area ends on the last whole site of the rows.
+    margin = 1.08
+    die = block.getDieArea()
+    width = microns(block, die.dx()) - 2 * margin
+    height = microns(block, die.dy()) - 2 * margin
     frozen = (float(os.environ["CORE_WIDTH"]), float(os.environ["CORE_HEIGHT"]))
     notes.append(f"core {width:.3f} x {height:.3f} um")
     if abs(width - frozen[0]) > 0.001 or abs(height - frozen[1]) > 0.001:
