@@ -297,21 +297,30 @@ if {$worst > 40.0} {
 }
 
 # ------------------------------------------------------------------------------
-# Round 2: data
+# Data rounds
 # ------------------------------------------------------------------------------
 
 # Electrical first, then setup, then hold, whose buffers the setup repair
 # would otherwise resize again. The margins are small, since the parasitics
 # are extracted from the routed wires; they cover the nets that the round
-# changes, which are estimated until they are routed again. With 2 ps of
-# setup and 3 ps of hold margin, the first clean run of this flow ended at
-# -0.2 ps of setup and +3.1 ps of hold after this round.
-start_round
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 6 -max_passes 10 -skip_vt_swap
-repair_timing -hold -hold_margin 5 -skip_vt_swap
-if {[finish_round data]} {
-  set last_odb [stage_path 10_eco_data.odb]
+# changes, which are estimated until they are routed again. In run 008 one
+# round with 6 ps of setup and 5 ps of hold margin still ended at -1.8 ps of
+# setup once its nets were routed again, so the round repeats, up to three
+# times, while a setup or hold violation remains.
+set data_round 0
+while 1 {
+  incr data_round
+  start_round
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -setup -setup_margin 6 -max_passes 10 -skip_vt_swap
+  repair_timing -hold -hold_margin 5 -skip_vt_swap
+  if {![finish_round data$data_round]} break
+  set last_odb [stage_path 10_eco_data$data_round.odb]
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  utl::info FLW 96 [format "after data round %d: setup %.1f ps, hold %.1f ps" \
+    $data_round [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+  if {($setup >= 0 && $hold >= 0) || $data_round >= 3} break
 }
 
 # ------------------------------------------------------------------------------
