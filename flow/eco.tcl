@@ -85,6 +85,40 @@ proc start_round {} {
   global_route -start_incremental
 }
 
+# Detailed routing of the nets without wires. The router can stop with
+# DRT-1231 on a pin without an access point, on a net that the round did not
+# touch but whose pin a new cell now crowds (run 009's first data round, on
+# a scan input of a crossbar register). That net then loses its wires too
+# and the router runs again, up to three times.
+proc route_again {drc_report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {[llength $pins] == 0 || $attempt >= 3} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, which has no cell"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      utl::warn FLW 97 "$pin has no access point; [$net getName] is routed again (attempt $attempt)"
+    }
+  }
+}
+
 # Legalizes the new and resized cells, routes the nets on them again, and
 # extracts. LABEL names the round in the change log. Returns the number of
 # nets routed again.
@@ -158,7 +192,7 @@ proc finish_round {label} {
   }
   set drc_report [stage_path eco_drc_$label.rpt]
   file delete $drc_report
-  detailed_route -output_drc $drc_report -verbose 1
+  route_again $drc_report
   if {![file exists $drc_report]} {
     utl::error FLW 93 "the router wrote no violation report"
   }
