@@ -9,7 +9,10 @@ the FF corner before the clock tree. Run 005 is the first routed run: its
 timing is from the whole sign-off run, with propagated clocks and extracted
 parasitics, and its overflow is that of global route. Run 006 repeats the
 routing of run 005 with a setup margin at global route. Run 007 is the
-clock-gating version through `make signoff` from a clean clone.
+clock-gating version through `make signoff` from a clean clone. Run 008 is
+the same RTL in the frozen outline, with the designed clock tree, the grid
+change and the repair stage on the routed database, through `make signoff`
+from a clean clone.
 
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) Overflow   DRC        Cell area
@@ -34,15 +37,20 @@ Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) 
        reads registered per     from a clean
        group                    clone, whole
                                 sign-off
+008    as 007; frozen outline,  make signoff  -4.6         -0.008     +5.0      0          0          14,715 um2
+       designed clock tree,     from a clean
+       grid halo, repair stage  clone, whole
+                                sign-off
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 
 The cell area is the standard-cell area after synthesis, without the macros.
-`signoff.csv` holds the main figures of run 007 for the record check. It is
+`signoff.csv` holds the main figures of run 008 for the record check. It is
 written by `signoff run signoff/pfe.toml --record`, which
 `make signoff SIGNOFF_FLAGS=--record` runs.
 Records of the runs that decided something are in this folder
 (`001_sizing.rst`, `002_first_placement.rst`, `003_pipeline_macro_pairs.rst`,
 `004_registered_spine_paths.rst`, `005_first_full_pass.rst`,
-`006_global_route_margin.rst`, `007_clock_gating.rst`, `007_views.rst`).
+`006_global_route_margin.rst`, `007_clock_gating.rst`, `007_views.rst`,
+`008_closure.rst`).
 `007_views.rst` records the hand-off views made from run 007's final
 database, with no flow stage run, so it has no row in the table.
