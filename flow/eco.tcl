@@ -89,7 +89,8 @@ proc start_round {} {
 # DRT-1231 on a pin without an access point, on a net that the round did not
 # touch but whose pin a new cell now crowds (run 009's first data round, on
 # a scan input of a crossbar register). That net then loses its wires too
-# and the router runs again, up to three times.
+# and the router runs again, up to three times. In run 009 the second
+# attempt ran, but its round had changed 313 cells and ended with 65 shorts.
 proc route_again {drc_report} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
@@ -231,7 +232,7 @@ set port_registers [port_registers clk]
 report_port_skew $port_registers "routed, before the repair"
 
 # The tree is kept from the data repair by do-not-touch marks, which also
-# refuse new connections, so they are lifted for the clock rounds
+# refuse new connections, so they are lifted for the clock round
 proc lift_marks {} {
   set ::kept_nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -269,36 +270,16 @@ proc keep_delay_buffers {} {
   }
 }
 
-# Balancing at the fast corner, in the repair stage, for leaves at the end of
-# a long wire: a wire's delay does not shrink at the fast corner as the
-# cells' delays do, so those leaves stand further after the mean at FF than
-# at SS. The other leaves are brought up toward them at FF, to MARGIN ps
-# before the latest of REGISTERS (the port registers), with buffers counted
-# at what they give at FF. Returns the number of buffers inserted.
-proc balance_fast {clock registers margin master} {
-  set index 0
-  set latest 0.0
-  dict for {cell pin} $registers {
-    set latest [expr {max($latest, [clock_arrival $pin fast])}]
-  }
-  set target [expr {$latest - $margin}]
-  set unit [delay_unit $clock fast 50.0]
-  set inserted [balance_pass $clock fast $target $unit $master index]
-  utl::info FLW 107 [format "%s at fast, routed: %d delay buffers of %.1f ps inserted toward %.1f ps, %.1f ps before the latest port register" \
-    $clock $inserted $unit $target $margin]
-  return $inserted
-}
-
 lift_marks
 
 # The target is the latest register. On the routed tree of run 008's first
-# clone, the latest leaves were free registers at the end of a
-# long wire, whose delay does not shrink at the fast corner as the cells'
+# clone, the latest leaves were free registers at the end of a long wire, whose delay does not shrink at the fast corner as the cells'
 # does: the link 3 return port registers lay 48 ps after the mean at SS and
 # 59 ps at FF. Brought up to the 90th percentile, the rest would have left
 # them 57 ps after the mean at FF; brought up to the latest, 38 ps (an
 # estimate that adds the buffers' measured delay, 28.4 ps at SS and 15.6 ps
-# at FF, to the routed arrivals).
+# at FF, to the routed arrivals). Routed again and extracted, run 008 came
+# out at 48.3 ps, 1.3 ps over the window.
 start_round
 balance_routed clk slow 0.0 BUFx2_ASAP7_75t_L
 restore_marks
@@ -307,28 +288,15 @@ if {[finish_round clock]} {
 }
 keep_delay_buffers
 report_state "routed, after the clock round"
-set worst [report_port_skew $port_registers "routed, after the clock round"]
+report_port_skew $port_registers "routed, after the clock round"
 
-# Balanced at SS, run 008's first clone still had the link 3 return port
-# registers 48.0 ps after the mean at FF, at the end of the free registers'
-# long wire. If any port register lies more than 40 ps from the mean, a
-# second clock round brings the other leaves up at FF to 25 ps before the
-# latest port register. On that clone's database the estimate gave -9/+33
-# ps at FF and -35/+17 ps at SS for 25 ps; with 20 ps the SS side reached
-# -46 ps, and with 30 ps the FF side +38 ps. The first round's estimate had
-# come out about 10 ps short on the late side after rerouting.
-if {$worst > 40.0} {
-  lift_marks
-  start_round
-  balance_fast clk $port_registers 25.0 BUFx2_ASAP7_75t_L
-  restore_marks
-  if {[finish_round clock_fast]} {
-    set last_odb [stage_path 10_eco_clock_fast.odb]
-  }
-  keep_delay_buffers
-  report_state "routed, after the fast clock round"
-  report_port_skew $port_registers "routed, after the fast clock round"
-}
+# A second clock round at FF, which brought the other leaves up toward the
+# link 3 return port registers at the end of the free registers' long wire,
+# was tried on run 008's routed database (run 009) and taken out: it put the
+# port registers within -9.1/+35.8 ps of the mean at FF, but left setup
+# misses of up to 54 ps, and the data round that repaired them could not be
+# routed clean (65 shorts on M2 and M3 around a crossbar register's scan
+# input). The cause, the long wire, belongs to the clock tree stage.
 
 # ------------------------------------------------------------------------------
 # Data rounds
