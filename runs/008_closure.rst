@@ -113,9 +113,9 @@ than the function checks one after the other.
 2 How the runs were made
 ========================
 
-Three clean clones of the repository ran `make signoff
+Two clean clones of the repository ran `make signoff
 SIGNOFF_FLAGS=--record`, each with an empty build folder. The flow is
-deterministic at its fixed thread count (8), so the three gave the same
+deterministic at its fixed thread count (8), so they gave the same
 databases through detailed routing, which the stage reports confirm.
 
 * The first clone (commit 7baa949) ran as a look-ahead. Its routed database
@@ -129,13 +129,13 @@ databases through detailed routing, which the stage reports confirm.
   stage, on the repair script of commit 305ce81 (one SS clock round, one
   data round with 6 and 5 ps margins). The whole sign-off run, the scan
   shift simulation and the project's own checks followed.
-* Run 009 took run 008's build folder through detailed routing (copied, with
-  make's timestamps) and ran the repair stage of commit e83c1ab, which adds
-  the FF clock round and repeats the data round, then the final database,
-  the GDS, the whole sign-off run, the scan shift simulation and the
-  project's own checks. Its files equal those of commit e83c1ab in every
-  script that ran from the repair stage on; the earlier stages ran on
-  commit d49df74, whose files for those stages equal e83c1ab's.
+* Run 009 took run 008's build folder through detailed routing (copied,
+  with make's timestamps) and ran the repair stage of commit e83c1ab, which
+  added a second clock round at FF and repeated the data round. Its first
+  data round stopped on DRT-1231; it was resumed from the database after
+  the FF clock round with the access-point retry of commit 78e1a47, and
+  stopped when the router had stayed at 65 violations for 20 iterations.
+  It reached no final database and no sign-off (section 5).
 
 3 Flow results
 ==============
@@ -164,25 +164,26 @@ delay buffers in the clock tree stage        --            202
 
 The routed setup misses were five tracker endpoints from the completion
 context into a group's `live` flags (-17.5 ps), which the repair stage
-takes. The repair stage's figures follow.
+takes. The repair stage's figures for run 008 follow (the flow's own
+extraction).
 
-============================================ ============= =============
-Figure, after the repair stage               Run 008       Run 009
-============================================ ============= =============
-delay buffers, SS clock round                174           174
-delay buffers, FF clock round                --            231
-port registers about the mean at SS          -15.1/+25.8   -33.7/+14.9
-                                             ps            ps (after the
-                                                           FF round)
-port registers about the mean at FF          -12.2/+48.3   -9.1/+35.8
-                                             ps, 12 over   ps (after the
-                                                           FF round)
-data rounds                                  1             RUN009_ROUNDS
-setup WNS, extracted                         -1.8 ps       RUN009_SETUP
-hold WNS at SS and FF, extracted             +5.1, +5.0 ps RUN009_HOLD
-pins over the slew limit                     0             RUN009_SLEW
-cells after routing                          132,349       RUN009_CELLS
-============================================ ============= =============
+============================================ =================================
+Figure, repair stage of run 008              Value
+============================================ =================================
+delay buffers, clock round                   174, toward the latest register
+                                             (398.0 ps at SS)
+port registers about the mean at SS          -16.4/+48.0 ps before,
+                                             -15.1/+25.8 ps after
+port registers about the mean at FF          -11.1/+58.6 ps (125 over) before,
+                                             -12.2/+48.3 ps (12 over) after
+setup WNS after the clock round              -13.1 ps (hold -6.3 ps)
+data round                                   97 cells added, 13 resized
+setup WNS after the data round               -1.8 ps on one endpoint
+hold WNS after the data round at SS and FF   +5.1, +5.0 ps
+pins over the slew or capacitance limit      0
+routing violations after each round          0
+cells after routing                          132,349
+============================================ =================================
 
 4 Sign-off of run 008
 =====================
@@ -273,3 +274,48 @@ check_lookup       PASS, 7 cycles on every bank against 8
 ================== ===========================================================
 
 `make signoff` ended with a failing status because the sign-off run failed.
+
+5 Run 009: a second clock round at FF, taken out
+================================================
+
+Run 008's port skew missed only at FF, on registers at the end of a long
+wire. Run 009 added a second clock round to the repair stage, run when a
+port register lies more than 40 ps from the mean: at FF, every leaf more
+than one buffer (15.2 ps at FF) earlier than 25 ps before the latest port
+register got delay buffers. The margin of 25 ps was chosen from an estimate
+on run 008's database after its clock round: -9/+33 ps at FF and -35/+17 ps
+at SS, against -46 ps at SS for 20 ps and +38 ps at FF for 30 ps.
+
+The round inserted 231 buffers and, routed again and extracted, put the
+port registers within -33.7/+14.9 ps of the mean at SS and -9.1/+35.8 ps
+at FF, none over. But the buffers, 15 ps each at FF and 28 ps at SS, moved
+leaves apart at SS: setup fell to -53.9 ps and hold to -27.3 ps. The data
+round's repair reached +2.0 ps of setup and +5.0 ps of hold in its own
+estimate, changing 313 cells, and its routing stopped on DRT-1231 (a scan
+input of `g_crossbar[1]` `bank_op_start[0]` without an access point).
+Resumed with that net routed again, the router stayed at 65 violations
+(shorts and spacing on M2 and M3) from its 7th to its 60th iteration, and
+the run was stopped. The FF round is taken out of the repair stage; the
+access-point retry and the repeated data round stay, and neither has run
+through a whole sign-off yet.
+
+The cause of the FF miss is in the clock tree stage: a tree buffer that
+drives a leaf buffer 100 ps of wire away (`clkbuf_2_2_0_clk_regs` to
+`clkbuf_leaf_26_clk_regs` in run 008's routed tree). A repeater on such
+wires, placed by the tree stage before the leaves are balanced, is the next
+step.
+
+6 Not checked and open
+======================
+
+* Run 008 missed setup by 4.6 ps on three endpoints, port skew at FF by 1.3
+  ps and the clock-pin slew at TT by 4.5 ps on six pins (section 4). The
+  clock slew miss was not traced beyond its leaf.
+* The repair stage at the current commit (a repeated data round and the
+  access-point retry) has not run through a whole sign-off.
+* The flow's port-skew report was shown to predict the check on runs 007
+  and 008 (both corners, within 0.1 ps).
+* The idle clock-gate check (`check_idle_gates`) came with the bench work
+  after run 008's commit and did not run in it; it passes on the unchanged
+  RTL in CI.
+* The hand-off views were not built from run 008's database.
