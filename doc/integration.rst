@@ -37,9 +37,15 @@ carry the same RC under their corner's name. The kit ships no layout for
 either SRAM, so the GDS holds their cell names without shapes, and the
 chip's GDS needs the memory layouts from elsewhere.
 
-The figures in this document come from run 007, the last routed run, and
-each is marked with its run. They will be renewed from the release run. Run
-007 is not signed off (section 11).
+The figures in this document come from run 007, and each is marked with
+its run. They will be renewed from the release run. Run 008, the first run
+in the frozen outline (die 257.392 x 162.000 um), changed some of them: the
+static drop that the block takes is 1.37% on VDD and 1.30% on VSS, both at
+the context macro's supply pins; the clock's mean arrival at the register
+clock pins is 375.6 ps at SS, 277.5 ps at TT and 223.6 ps at FF, with a
+skew of 71.9 ps; and the idle-to-load standard-cell power ratio is 11.6%
+(runs/008_closure.rst). Neither run is signed off (section 11); run 008's
+open items are in the README and in `signoff/pending`.
 
 2 Outline and pins
 ==================
@@ -264,9 +270,9 @@ each clock pin a minimum and maximum clock tree path. `scan_en` and
 `test_mode` have no arcs, because functional mode holds them at 0.
 
 `make views-compare` times 25 ports of every interface in the flat block
-and in the model under the same SDC at each corner. Its table for run 007 is
-in the record of run 007's views (runs/007_views.rst). Against the flat block the models have the following
-weaknesses (run 007).
+and in the model under the same SDC at each corner. Its table for run 007
+is in the record of run 007's views. Against the flat block the models have
+the following weaknesses (run 007).
 
 * They carry none of the SDC's derates (5% on cells and nets, 10% on the
   SRAMs), which `write_timing_model` sets aside. The setup and hold checks
