@@ -108,7 +108,13 @@ margin). Its changes are written to `eco_changes.txt`.
 
 The bench, the mutant run, the coverage run and the flow part of CI now run
 side by side with pinned thread counts (4, 4, 3 and the flow's 8), rather
-than the function checks one after the other.
+than the function checks one after the other. A first dry run (commit
+305ce81) took 20 minutes and failed in the floorplan check, whose core
+width came from the database's core area, which ends on the last whole
+site (255.204 um); the check now takes the core from the die less its
+margins. A dry run of commit de9c2e9 from a clean clone with an empty HOME
+then passed in 24 minutes (run 007's: 48), the mutant check being the
+longest part at 1,450 s, against an aim of 20 minutes.
 
 2 How the runs were made
 ========================

@@ -119,8 +119,9 @@ estimates.
 * The SDCs do not limit clock-path slew; sign-off's own limit (60 ps at TT)
   is the one missed above.
 * CI now runs the bench, the mutants, the coverage run and the flow side by
-  side: its dry run took 20 minutes, with one miss in the floorplan check
-  that was then fixed (the layout part passed again on its own).
+  side. A dry run from a clean clone of commit de9c2e9 with an empty HOME
+  passed in 24 minutes (was 48), with the mutant check the longest part
+  (1,450 s at four jobs) against an aim of 20 minutes.
 
 ## Layout of the repository
 
