@@ -325,3 +325,32 @@ step.
   after run 008's commit and did not run in it; it passes on the unchanged
   RTL in CI.
 * The hand-off views were not built from run 008's database.
+
+7 Views of run 008's database
+=============================
+
+`make views views-compare` ran once on run 008's final files (`final.odb`,
+`final.def`, `final.v` and `final.gds`, copied into a clean clone of commit
+f88a796 with make told to take them as built), with eight threads, in
+about eight minutes. It built the GDS, netlist, both modes' SDC, the
+abstract LEF, and a timing model and SPEF at SS and at FF. The comparison
+ended in FAIL with 77 misses, the same kind as on run 007's database
+(`007_views.rst`):
+
+* Setup and hold at the core-clock inputs are 22 to 36 ps optimistic in the
+  model at SS and 12 to 23 ps at FF, since `write_timing_model` sets the
+  SDC's derates aside.
+* The early clock-to-output is taken from the single late arc: 9 to 29 ps
+  optimistic on the core-clock outputs, and up to 114 ps on `apb_ready`.
+* The LEF's 483 signal pins lie on the floorplan's edges and layers, with
+  links 0 to 3 in order along the south edge of the frozen die (link 3 ends
+  at x = 255.900 um). M1 to M9 are obstructed over x 1.08 to 257.392 um.
+  VDD and VSS each have 12 pins on M9, 1.6 um wide at a 21.6 um pitch.
+* The GDS, the netlist and both SDCs equal their sources.
+* No port arc starts or ends at an SRAM pin. The model's clock tree paths
+  (216.8 to 379.7 ps at SS) sit beside the SRAMs' clock pins (238.8 to 377.6
+  ps), which rest on the SRAMs' typical-only views.
+
+The views are therefore not yet fit for chip timing; the integration notes
+tell the chip to time the block flat until the model carries the derates
+and an early clock-to-output arc.
