@@ -324,7 +324,8 @@ step.
 * The idle clock-gate check (`check_idle_gates`) came with the bench work
   after run 008's commit and did not run in it; it passes on the unchanged
   RTL in CI.
-* The hand-off views were not built from run 008's database.
+* The hand-off views built from run 008's database fail their comparison
+  with the block (section 7); no release has been made.
 
 7 Views of run 008's database
 =============================

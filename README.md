@@ -110,7 +110,8 @@ estimates.
   survive the mutant check. The project's own `check_idle_gates` sees each
   of them.
 * The timing models are optimistic against the flat block on 75 of 100
-  sampled port figures (`runs/007_views.rst`, on run 007's database): they
+  sampled port figures on run 007's database (`runs/007_views.rst`) and 77
+  on run 008's (`runs/008_closure.rst`, section 7): they
   carry no derates and one clock-to-output arc, the late one. The chip
   times the block's ports flat until this is solved (Masterton-PFE
   integration notes, section 8). The views and the integration notes still
