@@ -173,7 +173,9 @@ registers and the flags that open the gates. Run 006, with 24 gates, still
 clocked 2,219 flip-flops in the workload's idle window and measured an idle
 standard-cell power of 22.4% of the load figure against the 15% cap; the
 gates added after it cover about 1,500 of those flip-flops. Run 007, with
-45 gates, measured 11.5% (3.38 mW idle over 29.33 mW load).
+45 gates, measured 11.5% (3.38 mW idle over 29.33 mW load), and run 008,
+with the delay buffers of the designed clock tree, 11.6% (3.437 mW over
+29.567 mW).
 
 4.3 Resets
 ----------
