@@ -19,7 +19,7 @@ $(STAGE_DIR)/7_cts.odb: $(STAGE_DIR)/6_placed.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR
 
 groute: $(STAGE_DIR)/8_grt.odb
 
-$(STAGE_DIR)/8_grt.odb: $(STAGE_DIR)/7_cts.odb $(FLOW_DIR)/groute.tcl
+$(STAGE_DIR)/8_grt.odb: $(STAGE_DIR)/7_cts.odb $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/port_skew.tcl
 	$(call stage,groute)
 
 droute: $(STAGE_DIR)/9_route.odb

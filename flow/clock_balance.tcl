@@ -283,3 +283,275 @@ proc balance_routed {clock corner fraction master} {
     $clock $corner $inserted $unit $target]
   return $inserted
 }
+
+# ------------------------------------------------------------------------------
+# Repeaters on long tree nets
+# ------------------------------------------------------------------------------
+
+# In run 008 a net two levels below the root of the free registers' tree ran
+# from its buffer 58 um down to the south edge and then along it, 64 fF
+# over seven leaf buffers up to 128 um away. The routed wire took 84 ps at
+# FF to its farthest leaf, the link 3 return port registers, with a 251 ps
+# slew there. A wire's delay does not shrink at the fast corner as a
+# buffer's does, so that leaf, balanced at SS, arrived 48 ps after the mean
+# at FF. Each tree net whose sinks lie farther than RADIUS um from its
+# driver is split here: sinks that lie far and close together get a
+# repeater of MASTER at their centre, and a wire to one far sink or
+# repeater that is longer than SPAN um gets repeaters along it. Nets to the
+# SRAM clock pins are left as they are. Returns the number of repeaters.
+
+# Centre of an instance in database units
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# A repeater of MASTER centred at POINT, driving the iterms LOADS from the
+# net FEED; returns the repeater
+proc add_repeater {feed loads point master index_var} {
+  upvar $index_var index
+  set block [ord::get_db_block]
+  while {[$block findInst clkrep_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $master clkrep_$index]
+  set net [odb::dbNet_create $block clknet_rep_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  $buffer setLocation [expr {[lindex $point 0] - $width / 2}] [expr {[lindex $point 1] - $height / 2}]
+  $buffer setPlacementStatus PLACED
+  incr index
+  return $buffer
+}
+
+proc repeat_long_nets {radius span master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set radius [expr {round($radius * $dbu)}]
+  set span [expr {round($span * $dbu)}]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 107 "no cell $master_name"
+  }
+
+  # The tree nets as built: driven by a buffer or a clock gate
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    if {[string match clknet_macro_* [$net getName]]} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set driver_master [[$driver getMaster] getName]
+    if {[string match BUF* $driver_master] || [string match ICG* $driver_master]} {
+      lappend nets $net
+    }
+  }
+
+  set index 0
+  set split 0
+  foreach net $nets {
+    set origin [inst_centre [net_driver $net]]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set point [inst_centre [$iterm getInst]]
+      if {[manhattan $origin $point] > $radius} {
+        lappend far [list $iterm $point]
+      }
+    }
+    if {![llength $far]} continue
+    incr split
+
+    while {[llength $far]} {
+      # The farthest sink left, and the far sinks within RADIUS of it, less
+      # those that would lie farther than RADIUS from the group's centre
+      set seed [lindex [lsort -integer -decreasing -index 0 [lmap entry $far {
+        list [manhattan $origin [lindex $entry 1]] $entry}]] 0 1]
+      set members {}
+      set rest {}
+      foreach entry $far {
+        if {[manhattan [lindex $seed 1] [lindex $entry 1]] <= $radius} {
+          lappend members $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      while 1 {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach entry $members {
+          set sum_x [expr {$sum_x + [lindex $entry 1 0]}]
+          set sum_y [expr {$sum_y + [lindex $entry 1 1]}]
+        }
+        set centre [list [expr {round($sum_x / [llength $members])}] [expr {round($sum_y / [llength $members])}]]
+        set worst ""
+        set worst_distance 0
+        foreach entry $members {
+          set distance [manhattan [lindex $seed 1] [lindex $entry 1]]
+          if {[manhattan $centre [lindex $entry 1]] > $radius && ($worst eq "" || $distance > $worst_distance)} {
+            set worst $entry
+            set worst_distance $distance
+          }
+        }
+        if {$worst eq ""} break
+        set members [lsearch -all -inline -not -exact $members $worst]
+        lappend rest $worst
+      }
+      set far $rest
+
+      # The group's head: a repeater at its centre, or the one sink
+      if {[llength $members] > 1} {
+        set head [add_repeater $net [lmap entry $members {lindex $entry 0}] $centre $master index]
+        set head_iterm [$head findITerm A]
+        set head_point $centre
+      } else {
+        lassign [lindex $members 0] head_iterm head_point
+      }
+
+      # Repeaters along a wire longer than SPAN, from the head back to the
+      # driver, evenly spaced
+      set length [manhattan $origin $head_point]
+      set pieces [expr {int(ceil(double($length) / $span))}]
+      for {set piece [expr {$pieces - 1}]} {$piece >= 1} {incr piece -1} {
+        set fraction [expr {double($piece) / $pieces}]
+        set point [list \
+          [expr {round([lindex $origin 0] + $fraction * ([lindex $head_point 0] - [lindex $origin 0]))}] \
+          [expr {round([lindex $origin 1] + $fraction * ([lindex $head_point 1] - [lindex $origin 1]))}]]
+        set repeater [add_repeater $net [list $head_iterm] $point $master index]
+        set head_iterm [$repeater findITerm A]
+      }
+    }
+  }
+  utl::info FLW 108 [format "%d clock nets with sinks beyond %.0f um split by %d repeaters (%s)" \
+    $split [expr {double($radius) / $dbu}] $index $master_name]
+  return $index
+}
+
+# ------------------------------------------------------------------------------
+# Slow leaves on the routed tree
+# ------------------------------------------------------------------------------
+
+# Sign-off holds the slew at every register's clock pin to 60 ps at the
+# typical corner. In run 008 one leaf of the tracker's spine gate, ten
+# registers and a dummy load 40 um across beside the context SRAM, was
+# routed over 94 um, 57 of them on M2 and M3, since the global router keeps
+# only clock nets without register loads on M4 and above; it read 69.8 ps at
+# SS with extracted parasitics and 64.5 ps at TT at sign-off, while the
+# placement and global route estimates of the same net stayed under 50 ps.
+# Each leaf net whose registers' clock-pin slew at the slow corner exceeds
+# LIMIT ps is therefore split on the routed database: its driver is cloned
+# at the same level of the tree, and the clone, at the centre of the half of
+# the sinks farther from the driver along the net's longer side, drives
+# that half. The arrival stays at the same level, and each half carries
+# about half the wire. The old net loses its wires, to be routed again.
+# Returns the number of leaves split.
+proc split_slow_leaves {limit} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set worst {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set slew 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $property]
+      if {$value ne "" && $value > $slew} {
+        set slew $value
+      }
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $worst $name] || $slew > [lindex [dict get $worst $name] 1]} {
+      dict set worst $name [list $net $slew]
+    }
+  }
+
+  set split 0
+  set index 0
+  dict for {name entry} $worst {
+    lassign $entry net slew
+    if {$slew <= $limit} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      utl::warn FLW 110 [format "%s: clock-pin slew %.1f ps at the slow corner, but its driver is no buffer and is left" $name $slew]
+      continue
+    }
+    set origin [inst_centre $driver]
+    set sinks {}
+    set x_values {}
+    set y_values {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set point [inst_centre [$iterm getInst]]
+      lappend sinks [list $iterm $point]
+      lappend x_values [lindex $point 0]
+      lappend y_values [lindex $point 1]
+    }
+    if {[llength $sinks] < 2} continue
+    set x_values [lsort -integer $x_values]
+    set y_values [lsort -integer $y_values]
+    set axis [expr {[lindex $x_values end] - [lindex $x_values 0] >= [lindex $y_values end] - [lindex $y_values 0] ? 0 : 1}]
+    set sorted [lsort -integer -index [list 1 $axis] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    # The half whose centre lies farther from the driver moves to the clone
+    set centres {}
+    foreach group [list $low $high] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach item $group {
+        set sum_x [expr {$sum_x + [lindex $item 1 0]}]
+        set sum_y [expr {$sum_y + [lindex $item 1 1]}]
+      }
+      lappend centres [list [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]]
+    }
+    if {[manhattan $origin [lindex $centres 0]] > [manhattan $origin [lindex $centres 1]]} {
+      set moved $low
+      set centre [lindex $centres 0]
+    } else {
+      set moved $high
+      set centre [lindex $centres 1]
+    }
+
+    while {[$block findInst clkleaf_$index] ne "NULL"} {
+      incr index
+    }
+    set clone [odb::dbInst_create $block [$driver getMaster] clkleaf_$index]
+    set clone_net [odb::dbNet_create $block clknet_leaf_clone_$index]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$driver findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach item $moved {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    set width [[$clone getMaster] getWidth]
+    set height [[$clone getMaster] getHeight]
+    $clone setLocation [expr {[lindex $centre 0] - $width / 2}] [expr {[lindex $centre 1] - $height / 2}]
+    $clone setPlacementStatus PLACED
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    utl::info FLW 111 [format "%s: clock-pin slew %.1f ps at the slow corner; %d of its %d sinks moved to %s" \
+      $name $slew [llength $moved] [llength $sinks] [$clone getName]]
+    incr split
+    incr index
+  }
+  utl::info FLW 112 [format "%d leaf nets over %.1f ps of clock-pin slew at the slow corner split" $split $limit]
+  return $split
+}

@@ -195,6 +195,15 @@ foreach entry $macro_clocks {
 }
 
 # ------------------------------------------------------------------------------
+# Repeaters on long tree nets
+# ------------------------------------------------------------------------------
+
+# A tree net whose sinks lie more than 45 um from its driver is split, and a
+# wire to a single far sink longer than 90 um is repeated
+# (flow/clock_balance.tcl)
+repeat_long_nets 45 90 BUFx12f_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
 # Leaf balancing
 # ------------------------------------------------------------------------------
 

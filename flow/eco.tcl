@@ -7,11 +7,14 @@
 # to 338.7 ps against 320 ps, and -7.3 ps on one endpoint), and the routed
 # clock tree arrives apart from the placement estimate that the clock tree
 # stage balanced it with. This stage repairs both on the routed database,
-# with extracted parasitics, in two rounds:
+# with extracted parasitics, in rounds:
 #
-# 1. Clock: delay buffers ahead of the leaves that arrive early
+# 1. Leaves: a leaf net whose clock-pin slew exceeds 60 ps at SS is split
+#    by a clone of its driver (flow/clock_balance.tcl).
+# 2. Clock: delay buffers ahead of the leaves that arrive early
 #    (flow/clock_balance.tcl), measured on the routed tree.
-# 2. Data: electrical repair, then setup and hold repair.
+# 3. Data: electrical repair, then setup and hold repair, repeated while a
+#    violation remains.
 #
 # Only new and resized cells are legalized; every other cell stays locked
 # where it is. After each round the nets whose pins changed or moved lose
@@ -225,7 +228,7 @@ close $channel
 set last_odb [stage_path 9_route.odb]
 
 # ------------------------------------------------------------------------------
-# Round 1: clock
+# Clock rounds: leaves, then balancing
 # ------------------------------------------------------------------------------
 
 set port_registers [port_registers clk]
@@ -259,11 +262,11 @@ proc restore_marks {} {
   }
 }
 
-# The new delay buffers are kept from the data repair too, once
+# The new delay buffers and leaf clones are kept from the data repair too, once
 # global_connect, which skips do-not-touch cells, has joined their supplies
 proc keep_delay_buffers {} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clkdelay_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    if {([string match clkdelay_* [$inst getName]] || [string match clkleaf_* [$inst getName]]) && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       [[$inst findITerm Y] getNet] setDoNotTouch 1
     }
@@ -271,6 +274,16 @@ proc keep_delay_buffers {} {
 }
 
 lift_marks
+
+# Leaves whose clock-pin slew at SS exceeds 60 ps are split first
+# (flow/clock_balance.tcl), in a round of their own, so that the clock
+# round measures them routed and extracted. In run 008 the one leaf over
+# the limit read 69.8 ps here and 64.5 ps at TT at sign-off, against 60.
+start_round
+split_slow_leaves 60.0
+if {[finish_round leaves]} {
+  set last_odb [stage_path 10_eco_leaves.odb]
+}
 
 # The target is the latest register. On the routed tree of run 008's first
 # clone, the latest leaves were free registers at the end of a long wire, whose delay does not shrink at the fast corner as the cells'
@@ -309,12 +322,44 @@ report_port_skew $port_registers "routed, after the clock round"
 # round with 6 ps of setup and 5 ps of hold margin still ended at -1.8 ps of
 # setup once its nets were routed again, so the round repeats, up to three
 # times, while a setup or hold violation remains.
+#
+# The port delays count from one register's clock pin, which at_mean_arrival
+# picked nearest the mean arrival when this stage read the SDC, before the
+# clock round, over both corners loaded. Sign-off reads the SDC on the final
+# tree, one corner at a time, and picks the pin at SS alone. The flow's pin
+# can therefore lie a few ps off the final SS mean, and the port paths then
+# read that much better or worse here (run 008: -1.8 ps in the flow, -4.6
+# ps at sign-off, on input port paths). OpenSTA cannot replace an input
+# delay with a reference pin, so the SDC is not read again; instead that
+# offset is added to the setup margin, and the rounds repeat until setup
+# clears it.
+proc reference_offset {clock corner} {
+  set chosen [array names ::clock_arrival::chosen $clock,*]
+  if {[llength $chosen] != 1} {
+    utl::error FLW 99 "[llength $chosen] reference pins of $clock in use, one expected"
+  }
+  set pin $::clock_arrival::chosen([lindex $chosen 0])
+  sta::worst_slack_cmd max
+  set arrival [pin_arrival $pin $clock $corner]
+  if {$arrival eq ""} {
+    utl::error FLW 109 "no arrival of $clock at $corner on the reference pin [get_full_name $pin]"
+  }
+  set mean [expr {[mean_clock_arrival $clock $corner]}]
+  set offset [expr {abs($arrival - $mean)}]
+  utl::info FLW 98 [format "%s reference pin %s at %s: %.1f ps against the mean %.1f ps, %.1f ps apart" \
+    $clock [get_full_name $pin] $corner $arrival $mean $offset]
+  return $offset
+}
+set reference_offset [reference_offset clk slow]
+set setup_margin [expr {6.0 + $reference_offset}]
+set setup_goal [expr {$reference_offset * 1e-12}]
+
 set data_round 0
 while 1 {
   incr data_round
   start_round
   repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin 6 -max_passes 10 -skip_vt_swap
+  repair_timing -setup -setup_margin $setup_margin -max_passes 10 -skip_vt_swap
   repair_timing -hold -hold_margin 5 -skip_vt_swap
   if {![finish_round data$data_round]} break
   set last_odb [stage_path 10_eco_data$data_round.odb]
@@ -322,7 +367,7 @@ while 1 {
   set hold [sta::worst_slack_cmd min]
   utl::info FLW 96 [format "after data round %d: setup %.1f ps, hold %.1f ps" \
     $data_round [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
-  if {($setup >= 0 && $hold >= 0) || $data_round >= 3} break
+  if {($setup >= $setup_goal && $hold >= 0) || $data_round >= 3} break
 }
 
 # ------------------------------------------------------------------------------

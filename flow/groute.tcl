@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
 
 set_thread_count $::env(NUM_CORES)
 
@@ -73,6 +74,10 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+# The port registers' spread about the clock's mean arrival, with the
+# tree's wires as globally routed (flow/port_skew.tcl)
+report_port_skew [port_registers clk] "global route parasitics"
+
 set report [stage_path grt_timing.rpt]
 set timing_basis "propagated clocks, global route parasitics"
 source [file join [file dirname [info script]] timing_report.tcl]
