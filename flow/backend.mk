@@ -86,14 +86,18 @@ VIEW_CORNERS  := slow fast
 
 VIEW_FILES := $(VIEWS_DIR)/pfe.gds $(VIEWS_DIR)/pfe.v $(VIEWS_DIR)/pfe.lef \
               $(VIEWS_DIR)/pfe_func.sdc $(VIEWS_DIR)/pfe_shift.sdc \
-              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pfe_$(corner).lib $(VIEWS_DIR)/pfe_$(corner).spef)
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pfe_$(corner).lib $(VIEWS_DIR)/pfe_$(corner)_early.lib $(VIEWS_DIR)/pfe_$(corner).spef)
 
 views: $(VIEW_FILES)
 
 # One openroad session a corner, which extracts, writes the SPEF and reads
-# it back for the model
-$(VIEWS_DIR)/pfe_%.lib $(VIEWS_DIR)/pfe_%.spef: $(STAGE_DIR)/final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/load.tcl $(PFE_ROOT)/constraints/pfe_func.sdc
+# it back for write_timing_model and the block's figures. The late model
+# (pfe_<corner>.lib) and the early one (pfe_<corner>_early.lib, read with
+# read_liberty -min) are then written from both.
+$(VIEWS_DIR)/pfe_%.lib $(VIEWS_DIR)/pfe_%_early.lib $(VIEWS_DIR)/pfe_%.spef: $(STAGE_DIR)/final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/timing_model.py $(FLOW_DIR)/load.tcl $(PFE_ROOT)/constraints/pfe_func.sdc
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$* CORNERS=$*
+	python3 $(FLOW_DIR)/timing_model.py --model $(STAGE_DIR)/model_$*.lib --figures $(STAGE_DIR)/model_$*.tsv \
+	  --library pfe_$* --late $(VIEWS_DIR)/pfe_$*.lib --early $(VIEWS_DIR)/pfe_$*_early.lib
 
 $(VIEWS_DIR)/pfe.lef: $(STAGE_DIR)/final.odb $(FLOW_DIR)/abstract.tcl
 	$(call stage,abstract)
@@ -126,7 +130,7 @@ $(COMPARE_DIR)/timing_flat_%.tsv: $(VIEWS_DIR)/pfe_%.spef $(FLOW_DIR)/compare_ti
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/compare_timing.tcl RUN_LOG_NAME_STEM=compare_flat_$* CORNERS=$* VIEW=flat
 
 # Port timing of the corner's model in a wrapper, under the same SDC
-$(COMPARE_DIR)/timing_model_%.tsv: $(VIEWS_DIR)/pfe_%.lib $(VIEWS_DIR)/pfe.lef $(FLOW_DIR)/compare_timing.tcl
+$(COMPARE_DIR)/timing_model_%.tsv: $(VIEWS_DIR)/pfe_%.lib $(VIEWS_DIR)/pfe_%_early.lib $(VIEWS_DIR)/pfe.lef $(FLOW_DIR)/compare_timing.tcl
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/compare_timing.tcl RUN_LOG_NAME_STEM=compare_model_$* CORNERS=$* VIEW=model
 
 # The table goes to views_compare/compare_views.rst, and the target fails on
@@ -136,9 +140,18 @@ views-compare: $(VIEW_FILES) $(COMPARE_TIMING) $(FLOW_DIR)/compare_views.tcl
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/compare_views.tcl RUN_LOG_NAME_STEM=compare_views
 
 # A copy of the LEF with link1_record_valid moved into link 2's span must
-# fail with the comparison's own verdict, naming that pin
-views-compare-bad: $(VIEW_FILES) $(COMPARE_TIMING) $(FLOW_DIR)/compare_views.tcl
+# fail with the comparison's own verdict, naming that pin. SS figures
+# without link1_record_valid's setup must stop the model writer, naming the
+# same pin.
+views-compare-bad: $(VIEW_FILES) $(COMPARE_TIMING) $(FLOW_DIR)/compare_views.tcl $(FLOW_DIR)/timing_model.py
 	mkdir -p $(COMPARE_DIR)/bad
+	tclsh $(PFE_ROOT)/tests/cases/figures_damage.tcl $(STAGE_DIR)/model_slow.tsv $(COMPARE_DIR)/bad/model_slow.tsv
+	! python3 $(FLOW_DIR)/timing_model.py --model $(STAGE_DIR)/model_slow.lib --figures $(COMPARE_DIR)/bad/model_slow.tsv \
+	  --library pfe_slow --late $(COMPARE_DIR)/bad/pfe_slow.lib --early $(COMPARE_DIR)/bad/pfe_slow_early.lib \
+	  > $(COMPARE_DIR)/bad/timing_model.log
+	grep -q "^timing_model: FAIL" $(COMPARE_DIR)/bad/timing_model.log
+	grep -q "^timing_model: miss: link1_record_valid setup against clk: arc without a block figure" $(COMPARE_DIR)/bad/timing_model.log
+	test ! -e $(COMPARE_DIR)/bad/pfe_slow.lib
 	tclsh $(PFE_ROOT)/tests/cases/lef_damage.tcl $(VIEWS_DIR)/pfe.lef $(COMPARE_DIR)/bad/pfe.lef
 	! cmp -s $(VIEWS_DIR)/pfe.lef $(COMPARE_DIR)/bad/pfe.lef
 	! LEF_FILE=$(COMPARE_DIR)/bad/pfe.lef COMPARE_DIR=$(COMPARE_DIR) COMPARE_REPORT=$(COMPARE_DIR)/bad/compare_views.rst \

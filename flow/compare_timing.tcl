@@ -40,8 +40,10 @@ if {$view eq "flat"} {
   read_db [stage_path final.odb]
   read_spef [file join $views pfe_$corner.spef]
 } else {
-  # The model's own LEF gives the instance a master
+  # The model's own LEF gives the instance a master. The chip reads the early
+  # model for its min paths, so the early clock-to-output comes from it.
   read_liberty -corner $corner [file join $views pfe_$corner.lib]
+  read_liberty -corner $corner -min [file join $views pfe_${corner}_early.lib]
   read_lef $::env(TECH_LEF)
   read_lef [file join $views pfe.lef]
 
