@@ -16,21 +16,23 @@ the Masterton-PFE block specification.
 `make views` builds the hand-off views from the final database into
 `build/flow/stages/views/`. They are listed below.
 
-================== ==========================================================
-File               Contents
-================== ==========================================================
-`pfe.gds`          layout, streamed from the final DEF with the kit's cells
-`pfe.v`            final netlist, without filler and tap cells and without
-                   supply ports
-`pfe.lef`          abstract with the outline, pins, obstructions and M9
-                   supply pins
-`pfe_slow.lib`     timing model at SS 0.63 V 100 C, functional mode
-`pfe_fast.lib`     timing model at FF 0.77 V 0 C, functional mode
-`pfe_slow.spef`    parasitics for SS
-`pfe_fast.spef`    parasitics for FF
-`pfe_func.sdc`     block constraints, functional mode
-`pfe_shift.sdc`    block constraints, scan shift mode
-================== ==========================================================
+==================== ========================================================
+File                 Contents
+==================== ========================================================
+`pfe.gds`            layout, streamed from the final DEF with the kit's cells
+`pfe.v`              final netlist, without filler and tap cells and without
+                     supply ports
+`pfe.lef`            abstract with the outline, pins, obstructions and M9
+                     supply pins
+`pfe_slow.lib`       timing model at SS 0.63 V 100 C, functional mode
+`pfe_slow_early.lib` early clock-to-output at SS, for min paths
+`pfe_fast.lib`       timing model at FF 0.77 V 0 C, functional mode
+`pfe_fast_early.lib` early clock-to-output at FF, for min paths
+`pfe_slow.spef`      parasitics for SS
+`pfe_fast.spef`      parasitics for FF
+`pfe_func.sdc`       block constraints, functional mode
+`pfe_shift.sdc`      block constraints, scan shift mode
+==================== ========================================================
 
 The kit's extraction rules hold a single nominal RC model, so both SPEF files
 carry the same RC under their corner's name. The kit ships no layout for
@@ -262,38 +264,91 @@ holds `rst_n` and `presetn` inactive during shift.
 8 Timing model
 ==============
 
-The models were written by OpenROAD's `write_timing_model` from the routed
-block with its own SPEF, one corner a session, from the functional SDC
-without its driving cells. Each input has a scalar setup and hold check
-against its clock, each output a clock-to-output table over its load, and
-each clock pin a minimum and maximum clock tree path. `scan_en` and
+Each corner has two models, written in one openroad session a corner from
+the routed block with its own SPEF. They are listed below.
+
+======================= ===================================================
+File                    Contents
+======================= ===================================================
+`pfe_slow.lib`          SS, setup and hold checks, late clock-to-output
+`pfe_slow_early.lib`    SS, the same checks, early clock-to-output
+`pfe_fast.lib`          FF, setup and hold checks, late clock-to-output
+`pfe_fast_early.lib`    FF, the same checks, early clock-to-output
+======================= ===================================================
+
+OpenROAD's `write_timing_model` gives the arcs and their load tables: a
+scalar setup and hold check of each input against its clock, a
+clock-to-output table over the load for each output, and a minimum and
+maximum clock tree path for each clock pin. It sets the SDC's derates aside
+and writes the late clock-to-output only. The same session therefore times
+every port of the flat block under the whole functional SDC (derates,
+driving cells and the 6 fF load), for each edge at the port and each clock,
+and `flow/timing_model.py` writes both models from the two. Every setup and
+hold check takes the block's figure, and every clock-to-output table is
+scaled so that it gives the block's late figure (or early figure, in the
+early model) at the SDC's load. The script stops, and writes no model,
+when an arc has no block figure or a figure has no arc. `scan_en` and
 `test_mode` have no arcs, because functional mode holds them at 0.
 
-`make views-compare` times 25 ports of every interface in the flat block
-and in the model under the same SDC at each corner. Its table for run 007
-is in the record of run 007's views. Against the flat block the models have
-the following weaknesses (run 007).
+The chip reads the early model for its min paths, after the late one:
 
-* They carry none of the SDC's derates (5% on cells and nets, 10% on the
-  SRAMs), which `write_timing_model` sets aside. The setup and hold checks
-  of the core clock inputs ask 16 to 38 ps less at SS than the block needs,
-  and 7 to 26 ps less at FF. On the APB inputs the gap is 7 to 13 ps at SS.
-* Each output has one clock-to-output arc, the late one. Taken for hold at
-  the chip it is later than the block's earliest output by 15 to 35 ps on
-  the core clock ports and by up to 112 ps on the APB ports (`apb_ready`)
-  at SS.
-* The late clock-to-output is up to 9 ps earlier than the block's at SS.
-  The arcs were computed with an ideal edge at the clock pin, while the
-  block is timed with a BUFx4 driving it, which is one cause.
-* `VDD` and `VSS` appear as input pins without arcs.
-* The models hold functional mode only. Shift mode is timed flat.
+.. code-block:: tcl
+
+   read_liberty -corner slow pfe_slow.lib
+   read_liberty -corner slow -min pfe_slow_early.lib
+
+The block's figures are taken from the clock edge ahead of the BUFx4 that
+the SDC puts on the clock port, while the chip adds its own driver's delay
+at the clock pin. The setup checks and the early clock-to-output are
+therefore moved by the clock's latest arrival at the loads of the clock
+port in the block (38.5 ps for `clk` and 10.8 ps for `pclk` at SS), which
+is more than that driver's delay into the pin's capacitance. The hold checks
+and the late clock-to-output are not moved, and the driver makes them later
+at the chip. Either way the driver makes no figure optimistic. The arcs
+already hold the block's derates, so a chip derate on the model's arcs adds
+to them (5% of the clock-to-output with the block's own SDC).
+
+`make views-compare` times 25 ports of every interface in the flat block
+and in the models under the same SDC at each corner. On the views of run
+008's database it passed with no miss, where the views written by
+`write_timing_model` alone had missed 77 of the 100 figures. The model's
+lead over the block on these views is summarized below (ps, positive where
+the model asks more of the chip than the block needs).
+
+============= ===== ============== ==============
+Figure        Clock SS             FF
+============= ===== ============== ==============
+setup         clk   13.7 to 16.9   11.6 to 12.9
+setup         pclk  4.1 to 15.8    2.8 to 7.9
+hold          clk   25.0 to 27.6   11.4 to 12.6
+hold          pclk  -2.0 to 7.8    -0.7 to 3.8
+late output   clk   46.5 to 64.0   22.7 to 33.1
+late output   pclk  14.4 to 20.5   6.8 to 10.5
+early output  clk   34.7 to 49.2   24.8 to 33.8
+early output  pclk  10.4 to 16.0   6.7 to 10.0
+============= ===== ============== ==============
+
+The hold check of `apb_sel` is the one figure on the block's optimistic
+side, by 2.0 ps at SS and 0.7 ps at FF, inside the 5 ps that the
+comparison allows for the load table's interpolation and the scalar
+check's fixed input slew. Its cause was not traced. The rest of the lead
+comes from the clock driver's delay at the pin and, on the outputs, from
+the 5% derate that the chip's SDC puts on the model's arcs as well.
+
+The clock-to-output tables are scaled as a whole, so at a load other than
+6 fF the late model grows and the early model shrinks with the load by the
+same factor as at 6 fF. This keeps both on the safe side, but only the
+6 fF point was compared. The clock tree paths are those of
+`write_timing_model`, without derates, and no check reads them. `VDD` and
+`VSS` appear as input pins without arcs. The models hold functional mode
+only, and shift mode is timed flat.
 
 No port arc starts or ends at an SRAM pin, so no port figure rests on the
 SRAMs' typical-only views. The model's minimum clock tree path lies close to
 the SRAM clock pins' arrival, the earliest sinks after the clock gates, so it
-rests on those views and is an estimate. The chip therefore signs off its
-paths to and from the block flat, with `pfe.v` and the corner's SPEF, and
-uses the models for budgeting and early timing with the margins above.
+rests on those views and is an estimate. The chip can sign off its paths to
+and from the block with the models, or flat, with `pfe.v` and the corner's
+SPEF, for figures without the margins above.
 
 9 Keep-outs
 ===========
@@ -344,7 +399,8 @@ port skew       59.3 ps at SS against 47.05 ps, 175 of 463 port registers
 slew            6 pins over the 320 ps limit, by up to 19 ps
 IR drop         VSS 2.83% against 2.5%
 timing models   optimistic against the flat block on 75 of 100 sampled
-                figures (section 8)
+                figures (section 8); the views of run 008's database pass
+                the comparison
 outline         run 007 predates the frozen outline (section 2.1)
 ECO             no ECO stage on the routed database yet
 =============== ============================================================
