@@ -423,20 +423,35 @@ repair stage after routing (flow/eco.tcl):
    clock pin then gets a buffer fed two levels above the leaf nearest it, so
    that it leads its registers slightly, which eases the 50 ps hold at its
    inputs.
-3. Leaf balancing: the arrival at each register's clock pin is measured at
+3. Repeaters: a tree net whose sinks lie more than 45 um from its driver
+   is split. Far sinks that lie close together get a BUFx12f repeater at
+   their centre, and a wire to one far sink or repeater longer than 90 um
+   gets repeaters along it. A wire's delay does not shrink at the fast
+   corner as a buffer's does, so a leaf at the end of a long wire, balanced
+   at SS, arrives late at FF. In run 008 one net two levels below the free
+   registers' root ran 58 um to the south edge and 90 um along it, 64 fF
+   over seven leaf buffers; its routed wire took 84 ps at FF to the leaf of
+   the link 3 return port registers, which then stood 48 ps after the mean
+   at FF against 26 ps at SS.
+4. Leaf balancing: the arrival at each register's clock pin is measured at
    the slow corner, as the mean of its early and late arrival. The target is
    the arrival that a tenth of the registers exceed. A leaf net whose
    registers arrive early gets a chain of BUFx2 delay buffers, placed as
    high in the tree as all the leaves below that point allow, in passes
    until no leaf lies a whole buffer early.
-4. After detailed routing, the repair stage measures the routed tree with
-   extracted parasitics and balances it once more in the same way, with the
-   latest register as the target, before the setup and hold repair. The
-   latest leaves of the routed tree are free registers at the end of a long
-   wire, whose delay does not shrink at the fast corner as the cells' does,
-   so at FF they stand further from the mean than at SS; bringing every
-   other leaf up to them holds the port registers within the window at both
-   corners.
+5. After detailed routing, the repair stage first splits every leaf whose
+   registers' clock-pin slew exceeds 60 ps at SS with extracted parasitics:
+   a clone of its driver, at the same level of the tree, takes the half of
+   the sinks farther from the driver. The global router keeps only clock
+   nets without register loads on M4 and above, so leaf nets route on M2
+   and M3 as well, and a detour there is seen only once the net is routed:
+   in run 008 a ten-register leaf of the tracker's spine gate took 94 um of
+   wire, 57 of them on M2 and M3, and read 64.5 ps at TT at sign-off
+   against 60, while the placement and global route estimates stayed under
+   50 ps at SS.
+6. The repair stage then measures the routed tree and balances it once more
+   in the same way, with the latest register as the target, before the
+   setup and hold repair.
 
 Sign-off holds the port registers of every edge within 5% of the period
 (47 ps) of their mean arrival, at each corner. Since the balancing covers
