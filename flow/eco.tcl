@@ -321,7 +321,8 @@ report_port_skew $port_registers "routed, after the clock round"
 # changes, which are estimated until they are routed again. In run 008 one
 # round with 6 ps of setup and 5 ps of hold margin still ended at -1.8 ps of
 # setup once its nets were routed again, so the round repeats, up to three
-# times, while a setup or hold violation remains.
+# times, while a setup or hold violation remains, and the setup margin is
+# now 10 ps.
 #
 # The port delays count from one register's clock pin, which at_mean_arrival
 # picked nearest the mean arrival when this stage read the SDC, before the
@@ -332,7 +333,10 @@ report_port_skew $port_registers "routed, after the clock round"
 # ps at sign-off, on input port paths). OpenSTA cannot replace an input
 # delay with a reference pin, so the SDC is not read again; instead that
 # offset is added to the setup margin, and the rounds repeat until setup
-# clears it.
+# clears it by 3 ps more. On run 008's routed database the pin stood 0.5 ps
+# off the mean after the clock round, so most of run 008's 2.8 ps between
+# the flow (-1.8 ps) and sign-off (-4.6 ps) lies in sign-off's own
+# extraction; the 3 ps cover that, and the repair aims 10 ps above.
 proc reference_offset {clock corner} {
   set chosen [array names ::clock_arrival::chosen $clock,*]
   if {[llength $chosen] != 1} {
@@ -351,8 +355,10 @@ proc reference_offset {clock corner} {
   return $offset
 }
 set reference_offset [reference_offset clk slow]
-set setup_margin [expr {6.0 + $reference_offset}]
-set setup_goal [expr {$reference_offset * 1e-12}]
+set setup_margin [expr {10.0 + $reference_offset}]
+set setup_goal [expr {(3.0 + $reference_offset) * 1e-12}]
+utl::info FLW 113 [format "data rounds: setup margin %.1f ps, repeated until setup reaches %.1f ps" \
+  $setup_margin [expr {$setup_goal * 1e12}]]
 
 set data_round 0
 while 1 {
