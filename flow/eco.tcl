@@ -320,9 +320,8 @@ report_port_skew $port_registers "routed, after the clock round"
 # are extracted from the routed wires; they cover the nets that the round
 # changes, which are estimated until they are routed again. In run 008 one
 # round with 6 ps of setup and 5 ps of hold margin still ended at -1.8 ps of
-# setup once its nets were routed again, so the round repeats, up to three
-# times, while a setup or hold violation remains, and the setup margin is
-# now 10 ps.
+# setup once its nets were routed again, so the round repeats while a setup
+# or hold violation remains, and the setup margin is now 10 ps.
 #
 # The port delays count from one register's clock pin, which at_mean_arrival
 # picked nearest the mean arrival when this stage read the SDC, before the
@@ -360,20 +359,38 @@ set setup_goal [expr {(3.0 + $reference_offset) * 1e-12}]
 utl::info FLW 113 [format "data rounds: setup margin %.1f ps, repeated until setup reaches %.1f ps" \
   $setup_margin [expr {$setup_goal * 1e12}]]
 
+#
+# On run 008's routed database (with the leaf and clock rounds of this
+# script) the second data round ended at -17.4 ps, and the third stopped in
+# repair_design with RSZ-0074 (a net whose global route reached one of its
+# four pins), before it had changed a cell. Electrical repair therefore runs
+# in the first round alone, a round that stops with an error ends the data
+# rounds with the database of the round before it, and the rounds are held
+# to two, since each costs a detailed routing pass of about 17 minutes.
 set data_round 0
+set data_rounds 2
 while 1 {
   incr data_round
   start_round
-  repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin $setup_margin -max_passes 10 -skip_vt_swap
-  repair_timing -hold -hold_margin 5 -skip_vt_swap
+  set failed [catch {
+    if {$data_round == 1} {
+      repair_design -slew_margin 5 -cap_margin 5
+    }
+    repair_timing -setup -setup_margin $setup_margin -max_passes 10 -skip_vt_swap
+    repair_timing -hold -hold_margin 5 -skip_vt_swap
+  } message]
+  if {$failed} {
+    utl::warn FLW 114 "data round $data_round stopped: $message; the database of the round before it is kept ([file tail $last_odb]), and the reports below show this session's state"
+    catch {global_route -end_incremental}
+    break
+  }
   if {![finish_round data$data_round]} break
   set last_odb [stage_path 10_eco_data$data_round.odb]
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
   utl::info FLW 96 [format "after data round %d: setup %.1f ps, hold %.1f ps" \
     $data_round [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
-  if {($setup >= $setup_goal && $hold >= 0) || $data_round >= 3} break
+  if {($setup >= $setup_goal && $hold >= 0) || $data_round >= $data_rounds} break
 }
 
 # ------------------------------------------------------------------------------
