@@ -115,6 +115,17 @@ $(VIEWS_DIR)/pfe_%.sdc: $(PFE_ROOT)/constraints/pfe_%.sdc
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
+# Clock arrival at the registers, SRAMs and clock gates of the final database,
+# with the corner's SPEF, one session a corner (integration notes, section 4)
+CLOCK_INSERTION := $(foreach corner,$(VIEW_CORNERS),$(STAGE_DIR)/clock_insertion_$(corner).tsv)
+
+.PHONY: clock-insertion
+
+clock-insertion: $(CLOCK_INSERTION)
+
+$(STAGE_DIR)/clock_insertion_%.tsv: $(STAGE_DIR)/final.odb $(VIEWS_DIR)/pfe_%.spef $(FLOW_DIR)/clock_insertion.tcl $(FLOW_DIR)/load.tcl $(PFE_ROOT)/constraints/pfe_func.sdc
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/clock_insertion.tcl RUN_LOG_NAME_STEM=clock_insertion_$* CORNERS=$*
+
 # ------------------------------------------------------------------------------
 # Views against the block
 # ------------------------------------------------------------------------------
