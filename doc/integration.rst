@@ -39,15 +39,12 @@ carry the same RC under their corner's name. The kit ships no layout for
 either SRAM, so the GDS holds their cell names without shapes, and the
 chip's GDS needs the memory layouts from elsewhere.
 
-The figures in this document come from run 007, and each is marked with
-its run. They will be renewed from the release run. Run 008, the first run
-in the frozen outline (die 257.392 x 162.000 um), changed some of them: the
-static drop that the block takes is 1.37% on VDD and 1.30% on VSS, both at
-the context macro's supply pins; the clock's mean arrival at the register
-clock pins is 375.6 ps at SS, 277.5 ps at TT and 223.6 ps at FF, with a
-skew of 71.9 ps; and the idle-to-load standard-cell power ratio is 11.6%
-(runs/008_closure.rst). Neither run is signed off (section 11); run 008's
-open items are in the README and in `signoff/pending`.
+Sections 2 to 4, 7 and 9 give the figures of run 008. Its outline, pins,
+supply pins, keep-outs and scan chains are also those of the release, whose
+floorplan, power grid, pin placement, scan and RTL are unchanged from run
+008. Figures that each run measures again (clock arrival, static drop,
+power, lookup latency, idle-to-load ratio and the sign-off state) are marked
+with the run that gave them.
 
 2 Outline and pins
 ==================
@@ -55,13 +52,12 @@ open items are in the README and in `signoff/pending`.
 2.1 Outline
 -----------
 
-The run 007 die is 255.664 x 162.000 um with its origin at the lower left
-corner, and the core is inset by 1.08 um on every side. The outline frozen
-for the release is 257.392 x 162.000 um (41,697.6 um2, the locked sign-off
-limit), 1.728 um wider than run 007, so the release LEF will differ in width
-and in the pin positions. The block is placed in R0, so that each edge faces
-the neighbours that the specification gives it and the links run 0 to 3 from
-west to east.
+The die is 257.392 x 162.000 um (41,697.504 um2) with its origin at the
+lower left corner, as the LEF of run 008 gives it. This outline was frozen
+with the RTL. The core is inset by 1.08 um on the west, south and north
+sides, and on the east side it ends on the last whole site, 1.108 um from
+the edge. The block is placed in R0, so that each edge faces the neighbours
+that the specification gives it and the links run 0 to 3 from west to east.
 
 2.2 Pin map
 -----------
@@ -69,19 +65,19 @@ west to east.
 Every signal pin is a 0.024 x 0.192 um rectangle on a routing track, abutting
 the die edge. The west edge has no pins. The groups are listed below in their
 order along each edge, west to east on the north and south edges and north
-to south on the east edge (run 007).
+to south on the east edge (run 008, from its LEF).
 
 ========== ===== ===== ==== ==================== ========== =========================================
 Group      Edge  Layer Pins Span (um)            Pitch (um) Order within the group
 ========== ===== ===== ==== ==================== ========== =========================================
-link 0     south M5    78   x 1.500 to 64.044    0.768      records, read requests, completions,
+link 0     south M5    78   x 1.500 to 64.476    0.816      records, read requests, completions,
                                                             each with valid, data and ready
-link 1     south M5    78   x 64.860 to 127.404  0.768      as link 0
-link 2     south M5    78   x 128.220 to 190.812 0.768      as link 0
-link 3     south M5    78   x 191.628 to 254.172 0.768      as link 0
-FLUSH req  north M5    50   x 98.748 to 126.972  0.576      `flush_req_*`
-clocks     north M5    2    x 127.548 to 128.124 0.576      `clk`, `rst_n`
-FLUSH ack  north M5    18   x 128.700 to 138.492 0.576      `flush_ack_*`
+link 1     south M5    78   x 65.292 to 128.268  0.816      as link 0
+link 2     south M5    78   x 129.084 to 192.108 0.816      as link 0
+link 3     south M5    78   x 192.924 to 255.900 0.816      as link 0
+FLUSH req  north M5    50   x 99.612 to 127.836  0.576      `flush_req_*`
+clocks     north M5    2    x 128.412 to 128.988 0.576      `clk`, `rst_n`
+FLUSH ack  north M5    18   x 129.564 to 139.356 0.576      `flush_ack_*`
 APB        east  M4    81   y 114.252 to 61.836  0.624      `apb_sel`, `apb_enable`, `apb_write`,
                                                             `apb_addr`, `apb_wdata`, `apb_rdata`,
                                                             `apb_ready`, `apb_slverr`
@@ -99,25 +95,31 @@ placed in ascending order, west to east and north to south.
 
 The block has one supply pair, VDD and VSS, on the core supply. Each rail has
 12 straps on M9 that are its pins, 1.6 um wide and running the height of the
-core (y 1.071 to 160.929 um) at a pitch of 21.6 um. VSS straps start at
-x = 4.28 um and VDD straps at x = 6.68 um. The chip feeds the block by
-continuing these straps or landing its bumps on them, since the LEF closes
-M9 elsewhere over the block.
+core (y 1.071 to 160.929 um) at a pitch of 21.6 um (run 008, from its LEF).
+The VSS straps start at x = 4.28 um and the VDD straps at x = 6.68 um, and
+the last of each starts at x = 241.88 and 244.28 um. The chip feeds the
+block by continuing these straps or landing its bumps on them, since the LEF
+closes M9 elsewhere over the block.
 
 The block's own static drop, from its M9 pins to its cells, is limited by the
 specification to 2.5% of the supply on each rail. The drops of the levels
 add, so the chip's grid up to the block's pins must fit in the chip's budget
-less the block's 2.5%. The figures of run 007 are listed below, with every
+less the block's 2.5%. The figures of run 008 are listed below, with every
 M9 pin taken as an ideal source at 0.70 V.
 
-============================ =========================== =====
-Figure                       Value                       Run
-============================ =========================== =====
-VDD drop                     1.40% (9.8 mV)              007
-VSS drop                     2.83% (19.8 mV), over 2.5%  007
-power, workload load window  85.4 mW at TT (56.0 mW in   007
+============================ =============================== =====
+Figure                       Value                           Run
+============================ =============================== =====
+VDD drop                     1.37% (9.61 mV), at the context 008
+                             macro's supply pins
+VSS drop                     1.30% (9.13 mV), at the context 008
+                             macro's supply pins
+power, workload load window  85.60 mW at TT (56.04 mW in     008
                              the macros)
-============================ =========================== =====
+============================ =============================== =====
+
+The SRAMs' power comes from their Liberty views alone, so the power and the
+drop are estimates. The release run's figures will be added to the table.
 
 4 Clocks
 ========
@@ -138,27 +140,34 @@ shift  `clk`, `pclk` 10 ns each  30 ps                8 ps
 register crossing, bounded inside the block.
 
 The insertion delay from the clock pin to the block's sinks is given below
-for run 007 with its SPEF, early and late with the 5% derates and with a
-BUFx4 driving the pin. The models give the same delay as a nominal minimum
-and maximum clock tree path, measured from an ideal edge at the pin.
+for run 008 with its SPEF, early and late with the 5% derates and with a
+BUFx4 driving the pin. `make clock-insertion` measures it on the final
+database, one corner a session, into `clock_insertion_slow.tsv` and
+`clock_insertion_fast.tsv` in the stage folder. The mean is taken over the
+registers, each at the mean of its early and late arrival, as sign-off
+takes it. The last column is the rising minimum and maximum clock tree path
+of run 008's timing models, which `write_timing_model` measures without
+derates from an ideal edge at the pin.
 
 ======= ======= ============ ============ ============ =================
 Clock   Corner  Registers,   Registers,   Registers,   Model clock
                 earliest     mean         latest       tree path
 ======= ======= ============ ============ ============ =================
-`clk`   SS      267.1 ps     332.4 ps     421.9 ps     212.0 to 363.4 ps
-`clk`   FF      164.4 ps     202.1 ps     277.2 ps     137.6 to 250.0 ps
-`pclk`  SS      56.8 ps      64.2 ps      72.5 ps      46.2 to 54.1 ps
-`pclk`  FF      33.2 ps      37.8 ps      42.9 ps      29.1 to 34.6 ps
+`clk`   SS      318.5 ps     375.6 ps     433.5 ps     216.8 to 379.7 ps
+`clk`   FF      186.1 ps     223.6 ps     292.1 ps     138.7 to 264.8 ps
+`pclk`  SS      57.6 ps      65.3 ps      74.6 ps      46.8 to 55.9 ps
+`pclk`  FF      33.7 ps      38.7 ps      44.6 ps      29.6 to 36.2 ps
 ======= ======= ============ ============ ============ =================
 
-The 18 SRAM clock pins arrive at 239.4 to 334.1 ps at SS and the 45 clock
-gates at 149.6 to 336.4 ps (run 007). The port budgets of section 6 count
-from the mean register arrival, so the chip's registers on paths to and from
-the block should be clocked at the block's clock pin arrival plus that mean
-(332 ps at SS, 202 ps at FF). The registers at the block's ports spread about
-their mean by 59.3 ps at SS, against the 47.05 ps that the specification
-allows (run 007, not met).
+The 18 SRAM clock pins arrive at 238.8 to 377.6 ps at SS and 143.9 to
+232.6 ps at FF, and the 45 clock gates at 181.7 to 349.5 ps at SS and 111.7
+to 212.7 ps at FF (run 008). The port budgets of section 6 count from the
+mean register arrival, so the chip's registers on paths to and from the
+block should be clocked at the block's clock pin arrival plus that mean
+(376 ps at SS, 224 ps at FF, run 008). In run 008's sign-off the port
+registers lie within 25.8 ps of the mean at SS and 39.9 ps at TT, against
+the 47.05 ps that the specification allows, but up to 48.3 ps from it at
+FF, where 12 of the 463 are over (not met).
 
 5 Resets
 ========
@@ -238,7 +247,7 @@ so they serve flat timing of the block rather than the chip's SDC.
 ======
 
 The block has full scan with eight chains, stitched by location after
-placement (run 007 lengths below). Shift mode needs `scan_en` = 1 and
+placement (run 008 lengths below). Shift mode needs `scan_en` = 1 and
 `test_mode` = 1, which take both resets straight from their pins and hold
 every clock gate open. Both clocks shift at 10 ns. In functional mode both
 pins are 0 and `scan_out` is not defined.
@@ -258,8 +267,9 @@ Chain  Clock   Flip-flops   Ports                 Output against input
 ====== ======= ============ ===================== ======================
 
 Each scan flip-flop (`SDFH`) has only an inverted output, so every stage
-inverts and a chain of odd length returns its input inverted. The tester
-holds `rst_n` and `presetn` inactive during shift.
+inverts and a chain of odd length returns its input inverted. Run 008's
+scan shift simulation passed every chain with these lengths and this
+inversion. The tester holds `rst_n` and `presetn` inactive during shift.
 
 8 Timing model
 ==============
@@ -353,12 +363,12 @@ SPEF, for figures without the margins above.
 9 Keep-outs
 ===========
 
-The LEF obstructs M1 to M9 over x 1.08 to 255.664 um for the whole height,
-so the chip routes no signal and places no cell over the block. The 1.08 um
-margin along the west edge is left open and holds no metal of the block.
-Pins are reached from outside the outline on their own layer, M5 on the
-north and south edges and M4 on the east edge. On M9 the chip joins only the
-block's supply straps.
+The LEF obstructs M1 to M9 and the threshold-voltage layers over x 1.08 to
+257.392 um for the whole height (run 008), so the chip routes no signal and
+places no cell over the block. The 1.08 um margin along the west edge is
+left open and holds no metal of the block. Pins are reached from outside
+the outline on their own layer, M5 on the north and south edges and M4 on
+the east edge. On M9 the chip joins only the block's supply straps.
 
 10 Measured figures
 ===================
