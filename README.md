@@ -114,8 +114,10 @@ estimates.
   on run 008's (`runs/008_closure.rst`, section 7): they
   carry no derates and one clock-to-output arc, the late one. The chip
   times the block's ports flat until this is solved (Masterton-PFE
-  integration notes, section 8). The views and the integration notes still
-  carry run 007's figures and outline; release 1.0 has not been made.
+  integration notes, section 8). The integration notes give run 008's
+  outline, pins, supplies, clock arrival and scan chains. Their lookup and
+  idle figures and open items (sections 10 and 11) are still run 007's, and
+  release 1.0 has not been made.
 * Flat timing across a hierarchy does not apply: the block is flat.
 * The SDCs do not limit clock-path slew; sign-off's own limit (60 ps at TT)
   is the one missed above.
@@ -155,6 +157,7 @@ platform, KLayout, Icarus Verilog and Python 3. `make model` also needs rumur
 | `make synth floorplan pdn scan place stitch detail cts groute droute eco final gds` | the flow stages, each saving its database under `build/flow/stages/`; `eco` is the repair stage on the routed database |
 | `make ir-map` | the static drop map of both rails from the whole sign-off run's IR check (`make signoff` draws it) |
 | `make views` | hand-off views in `build/flow/stages/views/`: GDS, netlist, SDC of both modes, abstract LEF, and a timing model and SPEF at SS and FF |
+| `make clock-insertion` | the clock arrival at the registers, SRAM clock pins and clock gates of the final database, with the views' SPEF, at SS and FF (integration notes, section 4) |
 | `make views-compare`, `make views-compare-bad` | the timing models and the LEF against the flat block, with a table in `build/flow/stages/views_compare/`; the bad-input run with one LEF pin moved |
 | `make scan-shift`, `make own-checks` | the scan shift simulation and the project's other checks, on the final files and, for the idle clock-gate check, on the RTL |
 | `make flow-ci` | the flow through global placement, the floorplan check and the flow's bad-input test |
