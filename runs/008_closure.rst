@@ -250,7 +250,9 @@ The routed layout is `008_routed_layout.png` (M2 blue, M3 cyan, M4 green,
 M5 yellow, M6 orange, M7 red, supply straps on M8 and M9 grey).
 
 An excerpt of the repair stage's clock report (`eco_clock.rpt`,
-`report_clock_latency` at SS with 5% derate, macros included) and of its
+`report_clock_latency` with 5% derate, macros included; both corners were
+loaded, so its minimum is the FF corner's context macro clock and its
+maximum an SS register, as found when run 011's report was read) and of its
 port-register spread (FLW-0071, mean of early and late arrival):
 
 .. code-block:: text

@@ -12,7 +12,12 @@ routing of run 005 with a setup margin at global route. Run 007 is the
 clock-gating version through `make signoff` from a clean clone. Run 008 is
 the same RTL in the frozen outline, with the designed clock tree, the grid
 change and the repair stage on the routed database, through `make signoff`
-from a clean clone.
+from a clean clone. Run 010 adds repeaters on long tree nets, leaf clones
+for clock-pin slew and repeated data rounds, through `make signoff` from a
+clean clone; its machine was shut down during its sign-off run, so its row
+gives the flow's own figures after the repair stage. Run 011, the run of
+release 1.0, repeats it from a clean clone of the next commit, with the
+same flow figures, through the whole sign-off.
 
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) Overflow   DRC        Cell area
@@ -41,16 +46,26 @@ Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) 
        designed clock tree,     from a clean
        grid halo, repair stage  clone, whole
                                 sign-off
+010    as 008; tree repeaters,  make signoff  +8.9 (flow)   0          +4.9      0          --         14,715 um2
+       leaf clones, repeated    from a clean                            (flow)
+       data rounds              clone; sign-
+                                off cut off
+011    as 010                   make signoff  +2.5         0          +4.9      0          0          14,715 um2
+                                from a clean
+                                clone, whole
+                                sign-off:
+                                SIGNOFF PASS
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 
 The cell area is the standard-cell area after synthesis, without the macros.
-`signoff.csv` holds the main figures of run 008 for the record check. It is
+`signoff.csv` holds the main figures of run 011 for the record check. It is
 written by `signoff run signoff/pfe.toml --record`, which
 `make signoff SIGNOFF_FLAGS=--record` runs.
 Records of the runs that decided something are in this folder
 (`001_sizing.rst`, `002_first_placement.rst`, `003_pipeline_macro_pairs.rst`,
 `004_registered_spine_paths.rst`, `005_first_full_pass.rst`,
 `006_global_route_margin.rst`, `007_clock_gating.rst`, `007_views.rst`,
-`008_closure.rst`).
+`008_closure.rst`, `008_views.rst`, `011_release.rst`, which also records
+run 010).
 `007_views.rst` records the hand-off views made from run 007's final
 database, with no flow stage run, so it has no row in the table.
