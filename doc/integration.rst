@@ -39,12 +39,13 @@ carry the same RC under their corner's name. The kit ships no layout for
 either SRAM, so the GDS holds their cell names without shapes, and the
 chip's GDS needs the memory layouts from elsewhere.
 
-Sections 2 to 4, 7 and 9 give the figures of run 008. Its outline, pins,
-supply pins, keep-outs and scan chains are also those of the release, whose
-floorplan, power grid, pin placement, scan and RTL are unchanged from run
-008. Figures that each run measures again (clock arrival, static drop,
-power, lookup latency, idle-to-load ratio and the sign-off state) are marked
-with the run that gave them.
+Release 1.0 is the build of run 011. Sections 2, 3, 7 and 9 give the
+outline, pins, supply pins, scan chains and keep-outs as run 008 measured
+them; the floorplan, power grid, pin placement, scan and RTL of run 011 are
+unchanged from run 008, and run 011's LEF gives the same pins, supply pins
+and obstructions (its record, section 5). Figures that each run measures
+again (clock arrival, static drop, power, lookup latency, idle-to-load ratio
+and the sign-off state) are marked with the run that gave them.
 
 2 Outline and pins
 ==================
@@ -104,22 +105,23 @@ closes M9 elsewhere over the block.
 The block's own static drop, from its M9 pins to its cells, is limited by the
 specification to 2.5% of the supply on each rail. The drops of the levels
 add, so the chip's grid up to the block's pins must fit in the chip's budget
-less the block's 2.5%. The figures of run 008 are listed below, with every
-M9 pin taken as an ideal source at 0.70 V.
+less the block's 2.5%. The figures of run 011, the release run, are listed
+below, with every M9 pin taken as an ideal source at 0.70 V (run 008 gave
+the same drops).
 
 ============================ =============================== =====
 Figure                       Value                           Run
 ============================ =============================== =====
-VDD drop                     1.37% (9.61 mV), at the context 008
+VDD drop                     1.37% (9.61 mV), at the context 011
                              macro's supply pins
-VSS drop                     1.30% (9.13 mV), at the context 008
+VSS drop                     1.30% (9.13 mV), at the context 011
                              macro's supply pins
-power, workload load window  85.60 mW at TT (56.04 mW in     008
+power, workload load window  85.65 mW at TT (56.04 mW in     011
                              the macros)
 ============================ =============================== =====
 
 The SRAMs' power comes from their Liberty views alone, so the power and the
-drop are estimates. The release run's figures will be added to the table.
+drop are estimates.
 
 4 Clocks
 ========
@@ -140,34 +142,33 @@ shift  `clk`, `pclk` 10 ns each  30 ps                8 ps
 register crossing, bounded inside the block.
 
 The insertion delay from the clock pin to the block's sinks is given below
-for run 008 with its SPEF, early and late with the 5% derates and with a
+for run 011 with its SPEF, early and late with the 5% derates and with a
 BUFx4 driving the pin. `make clock-insertion` measures it on the final
 database, one corner a session, into `clock_insertion_slow.tsv` and
 `clock_insertion_fast.tsv` in the stage folder. The mean is taken over the
 registers, each at the mean of its early and late arrival, as sign-off
 takes it. The last column is the rising minimum and maximum clock tree path
-of run 008's timing models, which `write_timing_model` measures without
+of run 011's timing models, which `write_timing_model` measures without
 derates from an ideal edge at the pin.
 
 ======= ======= ============ ============ ============ =================
 Clock   Corner  Registers,   Registers,   Registers,   Model clock
                 earliest     mean         latest       tree path
 ======= ======= ============ ============ ============ =================
-`clk`   SS      318.5 ps     375.6 ps     433.5 ps     216.8 to 379.7 ps
-`clk`   FF      186.1 ps     223.6 ps     292.1 ps     138.7 to 264.8 ps
-`pclk`  SS      57.6 ps      65.3 ps      74.6 ps      46.8 to 55.9 ps
-`pclk`  FF      33.7 ps      38.7 ps      44.6 ps      29.6 to 36.2 ps
+`clk`   SS      311.6 ps     375.8 ps     425.5 ps     214.3 to 371.7 ps
+`clk`   FF      184.8 ps     220.8 ps     256.9 ps     137.5 to 231.3 ps
+`pclk`  SS      56.9 ps      64.7 ps      74.1 ps      46.2 to 55.5 ps
+`pclk`  FF      33.6 ps      38.2 ps      44.4 ps      29.5 to 36.0 ps
 ======= ======= ============ ============ ============ =================
 
-The 18 SRAM clock pins arrive at 238.8 to 377.6 ps at SS and 143.9 to
-232.6 ps at FF, and the 45 clock gates at 181.7 to 349.5 ps at SS and 111.7
-to 212.7 ps at FF (run 008). The port budgets of section 6 count from the
+The 18 SRAM clock pins arrive at 236.9 to 365.2 ps at SS and 142.8 to
+220.6 ps at FF, and the 45 clock gates at 192.0 to 349.5 ps at SS and 114.2
+to 205.5 ps at FF (run 011). The port budgets of section 6 count from the
 mean register arrival, so the chip's registers on paths to and from the
 block should be clocked at the block's clock pin arrival plus that mean
-(376 ps at SS, 224 ps at FF, run 008). In run 008's sign-off the port
-registers lie within 25.8 ps of the mean at SS and 39.9 ps at TT, against
-the 47.05 ps that the specification allows, but up to 48.3 ps from it at
-FF, where 12 of the 463 are over (not met).
+(376 ps at SS, 221 ps at FF, run 011). In run 011's sign-off the port
+registers lie within 17.9 ps of the mean at SS, 18.6 ps at TT and 18.7 ps
+at FF, against the 47.05 ps that the specification allows, none over.
 
 5 Resets
 ========
@@ -311,7 +312,7 @@ The block's figures are taken from the clock edge ahead of the BUFx4 that
 the SDC puts on the clock port, while the chip adds its own driver's delay
 at the clock pin. The setup checks and the early clock-to-output are
 therefore moved by the clock's latest arrival at the loads of the clock
-port in the block (38.5 ps for `clk` and 10.8 ps for `pclk` at SS), which
+port in the block (39.2 ps for `clk` and 10.8 ps for `pclk` at SS, run 011), which
 is more than that driver's delay into the pin's capacitance. The hold checks
 and the late clock-to-output are not moved, and the driver makes them later
 at the chip. Either way the driver makes no figure optimistic. The arcs
@@ -321,25 +322,27 @@ to them (5% of the clock-to-output with the block's own SDC).
 `make views-compare` times 25 ports of every interface in the flat block
 and in the models under the same SDC at each corner. On the views of run
 008's database it passed with no miss, where the views written by
-`write_timing_model` alone had missed 77 of the 100 figures. The model's
-lead over the block on these views is summarized below (ps, positive where
-the model asks more of the chip than the block needs).
+`write_timing_model` alone had missed 77 of the 100 figures, and on the
+release views of run 011 it passed with no miss again. The model's lead
+over the block on the release views is summarized below (ps, positive
+where the model asks more of the chip than the block needs).
 
 ============= ===== ============== ==============
 Figure        Clock SS             FF
 ============= ===== ============== ==============
-setup         clk   13.7 to 16.9   11.6 to 12.9
-setup         pclk  4.1 to 15.8    2.8 to 7.9
-hold          clk   25.0 to 27.6   11.4 to 12.6
-hold          pclk  -2.0 to 7.8    -0.7 to 3.8
-late output   clk   46.5 to 64.0   22.7 to 33.1
-late output   pclk  14.4 to 20.5   6.8 to 10.5
-early output  clk   34.7 to 49.2   24.8 to 33.8
-early output  pclk  10.4 to 16.0   6.7 to 10.0
+setup         clk   13.9 to 20.3   11.8 to 14.5
+setup         pclk  4.4 to 15.0    2.9 to 7.5
+hold          clk   22.9 to 28.2   10.4 to 12.9
+hold          pclk  -1.3 to 7.5    -0.4 to 3.6
+late output   clk   46.6 to 64.8   22.4 to 33.5
+late output   pclk  13.6 to 20.4   6.5 to 10.4
+early output  clk   36.6 to 48.4   25.2 to 31.6
+early output  pclk  10.3 to 16.5   6.6 to 10.3
 ============= ===== ============== ==============
 
 The hold check of `apb_sel` is the one figure on the block's optimistic
-side, by 2.0 ps at SS and 0.7 ps at FF, inside the 5 ps that the
+side, by 1.3 ps at SS and 0.4 ps at FF (run 008's views: 2.0 and 0.7 ps),
+inside the 5 ps that the
 comparison allows for the load table's interpolation and the scalar
 check's fixed input slew. Its cause was not traced. The rest of the lead
 comes from the clock driver's delay at the pin and, on the outputs, from
@@ -374,43 +377,49 @@ the east edge. On M9 the chip joins only the block's supply straps.
 ===================
 
 The lookup latency, from a FLUSH transfer to `link<N>_read_valid`, was
-measured in simulation for each queue group (queue number modulo 8, which
-covers every bank at 4 banks) and is given below. The limit is 8 cycles.
+measured in the lookup run of run 011's sign-off bench for each queue group
+(queue number modulo 8, which covers every bank at 4 banks) and is given
+below. The limit is 8 cycles.
 
 =========== =============== =====
 Queue group Lookup (cycles) Run
 =========== =============== =====
-0           7               007
-1           7               007
-2           7               007
-3           7               007
-4           7               007
-5           7               007
-6           7               007
-7           7               007
+0           7               011
+1           7               011
+2           7               011
+3           7               011
+4           7               011
+5           7               011
+6           7               011
+7           7               011
 =========== =============== =====
 
-The standard-cell idle power (clock running, no traffic) was 3.38 mW against
-29.33 mW in the sustained workload's load window, an idle-to-load ratio of
-11.5% against the 15% cap (run 007).
+The standard-cell power with the clock running and no traffic (the
+workload run's idle window, 9,748 to 11,630 ns) was 3.531 mW, against
+29.610 mW in its load window (3,415 to 8,790 ns), an idle-to-load ratio of
+11.9% against the 15% cap (`check_idle_power`, run 011; run 008: 11.6%).
 
-11 Not signed off
+11 Sign-off state
 =================
 
-Run 007 ended its sign-off in SIGNOFF FAIL. Its open items are listed below,
-with the views' own comparison.
+Run 011, the release run, ended its sign-off in SIGNOFF PASS for pfe, and
+the project's own scripts passed on its final files (`runs/011_release.rst`,
+section 4). No item is open against the specification's targets. What the
+sign-off leaves as estimates or did not run is listed below.
 
 =============== ============================================================
-Item            Finding (run 007)
+Item            Finding (run 011)
 =============== ============================================================
-setup           -7.3 ps at SS on 1 of 32,765 endpoints, inside the tracker
-port skew       59.3 ps at SS against 47.05 ps, 175 of 463 port registers
-                over
-slew            6 pins over the 320 ps limit, by up to 19 ps
-IR drop         VSS 2.83% against 2.5%
-timing models   optimistic against the flat block on 75 of 100 sampled
-                figures (section 8); the views of run 008's database pass
-                the comparison
-outline         run 007 predates the frozen outline (section 2.1)
-ECO             no ECO stage on the routed database yet
+SRAM views      typical-only timing views: paths, power and drop that touch
+                the SRAMs are estimates
+DRC             the kit's deck ran on 89 of the die's 442 windows, which the
+                sign-off command draws
+LVS             metal and vias traced to the cells' pins (the kit has no
+                LVS deck); the SRAMs are black boxes
+equivalence     compared with `scan_en` = 0 only; 504 of the RTL
+                comparison's 48,678 points rest on 20,000 random cycles
+power           activity from a simulation without cell delays, so glitch
+                power is left out
+timing models   compared with the flat block at the 6 fF load and in
+                functional mode only (section 8)
 =============== ============================================================

@@ -259,13 +259,18 @@ Check              Result
 scan shift         PASS, 8 chains, 15,735 flip-flops
 check_xstate       PASS, no unknown sample of 16 control outputs over 2,452
                    `clk` and 231 `pclk` cycles after reset release
-check_idle_power   @IDLEROW@
-check_slvt         @SLVTROW@
-check_lookup       @LOOKROW@
-check_idle_gates   @GATESROW@
+check_idle_power   PASS, 3.531 mW idle over 29.610 mW load, 11.9% against 15%
+                   (run 008: 11.6%)
+check_slvt         PASS, 23.0% of 131,669 logic cells against 28%
+check_lookup       PASS, 7 cycles on every bank against 8
+check_idle_gates   PASS, every enable of the 45 clock gates low 64 idle
+                   cycles after 17 FLUSHes and 68 reads
 ================== ===========================================================
 
-@MAKE_END@
+`make signoff` ended with status 0 at 09:03 UTC, 5 h 22 min after it
+started (peak memory 26.5 GB). The idle window of `check_idle_power` is
+9,748 to 11,630 ns of the workload run and the load window 3,415 to 8,790
+ns, the windows that the bench prints.
 
 5 Views of run 011
 ==================

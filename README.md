@@ -8,123 +8,134 @@ once every read has completed. It is one flat ASAP7 block with 16 summary
 macros (`fakeram_256x64`) and one context macro (`fakeregfile_128x64`), built
 for 1.0625 GHz (0.941 ns) at SS 0.63 V 100 C.
 
-![Routed layout of run 008](runs/008_routed_layout.png)
+![Routed layout of run 011](runs/011_routed_layout.png)
 
-The picture is the routed layout of run 008 (M2 blue, M3 cyan, M4 green, M5
-yellow, M6 orange, M7 red, supply straps on M8 and M9 grey). The 16 summary
-macros stand in a north and a south row, each pipeline in the street between
-its two macros, and the flush tracker with its context macro in the centre.
-`runs/005_placed_units.png` shows the placement coloured by unit.
+The picture is the routed layout of run 011, the run of release 1.0 (M2
+blue, M3 cyan, M4 green, M5 yellow, M6 orange, M7 red, supply straps on M8
+and M9 grey). The 16 summary macros stand in a north and a south row, each
+pipeline in the street between its two macros, and the flush tracker with
+its context macro in the centre. `runs/005_placed_units.png` shows the
+placement coloured by unit.
 
-## Status
+## Release 1.0
 
-The design is **not signed off**. Run 008 took the RTL of run 007, unchanged
-and frozen, through `make signoff` from a clean clone in the frozen outline
-(die 257.392 x 162.000 um), with a designed clock tree, a power grid change
-at the macro halos and a repair stage on the routed database. Its sign-off
-ended in SIGNOFF FAIL with 24 checks passed. Two misses of run 007 are
-closed: the static IR drop (1.37% on VDD and 1.30% on VSS, from 2.83%) and
-the slew limit (no pin over, from six); those two checks failed only
-because their pending rows were still listed, and the rows are now gone.
-Three misses remain, each within 5 ps of its limit: setup at SS -4.6 ps on
-three input port endpoints, port skew 48.3 ps at FF against 47.05 ps (SS
-and TT pass), and the clock-pin slew at TT 64.5 ps against 60 ps on six
-pins. Each stands in `signoff/pending` with its cause. The project's own
-scripts passed on run 008's final files (scan shift of all eight chains, `check_xstate`, `check_slvt` at 22.9%, `check_lookup` at 7 cycles on every bank, and `check_idle_power` at 11.6%).
+Release 1.0 is **signed off**. Run 011 took the RTL of run 007, unchanged and
+frozen, through `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
+commit 58bf9ed with an empty build folder, in the frozen outline (die
+257.392 x 162.000 um). Its sign-off run ended in **SIGNOFF PASS** for pfe,
+with 28 checks passed and six not applicable (frozen, antenna, rebuilt,
+levels, faults and record, each with the command's own reason), and every
+one of the project's own scripts that `make signoff` runs after it passed:
+the scan shift simulation of all eight chains, `check_xstate`,
+`check_idle_power`, `check_slvt`, `check_lookup` and `check_idle_gates`.
+`signoff/pending` is empty. The release's views (GDS, netlist, SDC of both
+modes, abstract LEF, late and early timing models and SPEF at SS and FF)
+were built by the same run and passed `make views-compare` with no miss.
+The release note is [doc/release_1.0.rst](doc/release_1.0.rst); the chip's
+side is in the [integration notes](doc/integration.rst).
 
 ## Targets
 
 The table gives every target of the specification with its measured figure
-and the run that gave it. Run 008 is `make signoff SIGNOFF_FLAGS=--record`
-from a clean clone of commit d49df74 with an empty build folder; its repair
-stage was started again, with make keeping every earlier stage, on the
-repair script of commit 305ce81 (`runs/008_closure.rst`, section 2).
+from run 011: `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
+commit 58bf9ed with an empty build folder, on 26 December 2026, at the
+flow's fixed thread count (`runs/011_release.rst`). The commits after
+58bf9ed change only the README, the documents and the run records, which
+no stage of `make signoff` reads.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Records per cycle, sustained | at least 2.0 | 3.39 | `+test=throughput`, run 008 | met |
-| Cycles per FLUSH | at most 8.0 | 8.0 | `+test=throughput`, run 008 | met |
-| FLUSH lookup, every bank | at most 8 cycles | 7 on every bank (`check_lookup`) | `+test=lookup`, run 008 | met |
-| Setup at SS, 5% OCV, 30 ps uncertainty | WNS 0 | -4.6 ps on 3 of 32,765 endpoints (`link3_record_valid` into `g_ingress[3]`) | run 008 | open |
-| Hold at SS and FF, 8 ps uncertainty | 0 | met, +5.0 ps at FF and +5.1 ps at SS | run 008 | met |
-| South link ports | 470 ps in and out | met except the setup miss above, on `link3_record_valid` | run 008 | open |
-| North transport ports | 380 ps | met | run 008 | met |
-| APB ports | 4.0 ns of 10 ns | met | run 008 | met |
-| Port register skew | 5% of the period (47.05 ps) | 48.3 ps at FF, 12 of 463 port registers over; met at SS and TT | run 008 | open |
-| SLVT share of cells | at most 28% | 22.9% of 132,349 logic cells (`check_slvt`) | run 008 | met |
-| Starting utilization | 53% of free area | 53.0% of 27,755 um2 | run 008 floorplan | met |
-| Die area (frozen outline) | at most 41,697.6 um2 | 41,697.504 um2 (257.392 x 162.000 um) | run 008 | met |
-| Static IR drop per rail | at most 2.5% | 1.37% (9.61 mV) on VDD, 1.30% (9.13 mV) on VSS | run 008 | met |
-| Idle-to-load standard-cell power | at most 15% | 11.6% (3.437 mW idle over 29.567 mW load) (`check_idle_power`) | run 008 | met |
-| Cell count | planned about 50,000; size check at most 150,000 | 119,488 after synthesis, 132,349 routed | run 008 | over the plan, within the check |
+| Records per cycle, sustained | at least 2.0 | 3.39 | `+test=throughput`, run 011 | met |
+| Cycles per FLUSH | at most 8.0 | 8.0 | `+test=throughput`, run 011 | met |
+| FLUSH lookup, every bank | at most 8 cycles | 7 on every bank (`check_lookup`) | `+test=lookup`, run 011 | met |
+| Setup at SS, 5% OCV, 30 ps uncertainty | WNS 0 | +2.5 ps at SS (`link3_record_valid` into `g_ingress[3]` `transfer_count[3]`); +139.8 ps at TT, +214.9 ps at FF | run 011 | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 | +11.0 ps at SS, +7.7 ps at TT, +4.9 ps at FF | run 011 | met |
+| South link ports | 470 ps in and out | met: every input and output check passes at SS, TT and FF | run 011 | met |
+| North transport ports | 380 ps | met | run 011 | met |
+| APB ports | 4.0 ns of 10 ns | met | run 011 | met |
+| Port register skew | 5% of the period (47.05 ps) | 17.9 ps at SS, 18.6 ps at TT, 18.7 ps at FF; 0 of 463 port registers over | run 011 | met |
+| SLVT share of cells | at most 28% | 23.0% of 131,669 logic cells (`check_slvt`) | run 011 | met |
+| Starting utilization | 53% of free area | 53.0% of 27,755 um2 | run 011 floorplan | met |
+| Die area (frozen outline) | at most 41,697.6 um2 | 41,697.504 um2 (257.392 x 162.000 um) | run 011 | met |
+| Static IR drop per rail | at most 2.5% | 1.37% (9.61 mV) on VDD, 1.30% (9.13 mV) on VSS | run 011 | met |
+| Idle-to-load standard-cell power | at most 15% | 11.9% (3.531 mW idle over 29.610 mW load) (`check_idle_power`) | run 011 | met |
+| Cell count | planned about 50,000; size check at most 150,000 | 119,488 after synthesis, 131,669 routed | run 011 | over the plan, within the check |
 
-The figures come from the whole sign-off run of run 008 and the project's
-own scripts on its final files. In that run the mutant check caught 27 of
-30 mutants over all modules and 15 of 20 in control logic, coverage was
-99.8% of lines and 99.3% of branches, the load window's power was 85.60 mW
-(56.04 mW in the macros), the clock tree's mean latency at SS was 375.6 ps
-and its skew 71.9 ps (run 007: 332.4 and 100.7 ps). Run 008's bench is that
-of commit d49df74. The bench of the current commit (the bench work that
-came after it) passes its twelve runs (`make bench`, 3.7 s of simulation
-against the 40 s allowed), the mutant check again catches 27 of 30 and 15
-of 20 with the same survivors, and coverage is 100% of lines (1,214 of
-1,214) and 99.5% of branches (406 of 408); the idle clock-gate check
-(`check_idle_gates`) finds all 45 enables low 64 cycles after traffic on
-the unchanged RTL. The scan shift simulation passed all eight chains
-(15,735 flip-flops) of run 008's final netlist, and the four-state
-simulation (`check_xstate`) found no unknown control output after reset.
-The IR drop is that of the block alone, with both rails fed over the
-block's 12 supply pins on M9 (drop map: `runs/008_ir_map.png`). Figures
-that touch the SRAMs rest on their typical-only timing views and are
-estimates.
+The figures come from the whole sign-off run of run 011 (`runs/signoff.csv`,
+`runs/011_release.rst`) and the project's own scripts on its final files.
+The clock tree's mean latency at SS was 375.8 ps and its skew 58.1 ps (run
+008: 375.6 and 71.9 ps), and the clock-pin slew at TT 46.8 ps against 60
+ps. The load window's power was 85.65 mW at TT (56.04 mW of it in the
+macros). No pin was over a slew or capacitance limit, the router left no
+violation on 836 mm of wire, and DRC judged no violation (47,294 stock
+markers in 19 rules that stock blocks break too, on 89 of the die's 442
+windows, as the command draws them). The mutant check caught 27 of 30
+mutants over all modules and 15 of 20 in control logic, and coverage was
+100% of lines and 99.5% of branches. Equivalence and the RTL comparison
+compare with `scan_en` = 0 only, and 504 of the RTL comparison's 48,678
+points rest on 20,000 random cycles rather than a proof. Figures that touch
+the SRAMs rest on their typical-only timing views and are estimates, and
+the IR drop is that of the block alone, fed over its 12 supply pins on M9
+(drop map: `runs/011_ir_map.png`).
+
+## Measured results for integration
+
+The FLUSH lookup latency, from a FLUSH transfer to `link<N>_read_valid`, in
+the lookup run of run 011's sign-off bench (`+test=lookup`), for each queue
+group (queue number modulo 8, which covers every bank at four banks), is
+given below. The limit is 8 cycles.
+
+| Queue group | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 |
+|---|---|---|---|---|---|---|---|---|
+| Lookup (cycles), run 011 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 |
+
+The standard-cell power with the clock running and no traffic (the
+workload run's idle window, 9,748 to 11,630 ns) was 3.531 mW, against
+29.610 mW in its load window (3,415 to 8,790 ns), an idle-to-load ratio of
+11.9% against the 15% cap (`check_idle_power`, run 011; run 008: 11.6%).
 
 ## What is open
 
-* Setup at SS misses by 4.6 ps on three endpoints from the input port
-  `link3_record_valid` (run 008). The repair stage ran one data round, which
-  left -1.8 ps in the flow's own extraction; it now repeats the round while
-  a violation remains, and retries a pin left without an access point
-  (DRT-1231), neither of which has yet run through a whole sign-off.
-* Port skew is 48.3 ps at FF against 47.05 ps, with 12 of 463 port
-  registers over (run 008; SS 25.8 ps and TT 39.9 ps pass). The link 3
-  return port registers hang on a leaf at the end of a long wire of the
-  free registers' tree, whose delay does not shrink at FF as the cells' do.
-  A second clock round at FF in the repair stage (run 009) brought them to
-  +35.8 ps, but left up to 54 ps of setup to repair and a data round that
-  could not be routed clean, so it was taken out (`runs/008_closure.rst`,
-  section 5). Buffering the long wire in the clock tree stage is the next
-  step.
-* The clock-pin slew at TT is 64.5 ps against 60 ps on six pins of one
-  14-sink leaf of the tracker's spine gate (run 008); not yet traced.
-* No run has passed the whole sign-off at the current commit; the block is
-  not signed off.
+Nothing is open against the specification's targets. The following limits
+and weaknesses stand:
+
 * A read reported after its FLUSH has timed out is reached only with
-  `TIMEOUT` below its supported minimum of 64, so the `errors` run sets it to
-  8 for that case (verification plan, section 6).
+  `TIMEOUT` below its supported minimum of 64, so the `errors` run sets it
+  to 8 for that one FLUSH (verification plan, section 6).
 * The design also holds a FLUSH in its port register, and starts its timeout
   later, while the previous lookup is held in a crossbar or the restore
   engine claims the spine. Section 8 of the interface specification names
-  only a full context table and a held `read_ready` (verification plan,
-  section 6).
+  only a full context table and a held `read_ready`, and no run checks a
+  timeout window under that contention (verification plan, section 6).
 * No bench run catches a clock gate held open, so mutants 10, 16 and 110
-  survive the mutant check. The project's own `check_idle_gates` sees each
-  of them.
-* The timing models are optimistic against the flat block on 75 of 100
-  sampled port figures on run 007's database (`runs/007_views.rst`) and 77
-  on run 008's (`runs/008_closure.rst`, section 7): they
-  carry no derates and one clock-to-output arc, the late one. The chip
-  times the block's ports flat until this is solved (Masterton-PFE
-  integration notes, section 8). The integration notes give run 008's
-  outline, pins, supplies, clock arrival and scan chains. Their lookup and
-  idle figures and open items (sections 10 and 11) are still run 007's, and
-  release 1.0 has not been made.
-* Flat timing across a hierarchy does not apply: the block is flat.
+  survive the mutant check. The project's own `check_idle_gates`, run by
+  `make signoff` and CI, sees each of them.
+* The SRAMs have typical-only timing views. Every path that touches a
+  macro pin (the macros' setup, hold and clock-to-output) is an estimate at
+  SS and FF, with the constraints' macro derate of 10%. No arc of the
+  timing models starts or ends at a macro pin, but the models' minimum
+  clock tree path lies near the SRAM clock pins' arrival (integration
+  notes, section 8).
+* The static IR drop is that of the block alone, fed over its 12 supply
+  pins on M9; the chip's own drop comes on top (integration notes,
+  section 3).
+* The cell count (119,488 after synthesis, about 132,000 routed) is over
+  the first plan's 50,000 and within the size check's 150,000 (plan,
+  section 6).
 * The SDCs do not limit clock-path slew; sign-off's own limit (60 ps at TT)
-  is the one missed above.
-* CI now runs the bench, the mutants, the coverage run and the flow side by
-  side. A dry run from a clean clone of commit de9c2e9 with an empty HOME
-  passed in 24 minutes (was 48), with the mutant check the longest part
-  (1,450 s at four jobs) against an aim of 20 minutes.
+  is the one that holds it.
+* DRC ran the kit's deck on 89 of the die's 442 windows, which the
+  sign-off command draws; the rest of the die was not run through the deck.
+  LVS traced the GDS's metal and vias to the cells' pins, since the kit has
+  no LVS deck, and the SRAMs are black boxes taken as their LEF pins.
+* The SRAMs' power comes from their Liberty views alone, and glitch power is
+  left out (activity from a simulation without cell delays), so the power
+  figures are estimates.
+* CI (`make ci`: the bench, mutants, coverage and the flow to global
+  placement side by side) passed a dry run from a clean clone of commit
+  58bf9ed with an empty HOME in 29 minutes, run at low priority beside run
+  011 on the same machine (21 minutes alone on the previous machine), against
+  an aim of 20.
 
 ## Layout of the repository
 
