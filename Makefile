@@ -65,15 +65,33 @@ ci-coverage:
 ci-layout:
 	$(MAKE) flow-ci
 	$(MAKE) early JOBS=2
+	$(MAKE) check-sdc-ci
 
-# The hand-off views are built with the GDS. Every check runs, whatever the
-# verdict of those before it, and the target fails if any of them failed.
-# The views' comparison with the block (make views-compare) is run once for
-# each release's record, not here.
-signoff: gds views
+# The hand-off views are built after the GDS, their sessions side by side.
+# The checks that read only the views (the standalone SDC against the
+# project's, scan shift, four-state simulation) then run beside the sign-off
+# run, and those that read its reports follow it. Every check runs, whatever
+# the verdict of the others, and the target fails if any of them failed. The
+# views' comparison with the block (make views-compare) is run once for each
+# release's record, not here.
+SIGNOFF_BESIDE := signoff-run sdc-checks scan-shift check-xstate
+SIGNOFF_AFTER  := ir-map $(filter-out check-xstate,$(OWN_CHECKS))
+
+.PHONY: signoff-run sdc-checks
+
+signoff: gds
+	$(MAKE) -j 4 views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) --out $(BUILD)/signoff/pfe || status=1; \
-	$(MAKE) ir-map || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k -j 4 $(SIGNOFF_BESIDE) || status=1; \
+	$(MAKE) -k -j 4 $(SIGNOFF_AFTER) || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) --out $(BUILD)/signoff/pfe
+
+# The standalone SDC check, then its bad input, whatever the first gave
+sdc-checks:
+	status=0; \
+	$(MAKE) check-sdc || status=1; \
+	$(MAKE) check-sdc-bad || status=1; \
 	exit $$status

@@ -84,8 +84,12 @@ $(STAGE_DIR)/final.gds: $(STAGE_DIR)/final.def
 VIEWS_DIR     := $(STAGE_DIR)/views
 VIEW_CORNERS  := slow fast
 
-VIEW_FILES := $(VIEWS_DIR)/pfe.gds $(VIEWS_DIR)/pfe.v $(VIEWS_DIR)/pfe.lef \
-              $(VIEWS_DIR)/pfe_func.sdc $(VIEWS_DIR)/pfe_shift.sdc \
+VIEW_MODES    := func shift
+
+# The SDC of each mode and corner stands alone (flow/standalone_sdc.tcl)
+STANDALONE_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pfe_$(mode)_$(corner).sdc))
+
+VIEW_FILES := $(VIEWS_DIR)/pfe.gds $(VIEWS_DIR)/pfe.v $(VIEWS_DIR)/pfe.lef $(STANDALONE_SDC) \
               $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pfe_$(corner).lib $(VIEWS_DIR)/pfe_$(corner)_early.lib $(VIEWS_DIR)/pfe_$(corner).spef)
 
 views: $(VIEW_FILES)
@@ -110,10 +114,24 @@ $(VIEWS_DIR)/pfe.v: $(STAGE_DIR)/final.v
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# Both modes' SDC, as sign-off reads them
-$(VIEWS_DIR)/pfe_%.sdc: $(PFE_ROOT)/constraints/pfe_%.sdc
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# A standalone SDC for each mode and corner, written at the end of a session
+# that reads the final database, the corner's SPEF and the project's SDC as
+# sign-off does. The port budgets' reference pin differs between SS and FF,
+# so each corner has its own file. The session also lists the corner's
+# Liberty files for the SDC check's timer sessions: the kit's, with the
+# sequential files from run-time copies in which a clock gate passes the
+# clock with its SE pin held at 1, as in shift mode (flow/icg_liberty.py).
+SDC_CHECK_DIR := $(STAGE_DIR)/sdc_check
+
+define standalone_sdc_rule
+$(VIEWS_DIR)/pfe_$(1)_$(2).sdc: $(STAGE_DIR)/final.odb $(VIEWS_DIR)/pfe_$(2).spef $(FLOW_DIR)/standalone_sdc.tcl $(FLOW_DIR)/icg_liberty.py \
+    $(FLOW_DIR)/load.tcl $(PFE_ROOT)/constraints/pfe_$(1).sdc
+	mkdir -p $(SDC_CHECK_DIR)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/standalone_sdc.tcl RUN_LOG_NAME_STEM=standalone_sdc_$(1)_$(2) \
+	  CORNERS=$(2) SDC_MODE=$(1) SDC_SOURCE=$(PFE_ROOT)/constraints/pfe_$(1).sdc SDC_DB=$(STAGE_DIR)/final.odb \
+	  SDC_SPEF=$(VIEWS_DIR)/pfe_$(2).spef SDC_TREE=1 SDC_OUT=$$@ SDC_LIBS_OUT=$(SDC_CHECK_DIR)/libs_$(1)_$(2).txt
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call standalone_sdc_rule,$(mode),$(corner)))))
 
 # Clock arrival at the registers, SRAMs and clock gates of the final database,
 # with the corner's SPEF, one session a corner (integration notes, section 4)
@@ -170,3 +188,100 @@ views-compare-bad: $(VIEW_FILES) $(COMPARE_TIMING) $(FLOW_DIR)/compare_views.tcl
 	grep -q "^compare_views: FAIL" $(COMPARE_LOGS)/compare_views_bad.log
 	grep -q "^compare_views: miss: pin link1_record_valid " $(COMPARE_LOGS)/compare_views_bad.log
 	grep -q "^compare_views: miss: link2 overlaps or precedes link1" $(COMPARE_LOGS)/compare_views_bad.log
+
+# ------------------------------------------------------------------------------
+# Standalone SDC against the project's
+# ------------------------------------------------------------------------------
+
+# For each mode and corner, on the views' netlist and the corner's SPEF:
+# openroad with the project's SDC as sign-off reads it, and a plain OpenSTA
+# session with the standalone SDC. scripts/check_sdc.py compares setup and
+# hold WNS and TNS and each port group's worst slack within 0.1 ps; the
+# table goes to sdc_check/check_sdc.rst. The sessions run four at a time,
+# each timer on two threads, beside the sign-off run.
+.PHONY: check-sdc check-sdc-bad check-sdc-ci check-sdc-sessions
+
+SDC_PAIRS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+SDC_TSVS  := $(foreach pair,$(SDC_PAIRS),$(SDC_CHECK_DIR)/project_$(pair).tsv $(SDC_CHECK_DIR)/standalone_$(pair).tsv)
+CHECK_SDC  = python3 $(PFE_ROOT)/scripts/check_sdc.py
+
+# $(1) mode, $(2) corner, $(3) folder, $(4) netlist, $(5) SPEF, $(6) standalone
+# SDC, $(7) clock tree built, $(8) Liberty list
+define sdc_session_rules
+$(3)/project_$(1)_$(2).tsv: $(6) $(4) $(5) $(PFE_ROOT)/constraints/pfe_$(1).sdc $(FLOW_DIR)/check_sdc.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/check_sdc.tcl RUN_LOG_NAME_STEM=check_sdc_project_$(1)_$(2)_$(notdir $(3)) \
+	  NUM_CORES=2 CORNERS=$(2) CHECK_ROLE=project CHECK_SDC=$(PFE_ROOT)/constraints/pfe_$(1).sdc CHECK_NETLIST=$(4) \
+	  CHECK_SPEF=$(5) CHECK_LIBS_FILE=$(8) CHECK_TREE=$(7) CHECK_OUT=$$@ > $(3)/project_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(3)/project_$(1)_$(2).log; false; }
+
+$(3)/standalone_$(1)_$(2).tsv: $(6) $(4) $(5) $(FLOW_DIR)/check_sdc.tcl
+	CHECK_ROLE=standalone CHECK_SDC=$(6) CHECK_NETLIST=$(4) CHECK_SPEF=$(5) CHECK_LIBS_FILE=$(8) \
+	  CHECK_TREE=$(7) CHECK_OUT=$$@ sta -no_init -no_splash -exit $(FLOW_DIR)/check_sdc.tcl \
+	  > $(3)/standalone_$(1)_$(2).log 2>&1 || { tail -20 $(3)/standalone_$(1)_$(2).log; false; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call sdc_session_rules,$(mode),$(corner),$(SDC_CHECK_DIR),$(VIEWS_DIR)/pfe.v,$(VIEWS_DIR)/pfe_$(corner).spef,$(VIEWS_DIR)/pfe_$(mode)_$(corner).sdc,1,$(SDC_CHECK_DIR)/libs_$(mode)_$(corner).txt))))
+
+sdc_pair = $(1)=$(2)/project_$(1).tsv,$(2)/project_$(1).log,$(2)/standalone_$(1).tsv,$(2)/standalone_$(1).log
+
+check-sdc-sessions: $(SDC_TSVS)
+
+# The sessions' exit status is not used here: the comparison rejects a
+# missing figures file or log with its own verdict
+check-sdc: $(STANDALONE_SDC)
+	-$(MAKE) --no-print-directory -j 4 check-sdc-sessions
+	$(CHECK_SDC) $(foreach pair,$(SDC_PAIRS),--pair $(call sdc_pair,$(pair),$(SDC_CHECK_DIR))) \
+	  $(addprefix --sdc ,$(STANDALONE_SDC)) --report $(SDC_CHECK_DIR)/check_sdc.rst
+
+# The standalone SDC of func at SS with the north group's input delays moved
+# by 20 ps (tests/cases/sdc_damage.py) must fail with the check's own
+# verdict, naming the north inputs' setup and hold. $(1) is the folder of the
+# good sessions, $(2) the netlist, $(3) the SPEF, $(4) the clock tree flag.
+define sdc_bad_rules
+$(1)/bad/standalone_func_slow.tsv: $(1)/bad/pfe_func_slow.sdc $(FLOW_DIR)/check_sdc.tcl
+	CHECK_ROLE=standalone CHECK_SDC=$$< CHECK_NETLIST=$(2) CHECK_SPEF=$(3) \
+	  CHECK_LIBS_FILE=$(1)/libs_func_slow.txt CHECK_TREE=$(4) CHECK_OUT=$$@ \
+	  sta -no_init -no_splash -exit $(FLOW_DIR)/check_sdc.tcl > $(1)/bad/standalone_func_slow.log 2>&1
+endef
+$(eval $(call sdc_bad_rules,$(SDC_CHECK_DIR),$(VIEWS_DIR)/pfe.v,$(VIEWS_DIR)/pfe_slow.spef,1))
+
+sdc_bad_pair = func_slow=$(1)/project_func_slow.tsv,$(1)/project_func_slow.log,$(1)/bad/standalone_func_slow.tsv,$(1)/bad/standalone_func_slow.log
+
+# $(1) is the folder of the good sessions
+define sdc_bad_recipe
+	mkdir -p $(1)/bad
+	python3 $(PFE_ROOT)/tests/cases/sdc_damage.py $(1)/pfe_func_slow.sdc $(1)/bad/pfe_func_slow.sdc
+	-$(MAKE) --no-print-directory $(1)/bad/standalone_func_slow.tsv
+	! $(CHECK_SDC) --pair $(call sdc_bad_pair,$(1)) --sdc $(1)/bad/pfe_func_slow.sdc \
+	  --report $(1)/bad/check_sdc.rst > $(1)/bad/check_sdc.log
+	cat $(1)/bad/check_sdc.log
+	grep -q "^check_sdc: FAIL" $(1)/bad/check_sdc.log
+	grep -q "^check_sdc: miss: func_slow north_in_setup: " $(1)/bad/check_sdc.log
+	grep -q "^check_sdc: miss: func_slow north_in_hold: " $(1)/bad/check_sdc.log
+endef
+
+# The damage reads a copy of the views' file in the check's folder
+check-sdc-bad: $(SDC_CHECK_DIR)/project_func_slow.tsv $(VIEWS_DIR)/pfe_func_slow.sdc
+	cp $(VIEWS_DIR)/pfe_func_slow.sdc $(SDC_CHECK_DIR)/pfe_func_slow.sdc
+	$(call sdc_bad_recipe,$(SDC_CHECK_DIR))
+
+# CI: the same check and bad input on the placed database, func at SS, with
+# parasitics estimated from placement and an ideal clock (no reference pin
+# before the tree). The writer session also writes the netlist and SPEF.
+SDC_CI_DIR := $(STAGE_DIR)/sdc_check_ci
+
+$(SDC_CI_DIR)/pfe_func_slow.sdc $(SDC_CI_DIR)/placed.v $(SDC_CI_DIR)/placed_slow.spef $(SDC_CI_DIR)/libs_func_slow.txt &: \
+    $(PLACED_ODB) $(FLOW_DIR)/standalone_sdc.tcl $(FLOW_DIR)/icg_liberty.py $(FLOW_DIR)/load.tcl $(PFE_ROOT)/constraints/pfe_func.sdc
+	mkdir -p $(SDC_CI_DIR)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/standalone_sdc.tcl RUN_LOG_NAME_STEM=standalone_sdc_ci \
+	  CORNERS=slow SDC_MODE=func SDC_SOURCE=$(PFE_ROOT)/constraints/pfe_func.sdc SDC_DB=$(PLACED_ODB) \
+	  SDC_SPEF=estimate SDC_SPEF_OUT=$(SDC_CI_DIR)/placed_slow.spef SDC_NETLIST_OUT=$(SDC_CI_DIR)/placed.v \
+	  SDC_TREE=0 SDC_OUT=$(SDC_CI_DIR)/pfe_func_slow.sdc SDC_LIBS_OUT=$(SDC_CI_DIR)/libs_func_slow.txt
+
+$(eval $(call sdc_session_rules,func,slow,$(SDC_CI_DIR),$(SDC_CI_DIR)/placed.v,$(SDC_CI_DIR)/placed_slow.spef,$(SDC_CI_DIR)/pfe_func_slow.sdc,0,$(SDC_CI_DIR)/libs_func_slow.txt))
+$(eval $(call sdc_bad_rules,$(SDC_CI_DIR),$(SDC_CI_DIR)/placed.v,$(SDC_CI_DIR)/placed_slow.spef,0))
+
+check-sdc-ci: $(SDC_CI_DIR)/pfe_func_slow.sdc
+	-$(MAKE) --no-print-directory -j 2 $(SDC_CI_DIR)/project_func_slow.tsv $(SDC_CI_DIR)/standalone_func_slow.tsv
+	$(CHECK_SDC) --pair $(call sdc_pair,func_slow,$(SDC_CI_DIR)) --sdc $(SDC_CI_DIR)/pfe_func_slow.sdc \
+	  --report $(SDC_CI_DIR)/check_sdc.rst
+	$(call sdc_bad_recipe,$(SDC_CI_DIR))

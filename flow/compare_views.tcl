@@ -239,14 +239,15 @@ foreach {net use} {VDD POWER VSS GROUND} {
 # Copies and parasitics
 # ------------------------------------------------------------------------------
 
+# The views' SDC files are no copies: each is written for its mode and
+# corner by flow/standalone_sdc.tcl and timed against the project's SDC by
+# make check-sdc
+
 set views_dir [stage_path views]
-set root [file dirname [file dirname [info script]]]
 set copy_rows {}
 foreach {view source} [list \
     pfe.gds [stage_path final.gds] \
-    pfe.v [stage_path final.v] \
-    pfe_func.sdc [file join $root constraints pfe_func.sdc] \
-    pfe_shift.sdc [file join $root constraints pfe_shift.sdc]] {
+    pfe.v [stage_path final.v]] {
   set copy [file join $views_dir $view]
   if {![file exists $copy] || [catch {exec cmp -s $source $copy}]} {
     miss "$view differs from [file tail $source] or is missing"
