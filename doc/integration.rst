@@ -30,8 +30,10 @@ File                 Contents
 `pfe_fast_early.lib` early clock-to-output at FF, for min paths
 `pfe_slow.spef`      parasitics for SS
 `pfe_fast.spef`      parasitics for FF
-`pfe_func.sdc`       block constraints, functional mode
-`pfe_shift.sdc`      block constraints, scan shift mode
+`pfe_func_slow.sdc`  block constraints, functional mode, for SS (section 6)
+`pfe_func_fast.sdc`  block constraints, functional mode, for FF
+`pfe_shift_slow.sdc` block constraints, scan shift mode, for SS
+`pfe_shift_fast.sdc` block constraints, scan shift mode, for FF
 ==================== ========================================================
 
 The kit's extraction rules hold a single nominal RC model, so both SPEF files
@@ -39,7 +41,10 @@ carry the same RC under their corner's name. The kit ships no layout for
 either SRAM, so the GDS holds their cell names without shapes, and the
 chip's GDS needs the memory layouts from elsewhere.
 
-Release 1.0 is the build of run 011. Sections 2, 3, 7 and 9 give the
+Release 1.0.1 is the build of run 012, whose final database and netlist
+are bit for bit those of run 011, the build of release 1.0; release 1.0.1
+replaces the SDC files of the views with standalone ones (section 6.1).
+Sections 2, 3, 7 and 9 give the
 outline, pins, supply pins, scan chains and keep-outs as run 008 measured
 them; the floorplan, power grid, pin placement, scan and RTL of run 011 are
 unchanged from run 008, and run 011's LEF gives the same pins, supply pins
@@ -211,12 +216,11 @@ A link is taken out and put back as follows.
 6 Port budgets
 ==============
 
-The block's constraints (`pfe_func.sdc`, `pfe_shift.sdc`) give each port a
-share of the cycle, counted from the mean register clock arrival inside the
-block at each corner. An input delay is the time that the chip's source
-takes from that edge to the pin. An output delay is the time that the chip's
-receiver needs from the pin to its setup. The budgets in functional mode are listed
-below.
+The block's constraints give each port a share of the cycle, counted from
+the mean register clock arrival inside the block at each corner. An input
+delay is the time that the chip's source takes from that edge to the pin.
+An output delay is the time that the chip's receiver needs from the pin to
+its setup. The budgets in functional mode are listed below.
 
 =============================== ====== ============ ============ ===========================
 Ports                           Clock  Input max,   Output max,  Neighbour
@@ -240,9 +244,89 @@ The reset inputs have no hold check, because they are sampled at any phase.
 Every input is assumed to be driven by a BUFx4 repeater, and every output to
 see 6 fF (half of a 60 um repeater segment on M5 and the next repeater's
 input). In shift mode every port is driven and strobed at 4.0 ns of the
-10 ns period. The SDC files source the sign-off command's clock arrival
-procedures, which find the mean register arrival in the block's own netlist,
-so they serve flat timing of the block rather than the chip's SDC.
+10 ns period.
+
+6.1 Standalone constraints
+--------------------------
+
+The project's own SDC files (`constraints/pfe_func.sdc`,
+`constraints/pfe_shift.sdc`) are the ones that sign-off reads. They source
+the sign-off command's clock arrival procedures, which find the register
+clock pin nearest the mean arrival in the block's own netlist when the file
+is read, so no other timer can load them. The views carry instead one SDC
+file for each mode and corner, which stands alone: `make views` writes it
+(`flow/standalone_sdc.tcl`) at the end of an openroad session that reads
+the final database, the corner's SPEF and the project's SDC in the order in
+which sign-off reads them. Each constraint is written as the timer held it,
+with objects by their full names and numbers as values, in the order of the
+project's file and under its comments, so that each exception keeps its
+written reason. The files hold no `source`, no procedure and no path; they
+give their units (`set_units -time ps -capacitance fF`) and on-chip
+variation.
+
+Each port budget names the register clock pin that it counts from with
+`-reference_pin`. Sign-off resolves that pin at each corner, and at SS and
+FF it is a different register, so each file serves one corner and is read
+only with that corner's Liberty files and SPEF. The pins, the same in both
+modes, are listed below (run 012; each is the pin that sign-off's own
+constraints report names at that corner and mode).
+
+======== ====== ================================================================
+Corner   Clock  Reference pin of every port budget
+======== ====== ================================================================
+SS       `clk`  `u_tracker/g_group[7].u_group/status[83]$_SDFF_PP0_/CLK`
+SS       `pclk` `u_cdc/held_wdata[30]$_DFFE_PP_/CLK`
+FF       `clk`  `u_tracker/g_group[3].u_group/queue[151]$_DFFE_PP_/CLK`
+FF       `pclk` `u_cdc/held_wdata[30]$_DFFE_PP_/CLK`
+======== ====== ================================================================
+
+What the chip's timer reads:
+
+* Flat timing of the block at the chip (the chip's netlist with `pfe.v`,
+  and the block's SPEF of the corner): the block's SDC of that mode and
+  corner, for the block's internal paths and its exceptions. Its port
+  delays, driving cells and loads stand for the block's neighbours; where
+  the chip times the real neighbours, those lines give way to the chip's
+  own paths.
+* Timing with the block's model (`pfe_<corner>.lib`, section 8): no block
+  SDC. The model's arcs already count each port's check and clock-to-output
+  from the clock port, and the chip's SDC constrains the block's pins as
+  its own nets.
+
+What the chip's own SDC must add or keep:
+
+* its clocks at the chip's sources, reaching `clk` at 0.941 ns and `pclk` at
+  10 ns, with the block's uncertainty (30 ps setup, 8 ps hold) or more;
+* the case analysis of the mode: `scan_en` and `test_mode` 0 in functional
+  mode, 1 in shift mode;
+* the block's clock-crossing bounds (`set_max_delay -ignore_clock_latency`
+  of one core period between `clk` and `pclk`, no hold check) and the reset
+  bounds, which the block's files carry with their reasons;
+* the SRAM derates (0.90 early, 1.10 late) on the two macro cells, since
+  their views are typical only;
+* on-chip variation, and, in OpenSTA, `sta_recovery_removal_checks_enabled`
+  and `sta_gated_clock_checks_enabled` set to 1, as the block was timed.
+
+The kit's clock-gate cells (`ICGx*`) give their CLK to GCLK arc the
+condition `(ENA) + (!ENA * SE)`. With `SE` held at 1, as in shift mode,
+OpenSTA then passes no clock through the gate and leaves the registers
+behind it unclocked. The block was timed with run-time copies of the kit's
+sequential Liberty files without that condition on the GCLK timing arcs
+(`flow/icg_liberty.py`); a chip timer that reads the kit's files as they
+stand times fewer registers in shift mode.
+
+`make check-sdc` (`scripts/check_sdc.py`), which `make signoff` runs after
+the views, times the block on the views' netlist and each corner's SPEF in
+both modes twice: in openroad with the project's SDC as sign-off reads it,
+and in a plain OpenSTA session (`sta`) with the standalone file. Setup and
+hold WNS and TNS and the worst slack of each port group's inputs and
+outputs (south, north, APB, scan, resets) must agree within 0.1 ps. In run
+012 all 96 figures agreed to the fourth decimal, and they equal sign-off's
+own setup and hold slack in both modes at SS and FF (its record, section
+3). `make check-sdc-bad` is seen to fail on the func SS file
+with the north inputs' delays moved by 20 ps (`tests/cases/sdc_damage.py`),
+naming the north inputs' setup and hold.
+
 
 7 Scan
 ======
@@ -402,13 +486,14 @@ workload run's idle window, 9,748 to 11,630 ns) was 3.531 mW, against
 11 Sign-off state
 =================
 
-Run 011, the release run, ended its sign-off in SIGNOFF PASS for pfe, and
-the project's own scripts passed on its final files (`runs/011_release.rst`,
-section 4). No item is open against the specification's targets. What the
+Run 012, the run of release 1.0.1, ended its sign-off in SIGNOFF PASS for
+pfe, with every figure of run 011 (release 1.0) repeated, and the project's
+own scripts, the standalone SDC check among them, passed on its final files
+(`runs/012_release_1.0.1.rst`, section 4). No item is open against the specification's targets. What the
 sign-off leaves as estimates or did not run is listed below.
 
 =============== ============================================================
-Item            Finding (run 011)
+Item            Finding (runs 011 and 012)
 =============== ============================================================
 SRAM views      typical-only timing views: paths, power and drop that touch
                 the SRAMs are estimates

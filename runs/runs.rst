@@ -17,7 +17,9 @@ for clock-pin slew and repeated data rounds, through `make signoff` from a
 clean clone; its machine was shut down during its sign-off run, so its row
 gives the flow's own figures after the repair stage. Run 011, the run of
 release 1.0, repeats it from a clean clone of the next commit, with the
-same flow figures, through the whole sign-off.
+same flow figures, through the whole sign-off. Run 012, the run of release
+1.0.1, repeats run 011's final database bit for bit and adds the standalone
+SDC views and their check.
 
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) Overflow   DRC        Cell area
@@ -55,10 +57,16 @@ Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) 
                                 clone, whole
                                 sign-off:
                                 SIGNOFF PASS
+012    as 011; standalone SDC   make signoff  +2.5         0          +4.9      0          0          14,715 um2
+       views and their check    from a clean
+                                clone, whole
+                                sign-off:
+                                SIGNOFF PASS
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 
 The cell area is the standard-cell area after synthesis, without the macros.
-`signoff.csv` holds the main figures of run 011 for the record check. It is
+`signoff.csv` holds the main figures of run 011 for the record check, which
+run 012 passed. It is
 written by `signoff run signoff/pfe.toml --record`, which
 `make signoff SIGNOFF_FLAGS=--record` runs.
 Records of the runs that decided something are in this folder
@@ -66,6 +74,6 @@ Records of the runs that decided something are in this folder
 `004_registered_spine_paths.rst`, `005_first_full_pass.rst`,
 `006_global_route_margin.rst`, `007_clock_gating.rst`, `007_views.rst`,
 `008_closure.rst`, `008_views.rst`, `011_release.rst`, which also records
-run 010).
+run 010, `012_release_1.0.1.rst`).
 `007_views.rst` records the hand-off views made from run 007's final
 database, with no flow stage run, so it has no row in the table.
