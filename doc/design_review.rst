@@ -237,3 +237,118 @@ buffer levels from the root. Its findings, and what answers each, are below.
        buffers, 0.68 mW in the tree above, 0.51 mW of leakage and the rest
        in logic. The new gates stop about 1,500 of those flip-flops.
      - run 007 (`check_idle_power`)
+
+5 Review of the release 1.1 area recovery
+=========================================
+
+The area recovery of plan section 6 was reviewed twice. Before the design
+work the plan's approach was read against the requirements, the plan and
+the released design (AR-1 to AR-5). The changes to the summary pipeline, as
+written in the Masterton-PFE microarchitecture (sections 4.2 to 4.6) and in
+the RTL, were then given with the specification to a reviewer who had no
+part in them. That review worked cases cycle by cycle and ran them in
+simulations of its own: a random bench of one pipeline against an in-order
+model of the interval rules, directed schedules at the block's ports, the
+project's twelve bench runs on each variant, and the pipeline model with and
+without the new fold condition (R-1 to R-5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AR-1
+     - The block must lose 19,488 cells to reach 100,000, 45% of the
+       tracker. Taking the status field out of the tracker whole saves about
+       5,800 cells and a new expiry finder about 4,000, which leaves about
+       109,700.
+     - serious
+     - The summary pipelines are the source (run 013, section 3). The
+       tracker is unchanged in release 1.1.
+     - run 013 (cells by unit and by group, release 1.0 against 1.1)
+   * - AR-2
+     - With the status bits in the context macro, a link disable is due in
+       60 contexts at one edge on a write port that takes one word a cycle.
+     - serious
+     - No change needed: the status bits stay in flip-flops in release 1.1.
+     - not applicable; no directed test was added
+   * - AR-3
+     - With the status bits in the macro, an acknowledgment reads a
+       context before its queued timeout bit is written.
+     - serious
+     - No change needed, as for AR-2.
+     - not applicable; no directed test was added
+   * - AR-4
+     - With the status bits in the macro, a read-modify-write through the
+       read port loses the first of two reads transferred in consecutive
+       cycles.
+     - serious
+     - No change needed, as for AR-2.
+     - not applicable; no directed test was added
+   * - AR-5
+     - With the status bits in the macro, a write queued behind a late read
+       lands on the context's next owner.
+     - serious
+     - No change needed, as for AR-2.
+     - not applicable; no directed test was added
+   * - R-1
+     - With two queue entries and a registered `op_ready`, a head that waits
+       one cycle for a write-back costs the bank channel a cycle when the
+       next operation does not fold. During a stream to queue 8 on link 0,
+       two link-1 records of queue 16 four cycles apart lowered
+       `link0_record_ready` for a cycle, which release 1.0 never did.
+     - moderate
+     - The queue holds three entries (94,060 logic cells against 90,588 with
+       two). The reviewer's schedules then keep `op_ready` and
+       `record_ready` high.
+     - the reviewer's port schedules, run outside the repository; the
+       `ordering` bursts; `throughput`
+   * - R-2
+     - The new link term of the queue fold carries safety, yet neither the
+       bench nor the pipeline model failed without it. Link 0, link 1 four
+       cycles later and link 0 one cycle after that, all to queue 8: the
+       third record waits behind the second's write-back, folds into it and
+       is merged into link 1, and a FLUSH of its page reads link 1 only.
+     - moderate
+     - Cases `fold_by_link_near` and `fold_by_link_far` (tests/cases/pipeline,
+       played as an extra bench run) FLUSH each record's page. The pipeline
+       model's queue entry now holds one link's pages.
+     - `fold_by_link_near` fails on the RTL without the term (18 check
+       misses) and passes with it; the model without it breaks the idle-row
+       invariant after 507,771 states (run 013)
+   * - R-3
+     - Microarchitecture section 4.6 gave lookups of one pipeline at least
+       three cycles apart. A lookup issued at t4 frees the result register
+       at t7 at the earliest, so the next issues at t8.
+     - minor
+     - Section 4.6 says four cycles. That equals the FLUSH port's limit of
+       one every four cycles, so one bank has no slack at the port's full
+       rate.
+     - `lookup`, `throughput`
+   * - R-4
+     - Plan section 6 still gave release 1.0's 3.4 records a cycle.
+     - minor
+     - The figure of the changed RTL is given.
+     - `throughput`
+   * - R-5
+     - Interface section 5 said that records to one queue never lower the
+       record rate. 64 records on each of two links of a half, both offered
+       every cycle, take 122 cycles, with each `record_ready` low for 56 or
+       57 of them, in release 1.0 as in 1.1.
+     - minor
+     - Interface section 5 states one record a cycle in total for a stream
+       to one queue.
+     - `ordering` (bursts on two links of a half at one record a cycle in
+       all)
+
+The reviewer found the following sound: both links' records to one row
+interleaved with a lookup of it, a fold in the cycle in which the head
+issues, the distance-3 forward with the ECC test hook armed (about 2,500
+injections in its random runs), a lookup behind a held outcome, the sweep
+after reset, a 64-record burst to one queue at full rate, the lookup
+latency of 7 cycles on every bank, and the transfer and dispatch counts of
+rule 1 with the new transfer count.

@@ -188,10 +188,11 @@ checks its parity. A record with bad parity is dropped, counted in
 is merged into the queue's interval for its link. Records of one link to one
 queue are merged in any order, since the union does not depend on it.
 
-Records to one queue, on one link or on several, are folded together inside
-the engine and never lower the record rate. With records spread evenly over
-the queues, the engine accepts two records a cycle in total while also
-accepting one FLUSH every eight cycles.
+Records to one queue are folded together inside the engine, and a stream of
+them to one queue is accepted at one record a cycle in total, from one link
+or shared between links. With records spread evenly over the queues, the
+engine accepts two records a cycle in total while also accepting one FLUSH
+every eight cycles.
 
 6 FLUSH
 =======

@@ -124,7 +124,7 @@ force           2         lookup: links that must be read, with the
 ----------------------------------------------------------------------------------
 
 A lookup's outcome, one channel for each bank and half. A pipeline keeps at
-most two outcomes waiting and issues no lookup from its bank queue while it
+most one outcome waiting and issues no lookup from its bank queue while it
 could not store the outcome, so the pipeline itself never stalls.
 
 =============== ===== ====================================================
@@ -178,8 +178,8 @@ Signal              From          To           Meaning
 ==================
 
 Each half of a bank has one summary pipeline (`pfe_summary_pipe`). It holds
-a four-entry bank queue, four stage registers around its macro and a
-two-entry result buffer. Operations leave the bank queue in order, at most
+a three-entry bank queue, four stage registers around its macro and a
+one-entry result register. Operations leave the bank queue in order, at most
 one a cycle, and every stage after the queue advances each cycle without
 stalling.
 
@@ -200,9 +200,9 @@ t5    correct    macro access, read data select, SEC-DED correction, or
                  the forwarded value at distance 2 or 3
 t6    merge      end of each interval (start + length - 1), forwarding
                  select, interval merge or FLUSH compare and clear, lookup
-                 outcome into the result buffer
+                 outcome into the result register
 t7    write      length and saturation, SEC-DED encode, test-hook flip,
-                 write squash decision, forwarding copy
+                 write squash decision
 t8    macro      write sampled from the write stage
 ===== ========== ==========================================================
 
@@ -241,30 +241,27 @@ or the read-from-macro flag, so a bubble leaves nothing that is observed.
 4.2 Bank queue
 --------------
 
-An entry holds the operation's row, a lookup flag and two intervals in the
-pipeline format, one for each link of the half.
+An entry holds one operation: its row, a lookup flag, and either the pages
+of one link or a lookup.
 
-* An update is a record or a restore. Its interval for a link is the pages
-  to merge, and a link that it leaves alone is marked clean. A restore
-  carries the FLUSH range, or all-dirty for the whole queue. Records of both
-  links to one queue can therefore share an entry.
-* A lookup carries its range and whole-queue flag in the interval of link 0
-  (start, end and all-dirty flag). Its context number and forced links are
-  held in the low 9 bits of the start of link 1.
+* An update is a record or a restore. It holds its link within the half and
+  the pages to merge as an all-dirty flag, a start and an end. A restore
+  carries the FLUSH range, or all-dirty for the whole queue.
+* A lookup holds its range (start, end and whole-queue flag) in the same
+  fields, and its context number and forced links in fields of their own.
 
-The queue entry is 88 bits with four banks and 87 bits with eight.
+The queue entry is 58 bits with four banks and 57 bits with eight. The read
+and correct stage registers hold the same fields.
 
 An incoming record or restore is folded into the youngest entry when that
-entry is an update of the same row and does not issue in the same cycle. The
-entry's interval for the record's link becomes the union of the two, or
-takes the record's pages when the entry held none for that link. Each link
-has its own union unit, and `op_link` only chooses which of the two results
-is written, so it stays out of the compares. Only the youngest entry is
-compared, so that a fold can never move a record ahead of a lookup of its
-row. Any other operation takes a new entry behind the youngest, and a lookup
-always takes a new entry.
+entry is an update of the same row and link and does not issue in the same
+cycle. The entry's pages become the union of the two. Only the youngest
+entry is compared, so that a fold can never move a record ahead of a lookup
+of its row. Any other operation takes a new entry behind the youngest, and a
+lookup always takes a new entry. Records of the two links of a half to one
+row take separate entries, and fold in the pipeline instead (section 4.3).
 
-`op_ready` is registered. It is high when the queue will hold at most three
+`op_ready` is registered. It is high when the queue will hold at most two
 entries after the current edge, and it is low while reset is asserted and
 until the sweep has ended. Every operation spends at least one cycle in the
 queue. There is no bypass around it.
@@ -287,7 +284,7 @@ Distance  Starting value of the younger operation
 1         merge stage register, through the one-cycle loop
 2         merge stage register in the stored format, with the saturation
           applied, loaded into the correct stage register
-3         forwarding copy in the write stage, in the stored format,
+3         data bits of the write stage register, in the stored format,
           loaded into the correct stage register
 4         not folded: the younger needs a read, and it waits one cycle
           because the older one's write-back holds the macro
@@ -299,6 +296,12 @@ which the head is valid and no write uses that macro, whether or not the
 head issues. The issue decision comes from the row compares above and
 arrives too late for the chip enable of the pipeline's farther macro. The
 data of a read is used only when the head issues without folding.
+
+The write stage register holds no test-hook flip when it is forwarded at
+distance 3. That forward is chosen when the head matches the merge stage row
+at issue, which squashes the older operation's write in the same cycle, and
+the hook acts only on a write that is not squashed. Operations are issued
+only after the sweep, so the sweep word is never forwarded either.
 
 An operation that moves from the merge stage to the write stage writes its
 row only when no younger operation of the same row is in the correct or read
@@ -319,12 +322,12 @@ tests of the true difference (end below start, and end minus start minus
 subtraction sits in series with a compare.
 
 For each link, one start compare and one end compare serve both kinds of
-operation. An update compares its own interval with the starting value and
-keeps the smaller start and the larger end. A lookup compares its range in
-the same two comparators, and the range covers the interval when both
-compares hold. The overlap test has its own two compares. The operand
-select for link 1 is made from the correct stage register and stays out of
-the loop.
+operation. Both links compare the operation's start and end with their
+starting value. An update keeps the smaller start and the larger end in its
+own link's interval, and the other link's interval passes unchanged. A
+lookup compares its range in the same two comparators, and the range covers
+the interval when both compares hold. The overlap test has its own two
+compares.
 
 The write stage register is loaded in one cycle from the merge stage
 register, and the macro write data comes straight from it. The check bits of
@@ -343,8 +346,8 @@ pipeline waits.
 
 1. The head is not folded and the write stage writes to the same macro in
    this cycle. The write-back has priority over a new read.
-2. The head is a lookup, and two lookups are already in the read stage, the
-   correct stage or the result buffer together.
+2. The head is a lookup, and a lookup is already in the read stage, the
+   correct stage or the result register.
 
 With eight banks a pipeline has one macro. With four banks the low row bit
 selects one of two macros, and a read of one macro and a write-back of the
@@ -379,10 +382,13 @@ corrupted. With four banks, `inject_bank[1:0]` selects the bank and
 
 The merge stage applies the lookup rules of the interface specification
 (section 6.1) with `link_enable` as it stands in that cycle and the
-lookup's `force` bits. The outcome is written into a two-entry result buffer
-at t6, and its oldest entry drives the `result_` channel from registers, so
-the return path can take it at t7. The second case of section 4.4 keeps a
-place in the buffer for every lookup that issues.
+lookup's `force` bits. The outcome is written into the result register at
+t6, which drives the `result_` channel, so the return path can take it at
+t7. The second case of section 4.4 keeps the register free for every lookup
+that issues. Lookups of one pipeline therefore issue at least four cycles
+apart (a lookup issued at t4 leaves the result register at t7 at the
+earliest, and the next issues at t8), and further apart while the return
+path holds an outcome back.
 
 4.7 Sweep after reset
 ---------------------
@@ -397,10 +403,10 @@ two pipelines.
 4.8 Clock gating
 ----------------
 
-One clock gate covers the queue, the stages, the result buffer and the
+One clock gate covers the queue, the stages, the result register and the
 macro of a pipeline. Its enable is the OR of a registered look-ahead and
 `op_valid`. The register is set while reset is asserted, during the sweep,
-and whenever an entry, a stage or the result buffer will hold an operation
+and whenever an entry, a stage or the result register will hold an operation
 after the current edge. `op_valid` opens the gate for an operation offered
 to an idle pipeline in its own cycle. It must arrive early, so it comes
 straight from the crossbar output register.
@@ -473,7 +479,9 @@ and is high when the port register and the FIFO together will hold at most
 four records after the current edge, the port is open and reset is not
 asserted. The parity check
 and the last page (start + pages minus one) are computed between the port
-register and the FIFO. The FIFO and its count are behind the port's clock
+register and the FIFO. The transfer count is held with its next value in
+flip-flops, and a transfer loads the one into the other, so the port's
+`record_valid` passes only a select on its way to the count. The FIFO and its count are behind the port's clock
 gate, whose registered enable is set when the port register or the FIFO
 will hold a record after the current edge, and while reset is asserted.
 

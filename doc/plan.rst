@@ -320,9 +320,9 @@ Banks     Cells      Note
 
 `NUM_BANKS` is 4. Each half then has four pipelines, each with two macros, and
 a bank queue takes up to two records a cycle from its half at full record
-rate, against one at the planned count. The throughput run measures 3.4
-records a cycle with every record source always valid, above the two records
-a cycle required.
+rate, against one at the planned count. The throughput run measures 3.32
+records a cycle with every record source always valid in release 1.1 (3.39
+in release 1.0), above the two records a cycle required.
 
 A smaller summary pipeline followed, checked in lockstep against the first
 one, and brought the design to 117,082 cells. The count is still more than
@@ -335,6 +335,33 @@ the 150,000 cells that the size check allows. The timing fixes of runs 002 to
 004 added registers again, and the netlist of run 004 has 120,741 cells. The
 registers of run 005 replaced some logic, and its netlist has 119,846.
 
+Release 1.1 takes back about 16,000 cells in the summary pipelines (run 013).
+A bank queue entry holds one operation of one link instead of both links'
+intervals, the queue holds three entries instead of four, the result buffer
+one outcome, and the forward at distance 3 reads the write stage register,
+which made the forwarding copy redundant. The tracker is unchanged. The cells and
+flip-flops after synthesis are given below for each unit.
+
+========================== ========= ========= ========== ==========
+Unit                       Cells 1.0 Cells 1.1 Flops 1.0  Flops 1.1
+========================== ========= ========= ========== ==========
+summary pipelines (8)      60,794    44,615    6,992      4,464
+flush tracker              41,555    41,623    5,959      5,959
+record ingress (4)         5,564     5,624     996        1,012
+crossbars (2)              5,148     5,148     668        668
+return path                4,553     4,553     780        780
+registers and crossing     1,852     1,848     332        332
+top and resets             39        39        8          8
+whole block, with macros   119,505   103,450   15,735     13,223
+========================== ========= ========= ========== ==========
+
+The size check counts 94,060 logic cells in release 1.1 (buffers and ties
+aside), against 108,623 in release 1.0, and the project's sign-off settings
+hold it to the 100,000 cells that the sign-off limits plan. The standard-cell
+area after synthesis falls from 14,715 to 12,720 um2. A two-entry queue gave
+90,588 logic cells but lowered `record_ready` where release 1.0 did not
+(design review, finding R-1).
+
 7 Floorplan
 ===========
 
@@ -343,37 +370,39 @@ registers of run 005 replaced some logic, and its netlist has 119,846.
 
 The outline is derived from the synthesized cell area at 53% of the row area
 left free by the macros and their halos, near 1.6:1, with the long edges
-north and south. It was frozen with the RTL, on the netlist of run 007 (the
-clock-gating version), and is held by `CORE_WIDTH` and `CORE_HEIGHT` in the
-flow settings. The figures below are from the floorplan stage's log
-(FLW-0011, FLW-0015) of run 008, on that netlist.
+north and south. It is frozen with the RTL and held by `CORE_WIDTH` and
+`CORE_HEIGHT` in the flow settings. Release 1.0 froze it on the netlist of
+run 007 (die 257.392 x 162.000 um, 41,697.504 um2). Release 1.1 derived it
+again from its own netlist (run 013), with the same edges, pin order, macro
+rows and supply plan. The figures below are from the floorplan stage's log
+(FLW-0011, FLW-0015) in run 013.
 
 =================================== ===============
 Item                                Figure
 =================================== ===============
-cells after synthesis               119,505
-standard-cell area after synthesis  14,715 um2
+cells after synthesis               103,450
+standard-cell area after synthesis  12,720 um2
 macros with 1.08 um halos           12,987 um2
-estimated core area, 14,715 / 0.53  40,751 um2
+estimated core area, 12,720 / 0.53  36,988 um2
   + 12,987
-core from the estimate              253.504 x 159.840 um
-free row area of that core          27,479 um2 (53.6%)
-frozen core, one street step wider  255.232 x 159.840 um (1.60:1)
-free row area of the frozen core    27,755 um2
+core from the estimate              243.136 x 151.200 um
+free row area of that core          23,721 um2 (53.6%)
+frozen core, one street step wider  244.864 x 151.200 um (1.62:1)
+free row area of the frozen core    23,983 um2
 starting utilization                53.0%
-die, with 1.08 um margins           257.392 x 162.000 um
-die area                            41,697.504 um2
+die, with 1.08 um margins           247.024 x 153.360 um
+die area                            37,883.601 um2
 =================================== ===============
 
 The estimate counts the macros and halos as one block per row, while the
-floorplan measures the rows that are actually left, which are 285 um2
-fewer, so the estimated core gives 53.6%. The core width moves in whole
-street steps of 4 x 0.432 um (one 0.432 um step in each of the four
+floorplan measures the rows that are actually left. The core width moves in
+whole street steps of 4 x 0.432 um (one 0.432 um step in each of the four
 streets), and the height in 2.16 um row pairs. One street step wider gives
-27,755 um2 of free rows and 53.0%, the frozen outline. The floorplan stage
-stops if the frozen width and height do not fall on those grids, and the
-floorplan check holds the frozen core and a starting utilization within 0.5
-points of 53%.
+23,983 um2 of free rows and 53.0%, the frozen outline. It is 3,813.9 um2
+(9.1%) smaller than release 1.0's. The floorplan stage stops if
+the frozen width and height do not fall on those grids, and the floorplan
+check holds the frozen core and a starting utilization within 0.5 points of
+53%.
 
 7.2 Macros
 ----------

@@ -107,11 +107,12 @@ The following are not in the message model.
 ------------
 
 The model follows section 4 of the Masterton-PFE microarchitecture: the
-four-entry bank queue with folding into the youngest entry, the read,
-correct, merge and write stages, forwarding at issue distances 1, 2 and 3
-(the last two loaded into the correct stage in the stored format),
-the write squash, the write-back's priority over a read, the limit of two
-lookups in flight with the two-entry result buffer, and `op_ready`. In front
+three-entry bank queue with folding into the youngest entry of the same row
+and link, the read, correct, merge and write stages, forwarding at issue
+distances 1, 2 and 3 (the last two loaded into the correct stage in the
+stored format), the write squash, the write-back's priority over a read, the
+limit of one lookup in flight with the one-entry result register, and
+`op_ready`. In front
 of it are the port register and four-entry FIFO of each link, the FLUSH
 port register, the tracker's spine register with the direct path and its
 drained flag, the holding register with the snapshot compare, and the
@@ -153,10 +154,16 @@ progress                        a cycle with no input and a ready result
 -------------------
 
 The model has one clock rule with 648 input combinations and one invariant
-besides the assertions. It explored 7,069,646 states with 24,392,986 rules
-fired in 185 s on 15 threads of a loaded machine (153 s to 204 s over the
-runs), and no error was found. The margin to the 300 s limit is small, so a
-busier machine can fail the run.
+besides the assertions. For release 1.1 (three-entry queue, an entry that
+holds one link's pages, folding only into an entry of the same link, one
+result) it explored 6,808,149 states with 23,612,998 rules fired in 221 s on
+15 threads, beside two bench runs and a synthesis, and no error was found.
+With the link condition of the fold removed, the idle-row invariant failed
+after 507,771 states: a restore of link 1 waits in the youngest entry behind
+a lookup held by its outcome, and a record of link 0 to the same row folds
+into it and is merged into link 1. Release 1.0's model (four entries, two results) took 185 s
+for 7,069,646 states. The margin to the 300 s limit is small, so a busier
+machine can fail the run.
 
 3.4 Left out
 ------------
@@ -166,9 +173,8 @@ The following are not in the pipeline model.
 * The second macro of a pipeline with four banks. Rows of different macros
   never fold, and a read of one macro beside a write-back of the other does
   not wait, so the model keeps the case with the most stalls.
-* More than four operations. The bank queue therefore never holds more than
-  two entries, and folding into the youngest entry past a lookup is not
-  reached. A model change that folds into the oldest entry found no error.
+* More than four operations, which the queue and the crossbar register can
+  all hold at once.
 * The modulo-16 wrap of the transfer and dispatch counts, ECC, the test hook,
   the sweep, clock gating and `link_enable` in the merge stage.
 
@@ -253,7 +259,14 @@ snapshot compare in the        rule 1                   `record_before_flush`
 holding register
 parity flags into `force`      rule 1                   `record_before_flush`,
                                                         `parity_flag`
+link condition of the queue    idle row equals the      `fold_by_link_near`,
+fold (release 1.1)             interval rules           `fold_by_link_far`
 ============================== ======================== ======================
+
+The model's sequence for the fold needs an outcome held back by the return
+path, which a case cannot arrange, so its two cases reach the same fold
+with the head waiting for a write-back instead (distance 4). They are played
+from tests/cases/pipeline as a bench run of their own.
 
 The case format has no core reset within a case, so the `FLUSH_EN`
 counterexample is left to the testbench's reset tests. Removing the write

@@ -59,10 +59,10 @@ export SYNTH_ARGS     = -noabc
 # ------------------------------------------------------------------------------
 
 export CORE_UTILIZATION_TARGET  = 0.53
-# The outline frozen at RTL freeze (doc/plan.rst, section 7.1): die
-# 257.392 x 162.000 um with 1.08 um margins
-export CORE_WIDTH               = 255.232
-export CORE_HEIGHT              = 159.840
+# The outline frozen with release 1.1's RTL (plan, section 7.1): die
+# 247.024 x 153.360 um with 1.08 um margins
+export CORE_WIDTH               = 244.864
+export CORE_HEIGHT              = 151.200
 export CORE_ASPECT_RATIO_TARGET = 1.6
 export MACRO_HALO               = 1.08
 export EDGE_CHANNEL             = 2.16

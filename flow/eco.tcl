@@ -312,36 +312,48 @@ report_port_skew $port_registers "routed, after the clock round"
 # input). The cause, the long wire, belongs to the clock tree stage.
 
 # ------------------------------------------------------------------------------
+# Constraints on the routed tree
+# ------------------------------------------------------------------------------
+
+# at_mean_arrival picks one pin for all the corners loaded, and with both it
+# lies between the SS and FF means. Sign-off picks it at SS alone on the
+# final tree, so a slow-corner session resolves the SDC on the clock round's
+# database (flow/standalone_sdc.tcl), and its port delays replace these.
+proc read_routed_constraints {odb} {
+  set sdc [stage_path eco_func_slow.sdc]
+  file delete $sdc
+  exec env CORNERS=slow SDC_MODE=func SDC_SOURCE=$::env(SDC_FILE) SDC_DB=$odb \
+    SDC_SPEF=[file rootname $odb].spef SDC_TREE=1 SDC_OUT=$sdc \
+    $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::standalone_sdc_script >& [stage_path eco_func_slow_sdc.log]
+  if {![file exists $sdc]} {
+    utl::error FLW 115 "no slow-corner SDC was written for [file tail $odb]"
+  }
+  unset_input_delay [all_inputs]
+  unset_output_delay [all_outputs]
+  read_constraints $sdc
+  read_routed_parasitics [file rootname $odb].spef
+
+  set channel [open $sdc]
+  set found [regexp {\-clock clk -reference_pin \[get_pins \{([^\}]+)\}\]} [read $channel] -> pin]
+  close $channel
+  if {!$found} {
+    utl::error FLW 99 "no reference pin of clk in [file tail $sdc]"
+  }
+  return [get_pins $pin]
+}
+set standalone_sdc_script [file join [file dirname [info script]] standalone_sdc.tcl]
+set reference_pin [read_routed_constraints $last_odb]
+
+# ------------------------------------------------------------------------------
 # Data rounds
 # ------------------------------------------------------------------------------
 
 # Electrical first, then setup, then hold, whose buffers the setup repair
-# would otherwise resize again. The margins are small, since the parasitics
-# are extracted from the routed wires; they cover the nets that the round
-# changes, which are estimated until they are routed again. In run 008 one
-# round with 6 ps of setup and 5 ps of hold margin still ended at -1.8 ps of
-# setup once its nets were routed again, so the round repeats while a setup
-# or hold violation remains, and the setup margin is now 10 ps.
-#
-# The port delays count from one register's clock pin, which at_mean_arrival
-# picked nearest the mean arrival when this stage read the SDC, before the
-# clock round, over both corners loaded. Sign-off reads the SDC on the final
-# tree, one corner at a time, and picks the pin at SS alone. The flow's pin
-# can therefore lie a few ps off the final SS mean, and the port paths then
-# read that much better or worse here (run 008: -1.8 ps in the flow, -4.6
-# ps at sign-off, on input port paths). OpenSTA cannot replace an input
-# delay with a reference pin, so the SDC is not read again; instead that
-# offset is added to the setup margin, and the rounds repeat until setup
-# clears it by 3 ps more. On run 008's routed database the pin stood 0.5 ps
-# off the mean after the clock round, so most of run 008's 2.8 ps between
-# the flow (-1.8 ps) and sign-off (-4.6 ps) lies in sign-off's own
-# extraction; the 3 ps cover that, and the repair aims 10 ps above.
-proc reference_offset {clock corner} {
-  set chosen [array names ::clock_arrival::chosen $clock,*]
-  if {[llength $chosen] != 1} {
-    utl::error FLW 99 "[llength $chosen] reference pins of $clock in use, one expected"
-  }
-  set pin $::clock_arrival::chosen([lindex $chosen 0])
+# would otherwise resize again. The margins cover the nets that a round
+# changes, which are estimated until they are routed again (run 008: -1.8 ps
+# after one round at 6 ps), so the round repeats while a violation remains.
+proc reference_offset {clock pin corner} {
   sta::worst_slack_cmd max
   set arrival [pin_arrival $pin $clock $corner]
   if {$arrival eq ""} {
@@ -353,13 +365,18 @@ proc reference_offset {clock corner} {
     $clock [get_full_name $pin] $corner $arrival $mean $offset]
   return $offset
 }
-set reference_offset [reference_offset clk slow]
-set setup_margin [expr {10.0 + $reference_offset}]
-set setup_goal [expr {(3.0 + $reference_offset) * 1e-12}]
+
+# At FF sign-off counts from a pin of its own, so the slow pin's distance
+# from the FF mean is added to the hold margin and goal
+set slow_offset [reference_offset clk $reference_pin slow]
+set fast_offset [reference_offset clk $reference_pin fast]
+set setup_margin [expr {10.0 + $slow_offset}]
+set setup_goal [expr {$slow_offset * 1e-12}]
+set hold_margin [expr {5.0 + $fast_offset}]
+set hold_goal [expr {$fast_offset * 1e-12}]
 utl::info FLW 113 [format "data rounds: setup margin %.1f ps, repeated until setup reaches %.1f ps" \
   $setup_margin [expr {$setup_goal * 1e12}]]
 
-#
 # On run 008's routed database (with the leaf and clock rounds of this
 # script) the second data round ended at -17.4 ps, and the third stopped in
 # repair_design with RSZ-0074 (a net whose global route reached one of its
@@ -377,7 +394,7 @@ while 1 {
       repair_design -slew_margin 5 -cap_margin 5
     }
     repair_timing -setup -setup_margin $setup_margin -max_passes 10 -skip_vt_swap
-    repair_timing -hold -hold_margin 5 -skip_vt_swap
+    repair_timing -hold -hold_margin $hold_margin -skip_vt_swap
   } message]
   if {$failed} {
     utl::warn FLW 114 "data round $data_round stopped: $message; the database of the round before it is kept ([file tail $last_odb]), and the reports below show this session's state"
@@ -390,7 +407,7 @@ while 1 {
   set hold [sta::worst_slack_cmd min]
   utl::info FLW 96 [format "after data round %d: setup %.1f ps, hold %.1f ps" \
     $data_round [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
-  if {($setup >= $setup_goal && $hold >= 0) || $data_round >= $data_rounds} break
+  if {($setup >= $setup_goal && $hold >= $hold_goal) || $data_round >= $data_rounds} break
 }
 
 # ------------------------------------------------------------------------------
@@ -400,6 +417,8 @@ while 1 {
 file copy -force $last_odb [stage_path 10_eco.odb]
 
 report_state "routed, after the repair"
+reference_offset clk $reference_pin slow
+reference_offset clk $reference_pin fast
 report_port_skew $port_registers "routed, after the repair"
 
 set report [stage_path eco_timing.rpt]

@@ -13,7 +13,7 @@ FLOW_HOME  ?= /opt/orfs/flow
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* BUF*_ASAP7_75t_SL
 
 # Threads of each openroad run; make NUM_CORES=4 on a shared machine
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
@@ -115,8 +115,8 @@ check-floorplan: $(PLACED_ODB)
 	grep -q "^check_floorplan: FAIL" $(FLOW_BUILD)/orfs/logs/asap7/pfe/base/check_floorplan_damaged.log
 	! FLOORPLAN_ODB=$(STAGE_DIR)/2_floorplan.odb PLACED_ODB=$(PLACED_ODB) \
 	  $(ORFS) run RUN_SCRIPT=$(PFE_ROOT)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan_outline \
-	  CORE_WIDTH=253.504
-	grep -q "is not the frozen 253.504" $(FLOW_BUILD)/orfs/logs/asap7/pfe/base/check_floorplan_outline.log
+	  CORE_WIDTH=243.136
+	grep -q "is not the frozen 243.136" $(FLOW_BUILD)/orfs/logs/asap7/pfe/base/check_floorplan_outline.log
 
 # The stages' own checks must stop on a damaged placed database and SDC
 flow-damage: $(PLACED_ODB)

@@ -48,8 +48,7 @@ package pfe_pkg;
   localparam int CHECK_BITS      = 8;
   localparam int WORD_BITS       = DATA_BITS + CHECK_BITS;
   localparam int INTERVAL_BITS   = PAGE_BITS + LENGTH_BITS;
-  localparam int QUEUE_DEPTH     = 4;
-  localparam int RESULT_DEPTH    = 2;
+  localparam int QUEUE_DEPTH     = 3;
   localparam int FIFO_DEPTH      = 4;
 
   // SEC-DED data columns: every weight-three byte, data bit i in element i

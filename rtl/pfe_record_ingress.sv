@@ -81,11 +81,24 @@ module pfe_record_ingress
     if (reset) begin
       port_valid     <= 1'b0;
       record_ready   <= 1'b0;
-      transfer_count <= '0;
     end else begin
       port_valid     <= port_valid_next;
       record_ready   <= open && ready_next;
-      transfer_count <= transfer_count + 4'(transfer);
+    end
+  end
+
+  // The next count is kept in flops as well, so that record_valid passes
+  // only a select on its way to the count. It arrives late from the link
+  // controller across the die.
+  logic [3:0] transfer_step;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      transfer_count <= '0;
+      transfer_step  <= 4'd1;
+    end else if (transfer) begin
+      transfer_count <= transfer_step;
+      transfer_step  <= transfer_step + 4'd1;
     end
   end
 

@@ -57,16 +57,18 @@ module pfe_summary_pipe
     logic [END_BITS-1:0]  last;
   } interval_t;
 
-  // An update holds one interval for each link and marks a link that it
-  // leaves alone as clean. A lookup holds its range and whole flag in link
-  // 0's interval, and its context and forced links in link 1's start.
+  // An update (record or restore) holds the pages of one link. A lookup
+  // holds its range, and its context and forced links.
   typedef struct packed {
-    logic                lookup;
-    logic [ROW_BITS-1:0] row;
-    interval_t [1:0]     interval;
+    logic                    lookup;
+    logic [ROW_BITS-1:0]     row;
+    logic                    link;
+    logic                    all_dirty;
+    logic [PAGE_BITS-1:0]    start;
+    logic [END_BITS-1:0]     last;
+    logic [1:0]              forced;
+    logic [CONTEXT_BITS-1:0] context_number;
   } operation_t;
-
-  localparam int LOOKUP_FIELD_BITS = CONTEXT_BITS + 2;
 
   typedef struct packed {
     logic [CONTEXT_BITS-1:0] context_number;
@@ -183,10 +185,8 @@ module pfe_summary_pipe
   logic [ROW_BITS-1:0]          write_row;
   logic [WORD_BITS-1:0]         write_word;
   logic                         write_injected;
-  logic [DATA_BITS-1:0]         write_copy;
 
-  outcome_t [RESULT_DEPTH-1:0]  result_entry;
-  logic [1:0]                   result_count;
+  outcome_t                     result_entry;
 
   logic                         sweeping;
   logic                         sweep_done_next;
@@ -205,7 +205,7 @@ module pfe_summary_pipe
   logic       folded;
   logic [1:0] source;
   logic       write_busy;
-  logic [2:0] lookups_held;
+  logic       lookups_held;
   logic       issue;
   logic       read_now;
 
@@ -231,12 +231,12 @@ module pfe_summary_pipe
   assign write_busy = write_store
                    && (write_all_macros || (macro_of(write_row) == macro_of(head.row)));
 
-  assign lookups_held = 3'(read_valid && read_op.lookup)
-                      + 3'(correct_valid && correct_op.lookup)
-                      + 3'(result_count);
+  assign lookups_held = (read_valid && read_op.lookup)
+                     || (correct_valid && correct_op.lookup)
+                     || result_valid;
 
   assign issue    = head_valid
-                 && !(head.lookup && (lookups_held >= 3'(RESULT_DEPTH)))
+                 && !(head.lookup && lookups_held)
                  && (folded || !write_busy);
   assign read_now = issue && !folded;
 
@@ -244,10 +244,9 @@ module pfe_summary_pipe
   // Bank queue
   // ---------------------------------------------------------------------------
 
-  interval_t                    op_interval;
   operation_t                   incoming;
   operation_t                   tail;
-  interval_t [1:0]              union_interval;
+  operation_t                   union_op;
   logic                         accept;
   logic                         fold;
   logic [COUNT_BITS-1:0]        kept_count;
@@ -255,20 +254,14 @@ module pfe_summary_pipe
   operation_t [QUEUE_DEPTH-1:0] queue_entry_next;
 
   always_comb begin
-    op_interval.clean     = 1'b0;
-    op_interval.all_dirty = op_whole;
-    op_interval.start     = op_start;
-    op_interval.last      = op_last;
-
-    incoming.lookup = (op_kind == OP_LOOKUP);
-    incoming.row    = op_row;
-    for (int l = 0; l < 2; l++) begin
-      incoming.interval[l]       = op_interval;
-      incoming.interval[l].clean = (op_link != 1'(l));
-    end
-    if (incoming.lookup) begin
-      incoming.interval[1].start[LOOKUP_FIELD_BITS-1:0] = {op_force, op_context};
-    end
+    incoming.lookup         = (op_kind == OP_LOOKUP);
+    incoming.row            = op_row;
+    incoming.link           = op_link;
+    incoming.all_dirty      = op_whole;
+    incoming.start          = op_start;
+    incoming.last           = op_last;
+    incoming.forced         = op_force;
+    incoming.context_number = op_context;
   end
 
   assign accept = op_valid && op_ready;
@@ -279,23 +272,18 @@ module pfe_summary_pipe
              && head_valid
              && !tail.lookup
              && (tail.row == op_row)
+             && (tail.link == op_link)
              && !(issue && (queue_count == COUNT_BITS'(1)));
 
-  // Union of the update with each of the tail entry's intervals. Both links
-  // have their own union, so that op_link only picks the entry field to write.
+  // Union of the update with the tail entry's pages
   always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      union_interval[l]           = tail.interval[l];
-      union_interval[l].all_dirty = tail.interval[l].all_dirty || op_whole;
-      if (op_start < tail.interval[l].start) begin
-        union_interval[l].start = op_start;
-      end
-      if (op_last > tail.interval[l].last) begin
-        union_interval[l].last = op_last;
-      end
-      if (tail.interval[l].clean) begin
-        union_interval[l] = op_interval;
-      end
+    union_op           = tail;
+    union_op.all_dirty = tail.all_dirty || op_whole;
+    if (op_start < tail.start) begin
+      union_op.start = op_start;
+    end
+    if (op_last > tail.last) begin
+      union_op.last = op_last;
     end
   end
 
@@ -314,10 +302,8 @@ module pfe_summary_pipe
         queue_entry_next[i] = incoming;
       end
 
-      for (int l = 0; l < 2; l++) begin
-        if (fold && (COUNT_BITS'(i + 1) == kept_count) && (op_link == 1'(l))) begin
-          queue_entry_next[i].interval[l] = union_interval[l];
-        end
+      if (fold && (COUNT_BITS'(i + 1) == kept_count)) begin
+        queue_entry_next[i] = union_op;
       end
     end
   end
@@ -431,9 +417,10 @@ module pfe_summary_pipe
     end
   end
 
-  // Distance 2 takes the merge register and distance 3 the write stage copy,
-  // both in the stored format
-  assign forwarded = (read_source == SOURCE_MERGE) ? merge_stored : write_copy;
+  // Distance 2 takes the merge register and distance 3 the write stage word,
+  // both in the stored format. The write stage word holds no test-hook flip
+  // then, because an older write whose row is forwarded is squashed.
+  assign forwarded = (read_source == SOURCE_MERGE) ? merge_stored : write_word[DATA_BITS-1:0];
 
   // The corrected word is registered as stored, because the end of each
   // interval does not fit behind the macro access and the correction.
@@ -501,32 +488,27 @@ module pfe_summary_pipe
     end
   end
 
-  assign range_whole              = correct_op.interval[0].all_dirty;
-  assign range_start              = correct_op.interval[0].start;
-  assign range_last               = correct_op.interval[0].last;
-  assign {forced, context_number} = correct_op.interval[1].start[LOOKUP_FIELD_BITS-1:0];
+  assign range_whole    = correct_op.all_dirty;
+  assign range_start    = correct_op.start;
+  assign range_last     = correct_op.last;
+  assign forced         = correct_op.forced;
+  assign context_number = correct_op.context_number;
 
-  // A lookup compares the range where an update compares its interval, so
-  // that the start and end compares serve both.
+  // A lookup compares its range where an update compares its pages, so that
+  // the start and end compares serve both.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      interval_t operand;
-      logic      start_first;
-      logic      last_beyond;
-      logic      overlap;
-      logic      covered;
-      logic      wanted;
+      logic start_first;
+      logic last_beyond;
+      logic overlap;
+      logic covered;
+      logic wanted;
 
       // Forwarding select
       base[l] = correct_loop ? merge_copy[l] : correct_interval[l];
 
-      operand = correct_op.interval[l];
-      if (correct_op.lookup) begin
-        operand.start = range_start;
-        operand.last  = range_last;
-      end
-      start_first = (operand.start <= base[l].start);
-      last_beyond = (operand.last >= base[l].last);
+      start_first = (correct_op.start <= base[l].start);
+      last_beyond = (correct_op.last >= base[l].last);
 
       // FLUSH compare
       overlap = !base[l].clean
@@ -546,16 +528,19 @@ module pfe_summary_pipe
         if (covered && link_enable[l]) begin
           merged[l] = CLEAN_INTERVAL;
         end
-      end else if (!operand.clean) begin
+      end else if (correct_op.link == 1'(l)) begin
         if (base[l].clean) begin
-          merged[l] = operand;
+          merged[l].clean     = 1'b0;
+          merged[l].all_dirty = correct_op.all_dirty;
+          merged[l].start     = correct_op.start;
+          merged[l].last      = correct_op.last;
         end else begin
-          merged[l].all_dirty = base[l].all_dirty || operand.all_dirty;
+          merged[l].all_dirty = base[l].all_dirty || correct_op.all_dirty;
           if (start_first) begin
-            merged[l].start = operand.start;
+            merged[l].start = correct_op.start;
           end
           if (last_beyond) begin
-            merged[l].last = operand.last;
+            merged[l].last = correct_op.last;
           end
         end
       end
@@ -576,52 +561,47 @@ module pfe_summary_pipe
   end
 
   // ---------------------------------------------------------------------------
-  // Result buffer
+  // Result register
   // ---------------------------------------------------------------------------
 
-  outcome_t   outcome;
-  logic       push;
-  logic       pop;
-  logic [1:0] result_count_next;
+  outcome_t                     outcome;
+  logic                         push;
+  logic                         pop;
+  logic                         result_valid_next;
 
   always_comb begin
     outcome.context_number = context_number;
-    outcome.row     = correct_op.row;
-    outcome.read    = lookup_read;
-    outcome.error   = |lookup_error;
-    outcome.ecc     = correct_double;
+    outcome.row            = correct_op.row;
+    outcome.read           = lookup_read;
+    outcome.error          = |lookup_error;
+    outcome.ecc            = correct_double;
   end
 
   assign push              = correct_valid && correct_op.lookup;
   assign pop               = result_valid && result_ready;
-  assign result_count_next = result_count + 2'(push) - 2'(pop);
+  assign result_valid_next = push || (result_valid && !pop);
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      result_count <= '0;
+      result_valid <= 1'b0;
     end else begin
-      result_count <= result_count_next;
+      result_valid <= result_valid_next;
     end
   end
 
+  // A lookup issues only while no other lookup is in the read or correct
+  // stage or the buffer, so the buffer is empty whenever an outcome arrives.
   always_ff @(posedge gated_clk) begin
-    if (pop) begin
-      result_entry[0] <= result_entry[1];
-    end
-    if (push && (result_count - 2'(pop) == 2'd0)) begin
-      result_entry[0] <= outcome;
-    end
-    if (push && (result_count - 2'(pop) == 2'd1)) begin
-      result_entry[1] <= outcome;
+    if (push) begin
+      result_entry <= outcome;
     end
   end
 
-  assign result_valid   = (result_count != '0);
-  assign result_context = result_entry[0].context_number;
-  assign result_queue   = QUEUE_BITS'({result_entry[0].row, BANK_BITS'(BANK)});
-  assign result_read    = result_entry[0].read;
-  assign result_error   = result_entry[0].error;
-  assign result_ecc     = result_entry[0].ecc;
+  assign result_context = result_entry.context_number;
+  assign result_queue   = QUEUE_BITS'({result_entry.row, BANK_BITS'(BANK)});
+  assign result_read    = result_entry.read;
+  assign result_error   = result_entry.error;
+  assign result_ecc     = result_entry.ecc;
 
   // ---------------------------------------------------------------------------
   // Write stage
@@ -744,7 +724,6 @@ module pfe_summary_pipe
   always_ff @(posedge gated_clk) begin
     write_row  <= sweeping ? (ROW_BITS'(sweep_row) << SELECT_BITS) : merge_row;
     write_word <= store_word ^ flip;
-    write_copy <= merge_stored;
   end
 
   assign inject_done = write_injected;
@@ -792,6 +771,6 @@ module pfe_summary_pipe
                        || correct_valid
                        || merge_valid
                        || store_next
-                       || (result_count_next != '0);
+                       || result_valid_next;
 
 endmodule

@@ -107,6 +107,26 @@ stage  = "layout"
 reason = "scan flops replace the synthesized flops after synthesis, and the chains are stitched by location after placement"
 
 # ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# The release 1.1 bank queue's cases, played by the top-level testbench from
+# a folder of their own, since the bench's twelve runs are all taken
+[[extra_bench]]
+top      = "pfe_tb"
+files    = ["tb/pfe_tb.sv"]
+plusargs = ["+test=cases +case_dir=tests/cases/pipeline"]
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Release 1.1 size: synthesized cells, buffers and ties aside
+[[goal]]
+figure = "logic_cells"
+max    = 100000
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 

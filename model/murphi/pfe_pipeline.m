@@ -15,9 +15,9 @@ const
   NUM_ROWS    : 2;
   NUM_PAGES   : 2;
   MAX_PAGES   : 1;
-  QUEUE_DEPTH : 4;
+  QUEUE_DEPTH : 3;
   FIFO_DEPTH  : 4;
-  RESULTS     : 2;
+  RESULTS     : 1;
   OPERATIONS  : 4;
 
 -- -----------------------------------------------------------------------------
@@ -268,6 +268,19 @@ begin
   return st.op.row = r;
 end;
 
+-- An update names one link, the one whose interval is not clean. A queue
+-- entry holds the pages of that link only, so a fold merges the incoming
+-- pages into the entry's own link.
+function update_link(op : operation_t) : link_t;
+begin
+  return (op.update[0].kind = CLEAN) ? 1 : 0;
+end;
+
+function same_link(a : operation_t; b : operation_t) : boolean;
+begin
+  return update_link(a) = update_link(b);
+end;
+
 function is_lookup(st : stage_t) : boolean;
 begin
   if !st.op.valid then
@@ -289,6 +302,7 @@ var
   outcome    : boolean;
   younger    : boolean;
   lookups    : 0..3;
+  fold_link  : link_t;
   chosen     : enum {NONE, SPINE, LINK0, LINK1};
   taken      : boolean;
   spine_can  : boolean;
@@ -330,7 +344,7 @@ begin
     if source = 0 & s.write.op.valid & s.write.writes then
       issue := false;
     endif;
-    if head.kind = OP_LOOKUP & lookups >= 2 then
+    if head.kind = OP_LOOKUP & lookups >= RESULTS then
       issue := false;
     endif;
   endif;
@@ -476,7 +490,7 @@ begin
     endif;
   endfor;
 
-  -- Bank queue, folding into the youngest entry
+  -- Bank queue, folding into the youngest entry of the same row and link
   if issue then
     for k : 0..QUEUE_DEPTH-2 do
       n.queue.entry[k] := n.queue.entry[k + 1];
@@ -489,11 +503,11 @@ begin
     if incoming.kind = OP_UPDATE
        & n.queue.count > 0
        & n.queue.entry[n.queue.count - 1].kind = OP_UPDATE
-       & n.queue.entry[n.queue.count - 1].row = incoming.row then
-      for l : link_t do
-        n.queue.entry[n.queue.count - 1].update[l] :=
-          join(n.queue.entry[n.queue.count - 1].update[l], incoming.update[l]);
-      endfor;
+       & n.queue.entry[n.queue.count - 1].row = incoming.row
+       & same_link(n.queue.entry[n.queue.count - 1], incoming) then
+      fold_link := update_link(n.queue.entry[n.queue.count - 1]);
+      n.queue.entry[n.queue.count - 1].update[fold_link] :=
+        join(n.queue.entry[n.queue.count - 1].update[fold_link], incoming.update[update_link(incoming)]);
     else
       assert n.queue.count < QUEUE_DEPTH "bank queue overflow";
       n.queue.entry[n.queue.count] := incoming;
