@@ -18,6 +18,21 @@ pipeline in the street between its two macros, and the flush tracker with
 its context macro in the centre. `runs/005_placed_units.png` shows the
 placement coloured by unit.
 
+## Release 1.1 (being built)
+
+The RTL and outline of release 1.1 are in this commit: an area recovery of
+the summary pipelines to 94,060 logic cells after synthesis (103,450 cells
+with buffers and ties, against 108,623 and 119,505 in release 1.0), in an
+outline derived again at 53.0% of the free rows (die 247.024 x 153.360 um,
+37,883.6 um2, 9.1% smaller). The locked testbench passes on it (3.323
+records a cycle, lookup 7 cycles on every bank), with the mutant and
+coverage checks (`runs/013_area_recovery.rst`). Its release run, run 014,
+had reached sign-off when this was written. Its repair stage, which now
+resolves the port budgets' reference pin as sign-off does, ended at +1.1 ps
+of setup at SS and +7.1 ps of hold at FF. Until run 014's record is in
+`runs/`, release 1.0.1 below is the signed-off release, and the target
+table gives its figures.
+
 ## Release 1.0.1
 
 Release 1.0.1 is **signed off**. Run 012 took release 1.0's RTL, flow and
@@ -46,9 +61,10 @@ release 1.0. The release note is
 [doc/release_1.0.1.rst](doc/release_1.0.1.rst); the chip's side is in the
 [integration notes](doc/integration.rst).
 
-Release 1.0 is the build of run 011 from commit 58bf9ed
-([doc/release_1.0.rst](doc/release_1.0.rst)); a checkout of that commit
-builds it with the same `make signoff`.
+Release 1.0.1 is the build of commit 8df5d81 and release 1.0 that of
+commit 58bf9ed ([doc/release_1.0.rst](doc/release_1.0.rst)). A checkout of
+either commit builds it with the same `make signoff`, at that commit's
+fixed thread count of 8.
 
 ## Targets
 
