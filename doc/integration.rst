@@ -41,16 +41,14 @@ carry the same RC under their corner's name. The kit ships no layout for
 either SRAM, so the GDS holds their cell names without shapes, and the
 chip's GDS needs the memory layouts from elsewhere.
 
-Release 1.0.1 is the build of run 012, whose final database and netlist
-are bit for bit those of run 011, the build of release 1.0; release 1.0.1
-replaces the SDC files of the views with standalone ones (section 6.1).
-Sections 2, 3, 7 and 9 give the
-outline, pins, supply pins, scan chains and keep-outs as run 008 measured
-them; the floorplan, power grid, pin placement, scan and RTL of run 011 are
-unchanged from run 008, and run 011's LEF gives the same pins, supply pins
-and obstructions (its record, section 5). Figures that each run measures
-again (clock arrival, static drop, power, lookup latency, idle-to-load ratio
-and the sign-off state) are marked with the run that gave them.
+Release 1.1 is the build of run 014. It has new RTL and a new, smaller
+outline, frozen with that RTL. The edges, pin order, macro rows and supply
+plan are those of release 1.0, and the views carry standalone SDC files as
+those of release 1.0.1 did (section 6.1). Sections 2, 3, 7 and 9 give the
+outline, pins, supply pins, scan chains and keep-outs as run 014 measured
+them. Figures that each run measures again (clock arrival, static drop,
+power, lookup latency, idle-to-load ratio and the sign-off state) are
+marked with the run that gave them.
 
 2 Outline and pins
 ==================
@@ -58,8 +56,8 @@ and the sign-off state) are marked with the run that gave them.
 2.1 Outline
 -----------
 
-The die is 257.392 x 162.000 um (41,697.504 um2) with its origin at the
-lower left corner, as the LEF of run 008 gives it. This outline was frozen
+The die is 247.024 x 153.360 um (37,883.601 um2) with its origin at the
+lower left corner, as the LEF of run 014 gives it. This outline was frozen
 with the RTL. The core is inset by 1.08 um on the west, south and north
 sides, and on the east side it ends on the last whole site, 1.108 um from
 the edge. The block is placed in R0, so that each edge faces the neighbours
@@ -71,24 +69,24 @@ that the specification gives it and the links run 0 to 3 from west to east.
 Every signal pin is a 0.024 x 0.192 um rectangle on a routing track, abutting
 the die edge. The west edge has no pins. The groups are listed below in their
 order along each edge, west to east on the north and south edges and north
-to south on the east edge (run 008, from its LEF).
+to south on the east edge (run 014, from its LEF).
 
 ========== ===== ===== ==== ==================== ========== =========================================
 Group      Edge  Layer Pins Span (um)            Pitch (um) Order within the group
 ========== ===== ===== ==== ==================== ========== =========================================
-link 0     south M5    78   x 1.500 to 64.476    0.816      records, read requests, completions,
+link 0     south M5    78   x 1.452 to 61.884    0.768      records, read requests, completions,
                                                             each with valid, data and ready
-link 1     south M5    78   x 65.292 to 128.268  0.816      as link 0
-link 2     south M5    78   x 129.084 to 192.108 0.816      as link 0
-link 3     south M5    78   x 192.924 to 255.900 0.816      as link 0
-FLUSH req  north M5    50   x 99.612 to 127.836  0.576      `flush_req_*`
-clocks     north M5    2    x 128.412 to 128.988 0.576      `clk`, `rst_n`
-FLUSH ack  north M5    18   x 129.564 to 139.356 0.576      `flush_ack_*`
-APB        east  M4    81   y 114.252 to 61.836  0.624      `apb_sel`, `apb_enable`, `apb_write`,
+link 1     south M5    78   x 62.700 to 123.132  0.768      as link 0
+link 2     south M5    78   x 123.900 to 184.332 0.768      as link 0
+link 3     south M5    78   x 185.100 to 245.532 0.768      as link 0
+FLUSH req  north M5    50   x 94.428 to 122.652  0.576      `flush_req_*`
+clocks     north M5    2    x 123.228 to 123.804 0.576      `clk`, `rst_n`
+FLUSH ack  north M5    18   x 124.380 to 134.172 0.576      `flush_ack_*`
+APB        east  M4    81   y 105.612 to 60.060  0.528      `apb_sel`, `apb_enable`, `apb_write`,
                                                             `apb_addr`, `apb_wdata`, `apb_rdata`,
                                                             `apb_ready`, `apb_slverr`
-APB clocks east  M4    2    y 61.164 to 60.540   0.624      `pclk`, `presetn`
-scan       east  M4    18   y 59.868 to 48.732   0.624      `scan_en`, `test_mode`, `scan_in`,
+APB clocks east  M4    2    y 59.484 to 58.956   0.528      `pclk`, `presetn`
+scan       east  M4    18   y 58.380 to 48.684   0.528      `scan_en`, `test_mode`, `scan_in`,
                                                             `scan_out`
 ========== ===== ===== ==== ==================== ========== =========================================
 
@@ -101,7 +99,7 @@ placed in ascending order, west to east and north to south.
 
 The block has one supply pair, VDD and VSS, on the core supply. Each rail has
 12 straps on M9 that are its pins, 1.6 um wide and running the height of the
-core (y 1.071 to 160.929 um) at a pitch of 21.6 um (run 008, from its LEF).
+core (y 1.071 to 152.289 um) at a pitch of 21.6 um (run 014, from its LEF).
 The VSS straps start at x = 4.28 um and the VDD straps at x = 6.68 um, and
 the last of each starts at x = 241.88 and 244.28 um. The chip feeds the
 block by continuing these straps or landing its bumps on them, since the LEF
@@ -110,18 +108,17 @@ closes M9 elsewhere over the block.
 The block's own static drop, from its M9 pins to its cells, is limited by the
 specification to 2.5% of the supply on each rail. The drops of the levels
 add, so the chip's grid up to the block's pins must fit in the chip's budget
-less the block's 2.5%. The figures of run 011, the release run, are listed
-below, with every M9 pin taken as an ideal source at 0.70 V (run 008 gave
-the same drops).
+less the block's 2.5%. The figures of run 014, the release 1.1 run, are
+listed below, with every M9 pin taken as an ideal source at 0.70 V.
 
 ============================ =============================== =====
 Figure                       Value                           Run
 ============================ =============================== =====
-VDD drop                     1.37% (9.61 mV), at the context 011
+VDD drop                     1.22% (8.55 mV), at the context 014
                              macro's supply pins
-VSS drop                     1.30% (9.13 mV), at the context 011
+VSS drop                     1.22% (8.54 mV), at the context 014
                              macro's supply pins
-power, workload load window  85.65 mW at TT (56.04 mW in     011
+power, workload load window  80.65 mW at TT (56.03 mW in     014
                              the macros)
 ============================ =============================== =====
 
@@ -147,32 +144,32 @@ shift  `clk`, `pclk` 10 ns each  30 ps                8 ps
 register crossing, bounded inside the block.
 
 The insertion delay from the clock pin to the block's sinks is given below
-for run 011 with its SPEF, early and late with the 5% derates and with a
+for run 014 with its SPEF, early and late with the 5% derates and with a
 BUFx4 driving the pin. `make clock-insertion` measures it on the final
 database, one corner a session, into `clock_insertion_slow.tsv` and
 `clock_insertion_fast.tsv` in the stage folder. The mean is taken over the
 registers, each at the mean of its early and late arrival, as sign-off
 takes it. The last column is the rising minimum and maximum clock tree path
-of run 011's timing models, which `write_timing_model` measures without
+of run 014's timing models, which `write_timing_model` measures without
 derates from an ideal edge at the pin.
 
 ======= ======= ============ ============ ============ =================
 Clock   Corner  Registers,   Registers,   Registers,   Model clock
                 earliest     mean         latest       tree path
 ======= ======= ============ ============ ============ =================
-`clk`   SS      311.6 ps     375.8 ps     425.5 ps     214.3 to 371.7 ps
-`clk`   FF      184.8 ps     220.8 ps     256.9 ps     137.5 to 231.3 ps
-`pclk`  SS      56.9 ps      64.7 ps      74.1 ps      46.2 to 55.5 ps
-`pclk`  FF      33.6 ps      38.2 ps      44.4 ps      29.5 to 36.0 ps
+`clk`   SS      295.0 ps     347.7 ps     396.5 ps     181.5 to 339.5 ps
+`clk`   FF      175.9 ps     206.7 ps     243.8 ps     111.5 to 218.4 ps
+`pclk`  SS      58.1 ps      65.8 ps      74.0 ps      46.5 to 54.5 ps
+`pclk`  FF      34.0 ps      38.8 ps      43.8 ps      29.6 to 35.1 ps
 ======= ======= ============ ============ ============ =================
 
-The 18 SRAM clock pins arrive at 236.9 to 365.2 ps at SS and 142.8 to
-220.6 ps at FF, and the 45 clock gates at 192.0 to 349.5 ps at SS and 114.2
-to 205.5 ps at FF (run 011). The port budgets of section 6 count from the
+The 18 SRAM clock pins arrive at 211.7 to 349.9 ps at SS and 119.0 to
+212.4 ps at FF, and the 45 clock gates at 152.5 to 323.4 ps at SS and 92.7
+to 192.8 ps at FF (run 014). The port budgets of section 6 count from the
 mean register arrival, so the chip's registers on paths to and from the
 block should be clocked at the block's clock pin arrival plus that mean
-(376 ps at SS, 221 ps at FF, run 011). In run 011's sign-off the port
-registers lie within 17.9 ps of the mean at SS, 18.6 ps at TT and 18.7 ps
+(348 ps at SS, 207 ps at FF, run 014). In run 014's sign-off the port
+registers lie within 19.0 ps of the mean at SS, 14.4 ps at TT and 13.8 ps
 at FF, against the 47.05 ps that the specification allows, none over.
 
 5 Resets
@@ -268,16 +265,16 @@ Each port budget names the register clock pin that it counts from with
 `-reference_pin`. Sign-off resolves that pin at each corner, and at SS and
 FF it is a different register, so each file serves one corner and is read
 only with that corner's Liberty files and SPEF. The pins, the same in both
-modes, are listed below (run 012; each is the pin that sign-off's own
-constraints report names at that corner and mode).
+modes, are listed below (run 014; each is the pin that sign-off's own
+constraints report names).
 
 ======== ====== ================================================================
 Corner   Clock  Reference pin of every port budget
 ======== ====== ================================================================
-SS       `clk`  `u_tracker/g_group[7].u_group/status[83]$_SDFF_PP0_/CLK`
-SS       `pclk` `u_cdc/held_wdata[30]$_DFFE_PP_/CLK`
-FF       `clk`  `u_tracker/g_group[3].u_group/queue[151]$_DFFE_PP_/CLK`
-FF       `pclk` `u_cdc/held_wdata[30]$_DFFE_PP_/CLK`
+SS       `clk`  `u_tracker/g_group[4].u_group/status[87]$_SDFF_PP0_/CLK`
+SS       `pclk` `u_cdc/apb_rdata[28]$_SDFFE_PP0P_/CLK`
+FF       `clk`  `u_tracker/g_group[7].u_group/reported[9]$_SDFF_PP0_/CLK`
+FF       `pclk` `u_cdc/apb_rdata[10]$_SDFFE_PP0P_/CLK`
 ======== ====== ================================================================
 
 What the chip's timer reads:
@@ -321,18 +318,18 @@ both modes twice: in openroad with the project's SDC as sign-off reads it,
 and in a plain OpenSTA session (`sta`) with the standalone file. Setup and
 hold WNS and TNS and the worst slack of each port group's inputs and
 outputs (south, north, APB, scan, resets) must agree within 0.1 ps. In run
-012 all 96 figures agreed to the fourth decimal, and they equal sign-off's
-own setup and hold slack in both modes at SS and FF (its record, section
-3). `make check-sdc-bad` is seen to fail on the func SS file
-with the north inputs' delays moved by 20 ps (`tests/cases/sdc_damage.py`),
-naming the north inputs' setup and hold.
+014 all 96 figures agreed to the fourth decimal, and they equal sign-off's
+own setup and hold slack (func SS setup +1.089 ps, FF hold +7.122 ps). `make check-sdc-bad` is
+seen to fail on the func SS file with the north inputs' delays moved by
+20 ps (`tests/cases/sdc_damage.py`), naming the north inputs' setup and
+hold (run 014).
 
 
 7 Scan
 ======
 
 The block has full scan with eight chains, stitched by location after
-placement (run 008 lengths below). Shift mode needs `scan_en` = 1 and
+placement (run 014 lengths below). Shift mode needs `scan_en` = 1 and
 `test_mode` = 1, which take both resets straight from their pins and hold
 every clock gate open. Both clocks shift at 10 ns. In functional mode both
 pins are 0 and `scan_out` is not defined.
@@ -340,19 +337,19 @@ pins are 0 and `scan_out` is not defined.
 ====== ======= ============ ===================== ======================
 Chain  Clock   Flip-flops   Ports                 Output against input
 ====== ======= ============ ===================== ======================
-0      `clk`   2,235        `scan_in[0]`,         inverted
+0      `clk`   1,876        `scan_in[0]`,         not inverted
                             `scan_out[0]`
-1      `clk`   2,236        `scan_*[1]`           not inverted
-2      `clk`   2,235        `scan_*[2]`           inverted
-3      `clk`   2,235        `scan_*[3]`           inverted
-4      `clk`   2,235        `scan_*[4]`           inverted
-5      `clk`   2,236        `scan_*[5]`           not inverted
-6      `clk`   2,235        `scan_*[6]`           inverted
+1      `clk`   1,877        `scan_*[1]`           inverted
+2      `clk`   1,876        `scan_*[2]`           not inverted
+3      `clk`   1,877        `scan_*[3]`           inverted
+4      `clk`   1,876        `scan_*[4]`           not inverted
+5      `clk`   1,877        `scan_*[5]`           inverted
+6      `clk`   1,876        `scan_*[6]`           not inverted
 7      `pclk`  88           `scan_*[7]`           not inverted
 ====== ======= ============ ===================== ======================
 
 Each scan flip-flop (`SDFH`) has only an inverted output, so every stage
-inverts and a chain of odd length returns its input inverted. Run 008's
+inverts and a chain of odd length returns its input inverted. Run 014's
 scan shift simulation passed every chain with these lengths and this
 inversion. The tester holds `rst_n` and `presetn` inactive during shift.
 
@@ -396,7 +393,7 @@ The block's figures are taken from the clock edge ahead of the BUFx4 that
 the SDC puts on the clock port, while the chip adds its own driver's delay
 at the clock pin. The setup checks and the early clock-to-output are
 therefore moved by the clock's latest arrival at the loads of the clock
-port in the block (39.2 ps for `clk` and 10.8 ps for `pclk` at SS, run 011), which
+port in the block (54.2 ps for `clk` and 11.2 ps for `pclk` at SS, run 014), which
 is more than that driver's delay into the pin's capacitance. The hold checks
 and the late clock-to-output are not moved, and the driver makes them later
 at the chip. Either way the driver makes no figure optimistic. The arcs
@@ -407,30 +404,31 @@ to them (5% of the clock-to-output with the block's own SDC).
 and in the models under the same SDC at each corner. On the views of run
 008's database it passed with no miss, where the views written by
 `write_timing_model` alone had missed 77 of the 100 figures, and on the
-release views of run 011 it passed with no miss again. The model's lead
+release views of run 014 it passed with no miss again. The model's lead
 over the block on the release views is summarized below (ps, positive
-where the model asks more of the chip than the block needs).
+where the model asks more of the chip than the block needs, run 014).
 
 ============= ===== ============== ==============
 Figure        Clock SS             FF
 ============= ===== ============== ==============
-setup         clk   13.9 to 20.3   11.8 to 14.5
-setup         pclk  4.4 to 15.0    2.9 to 7.5
-hold          clk   22.9 to 28.2   10.4 to 12.9
-hold          pclk  -1.3 to 7.5    -0.4 to 3.6
-late output   clk   46.6 to 64.8   22.4 to 33.5
-late output   pclk  13.6 to 20.4   6.5 to 10.4
-early output  clk   36.6 to 48.4   25.2 to 31.6
-early output  pclk  10.3 to 16.5   6.6 to 10.3
+setup         clk   19.6 to 21.9   19.1 to 20.2
+setup         pclk  3.4 to 3.9     2.4 to 2.7
+hold          clk   36.5 to 38.4   16.3 to 17.2
+hold          pclk  8.4 to 8.9     4.0 to 4.2
+late output   clk   55.3 to 73.4   24.9 to 36.0
+late output   pclk  17.1 to 26.0   8.4 to 13.3
+early output  clk   40.0 to 49.7   30.9 to 38.6
+early output  pclk  10.0 to 12.3   6.3 to 7.5
 ============= ===== ============== ==============
 
-The hold check of `apb_sel` is the one figure on the block's optimistic
-side, by 1.3 ps at SS and 0.4 ps at FF (run 008's views: 2.0 and 0.7 ps),
-inside the 5 ps that the
-comparison allows for the load table's interpolation and the scalar
-check's fixed input slew. Its cause was not traced. The rest of the lead
-comes from the clock driver's delay at the pin and, on the outputs, from
-the 5% derate that the chip's SDC puts on the model's arcs as well.
+No figure is on the block's optimistic side. The smallest lead is the
+setup check of `apb_addr[0]`, 3.4 ps at SS and 2.4 ps at FF. The
+comparison allows up to 5 ps on the optimistic side for the load table's
+interpolation and the scalar check's fixed input slew. On release 1.0's
+views the hold check of `apb_sel` was optimistic by 1.3 ps at SS and
+0.4 ps at FF (run 011), and its cause was not traced. The lead comes from
+the clock driver's delay at the pin and, on the outputs, from the 5%
+derate that the chip's SDC puts on the model's arcs as well.
 
 The clock-to-output tables are scaled as a whole, so at a load other than
 6 fF the late model grows and the early model shrinks with the load by the
@@ -450,32 +448,35 @@ SPEF, for figures without the margins above.
 9 Keep-outs
 ===========
 
-The LEF obstructs M1 to M9 and the threshold-voltage layers over x 1.08 to
-257.392 um for the whole height (run 008), so the chip routes no signal and
-places no cell over the block. The 1.08 um margin along the west edge is
-left open and holds no metal of the block. Pins are reached from outside
-the outline on their own layer, M5 on the north and south edges and M4 on
-the east edge. On M9 the chip joins only the block's supply straps.
+The LEF obstructs M1 to M9 and the threshold-voltage layers over x 1.039
+to 247.024 um for the whole height (run 014), so the chip routes no signal
+and places no cell over the block. The 1.039 um margin along the west edge
+is left open and holds no metal of the block. The obstruction starts
+0.041 um west of the core edge, because one signal net of the block is
+routed on M2 and M3 just outside that edge (at x = 1.053 um). Pins are
+reached from outside the outline on their own layer, M5 on the north and
+south edges and M4 on the east edge. On M9 the chip joins only the block's
+supply straps.
 
 10 Measured figures
 ===================
 
 The lookup latency, from a FLUSH transfer to `link<N>_read_valid`, was
-measured in the lookup run of run 011's sign-off bench for each queue group
+measured in the lookup run of run 014's sign-off bench for each queue group
 (queue number modulo 8, which covers every bank at 4 banks) and is given
 below. The limit is 8 cycles.
 
 =========== =============== =====
 Queue group Lookup (cycles) Run
 =========== =============== =====
-0           7               011
-1           7               011
-2           7               011
-3           7               011
-4           7               011
-5           7               011
-6           7               011
-7           7               011
+0           7               014
+1           7               014
+2           7               014
+3           7               014
+4           7               014
+5           7               014
+6           7               014
+7           7               014
 =========== =============== =====
 
 The standard-cell power with the clock running and no traffic (the
@@ -486,23 +487,22 @@ workload run's idle window, 9,748 to 11,630 ns) was 3.531 mW, against
 11 Sign-off state
 =================
 
-Run 012, the run of release 1.0.1, ended its sign-off in SIGNOFF PASS for
-pfe, with every figure of run 011 (release 1.0) repeated, and the project's
-own scripts, the standalone SDC check among them, passed on its final files
-(`runs/012_release_1.0.1.rst`, section 4). No item is open against the specification's targets. What the
+Run 014, the run of release 1.1, ended its sign-off in SIGNOFF PASS for
+pfe, and the project's own scripts, the standalone SDC check among them,
+passed on its final files (run 014's record, section 5). No item is open against the specification's targets. What the
 sign-off leaves as estimates or did not run is listed below.
 
 =============== ============================================================
-Item            Finding (runs 011 and 012)
+Item            Finding (run 014)
 =============== ============================================================
 SRAM views      typical-only timing views: paths, power and drop that touch
                 the SRAMs are estimates
-DRC             the kit's deck ran on 89 of the die's 442 windows, which the
+DRC             the kit's deck ran on 80 of the die's 400 windows, which the
                 sign-off command draws
 LVS             metal and vias traced to the cells' pins (the kit has no
                 LVS deck); the SRAMs are black boxes
-equivalence     compared with `scan_en` = 0 only; 504 of the RTL
-                comparison's 48,678 points rest on 20,000 random cycles
+equivalence     compared with `scan_en` = 0 only; 510 of the RTL
+                comparison's 41,142 points rest on 20,000 random cycles
 power           activity from a simulation without cell delays, so glitch
                 power is left out
 timing models   compared with the flat block at the 6 fF load and in

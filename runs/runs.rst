@@ -19,7 +19,8 @@ gives the flow's own figures after the repair stage. Run 011, the run of
 release 1.0, repeats it from a clean clone of the next commit, with the
 same flow figures, through the whole sign-off. Run 012, the run of release
 1.0.1, repeats run 011's final database bit for bit and adds the standalone
-SDC views and their check.
+SDC views and their check. Run 013 is the release 1.1 RTL's synthesis and
+outline, and run 014 its release run.
 
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) Overflow   DRC        Cell area
@@ -62,11 +63,19 @@ Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) 
                                 clone, whole
                                 sign-off:
                                 SIGNOFF PASS
+013    release 1.1: one-link    synthesis     --           --         --        --         --         12,720 um2
+       queue entries, three     and floorplan
+       entries, one result
+014    as 013; outline derived  make signoff  +1.1         0          +7.1      0          0          12,720 um2
+       again, repair stage      from a clean
+       with sign-off's          clone, whole
+       reference pin            sign-off:
+                                SIGNOFF PASS
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 
 The cell area is the standard-cell area after synthesis, without the macros.
-`signoff.csv` holds the main figures of run 011 for the record check, which
-run 012 passed. It is
+`signoff.csv` holds the main figures of run 014 (release 1.1), which its
+`--record` wrote; run 012 passed the record check against run 011's. It is
 written by `signoff run signoff/pfe.toml --record`, which
 `make signoff SIGNOFF_FLAGS=--record` runs.
 Records of the runs that decided something are in this folder
@@ -74,6 +83,7 @@ Records of the runs that decided something are in this folder
 `004_registered_spine_paths.rst`, `005_first_full_pass.rst`,
 `006_global_route_margin.rst`, `007_clock_gating.rst`, `007_views.rst`,
 `008_closure.rst`, `008_views.rst`, `011_release.rst`, which also records
-run 010, `012_release_1.0.1.rst`).
+run 010, `012_release_1.0.1.rst`, `013_area_recovery.rst`,
+`014_release_1.1.rst`).
 `007_views.rst` records the hand-off views made from run 007's final
 database, with no flow stage run, so it has no row in the table.

@@ -13,17 +13,17 @@ pfe,bench_lookup_cycles_bank4,7
 pfe,bench_lookup_cycles_bank5,7
 pfe,bench_lookup_cycles_bank6,7
 pfe,bench_lookup_cycles_bank7,7
-pfe,bench_records_per_cycle,3.39
-pfe,cell_area_um2,17402.2
-pfe,core_area_um2,40791.8
-pfe,die_area_um2,41697.5
+pfe,bench_records_per_cycle,3.323
+pfe,cell_area_um2,15001.7
+pfe,core_area_um2,37019.2
+pfe,die_area_um2,37883.6
 pfe,excepted_endpoints,6112
 pfe,exceptions,20
-pfe,hold_slack_ns,0.004907
+pfe,hold_slack_ns,0.007122
 pfe,max_delays_ns,10.941
 pfe,period_ns,0.941
-pfe,power_mw,85.6468
-pfe,setup_slack_ns,0.00254
-pfe,synth_cells,119488
-pfe,timed_endpoints,65863
-pfe,wire_length_um,836156
+pfe,power_mw,80.6492
+pfe,setup_slack_ns,0.001089
+pfe,synth_cells,103433
+pfe,timed_endpoints,55815
+pfe,wire_length_um,737016
