@@ -480,9 +480,9 @@ Queue group Lookup (cycles) Run
 =========== =============== =====
 
 The standard-cell power with the clock running and no traffic (the
-workload run's idle window, 9,748 to 11,630 ns) was 3.531 mW, against
-29.610 mW in its load window (3,415 to 8,790 ns), an idle-to-load ratio of
-11.9% against the 15% cap (`check_idle_power`, run 011; run 008: 11.6%).
+workload run's idle window, 9,748 to 11,630 ns) was 3.357 mW, against
+24.616 mW in its load window (3,415 to 8,790 ns), an idle-to-load ratio of
+13.6% against the 15% cap (`check_idle_power`, run 014; run 011: 11.9%).
 
 11 Sign-off state
 =================

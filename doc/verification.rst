@@ -160,6 +160,13 @@ Run                              Coverage
                                  of every counter. Background traffic follows.
 ================================ ===============================================================
 
+Release 1.1 adds one run of the same bench, `+test=cases
++case_dir=tests/cases/pipeline`, which plays the cases of the release 1.1
+bank queue (section 5). The bench's twelve runs are all taken, so it is
+listed in the sign-off settings as an extra bench, which the mutant and
+coverage checks count and the bench check does not. `make bench` therefore
+does not run it.
+
 The runs print the following figures.
 
 ================================ ============== ================================================
@@ -243,6 +250,13 @@ played by the `cases` run. The run plays the cases named in
 `tests/cases/index`, one name a line (with or without `.case`), where `#`
 starts a comment. A missing index or case file fails the run. The plusarg
 `+case_dir=PATH` plays the cases of another folder instead.
+`tests/cases/pipeline/` holds the cases of the release 1.1 bank queue, with
+its own index: `fold_by_link_near` and `fold_by_link_far` send records of
+links 0, 1 and 0 to one row, the second 0 to 6 cycles after the first and
+the third 0 to 3 cycles after the second, then FLUSH each record's page and
+the whole queue. A queue entry holds one link's pages in release 1.1, so a
+record that folded into an entry of the other link would be merged into
+that link (design review, finding R-2).
 
 Before each case the bench resets the design, waits for the sweep and the
 drain, and writes `CTRL` as 0x1F. A `write 8` line before the first `flush`
@@ -355,7 +369,10 @@ present bench, `make mutants` drew the same mutants and again caught 27 of
 30 over all modules (one more proved equivalent) and 15 of 20 in control
 logic (one set aside and redrawn), with the same survivors. The new checks
 of the `errors` and `ordering` runs add no catch, because each survivor
-changes nothing at the ports.
+changes nothing at the ports. On the release 1.1 RTL, with the extra run of
+the pipeline cases, `signoff run --only mutants` drew the same mutants (at
+shifted line numbers, numbered one lower) and caught 27 of 30 and 15 of 20
+with the same survivors (run 013).
 
 Coverage (`make coverage`) of the twelve bench runs is 100% of lines (1,214
 of 1,214) and 99.5% of branches (406 of 408). It was 99.8% of lines (1,212
@@ -365,7 +382,9 @@ added are the tracker's count of a read reported after its FLUSH has timed
 out, which the `errors` run reaches at `TIMEOUT` 8 (section 6). The two
 branches left are the saturation of a 16-bit counter total, which needs
 65,535 events between two clears, and the test-mode select of the reset
-synchronizer, which functional mode never takes.
+synchronizer, which functional mode never takes. On the release 1.1 RTL,
+with the extra run, coverage is 100% of lines (1,205 of 1,205) and 99.5% of
+branches (399 of 401), with the same two branches left (run 013).
 
 The survivors are listed below with the reason that none of them shows at
 the ports.

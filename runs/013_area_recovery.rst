@@ -252,16 +252,20 @@ two-entry netlist the same steps had given a core of 239.680 x 151.200 um at
 and its bad inputs, the flow's damage tests, `signoff run --early` and the
 placed-database SDC check) passed on that outline and netlist.
 
-7 Mutants
-=========
+7 Mutants and coverage
+======================
 
-`signoff run --only mutants` on the changed RTL passed: 27 of 30 mutants
-caught in the whole design (90%, at least 85%) and 15 of 20 in the control
-logic (75%, at least 70%), as in run 012. The survivors are the same
+`signoff run --only mutants` on the two-entry RTL, and again on the
+three-entry RTL with the extra run of the pipeline cases, passed: 27 of 30
+mutants caught in the whole design (90%, at least 85%) and 15 of 20 in the
+control logic (75%, at least 70%), as in run 012. The survivors are the same
 mutants as in run 012's sign-off, at shifted line numbers: three in the
 whole design (a counter gate's enable, one pipeline's `sweep_done` in the
 register block's AND, the acknowledgment engine's gate enable) and five in
 the control logic (the write squash term of `store_next`, the reset value of
 `write_store`, a held lookup's kind in the crossbar, the crossing's reset of
 the acknowledge toggle, a context group's event decode for its clock gate).
-None is new, so no test was added for release 1.1.
+None is new, so no test was added for a survivor. `signoff run --only
+coverage` on the three-entry RTL with the extra run passed with 100% of
+lines (1,205 of 1,205) and 99.5% of branches (399 of 401), the two left
+being those of release 1.0 (verification plan, section 7).

@@ -8,124 +8,134 @@ once every read has completed. It is one flat ASAP7 block with 16 summary
 macros (`fakeram_256x64`) and one context macro (`fakeregfile_128x64`), built
 for 1.0625 GHz (0.941 ns) at SS 0.63 V 100 C.
 
-![Routed layout of run 011](runs/011_routed_layout.png)
+![Routed layout of run 014](runs/014_routed_layout.png)
 
-The picture is the routed layout of run 011, the run of release 1.0, whose
-routed database run 012 (release 1.0.1) repeats bit for bit (M2
+The picture is the routed layout of run 014, the run of release 1.1 (M2
 blue, M3 cyan, M4 green, M5 yellow, M6 orange, M7 red, supply straps on M8
 and M9 grey). The 16 summary macros stand in a north and a south row, each
 pipeline in the street between its two macros, and the flush tracker with
 its context macro in the centre. `runs/005_placed_units.png` shows the
 placement coloured by unit.
 
-## Release 1.1 (being built)
+## Release 1.1
 
-The RTL and outline of release 1.1 are in this commit: an area recovery of
-the summary pipelines to 94,060 logic cells after synthesis (103,450 cells
-with buffers and ties, against 108,623 and 119,505 in release 1.0), in an
-outline derived again at 53.0% of the free rows (die 247.024 x 153.360 um,
-37,883.6 um2, 9.1% smaller). The locked testbench passes on it (3.323
-records a cycle, lookup 7 cycles on every bank), with the mutant and
-coverage checks (`runs/013_area_recovery.rst`). Its release run, run 014,
-had reached sign-off when this was written. Its repair stage, which now
-resolves the port budgets' reference pin as sign-off does, ended at +1.1 ps
-of setup at SS and +7.1 ps of hold at FF. Until run 014's record is in
-`runs/`, release 1.0.1 below is the signed-off release, and the target
-table gives its figures.
+Release 1.1 is **signed off**. Run 014 took the release 1.1 RTL and its
+re-derived frozen outline (die 247.024 x 153.360 um) through `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit 515fcdd with an empty
+build folder. Its sign-off run ended in **SIGNOFF PASS** for pfe, with 28
+checks passed and six not applicable (frozen, antenna, rebuilt, levels,
+faults and record, each with the command's own reason), and it wrote
+`runs/signoff.csv`. Every one of the project's own scripts that `make
+signoff` runs passed: the standalone SDC check and its bad input, the scan
+shift simulation of all eight chains, `check_xstate`, `check_idle_power`,
+`check_slvt`, `check_lookup` and `check_idle_gates`. `signoff/pending` is
+empty.
 
-## Release 1.0.1
+Release 1.1 is an area recovery. A bank queue entry of a summary pipeline
+holds one operation of one link (58 bits instead of 88), the queue holds
+three entries instead of four, the result buffer one outcome, and the
+forward at distance 3 reads the write stage register. The block synthesizes
+to 94,060 logic cells (buffers and ties aside; 103,433 in all), against
+108,623 (119,488) in release 1.0, within the 100,000 that the sign-off
+limits plan and that the project's sign-off settings now hold as a goal.
+The outline was derived again at 53.0% of the free rows and is 9.1%
+smaller. The record ingress keeps its next transfer count in flip-flops,
+which took release 1.0's thinnest path (+2.5 ps) to +55.5 ps, and the
+repair stage after routing resolves the port budgets' reference pin as
+sign-off does, so its timing now predicts sign-off's to 0.1 ps
+(`runs/013_area_recovery.rst`, `runs/014_release_1.1.rst`). The testbench
+is release 1.0's, unchanged, and two new cases of the bank queue play as an extra bench
+run. The release note is
+[doc/release_1.1.rst](doc/release_1.1.rst).
 
-Release 1.0.1 is **signed off**. Run 012 took release 1.0's RTL, flow and
-frozen outline (die 257.392 x 162.000 um) through `make signoff` from a
-clean clone of commit 8df5d81 with an empty build folder. Its sign-off run
-ended in **SIGNOFF PASS** for pfe, with 28 checks passed and six not
-applicable (frozen, antenna, rebuilt, levels, faults and record, each with
-the command's own reason); its record check matched `runs/signoff.csv`, the
-figures of run 011. Every one of the project's own scripts that `make
-signoff` runs passed: the standalone SDC check (`check_sdc`, new in this
-release) and its bad input, the scan shift simulation of all eight chains,
-`check_xstate`, `check_idle_power`, `check_slvt`, `check_lookup` and
-`check_idle_gates`. `signoff/pending` is empty. The routed database of run
-012 is bit for bit that of run 011, since the flow repeats exactly at its
-fixed thread count.
-
-Release 1.0.1 changes the hand-off constraints only. The views hold a
-standalone SDC for each mode and corner (`pfe_func_slow.sdc`,
-`pfe_func_fast.sdc`, `pfe_shift_slow.sdc`, `pfe_shift_fast.sdc`), with the
-register clock pin that each port budget counts from named and without any
-procedure or path of this machine, in place of release 1.0's copies of
-`constraints/`, which load only with the sign-off command's procedures
-(integration notes, section 6.1). The other views (GDS, netlist, abstract
-LEF, late and early timing models and SPEF at SS and FF) are those of
-release 1.0. The release note is
-[doc/release_1.0.1.rst](doc/release_1.0.1.rst); the chip's side is in the
-[integration notes](doc/integration.rst).
-
-Release 1.0.1 is the build of commit 8df5d81 and release 1.0 that of
-commit 58bf9ed ([doc/release_1.0.rst](doc/release_1.0.rst)). A checkout of
-either commit builds it with the same `make signoff`, at that commit's
-fixed thread count of 8.
+Release 1.0.1 is the build of commit 8df5d81 (run 012,
+[doc/release_1.0.1.rst](doc/release_1.0.1.rst)) and release 1.0 that of
+commit 58bf9ed (run 011, [doc/release_1.0.rst](doc/release_1.0.rst)). A
+checkout of either commit builds it with the same `make signoff`, at that
+commit's fixed thread count of 8.
 
 ## Targets
 
 The table gives every target of the specification with its measured figure
-from run 012: `make signoff` from a clean clone of commit 8df5d81 with an
-empty build folder, on 26 December 2026, at the flow's fixed thread count
-(`runs/012_release_1.0.1.rst`). Each figure equals run 011's, the run of
-release 1.0. The commits after 8df5d81 change only the README, the
-documents and the run records, which no stage of `make signoff` reads.
+from run 014: `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
+commit 515fcdd with an empty build folder, on 26 and 27 December 2026, at
+the flow's fixed thread count of 12 (`runs/014_release_1.1.rst`). The
+commits after 515fcdd change only the README, the documents and the run
+records, which no stage of `make signoff` reads.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Records per cycle, sustained | at least 2.0 | 3.39 | `+test=throughput`, run 012 | met |
-| Cycles per FLUSH | at most 8.0 | 8.0 | `+test=throughput`, run 012 | met |
-| FLUSH lookup, every bank | at most 8 cycles | 7 on every bank (`check_lookup`) | `+test=lookup`, run 012 | met |
-| Setup at SS, 5% OCV, 30 ps uncertainty | WNS 0 | +2.5 ps at SS (`link3_record_valid` into `g_ingress[3]` `transfer_count[3]`); +139.8 ps at TT, +214.9 ps at FF | run 012 | met |
-| Hold at SS, TT and FF, 8 ps uncertainty | 0 | +11.0 ps at SS, +7.7 ps at TT, +4.9 ps at FF | run 012 | met |
-| South link ports | 470 ps in and out | met: every input and output check passes at SS, TT and FF | run 012 | met |
-| North transport ports | 380 ps | met | run 012 | met |
-| APB ports | 4.0 ns of 10 ns | met | run 012 | met |
-| Port register skew | 5% of the period (47.05 ps) | 17.9 ps at SS, 18.6 ps at TT, 18.7 ps at FF; 0 of 463 port registers over | run 012 | met |
-| SLVT share of cells | at most 28% | 23.0% of 131,669 logic cells (`check_slvt`) | run 012 | met |
-| Starting utilization | 53% of free area | 53.0% of 27,755 um2 | run 012 floorplan | met |
-| Die area (frozen outline) | at most 41,697.6 um2 | 41,697.504 um2 (257.392 x 162.000 um) | run 012 | met |
-| Static IR drop per rail | at most 2.5% | 1.37% (9.61 mV) on VDD, 1.30% (9.13 mV) on VSS | run 012 | met |
-| Idle-to-load standard-cell power | at most 15% | 11.9% (3.531 mW idle over 29.610 mW load) (`check_idle_power`) | run 012 | met |
-| Cell count | planned about 50,000; size check at most 150,000 | 119,488 after synthesis, 131,669 routed | run 012 | over the plan, within the check |
+| Records per cycle, sustained | at least 2.0 | 3.323 | `+test=throughput`, run 014 | met |
+| Cycles per FLUSH | at most 8.0 | 8.0 | `+test=throughput`, run 014 | met |
+| FLUSH lookup, every bank | at most 8 cycles | 7 on every bank (`check_lookup`) | `+test=lookup`, run 014 | met |
+| Setup at SS, 5% OCV, 30 ps uncertainty | WNS 0 | +1.1 ps at SS (`u_tracker` `report_context_q[12]` into `timeout_event[6]`); +140.6 ps at TT, +209.4 ps at FF | run 014 | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 | +11.9 ps at SS, +9.2 ps at TT, +7.1 ps at FF | run 014 | met |
+| South link ports | 470 ps in and out | met: every input and output check passes at SS, TT and FF | run 014 | met |
+| North transport ports | 380 ps | met | run 014 | met |
+| APB ports | 4.0 ns of 10 ns | met | run 014 | met |
+| Port register skew | 5% of the period (47.05 ps) | 19.0 ps at SS, 14.4 ps at TT, 13.8 ps at FF; 0 of 479 port registers over | run 014 | met |
+| SLVT share of cells | at most 28% | 21.0% of 113,589 logic cells (`check_slvt`) | run 014 | met |
+| Starting utilization | 53% of free area | 53.0% of 23,983 um2 | run 014 floorplan | met |
+| Die area (frozen outline) | at most 41,697.6 um2 | 37,883.6 um2 (247.024 x 153.360 um) | run 014 | met |
+| Static IR drop per rail | at most 2.5% | 1.22% (8.55 mV) on VDD, 1.22% (8.54 mV) on VSS | run 014 | met |
+| Idle-to-load standard-cell power | at most 15% | 13.6% (3.357 mW idle over 24.616 mW load) (`check_idle_power`) | run 014 | met |
+| Cell count | planned about 50,000; sign-off limits 100,000, size check at most 150,000 | 94,060 logic cells after synthesis (103,433 with buffers and ties), 113,589 routed | run 014 | over the first plan, within the limits |
 
-The figures come from the whole sign-off run of run 012
-(`runs/012_release_1.0.1.rst`), whose record check matched every figure of
-`runs/signoff.csv` (run 011), and the project's own scripts on its final files.
-The clock tree's mean latency at SS was 375.8 ps and its skew 58.1 ps (run
-008: 375.6 and 71.9 ps), and the clock-pin slew at TT 46.8 ps against 60
-ps. The load window's power was 85.65 mW at TT (56.04 mW of it in the
-macros). No pin was over a slew or capacitance limit, the router left no
-violation on 836 mm of wire, and DRC judged no violation (47,294 stock
-markers in 19 rules that stock blocks break too, on 89 of the die's 442
-windows, as the command draws them). The mutant check caught 27 of 30
-mutants over all modules and 15 of 20 in control logic, and coverage was
-100% of lines and 99.5% of branches. Equivalence and the RTL comparison
-compare with `scan_en` = 0 only, and 504 of the RTL comparison's 48,678
-points rest on 20,000 random cycles rather than a proof. Figures that touch
-the SRAMs rest on their typical-only timing views and are estimates, and
-the IR drop is that of the block alone, fed over its 12 supply pins on M9
-(drop map of run 011, which run 012 repeats: `runs/011_ir_map.png`).
+The figures come from the whole sign-off run of run 014 and the project's
+own scripts on its final files. The clock tree's mean latency at SS was
+347.7 ps and its skew 52.0 ps, and the clock-pin slew at TT 35.8 ps against
+60 ps. The load window's power was 80.65 mW at TT (56.03 mW of it in the
+macros), with 2.52 mW of leakage. No pin was over a slew or capacitance
+limit, the router left no violation on 737 mm of wire, and DRC judged no
+violation (42,895 stock markers in 18 rules that stock blocks break too, on
+80 of the die's 400 windows, as the command draws them). The mutant check
+caught 27 of 30 mutants over all modules and 15 of 20 in control logic, and
+coverage was 100% of lines and 99.5% of branches. Equivalence and the RTL
+comparison compare with `scan_en` = 0 only, and 510 of the RTL comparison's
+41,142 points rest on 20,000 random cycles rather than a proof. Figures
+that touch the SRAMs rest on their typical-only timing views and are
+estimates, and the IR drop is that of the block alone, fed over its 12
+supply pins on M9 (drop map: `runs/014_ir_map.png`).
+
+## Release 1.0 against release 1.1
+
+The table compares run 011 (release 1.0; run 012 repeats it) with run 014.
+Cells and flip-flops by unit are after synthesis.
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Cells after synthesis (logic cells) | 119,488 (108,623) | 103,433 (94,060) |
+| Summary pipelines (8), cells and flip-flops | 60,794 and 6,992 | 44,615 and 4,464 |
+| Flush tracker, cells and flip-flops | 41,555 and 5,959 | 41,623 and 5,959 |
+| Record ingress (4), cells and flip-flops | 5,564 and 996 | 5,624 and 1,012 |
+| Crossbars, return path, registers, cells and flip-flops | 11,553 and 1,780 | 11,549 and 1,780 |
+| Routed cells | 131,669 | 113,589 |
+| Standard-cell area, routed | 17,402 um2 | 15,002 um2 |
+| Die area | 41,697.5 um2 | 37,883.6 um2 |
+| Standard-cell power, load and idle | 29.610 and 3.531 mW | 24.616 and 3.357 mW |
+| Leakage | 2.61 mW | 2.52 mW |
+| Setup WNS at SS | +2.5 ps | +1.1 ps |
+| Hold WNS at SS and FF | +11.0 and +4.9 ps | +11.9 and +7.1 ps |
+| Lookup, every bank | 7 cycles | 7 cycles |
 
 ## Measured results for integration
 
 The FLUSH lookup latency, from a FLUSH transfer to `link<N>_read_valid`, in
-the lookup run of run 012's sign-off bench (`+test=lookup`), for each queue
+the lookup run of run 014's sign-off bench (`+test=lookup`), for each queue
 group (queue number modulo 8, which covers every bank at four banks), is
 given below. The limit is 8 cycles.
 
 | Queue group | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 |
 |---|---|---|---|---|---|---|---|---|
-| Lookup (cycles), run 012 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 |
+| Lookup (cycles), run 014 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 |
 
 The standard-cell power with the clock running and no traffic (the
-workload run's idle window, 9,748 to 11,630 ns) was 3.531 mW, against
-29.610 mW in its load window (3,415 to 8,790 ns), an idle-to-load ratio of
-11.9% against the 15% cap (`check_idle_power`, run 012; run 008: 11.6%).
+workload run's idle window, 9,748 to 11,630 ns) was 3.357 mW, against
+24.616 mW in its load window (3,415 to 8,790 ns), an idle-to-load ratio of
+13.6% against the 15% cap (`check_idle_power`, run 014; release 1.0: 11.9%,
+3.531 over 29.610 mW). The smaller pipelines cut the load figure by 17% and
+the idle figure by 5%, so the ratio rose.
+
 
 ## What is open
 
@@ -140,8 +150,8 @@ and weaknesses stand:
   engine claims the spine. Section 8 of the interface specification names
   only a full context table and a held `read_ready`, and no run checks a
   timeout window under that contention (verification plan, section 6).
-* No bench run catches a clock gate held open, so mutants 10, 16 and 110
-  survive the mutant check. The project's own `check_idle_gates`, run by
+* No bench run catches a clock gate held open, so mutants 10, 16 and 109
+  (110 in release 1.0's numbering) survive the mutant check. The project's own `check_idle_gates`, run by
   `make signoff` and CI, sees each of them.
 * The SRAMs have typical-only timing views. Every path that touches a
   macro pin (the macros' setup, hold and clock-to-output) is an estimate at
@@ -152,12 +162,26 @@ and weaknesses stand:
 * The static IR drop is that of the block alone, fed over its 12 supply
   pins on M9; the chip's own drop comes on top (integration notes,
   section 3).
-* The cell count (119,488 after synthesis, about 132,000 routed) is over
-  the first plan's 50,000 and within the size check's 150,000 (plan,
-  section 6).
+* The cell count (94,060 logic cells after synthesis, 113,589 routed) is
+  within the 100,000 of the sign-off limits and over the first plan's
+  50,000 (plan, section 6). The tracker was left as released (41,623
+  cells); moving its status bits into the context macro was not tried
+  (design review, section 5).
+* The setup margin at SS is 1.1 ps (release 1.0: 2.5 ps), on a path inside
+  the tracker.
+* The clock tree stage left 56 port registers over the 47.05 ps window at
+  SS with placement parasitics in run 014; the repair stage's clock round
+  brought them inside (run 014's record, section 2).
+* The review case of finding R-1 (a head that waits while another row's
+  record arrives during a stream) was run in the reviewer's own port
+  schedules, which are not kept in the repository; the bench's `ordering`
+  bursts cover the uninterrupted stream (design review, section 5).
+* The release 1.1 fold cases (`tests/cases/pipeline/`) run as an extra
+  bench, which the mutant and coverage checks count and `make bench` does
+  not (verification plan, section 2).
 * The SDCs do not limit clock-path slew; sign-off's own limit (60 ps at TT)
   is the one that holds it.
-* DRC ran the kit's deck on 89 of the die's 442 windows, which the
+* DRC ran the kit's deck on 80 of the die's 400 windows, which the
   sign-off command draws; the rest of the die was not run through the deck.
   LVS traced the GDS's metal and vias to the cells' pins, since the kit has
   no LVS deck, and the SRAMs are black boxes taken as their LEF pins.
@@ -174,8 +198,9 @@ and weaknesses stand:
 * CI (`make ci`: the bench, mutants, coverage and the flow to global
   placement with the standalone SDC check on the placed database, side by
   side) passed a dry run from a clean clone of commit 8df5d81 with an empty
-  HOME in 25 min 50 s, run at low priority beside run 012's flow on the same
-  machine, against an aim of 20.
+  HOME in 25 min 50 s, against an aim of 20. It was not run again for
+  release 1.1; the extra bench run adds to the mutant check's time (its
+  `make mutants` took 46 min at 3 jobs beside run 014's flow).
 
 ## Layout of the repository
 
@@ -205,6 +230,7 @@ platform, OpenSTA (`sta`, for the standalone SDC check), KLayout, Icarus Verilog
 | `make bench` | `signoff run signoff/pfe.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | the mutant and coverage checks |
 | `make model` | both Murphi models and the reference model's self-test |
+| `python3 flow/area_groups.py NETLIST MODULE flow/groups/NAME.groups --fold` | the cells and flip-flops of one synthesized module by register group (run 013) |
 | `make synth floorplan pdn scan place stitch detail cts groute droute eco final gds` | the flow stages, each saving its database under `build/flow/stages/`; `eco` is the repair stage on the routed database |
 | `make ir-map` | the static drop map of both rails from the whole sign-off run's IR check (`make signoff` draws it) |
 | `make views` | hand-off views in `build/flow/stages/views/`: GDS, netlist, abstract LEF, a timing model and SPEF at SS and FF, and a standalone SDC for each mode and corner (`pfe_func_slow.sdc`, `pfe_func_fast.sdc`, `pfe_shift_slow.sdc`, `pfe_shift_fast.sdc`; integration notes, section 6.1) |
