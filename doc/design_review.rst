@@ -305,8 +305,10 @@ without the new fold condition (R-1 to R-5).
      - The queue holds three entries (94,060 logic cells against 90,588 with
        two). The reviewer's schedules then keep `op_ready` and
        `record_ready` high.
-     - the reviewer's port schedules, run outside the repository; the
-       `ordering` bursts; `throughput`
+     - `pfe_record_ready_tb` (the schedule with the link-1 pair at 41
+       offsets into the stream), which fails at every offset on a copy
+       with two entries (`make bench-record-ready-bad`); the `ordering`
+       bursts; `throughput`
    * - R-2
      - The new link term of the queue fold carries safety, yet neither the
        bench nor the pipeline model failed without it. Link 0, link 1 four
@@ -352,3 +354,96 @@ injections in its random runs), a lookup behind a held outcome, the sweep
 after reset, a 64-record burst to one queue at full rate, the lookup
 latency of 7 cycles on every bank, and the transfer and dispatch counts of
 rule 1 with the new transfer count.
+
+6 Review of the release 1.2 spare cells
+=======================================
+
+The spare cells of release 1.2 (integration notes, section 12) were
+reviewed once, by reading, against the requirements, the plan, the released
+design of release 1.1 and the sign-off command's help. The findings, the
+fix now in the design and the run that covers each are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - An island in the free rows of a tracker context group has about 60
+       pins under the group's M2 and M3 wiring. On a routed block the
+       router also moves neighbouring nets and clock trunks, and the repair
+       stage's access-point retry rips up and reroutes a neighbour. One
+       rerouted net on the worst path at SS (+1.1 ps) or a moved clock trunk
+       (hold +7.1 ps at FF, port-register spread) breaks sign-off, and the
+       frozen table as first planned held no wiring, so it would have
+       passed.
+     - serious
+     - The stage routes the tie nets alone, in a scratch session with every
+       other net held as special wires, and splices the result back. Sites
+       pass a pin-access trial and keep 5 um from endpoints with less than
+       10 ps of slack. The frozen table keeps the wiring of every layer but
+       the tie nets', a goal bounds nets_rerouted, and the stage stops when
+       a WNS at SS or FF moves by more than 0.1 ps.
+     - run [FIG:release_run] (frozen figures, nets_rerouted
+       [FIG:nets_rerouted] for [FIG:tie_net_count] tie nets; WNS at SS and
+       FF before and after the spare stage, beside sign-off's)
+   * - SP-2
+     - The clock-tree item lists every instance with a clock pin, so each
+       spare flop shows as an added cell and the item fails. The plan had
+       also left out the logic item, although spare gates with unread
+       outputs change no logic.
+     - serious
+     - The except list names only the spare flops and the tie nets, and
+       logic is kept. An except pattern that matches no change fails.
+     - run [FIG:release_run] (frozen check with logic kept,
+       [FIG:frozen_result])
+   * - SP-3
+     - Tied inputs and unread outputs are not findings of the structure
+       check, so an allow entry for the spares' pins matches nothing and
+       fails the check.
+     - moderate
+     - No allow entry. The reason for the tied pins is given with the
+       spares (integration notes, section 12.2). A metal-only patch ties
+       again every pin that it frees, since a floating input is an undriven
+       net.
+     - run [FIG:release_run] (structure check); the metal-only trial's
+       structure check (run [FIG:metal_trial_run])
+   * - SP-4
+     - A fix that adds a sticky status bit with a plain spare flop cannot
+       put it on a chain in metal, and the scan shift simulation, which
+       counts scan cells only, does not see the loss. In a context group's
+       island the nearest clock leaf is the group's gated clock, closed
+       while the group holds no live context, and at the APB crossing it
+       can be the other clock, which makes an unsynchronized crossing.
+     - serious
+     - Spare flops are the block's scan cell with `D`, `SI`, `SE` and `CLK`
+       tied low. A fix links one into the chain of its domain in metal,
+       updates the chain table, and takes a leaf of the same clock and gate
+       as the registers that it joins from the clock-leaf table. The scan
+       shift simulation leaves the unlinked spares out of its count by name
+       and says so.
+     - the clock-leaf table (`doc/spares/spare_clock_leaves.csv`); run
+       [FIG:release_run] (scan shift with [FIG:spare_flop_count] spare
+       flops left out)
+   * - SP-5
+     - On the base layers the frozen check compares only cells and places,
+       so a trial passes when its router has moved untouched nets or left
+       shorts. The project's constraint check at stage load also stops on a
+       register clock pin tied low before the patch runs.
+     - serious
+     - The trial has its own sign-off configuration. Its frozen table keeps
+       base layers, placement, logic, clock tree, pins, pin order, outline
+       and the wiring of every layer except the patch's nets,
+       nets_rerouted must equal the patch's net count, and routing, DRC,
+       LVS, equivalence, structure and timing run as well. The patch
+       splices a spare inverter pair into a net with ample slack at every
+       island, which reaches an input and an output pin of each. The
+       stage's constraint check lets the tied clock pins of spare flops
+       through.
+     - the metal-only trial's record (run [FIG:metal_trial_run], with those
+       checks and nets_rerouted [FIG:metal_nets_rerouted] of
+       [FIG:metal_patch_nets])

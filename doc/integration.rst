@@ -46,9 +46,10 @@ outline, frozen with that RTL. The edges, pin order, macro rows and supply
 plan are those of release 1.0, and the views carry standalone SDC files as
 those of release 1.0.1 did (section 6.1). Sections 2, 3, 7 and 9 give the
 outline, pins, supply pins, scan chains and keep-outs as run 014 measured
-them. Figures that each run measures again (clock arrival, static drop,
-power, lookup latency, idle-to-load ratio and the sign-off state) are
-marked with the run that gave them.
+them. Release 1.2 adds spare cells to this layout without moving any cell
+or wire (section 12). Figures that each run measures again (clock arrival,
+static drop, power, lookup latency, idle-to-load ratio and the sign-off
+state) are marked with the run that gave them.
 
 2 Outline and pins
 ==================
@@ -508,3 +509,250 @@ power           activity from a simulation without cell delays, so glitch
 timing models   compared with the flat block at the 6 fF load and in
                 functional mode only (section 8)
 =============== ============================================================
+
+12 Spare cells
+==============
+
+Release 1.2 is the layout of release 1.1 with spare cells in its free rows,
+so that a later functional fix can be made in the metal and via layers
+alone. The spare stage (`flow/spare.mk`) runs on release 1.1's repaired
+routed database before filler, which `make signoff` rebuilds from release
+1.1's RTL and scripts. It places the islands without moving or removing any
+cell and routes only their tie nets, with every other net held as it was.
+Filler, the final stage and the views then run as before in the stage's
+folder, so the views of release 1.2 are written to
+`build/flow/spare/views/`. The outline, pins, supplies, clock tree, scan
+chains and keep-outs of sections 2 to 9 are unchanged.
+
+12.1 Islands
+------------
+
+An island is one set of the spare cells of section 12.2, placed in the free
+sites around a target point. Each unit where a fix is likeliest has an
+island, whose target is the unit's register nearest the centre of all its
+registers. Cover islands are then added where registers lie farthest from
+an island, until every register is within 27 um of one, which leaves margin
+to the 30 um that the spare check allows (Masterton-PFE verification plan,
+section 8). The islands are listed below, with B the bank (0 to 3), H the
+link half (0 to 1), N the link (0 to 3) and G the context group (0 to 7).
+
+================================ ============================================= =======
+Island                           Unit                                          Cells
+================================ ============================================= =======
+`bank<B>_half<H>`                summary pipeline of bank B in half H, in its  31 each
+                                 street (`g_bank[B].u_bank/g_half[H]`)
+`ingress<N>`                     record ingress of link N                      31 each
+`crossbar<H>`                    crossbar of half H                            31 each
+`return`                         return path, outside its read-request queues  31
+`read_queue<N>`                  read-request queue of link N                  31 each
+                                 (`u_return/g_link[N]`)
+`tracker_group<G>`               flush tracker, context group G                31 each
+`apb_core`                       registers, `clk` side of the APB crossing     31
+                                 (`u_registers`)
+`apb_pclk`                       `pclk` registers of the APB crossing          31
+`core<K>`                        cover islands in the rest of the core         31 each
+                                 ([FIG:cover_island_count], K from 0)
+================================ ============================================= =======
+
+The release run placed [FIG:spare_count] spare cells in [FIG:island_count]
+islands, [FIG:spare_share] of the routed cells, and its largest distance
+from a register to an island was [FIG:largest_register_distance] (run
+[FIG:release_run]).
+
+The cells of an island take the free sites nearest its target, within
+12 um, or within 18 or 24 um where the island does not fit. Each cell takes
+the nearest site that passes a pin-access trial under the existing M1, V1
+and M2 wiring, with two free access points on every pin if it can, else
+one, else one at the plain M2 spacing, and with its own M2 and V1 shapes
+clear of that wiring. The sites listed below are kept
+clear.
+
+=============================================== ====================
+Keep-out                                        Clearance
+=============================================== ====================
+cells of endpoints with less than 10 ps of      5 um
+setup or hold slack at SS or FF
+macro signal pins                               3 um
+port pins                                       5 um
+supply via stacks on the M2 rails               0.1 um on each side
+tie-net violations of an earlier routing        2.5 um
+attempt
+=============================================== ====================
+
+Each island's tie net is routed in a scratch session that reads a copy of
+the block in which every other routed net is held as special wires of the
+same shapes (`flow/def_wiring.py`, `flow/spare_route.tcl`), and the new
+wiring is then copied into the database (`flow/spare_splice.py`). On the
+routed block the router otherwise moves neighbouring wires and clock
+trunks, and release 1.1 has 1.1 ps of setup at SS and 7.1 ps of hold at FF.
+The XOR, XNOR and scan flop cells join their pins on M2, so a site also
+needs its cell's own M2 and V1 shapes clear of the wiring above it: in run
+015's first spare stage such cells stood under held M2 wires, which gave
+63 shorts that the router did not report, since neither shape was its own.
+Where the router leaves a violation on a tie net, the sites within 2.5 um
+of it are refused and the islands are placed again, for up to five
+attempts. The stage times the block at SS and FF before and after, and
+stops when a setup or hold WNS has moved by more than 0.1 ps. The largest
+change in the release run was [FIG:spare_stage_wns_change].
+
+12.2 Cell mix and ties
+----------------------
+
+Every island holds the cells below. An instance is named
+`spare_<island>_<function>_<n>`, with the function as in the first column
+and n counted from 0.
+
+=========== ===================================== ===================== =====
+Function    Cell                                  Master                Count
+=========== ===================================== ===================== =====
+`nand2`     two-input NAND                        `NAND2x1_ASAP7_75t_R` 4
+`nor2`      two-input NOR                         `NOR2x1_ASAP7_75t_R`  4
+`aoi21`     AND-OR-invert, 2-1                    `AOI21x1_ASAP7_75t_R` 3
+`oai21`     OR-AND-invert, 2-1                    `OAI21x1_ASAP7_75t_R` 3
+`xor2`      two-input XOR                         `XOR2x1_ASAP7_75t_R`  2
+`xnor2`     two-input XNOR                        `XNOR2x1_ASAP7_75t_R` 2
+`inv_small` inverter                              `INVx1_ASAP7_75t_R`   3
+`inv_large` inverter                              `INVx4_ASAP7_75t_R`   2
+`buf_small` buffer                                `BUFx2_ASAP7_75t_R`   2
+`buf_large` buffer                                `BUFx4_ASAP7_75t_R`   2
+`flop`      scan flip-flop, the block's scan cell `SDFHx1_ASAP7_75t_L`  2
+`tie_high`  tie-high                              `TIEHIx1_ASAP7_75t_R` 1
+`tie_low`   tie-low                               `TIELOx1_ASAP7_75t_R` 1
+total                                                                   31
+=========== ===================================== ===================== =====
+
+Every input of an island, the flops' `D`, `SI`, `SE` and `CLK` included, is
+on the island's tie-low net `spare_<island>_tie_low`, which its tie-low cell
+drives. The tie-high cell's output `H` is left unconnected, as a logic 1
+that a fix can take. Every other output is left unread. A spare flop is
+therefore on no scan chain and no clock net, and adds no clock load or
+clock power. Tied inputs and unread outputs are not findings of the
+sign-off structure check, so its configuration lists no entry for them. A
+chip timer reports each spare flop as an unclocked register with an
+unconstrained data pin, which is expected.
+
+12.3 Spare map and clock-leaf table
+-----------------------------------
+
+The spare stage writes two tables, which are committed as
+`doc/spares/spare_map.csv` and `doc/spares/spare_clock_leaves.csv`.
+Release 1.2's sign-off holds each equal to the one that its run built. Both
+are comma-separated with one comment line above the header. The spare map
+has one row for each spare cell, with the columns below.
+
+========== ==============================================================
+Column     Contents
+========== ==============================================================
+`instance` instance name
+`cell`     master
+`island`   island name (section 12.1)
+`x_um`     x of the cell's lower left corner from the die origin, um
+`y_um`     y of the cell's lower left corner from the die origin, um
+`orient`   orientation, that of its row (`R0` or `MX`)
+========== ==============================================================
+
+The clock-leaf table has one row for each spare flop and each pair of clock
+and clock gate in the block ([FIG:leaf_rows_per_flop] rows a flop), with the
+columns below.
+
+============== ============================================================
+Column         Contents
+============== ============================================================
+`flop`         spare flop
+`clock`        clock port above the leaf (`clk` or `pclk`)
+`gate`         nearest clock gate above the leaf, or `none` for the ungated
+               tree
+`leaf_net`     the leaf net of that clock and gate nearest the flop
+`leaf_driver`  the buffer that drives the leaf net
+`nearest_sink` the register on that leaf nearest the flop
+`distance_um`  from the flop's centre to that register's clock pin, um
+============== ============================================================
+
+12.4 Using a spare cell
+-----------------------
+
+A fix is a patch on the released database (section 12.5). A spare gate is
+used pin by pin. Each input that the fix needs is disconnected from the tie
+net and connected to its signal, and the output drives a new net or a sink
+pin taken off its old net. An input that the fix leaves unused stays on the
+tie-low net, or goes to a new net of the tie-high cell where it must be 1.
+
+A spare flop is linked in metal into the scan chain of its own clock domain.
+Its `SE` goes to the scan enable net of the flop that it follows on the
+chain and its `SI` to that flop's `QN`, and the `SI` of the next flop is
+moved to the spare's `QN`. The chain table of the stitch stage
+(`scan_chains.txt`) is updated with the new length. Every stage of a chain
+inverts (section 7), so the chain's output against its input is inverted
+after the fix if it was not before, and the other way round. The flop's
+`CLK` goes to a leaf of the same clock and the same clock gate as the
+registers that it joins, as the clock-leaf table gives it, never simply to
+the nearest leaf. In a tracker group's island the nearest leaf can be that
+group's gated clock, which is closed while the group holds no live context,
+and near the APB crossing it can be the other clock. `D` is connected to the
+fix's logic. The linked flop must be removed from the spare map that the
+fix's scan shift simulation reads, since the simulation fails on a listed
+spare flop whose `SI`, `SE` or `CLK` is not tied low.
+
+The fix's sign-off configuration names the linked flop in the except list
+of its frozen table, for the clock-tree item, and runs the sign-off
+`clocks` and `electrical` checks again for the port-register skew and the
+clock-pin slew.
+
+12.5 Metal-only stage
+---------------------
+
+The metal-only stage (`flow/metal.mk`) applies a patch to the released
+database (`flow/metal_eco.py`), removes the wires of every net that the
+patch touches, and routes those nets alone, with every other net held, in
+the same scratch session as the spare stage's tie nets. Every cell, place
+and other wire stays as it is. A patch is a text file with one operation a
+line, in which `#` starts a comment. The operations are listed below.
+
+=========================== ====================================================
+Operation                   Action
+=========================== ====================================================
+`net NAME`                  creates a new signal net
+`disconnect INST PIN`       takes the pin off its net
+`connect INST PIN NET`      connects a free pin to the net
+`tie INST PIN`              connects a free pin of a spare cell to its island's
+                            tie-low net
+=========================== ====================================================
+
+The stage refuses a patch that leaves a disconnected pin free, because a
+floating input is an undriven net, and a patch after which a touched net
+has more or fewer than one driver. The nets to route are the new nets and
+every net that gains or loses a pin. At the final load the project's
+constraint check lets through only the findings on the tied pins of spare
+flops (`flow/spare_constraints.tcl`), and the stage stops on a net without a
+detailed route.
+
+The stage was tried once, in a run of its own, and is not part of the
+release. The trial's patch (`flow/metal_patch.py`) changes no function. In
+every island the inverters `inv_small_0` and `inv_small_1` are spliced in
+series between a net and one of its sinks, so that the patch reaches an
+input and an output pin of every island. The sink is the data input nearest
+the island, within 8 um, on a net of at most four sinks, with at least
+200 ps of setup slack and 30 ps of hold slack at both SS and FF, and no net
+is taken twice. Each island adds four nets to the patch: the spliced net,
+the two new nets of the pair and the island's tie net. `make metal-trial`
+runs the trial after release 1.2's sign-off. In run [FIG:metal_trial_run]
+the patch held [FIG:metal_patch_nets] nets and [FIG:metal_trial_result].
+
+12.6 Sign-off of a metal fix
+----------------------------
+
+A metal fix is signed off with a configuration of its own, with the same
+locked limits and shared settings as release 1.2. The trial's configuration
+(`signoff/pfe_metal_trial.toml`) is the pattern. `flow/metal_patch.py`
+writes it with the patch, and `make metal-trial` stops when the committed
+copy differs from the one just written. The trial's frozen table starts from
+release 1.2's final database and keeps the base layers (the same cells in
+the same places, fill included), placement, logic, the clock tree, pins, pin
+order, outline and the wiring on every routing and cut layer, and its except
+list names only the patch's nets. A goal holds nets_rerouted at exactly the
+patch's net count. The base-layer item compares only cells and places, and
+the frozen check cannot show that the patch was routed cleanly, so routing,
+DRC on the streamed GDS, LVS, equivalence, structure and timing run on the
+fix as well. A fix that changes function cannot keep logic. Its RTL change
+is then a patch in `eco/` that make applies to a copy of the RTL, and
+equivalence compares the final netlist with the synthesis of that copy.

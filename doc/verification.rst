@@ -87,8 +87,8 @@ cycles or more, and `apb_ready` may never be high while `apb_sel` is low.
 The runs are listed below with what each covers. Each run ends with
 `BENCH PASS` or `BENCH FAIL`, and a watchdog ends a run that hangs. The
 twelve runs take 3.7 s of simulation together, against the sign-off
-command's 40 s, in the bench check of `make bench` (919 s in all, nearly all
-of it the Verilator build).
+command's 40 s. Their bench check took 1,397 s in `make bench JOBS=4`,
+nearly all of it the Verilator build of `pfe_tb`.
 
 ================================ ===============================================================
 Run                              Coverage
@@ -160,12 +160,25 @@ Run                              Coverage
                                  of every counter. Background traffic follows.
 ================================ ===============================================================
 
-Release 1.1 adds one run of the same bench, `+test=cases
-+case_dir=tests/cases/pipeline`, which plays the cases of the release 1.1
-bank queue (section 5). The bench's twelve runs are all taken, so it is
-listed in the sign-off settings as an extra bench, which the mutant and
-coverage checks count and the bench check does not. `make bench` therefore
-does not run it.
+Release 1.1 adds two runs beyond the twelve, listed below. Both are extra
+benches in the sign-off settings, which the mutant and coverage checks
+count. The bench check plays only the bench entry of `design.json`, so
+`make bench` runs the sign-off command once more for each extra run, with
+`-D design_file` naming a copy of `design.json` whose bench entry holds that
+run alone. The three sign-off runs go side by side, and `make bench` fails
+if any of them fails. The second build of `pfe_tb` runs beside the first,
+so `make bench JOBS=4` took 1,406 s with the extra runs, against 1,397 s
+for the twelve runs alone. The sign-off run of the record-ready bench takes
+about 30 s.
+
+====================================================== ================================== ================
+Bench and run                                          Design file                        Covers
+====================================================== ================================== ================
+`pfe_tb +test=cases +case_dir=tests/cases/pipeline`    `signoff/design_pipeline.json`     bank queue cases
+                                                                                          (section 5)
+`pfe_record_ready_tb +first_offset=4 +last_offset=44`  `signoff/design_record_ready.json` finding R-1
+                                                                                          (section 2.1)
+====================================================== ================================== ================
 
 The runs print the following figures.
 
@@ -182,6 +195,54 @@ Figure                           Run            Definition
 `load_start_ns`, `load_end_ns`   workload       load window, from 1 us after the load starts
 `idle_start_ns`, `idle_end_ns`   workload       idle window, after every read has completed
 ================================ ============== ================================================
+
+2.1 Record-ready testbench
+--------------------------
+
+`pfe_record_ready_tb` plays the schedule of design review finding R-1 at
+the ports of `pfe`, with the clocks of `pfe_tb`. Queues 8 and 16 share
+bank 0, half 0 and its macro (rows 2 and 4). After both resets, the sweep
+and the drain, the bench writes `CTRL` as 0x1F and cleans both queues with
+whole-queue FLUSHes, which must read all four links. Every read is
+completed without error 16 cycles after its transfer.
+
+Each sub-case is one offset. Link 0 offers 64 records of queue 8 in
+consecutive cycles (four pages each, pages 0 to 255), and link 1 offers one
+record of queue 16 in the stream cycle given by the offset and one four
+cycles later. The offsets run from 4 to 44, so that the second link-1
+record and the FIFO fill behind it fall inside the stream. The checks are
+listed below.
+
+* `link0_record_ready` is high in every cycle in which link 0 offers a
+  record, from the first record of the stream to its last. A failure names
+  the offset and the stream cycle.
+* `link1_record_ready` is high when each link-1 record is offered, so the
+  two stay four cycles apart.
+* Every record is accepted within 200 cycles of the end of the stream.
+  Sub-cases are 48 idle cycles apart.
+* After the last sub-case, a FLUSH of page 255 of queue 8 reads link 0
+  only, one of pages 256 to 1278 reads nothing, one of the whole queue
+  reads link 0 only, and one of the whole of queue 16 reads link 1 only.
+
+The run takes about 7 us of simulated time, and a watchdog ends it at
+50 us.
+
+On a copy with a two-entry bank queue (`tests/cases/queue_two_entries.patch`),
+`link0_record_ready` is low for one cycle at every offset, 11 stream cycles
+after the first link-1 record. `make bench-record-ready-bad` copies the
+sources into the build folder, applies the patch there and runs the bench
+on the copy through the sign-off command. It passes only when the bench
+check fails and the run's log holds the bench's own message, which reads as
+follows for the first offset.
+
+.. code-block:: text
+
+   CHECK FAILED cycle 2845 (2677145): offset 4: link0_record_ready low in stream cycle 15 with record 15 of 64 offered
+
+`make ci-bench` runs it after `make bench`. The twelve runs of
+`design.json` pass on the same copy, with 3.189 records a cycle in the
+`throughput` run, so the bench of `design.json` does not see the two-entry
+queue.
 
 3 Review findings
 =================
@@ -384,7 +445,17 @@ branches left are the saturation of a 16-bit counter total, which needs
 65,535 events between two clears, and the test-mode select of the reset
 synchronizer, which functional mode never takes. On the release 1.1 RTL,
 with the extra run, coverage is 100% of lines (1,205 of 1,205) and 99.5% of
-branches (399 of 401), with the same two branches left (run 013).
+branches (399 of 401), with the same two branches left (run 013). With
+the record-ready bench as a second extra bench, the coverage check gives
+the same figures (3,216 s at 3 jobs).
+
+With that bench, `make mutants JOBS=4` (3,205 s) drew the same mutants and
+caught 27 of 30 over all modules and 16 of 20 in control logic. The new
+catch is mutant 99 of the release 1.1 draw (100 in the table below), the
+write squash of a summary pipeline held off. Its redundant macro write
+makes the queue head wait, and `link0_record_ready` falls at every offset
+of the record-ready run. The bench of `design.json` alone catches 15 of 20,
+and only that bench counts at a release.
 
 The survivors are listed below with the reason that none of them shows at
 the ports.
@@ -398,8 +469,8 @@ Survivor  Mutant                                         Reason
           that feeds `STATUS`                            cycle
 16        the tracker's engine gate enable stuck at 1    the gate never closes; its registers
                                                          load their own values when idle
-100, 101  write squash and write-store reset in the      redundant macro writes
-          summary pipeline
+100, 101  write squash and write-store reset in the      redundant macro writes; the extra
+          summary pipeline                               record-ready bench catches 100
 102       a held restore waits for the rule 1 snapshot   only delays the restore
 108       core reset not applied to the crossing's       the APB side is reset two `pclk` edges
           acknowledge toggle                             after `rst_n` falls, before a toggle
@@ -458,6 +529,9 @@ Script                 Check                                            Limit   
 `compare_views.tcl`    timing models against the flat block on 25       5 ps    --           fail, 75 of
                        ports at SS and FF, LEF pins against the                              100 figures
                        floorplan, obstructions, M9 supply pins
+`check_spares.py`      spare map against the final database, the full   30 um   --           --
+                       mix in every island, and the distance from
+                       every register to its nearest island
 ====================== ================================================ ======= ============ ============
 
 `check_idle_gates.py` simulates the RTL rather than the final netlist,
@@ -478,3 +552,38 @@ gate. Both targets run in the function part of CI.
 
 `compare_views.tcl` was added after run 007 and ran on its final database,
 as recorded in the record of run 007's views.
+
+`check_spares.py` came with release 1.2, and `make signoff` runs it and its
+bad input beside the sign-off run, on release 1.2's final database and the
+spare map that the spare stage wrote (`make check-spares`). It fails when
+any of the following holds:
+
+* a cell of the map is missing from the database, of another master, more
+  than 1 nm from its map location, unplaced or in another orientation;
+* a `spare_` instance of the database is not in the map;
+* an island holds fewer cells of a function than the mix (integration
+  notes, section 12.2), or a cell outside the mix;
+* a register lies more than 30 um from its nearest island.
+
+Registers are the instances of sequential standard cells other than spares
+and clock gates, each measured from the centre of its box to the nearest
+point of the nearest island's box, which the check draws from the map's
+locations and the cell sizes. The check also gives the spares' share of the
+placed standard cells, without taps, fillers and end caps. Its bad input
+(`make check-spares-bad`, `tests/cases/spare_map_damage.py`) is the spare
+map without the island whose removal leaves a register farthest from an
+island, and the script refuses to write it unless that distance exceeds
+30 um. The check must fail on it with its own verdict and name the largest
+register distance over 30 um among its reasons. In run [FIG:release_run]
+the check [FIG:check_spares_result], and its bad input, without island
+[FIG:check_spares_bad_island], failed at [FIG:check_spares_bad_distance].
+
+The scan shift simulation of release 1.2 reads the spare map as well
+(`scan_shift.py --spare-map`). Every spare flop that the map lists must be
+a scan cell of the final netlist with `SI`, `SE` and `CLK` on a tie-low
+cell's output or a constant 0, or the simulation fails, so a spare that a
+fix links into a chain must leave the map. These unlinked spare flops are
+left out of the flop count that must equal the chain table's total, and
+the verdict says how many were left out ([FIG:spare_flop_count] in run
+[FIG:release_run]). The chain table is release 1.1's, since no spare flop
+is on a chain.

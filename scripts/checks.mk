@@ -14,7 +14,9 @@ OR_PYTHON    := openroad -python -no_splash -exit
 # Final views, and the folder of the whole sign-off run
 FINAL_NETLIST ?= $(STAGE_DIR)/final.v
 FINAL_ODB     ?= $(STAGE_DIR)/final.odb
+SPARE_MAP     ?= $(STAGE_DIR)/spare_map.csv
 SIGNOFF_OUT   ?= $(CHECKS_ROOT)/build/signoff/pfe
+SIGNOFF_CONFIG ?= signoff/pfe.toml
 LOOKUP_LOG    ?= $(SIGNOFF_OUT)/bench/run.test=lookup.log
 
 # The specification's limits
@@ -22,13 +24,16 @@ SLVT_MAX          := 0.28
 IDLE_POWER_MAX    := 0.15
 LOOKUP_MAX_CYCLES := 8
 
+# Reach of the spare islands from every register, um
+SPARE_MAX_DISTANCE := 30
+
 # The lookup run measures each queue group q mod 8, which covers every bank
 # at a bank count of 4 or 8
 LOOKUP_BANKS := 8
 
 OWN_CHECKS := check-xstate check-idle-power check-idle-gates check-slvt check-lookup
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-spares check-spares-bad
 
 # A bad input passes only when its check rejects it with its own verdict,
 # never by crashing
@@ -76,7 +81,7 @@ check-xstate-bad:
 # pass.
 check-idle-power:
 	rm -rf $(CHECKS_BUILD)/power_idle
-	cd $(CHECKS_ROOT) && signoff run signoff/pfe.toml -D window=idle --only power \
+	cd $(CHECKS_ROOT) && signoff run $(SIGNOFF_CONFIG) -D window=idle --only power \
 	  -j $(CHECKS_JOBS) --out $(CHECKS_BUILD)/power_idle || true
 	$(PYTHON) $(CHECKS_ROOT)/scripts/check_idle_power.py --max $(IDLE_POWER_MAX) \
 	  --load $(SIGNOFF_OUT)/report.json --idle $(CHECKS_BUILD)/power_idle/report.json
@@ -138,3 +143,25 @@ check-lookup-bad:
 	  > $(CHECKS_BUILD)/lookup_bad/lookup.log
 	! cmp -s "$(LOOKUP_LOG)" $(CHECKS_BUILD)/lookup_bad/lookup.log
 	$(call expect_fail,$(LOOKUP) --log $(CHECKS_BUILD)/lookup_bad/lookup.log,$(CHECKS_BUILD)/lookup_bad/verdict.txt,check_lookup)
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+SPARES = $(OR_PYTHON) $(CHECKS_ROOT)/scripts/check_spares.py --max-distance $(SPARE_MAX_DISTANCE)
+
+check-spares:
+	$(SPARES) --odb $(FINAL_ODB) --map $(SPARE_MAP) --report $(CHECKS_BUILD)/spares.md
+
+# The map loses the island whose absence leaves a register farthest away.
+# Its cells are still in the database, so the verdict also names them as
+# unmapped, and the distance must be among its reasons.
+check-spares-bad:
+	mkdir -p $(CHECKS_BUILD)/spares_bad
+	$(OR_PYTHON) $(CHECKS_ROOT)/tests/cases/spare_map_damage.py --odb $(FINAL_ODB) --map $(SPARE_MAP) \
+	  --max-distance $(SPARE_MAX_DISTANCE) --out $(CHECKS_BUILD)/spares_bad/spare_map.csv
+	! cmp -s $(SPARE_MAP) $(CHECKS_BUILD)/spares_bad/spare_map.csv
+	$(call expect_fail,$(SPARES) --odb $(FINAL_ODB) \
+	  --map $(CHECKS_BUILD)/spares_bad/spare_map.csv,$(CHECKS_BUILD)/spares_bad/verdict.txt,check_spares)
+	grep -q "^check_spares: FAIL.*largest register distance .* over $(SPARE_MAX_DISTANCE) um" \
+	  $(CHECKS_BUILD)/spares_bad/verdict.txt

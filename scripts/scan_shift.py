@@ -82,6 +82,106 @@ def count_scan_flops(netlist):
 
 
 # ------------------------------------------------------------------------------
+# Spare flops
+# ------------------------------------------------------------------------------
+
+MAP_COLUMNS = ["instance", "cell", "island", "x_um", "y_um", "orient"]
+SPARE_FLOP_PREFIX = "SDFH"
+TIED_PINS = ["SI", "SE", "CLK"]
+LOW_LITERALS = {"1'b0", "1'h0", "1'd0"}
+
+STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w$\[\]]+)\s*=\s*(\S+)\s*$", re.S)
+
+
+# Names as the netlist writer spells them, without the escapes of either side
+def plain(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        name = name[1:]
+    return name.replace("\\[", "[").replace("\\]", "]")
+
+
+def read_spare_flops(path):
+    if not os.path.isfile(path):
+        raise Failure(f"no spare map {path}")
+    flops = []
+    header = None
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            line = line.strip()
+            if not line or (header is None and line.startswith("#")):
+                continue
+            fields = [field.strip() for field in line.split(",")]
+            if header is None:
+                header = fields
+                if header[:len(MAP_COLUMNS)] != MAP_COLUMNS:
+                    raise Failure(f"{path}: unexpected header {line}")
+                continue
+            if len(fields) != len(header) or not fields[0]:
+                raise Failure(f"{path}:{number}: unreadable line: {line}")
+            if fields[1].startswith(SPARE_FLOP_PREFIX):
+                flops.append(plain(fields[0]))
+    if header is None:
+        raise Failure(f"{path}: no header")
+    if len(set(flops)) != len(flops):
+        raise Failure(f"{path}: a spare flop is listed twice")
+    return flops
+
+
+# Every spare flop must be a scan cell of the netlist with its scan input,
+# scan enable and clock held low, either by a TIELO output or by a literal.
+# A spare that a fix has linked into a chain fails here until the map drops
+# it.
+def check_spare_flops(netlist, flops):
+    if not os.path.isfile(netlist):
+        raise Failure(f"no netlist {netlist}")
+    wanted = set(flops)
+    found = {}
+    low_nets = set()
+    with open(netlist) as source:
+        statements = source.read().split(";")
+    for statement in statements:
+        assign = ASSIGN.match(statement)
+        if assign:
+            if assign.group(2) in LOW_LITERALS:
+                low_nets.add(plain(assign.group(1)))
+            continue
+        match = STATEMENT.match(statement)
+        if match is None:
+            continue
+        cell, instance = match.group(1), plain(match.group(2))
+        if cell.startswith("TIELO"):
+            for pin, net in CONNECTION.findall(match.group(3)):
+                if pin == "L" and net:
+                    low_nets.add(plain(net))
+        elif instance in wanted:
+            pins = {pin: net for pin, net in CONNECTION.findall(match.group(3))}
+            found[instance] = (cell, pins)
+
+    problems = []
+    for flop in flops:
+        if flop not in found:
+            problems.append(f"{flop} is not in the netlist")
+            continue
+        cell, pins = found[flop]
+        if not cell.startswith(SPARE_FLOP_PREFIX):
+            problems.append(f"{flop} is a {cell}, not a scan flop")
+            continue
+        for pin in TIED_PINS:
+            net = pins.get(pin, "")
+            if not net:
+                problems.append(f"{flop} {pin} is not connected")
+            elif net not in LOW_LITERALS and plain(net) not in low_nets:
+                problems.append(f"{flop} {pin} is on {plain(net)}, which is not tied low")
+    if problems:
+        more = f" and {len(problems) - 3} more" if len(problems) > 3 else ""
+        raise Failure("spare flops not left unlinked: " + ", ".join(problems[:3]) + more)
+    return len(flops)
+
+
+# ------------------------------------------------------------------------------
 # Build
 # ------------------------------------------------------------------------------
 
@@ -149,6 +249,7 @@ def main():
     parser.add_argument("--chains", required=True, help="chain table written by the stitch stage")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--spare-map", help="spare map whose unlinked spare flops are left out of the count")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
@@ -163,6 +264,11 @@ def main():
         try:
             lengths = read_chains(args.chains)
             flops = count_scan_flops(args.netlist)
+            spares = 0
+            if args.spare_map:
+                spares = check_spare_flops(args.netlist, read_spare_flops(args.spare_map))
+                flops -= spares
+                say(f"scan_shift: {spares} unlinked spare flops of the spare map left out of the count")
             if flops != sum(lengths):
                 raise Failure(f"the netlist has {flops} scan flops, the chains hold {sum(lengths)}")
             binary = build_bench(os.path.abspath(args.netlist), args.work, args.jobs, log)
@@ -180,7 +286,8 @@ def main():
         if failed:
             say("scan_shift: FAIL chains " + " ".join(failed))
             return 1
-        say(f"scan_shift: PASS {CHAINS} chains, {sum(lengths)} flops")
+        left_out = f", {spares} unlinked spare flops left out" if args.spare_map else ""
+        say(f"scan_shift: PASS {CHAINS} chains, {sum(lengths)} flops{left_out}")
         return 0
 
 

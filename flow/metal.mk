@@ -1,0 +1,84 @@
+# ==============================================================================
+# metal.mk                Metal-only stage and its trial on release 1.2
+# ==============================================================================
+
+# The trial patch splices a spare inverter pair into one net at every island
+# of release 1.2 (flow/metal_patch.py). The metal-only stage applies it to
+# the released database, routes only the patch's nets with every other net
+# held, as the spare stage routes its tie nets, and writes its own folder,
+# which the GDS rule then streams. It is tried once, in a run of its own
+# after release 1.2's sign-off: make metal-trial.
+METAL_DIR   := $(FLOW_BUILD)/metal_trial
+METAL_BASE  := $(SPARE_DIR)/final.odb
+METAL_VIEWS := $(SPARE_DIR)/views
+
+.PHONY: metal-trial metal-trial-gds metal-constraints-damage
+
+# As in flow/spare.mk, the stage's rules are left out when its folder is the
+# stage folder of the GDS rule
+ifneq ($(STAGE_DIR),$(METAL_DIR))
+
+# ------------------------------------------------------------------------------
+# Trial patch
+# ------------------------------------------------------------------------------
+
+$(METAL_DIR)/candidates_%.tsv: $(METAL_BASE) $(METAL_VIEWS)/pfe_%.spef $(METAL_VIEWS)/pfe_func_%.sdc $(FLOW_DIR)/metal_candidates.tcl
+	mkdir -p $(METAL_DIR)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/metal_candidates.tcl RUN_LOG_NAME_STEM=metal_candidates_$* CORNERS=$* \
+	  METAL_DB=$(METAL_BASE) METAL_SPEF=$(METAL_VIEWS)/pfe_$*.spef METAL_SDC=$(METAL_VIEWS)/pfe_func_$*.sdc \
+	  METAL_LIBS=$(SPARE_DIR)/sdc_check/libs_func_$*.txt METAL_ISLANDS=$(SPARE_DIR)/spare_islands.csv METAL_OUT=$@
+
+.SECONDARY: $(METAL_DIR)/candidates_slow.tsv $(METAL_DIR)/candidates_fast.tsv
+
+$(METAL_DIR)/metal_trial.patch $(METAL_DIR)/pfe_metal_trial.toml &: $(METAL_DIR)/candidates_slow.tsv $(METAL_DIR)/candidates_fast.tsv $(FLOW_DIR)/metal_patch.py
+	python3 $(FLOW_DIR)/metal_patch.py --slow $(METAL_DIR)/candidates_slow.tsv --fast $(METAL_DIR)/candidates_fast.tsv \
+	  --patch $(METAL_DIR)/metal_trial.patch --config $(METAL_DIR)/pfe_metal_trial.toml
+
+# ------------------------------------------------------------------------------
+# Metal-only stage
+# ------------------------------------------------------------------------------
+
+$(METAL_DIR)/patched.odb $(METAL_DIR)/patch_nets.txt &: $(METAL_BASE) $(METAL_DIR)/metal_trial.patch $(FLOW_DIR)/metal_eco.py
+	METAL_IN_ODB=$(METAL_BASE) METAL_PATCH=$(METAL_DIR)/metal_trial.patch METAL_OUT_ODB=$(METAL_DIR)/patched.odb \
+	  METAL_NETS=$(METAL_DIR)/patch_nets.txt $(OR_PYTHON_RUN) $(FLOW_DIR)/metal_eco.py
+
+$(METAL_DIR)/patched.def: $(METAL_DIR)/patched.odb $(FLOW_DIR)/write_def.tcl
+	DEF_DB=$< DEF_OUT=$@ openroad -exit -no_init -no_splash $(FLOW_DIR)/write_def.tcl
+
+$(METAL_DIR)/held.def: $(METAL_DIR)/patched.def $(METAL_DIR)/patch_nets.txt $(FLOW_DIR)/def_wiring.py
+	python3 $(FLOW_DIR)/def_wiring.py --lef $(call ORFS_VALUE,TECH_LEF) --def $< \
+	  --route $(METAL_DIR)/patch_nets.txt --out $@
+
+$(METAL_DIR)/scratch.odb: $(METAL_DIR)/held.def $(FLOW_DIR)/spare_route.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/spare_route.tcl RUN_LOG_NAME_STEM=metal_route \
+	  SPARE_ROUTE_DEF=$< SPARE_ROUTE_NETS=$(METAL_DIR)/patch_nets.txt SPARE_ROUTE_ODB=$@ \
+	  SPARE_ROUTE_DRC=$(METAL_DIR)/metal_route_drc.rpt
+
+$(METAL_DIR)/routed.odb: $(METAL_DIR)/patched.odb $(METAL_DIR)/scratch.odb $(FLOW_DIR)/spare_splice.py
+	SPARE_ODB=$(METAL_DIR)/patched.odb SPARE_ROUTE_ODB=$(METAL_DIR)/scratch.odb \
+	  SPARE_ROUTE_NETS=$(METAL_DIR)/patch_nets.txt SPARE_OUT_ODB=$@ \
+	  $(OR_PYTHON_RUN) $(FLOW_DIR)/spare_splice.py
+
+$(METAL_DIR)/final.odb $(METAL_DIR)/final.def $(METAL_DIR)/final.v &: $(METAL_DIR)/routed.odb $(FLOW_DIR)/metal_final.tcl \
+    $(FLOW_DIR)/spare_constraints.tcl
+	STAGE_DIR=$(METAL_DIR) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/metal_final.tcl RUN_LOG_NAME_STEM=metal_final \
+	  METAL_ROUTED_ODB=$< METAL_SPARE_MAP=$(SPARE_DIR)/spare_map.csv
+
+# The stage's constraint check passes on the released database and stops on
+# a register that lost its clock
+metal-constraints-damage: $(METAL_BASE)
+	PFE_ROOT=$(PFE_ROOT) SPARE_FINAL_ODB=$(METAL_BASE) SPARE_MAP=$(SPARE_DIR)/spare_map.csv \
+	  $(ORFS) run RUN_SCRIPT=$(PFE_ROOT)/tests/cases/spare_constraints_damage.tcl RUN_LOG_NAME_STEM=spare_constraints_damage
+	grep -q "^spare_constraints_damage: PASS" $(FLOW_BUILD)/orfs/logs/asap7/pfe/base/spare_constraints_damage.log
+
+metal-trial-gds: $(METAL_DIR)/final.odb
+	$(MAKE) --no-print-directory STAGE_DIR=$(METAL_DIR) -o $(METAL_DIR)/final.def -o $(METAL_DIR)/final.odb \
+	  -o $(METAL_DIR)/final.v $(METAL_DIR)/final.gds
+
+# The trial's configuration is generated with its patch and committed; the
+# run stops when the committed copy is not the one just generated
+metal-trial: metal-trial-gds metal-constraints-damage
+	cmp $(METAL_DIR)/pfe_metal_trial.toml $(PFE_ROOT)/signoff/pfe_metal_trial.toml
+	signoff run signoff/pfe_metal_trial.toml -j $(JOBS) --out $(BUILD)/signoff/pfe_metal_trial
+
+endif

@@ -1,0 +1,128 @@
+============================
+Run 015: release 1.2 spare stage
+============================
+
+Run 015 is the development of release 1.2's spare stage (`flow/spare.mk`)
+and of the metal-only stage (`flow/metal.mk`) on release 1.1's repaired
+routed database. It is not a release run: it worked on a copy of run 014's
+build folder, not on a clean clone, and its sign-off runs were partial or
+stopped (section 5). The start database is run 014's bit for bit (SHA-256
+`5187090a...246a` for both `10_eco.odb`), and the stage now stops on any
+other start.
+
+1 Before the stage
+==================
+
+The stage times release 1.1's database at SS and FF in a session a corner,
+with its own extraction and with the standalone SDC resolved at that corner
+on the routed tree. Its figures are sign-off's of run 014 to the last digit
+(ps).
+
+============ ========= ========= ==============
+Corner       Setup     Hold      Sign-off, run 014
+============ ========= ========= ==============
+SS           +1.089    +11.851   +1.089, +11.851
+FF           +209.436  +7.122    +209.4, +7.122
+============ ========= ========= ==============
+
+The reference pins are sign-off's (`u_tracker/g_group[4].u_group/status[87]`
+at SS). Endpoint cells under 10 ps of slack numbered 4 at SS and 109 at FF
+(hold), and the islands keep 5 um from them.
+
+2 Islands and tie nets
+======================
+
+The first trial placed each cell at the nearest free site with one access
+point a pin, at the plain M2 spacing. The router then left 45 violations on
+the tie nets after six iterations, end-of-line rules and shorts against
+held wires beside the pins:
+
+.. code-block:: text
+
+   violation type: Lef58SpacingEndOfLine
+           srcs: net:g_bank\[0\].u_bank/g_half\[1\].u_pipe/_3683_ net:spare_bank0_half1_tie_low
+           bbox = (174.5190, 50.3640) - (174.5410, 50.3820) on Layer M2
+
+The trial now asks for two access points a pin with 36 nm of M2 clearance,
+the end-of-line distance, and relaxes to one and then to the plain spacing
+only where a cell finds no site. Violations that remain refuse the sites
+within 2.5 um of them, and the islands are placed and routed again, up to
+five attempts (`flow/spare_attempts.py`). A refusal of 1 um moved the same
+violation to the next row.
+
+With those changes the stage placed 34 islands (1,054 cells) and routed
+their tie nets clean in the second attempt. Its timing moved by 0.032 ps at
+most (FF setup), against the stop at 0.1 ps. The views and the project's
+checks passed on that database: `check_spares` (largest register distance
+24.9 um) and its bad input (45.2 um with one island removed), `check_sdc`
+(96 figures), the views' comparison, and the scan shift simulation of the
+eight chains with 68 unlinked spare flops left out. The frozen check passed
+with logic kept (`nets_rerouted` 34, `cells_added` 1,020).
+
+3 Shorts under the spare flops and XOR cells
+============================================
+
+The metal-only trial on that database (section 4) failed LVS with 63
+shorts, each joining a held net and a tie net:
+
+.. code-block:: text
+
+   fail shorts: 63 shorts: g_bank[0].u_bank/g_half[0].u_pipe/_2512_ to g_bank[0].u_bank/g_half[0].u_pipe/_3163_ to
+   g_bank[0].u_bank/g_half[0].u_pipe/_4128_ to spare_bank0_half0_tie_low, ... and 58 more
+
+A scan of the spare database's own DEF found 51 tie-net shapes on held
+wires, each a via's M2 pad. The cause lies in the cells, not the router:
+`XOR2x1`, `XNOR2x1` and the scan flop `SDFHx1` join their pins on M2, and
+the flop's pins and wiring cover five of a row's six M2 tracks. Placed under
+a held M2 wire, such a cell shorts it with its own shapes, and the router,
+which routes the tie net to the pin, reports nothing, since neither shape is
+one it drew. Holding the wires as paths or as routing blockages instead of
+special rectangles changed none of the 51.
+
+The pin trial now keeps each cell's own M2 and V1 shapes clear of the
+wiring above it. The gates still find sites, but a scan flop then fits in
+139 places of the free rows, most of them in the north rows, where the
+wiring is thin. Three placements of the spare flops were made:
+
+=================================== ============================== =========================
+Placement                           Result                         State
+=================================== ============================== =========================
+in the island, as the other cells   63 shorts in LVS               refused
+nearest flop site, any distance     70 flops, up to 142.5 um away, not kept: tie nets across
+                                    on their island's tie net      the die
+nearest flop site within 30 um      23 flops for 35 islands        kept, listed as open
+=================================== ============================== =========================
+
+The kept placement gives [FIG:islands_with_two] islands both spare flops,
+[FIG:islands_with_one] one and [FIG:islands_with_none] none. A spare flop
+therefore stands where the routed block has room for it, and the spare map
+gives its island and its distance from the island's gates. The two flops an
+island of the plan and the review are not met, and the miss stands in
+`signoff/pending` (`check_spares`).
+
+4 Metal-only stage
+==================
+
+The trial patch (`flow/metal_patch.py`) takes in each island a sink pin
+within 8 um with at least 200 ps of setup and 30 ps of hold slack at both
+corners, and splices the island's two small inverters in series before it:
+34 islands, 340 operations, 136 nets. Untimed pins (reset synchronizers,
+infinite slack) are left alone. The stage (`flow/metal_eco.py`,
+`flow/spare_route.tcl`, `flow/spare_splice.py`, `flow/metal_final.tcl`)
+routed the 136 nets with no violation, its constraint check at load let
+the 68 tied spare clock pins through
+(`constraints clean but for 68 pins of 68 tied spare flops`), and its
+damaged copy (a scan flop without its clock) stops it
+(`tests/cases/spare_constraints_damage.tcl`). Its sign-off run passed lock,
+design, size, structure, placement, frozen (26 of 26 items, base layers
+kept) and crossings, and failed LVS with the shorts of section 3. It was
+then stopped. The trial is run again on the release database.
+
+5 What was not run
+==================
+
+No whole sign-off run of release 1.2 was made: the first, on the database
+of section 2, was stopped when section 3's shorts were found. The release
+run (`make signoff SIGNOFF_FLAGS=--record` from a clean clone) and the
+metal-only trial on its database are still to be made, as is the CI dry
+run.

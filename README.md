@@ -54,6 +54,38 @@ commit 58bf9ed (run 011, [doc/release_1.0.rst](doc/release_1.0.rst)). A
 checkout of either commit builds it with the same `make signoff`, at that
 commit's fixed thread count of 8.
 
+## Release 1.2 (being built)
+
+Release 1.2 adds spare cells to release 1.1's layout, as an ECO that moves
+no cell and no wire, so that a later functional fix can be made in the metal
+and via layers alone. Release 1.1's RTL, constraints and flow scripts are
+unchanged, and `make signoff` now rebuilds release 1.1's repaired routed
+database, runs the spare stage on it (`flow/spare.mk`), then the filler,
+final and view stages and every check on the stage's folder
+(`build/flow/spare/`) against its own sign-off configuration,
+`signoff/pfe_spare.toml`: the same locked limits, a `[frozen]` table against
+release 1.1's database that keeps ports, pins, pin order, outline,
+placement, logic, the clock tree and the wiring of every routing and cut
+layer except the spare flops and the tie nets, and a goal that holds
+`nets_rerouted` to the tie-net count. The stage stops unless its start is
+run 014's database bit for bit, and when a setup or hold WNS at SS or FF
+moves by more than 0.1 ps. The metal-only stage (`flow/metal.mk`) applies a
+patch of spare pins and nets to the released database and routes only the
+patch's nets. The spare map and clock-leaf table are in `doc/spares/`, and
+integration notes section 12 says how a fix uses them.
+
+Release 1.2 is **not signed off**: its release run has not been made. Run
+015 (`runs/015_spare_stage.rst`) developed both stages on a copy of run
+014's build. In its last spare stage [FIG:readme_islands] islands of gates
+([FIG:readme_cells] spare cells) stand within reach of every register
+(largest distance [FIG:readme_distance] um), their tie nets routed with
+every other net held and the timing moved by at most [FIG:readme_wns] ps.
+The scan flop, which covers five of a row's six M2 tracks with its own
+shapes, fits in only 139 free places under the routed wiring, so 23 of the
+planned 70 spare flops stand within 30 um of their islands; that miss is
+listed in `signoff/pending`. The release note is
+[doc/release_1.2.rst](doc/release_1.2.rst).
+
 ## Targets
 
 The table gives every target of the specification with its measured figure
@@ -173,12 +205,16 @@ and weaknesses stand:
   SS with placement parasitics in run 014; the repair stage's clock round
   brought them inside (run 014's record, section 2).
 * The review case of finding R-1 (a head that waits while another row's
-  record arrives during a stream) was run in the reviewer's own port
-  schedules, which are not kept in the repository; the bench's `ordering`
-  bursts cover the uninterrupted stream (design review, section 5).
-* The release 1.1 fold cases (`tests/cases/pipeline/`) run as an extra
-  bench, which the mutant and coverage checks count and `make bench` does
-  not (verification plan, section 2).
+  record arrives during a stream) is played at 41 offsets by the
+  record-ready testbench (`tb/pfe_record_ready_tb.sv`), which fails at
+  every offset on a copy with two queue entries (`make
+  bench-record-ready-bad`, in CI). It came after run 014, so no sign-off
+  run of a release has played it (design review, section 5).
+* The release 1.1 fold cases (`tests/cases/pipeline/`) and the record-ready
+  testbench are extra benches, which the mutant and coverage checks count.
+  The sign-off bench check plays only `design.json`'s bench, so `make bench`
+  runs the command once more for each, with a design file that differs only
+  in its bench entry (verification plan, section 2).
 * The SDCs do not limit clock-path slew; sign-off's own limit (60 ps at TT)
   is the one that holds it.
 * DRC ran the kit's deck on 80 of the die's 400 windows, which the
@@ -227,7 +263,8 @@ platform, OpenSTA (`sta`, for the standalone SDC check), KLayout, Icarus Verilog
 
 | Command | What it does |
 |---|---|
-| `make bench` | `signoff run signoff/pfe.toml --only lock,design,bench` |
+| `make bench` | `signoff run signoff/pfe.toml --only lock,design,bench` for the bench of `design.json`, and once more for each extra bench with `-D design_file=signoff/design_NAME.json` (the pipeline cases and the record-ready bench), side by side |
+| `make bench-record-ready-bad` | the record-ready bench through `signoff` on a copy with the two-entry bank queue (`tests/cases/queue_two_entries.patch`), which must fail with the bench's own message |
 | `make mutants`, `make coverage` | the mutant and coverage checks |
 | `make model` | both Murphi models and the reference model's self-test |
 | `python3 flow/area_groups.py NETLIST MODULE flow/groups/NAME.groups --fold` | the cells and flip-flops of one synthesized module by register group (run 013) |
