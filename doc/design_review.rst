@@ -388,9 +388,10 @@ fix now in the design and the run that covers each are below.
        10 ps of slack. The frozen table keeps the wiring of every layer but
        the tie nets', a goal bounds nets_rerouted, and the stage stops when
        a WNS at SS or FF moves by more than 0.1 ps.
-     - run [FIG:release_run] (frozen figures, nets_rerouted
-       [FIG:nets_rerouted] for [FIG:tie_net_count] tie nets; WNS at SS and
-       FF before and after the spare stage, beside sign-off's)
+     - run 015 (WNS at SS and FF before and after the stage, beside
+       sign-off's; frozen check on its first spare database with
+       nets_rerouted 34 for 34 tie nets); the release run, still to be
+       made
    * - SP-2
      - The clock-tree item lists every instance with a clock pin, so each
        spare flop shows as an added cell and the item fails. The plan had
@@ -399,8 +400,8 @@ fix now in the design and the run that covers each are below.
      - serious
      - The except list names only the spare flops and the tie nets, and
        logic is kept. An except pattern that matches no change fails.
-     - run [FIG:release_run] (frozen check with logic kept,
-       [FIG:frozen_result])
+     - run 015 (frozen check passed with logic kept, 68 spare flops and 34
+       tie nets excepted); the release run, still to be made
    * - SP-3
      - Tied inputs and unread outputs are not findings of the structure
        check, so an allow entry for the spares' pins matches nothing and
@@ -410,8 +411,8 @@ fix now in the design and the run that covers each are below.
        spares (integration notes, section 12.2). A metal-only patch ties
        again every pin that it frees, since a floating input is an undriven
        net.
-     - run [FIG:release_run] (structure check); the metal-only trial's
-       structure check (run [FIG:metal_trial_run])
+     - run 015 (the metal-only trial's structure check passed with no
+       allow entry); the release run, still to be made
    * - SP-4
      - A fix that adds a sticky status bit with a plain spare flop cannot
        put it on a chain in metal, and the scan shift simulation, which
@@ -426,9 +427,10 @@ fix now in the design and the run that covers each are below.
        as the registers that it joins from the clock-leaf table. The scan
        shift simulation leaves the unlinked spares out of its count by name
        and says so.
-     - the clock-leaf table (`doc/spares/spare_clock_leaves.csv`); run
-       [FIG:release_run] (scan shift with [FIG:spare_flop_count] spare
-       flops left out)
+     - the clock-leaf table (`doc/spares/spare_clock_leaves.csv`); run 015
+       (scan shift of the eight chains with 68 spare flops left out). Only
+       23 spare flops fit within 30 um of their islands under the wiring,
+       which stays open
    * - SP-5
      - On the base layers the frozen check compares only cells and places,
        so a trial passes when its router has moved untouched nets or left
@@ -444,6 +446,7 @@ fix now in the design and the run that covers each are below.
        island, which reaches an input and an output pin of each. The
        stage's constraint check lets the tied clock pins of spare flops
        through.
-     - the metal-only trial's record (run [FIG:metal_trial_run], with those
-       checks and nets_rerouted [FIG:metal_nets_rerouted] of
-       [FIG:metal_patch_nets])
+     - run 015 (the trial's patch of 136 nets routed clean, its constraint
+       check passed the 68 tied clock pins, and its LVS found the 63 shorts
+       of run 015's section 3); the trial on the release database, still to
+       be made

@@ -551,13 +551,15 @@ Island                           Unit                                          C
                                  (`u_registers`)
 `apb_pclk`                       `pclk` registers of the APB crossing          31
 `core<K>`                        cover islands in the rest of the core         31 each
-                                 ([FIG:cover_island_count], K from 0)
+                                 (K from 0)
 ================================ ============================================= =======
 
-The release run placed [FIG:spare_count] spare cells in [FIG:island_count]
-islands, [FIG:spare_share] of the routed cells, and its largest distance
-from a register to an island was [FIG:largest_register_distance] (run
-[FIG:release_run]).
+Run 015's last spare stage placed 1,038 spare cells in 35 islands (29 unit
+islands and 6 cover islands), 0.9% of the routed cells, with no register
+farther than 25.7 um from an island's gates (`flow/spare_cells.py`'s own
+figure; the release run's spare check gives the release figure). The
+islands spread over the free sites near their targets, so an island's box
+can be 10 to 25 um on a side.
 
 The cells of an island take the free sites nearest its target, within
 12 um, or within 18 or 24 um where the island does not fit. Each cell takes
@@ -593,7 +595,7 @@ Where the router leaves a violation on a tie net, the sites within 2.5 um
 of it are refused and the islands are placed again, for up to five
 attempts. The stage times the block at SS and FF before and after, and
 stops when a setup or hold WNS has moved by more than 0.1 ps. The largest
-change in the release run was [FIG:spare_stage_wns_change].
+change in run 015's last spare stage was 0.023 ps (setup at FF).
 
 12.2 Cell mix and ties
 ----------------------
@@ -620,6 +622,14 @@ Function    Cell                                  Master                Count
 `tie_low`   tie-low                               `TIELOx1_ASAP7_75t_R` 1
 total                                                                   31
 =========== ===================================== ===================== =====
+
+The scan flop covers five of a row's six M2 tracks with its own pins and
+wiring, and under release 1.1's wiring it fits in only 139 places of the
+free rows. A spare flop therefore stands at the free flop site nearest its
+island's gates, within 30 um of them, and an island with no such site left
+has fewer. In run 015, 8 islands have both flops, 7 one and 20 none, 23
+flops in all, which is short of the plan (README, what is open). The spare
+map gives each flop's island and place.
 
 Every input of an island, the flops' `D`, `SI`, `SE` and `CLK` included, is
 on the island's tie-low net `spare_<island>_tie_low`, which its tie-low cell
@@ -652,7 +662,7 @@ Column     Contents
 ========== ==============================================================
 
 The clock-leaf table has one row for each spare flop and each pair of clock
-and clock gate in the block ([FIG:leaf_rows_per_flop] rows a flop), with the
+and clock gate in the block (47 rows a flop), with the
 columns below.
 
 ============== ============================================================
@@ -735,8 +745,10 @@ the island, within 8 um, on a net of at most four sinks, with at least
 200 ps of setup slack and 30 ps of hold slack at both SS and FF, and no net
 is taken twice. Each island adds four nets to the patch: the spliced net,
 the two new nets of the pair and the island's tie net. `make metal-trial`
-runs the trial after release 1.2's sign-off. In run [FIG:metal_trial_run]
-the patch held [FIG:metal_patch_nets] nets and [FIG:metal_trial_result].
+runs the trial after release 1.2's sign-off. In run 015, on an earlier
+spare database, the patch held 136 nets of 34 islands and routed with no
+violation, but that database's spare cells shorted held wires (run 015,
+section 3), so the trial has yet to be run on the release database.
 
 12.6 Sign-off of a metal fix
 ----------------------------

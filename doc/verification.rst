@@ -574,9 +574,11 @@ placed standard cells, without taps, fillers and end caps. Its bad input
 map without the island whose removal leaves a register farthest from an
 island, and the script refuses to write it unless that distance exceeds
 30 um. The check must fail on it with its own verdict and name the largest
-register distance over 30 um among its reasons. In run [FIG:release_run]
-the check [FIG:check_spares_result], and its bad input, without island
-[FIG:check_spares_bad_island], failed at [FIG:check_spares_bad_distance].
+register distance over 30 um among its reasons. In run 015's last spare
+stage the check found every register within 25.7 um of an island and
+failed, as it must, on the 27 islands that lack one or both spare flops
+(README, what is open). Its bad input, without island `core1`, failed at
+46.1 um.
 
 The scan shift simulation of release 1.2 reads the spare map as well
 (`scan_shift.py --spare-map`). Every spare flop that the map lists must be
@@ -584,6 +586,6 @@ a scan cell of the final netlist with `SI`, `SE` and `CLK` on a tie-low
 cell's output or a constant 0, or the simulation fails, so a spare that a
 fix links into a chain must leave the map. These unlinked spare flops are
 left out of the flop count that must equal the chain table's total, and
-the verdict says how many were left out ([FIG:spare_flop_count] in run
-[FIG:release_run]). The chain table is release 1.1's, since no spare flop
+the verdict says how many were left out (68 on run 015's first spare
+database). The chain table is release 1.1's, since no spare flop
 is on a chain.

@@ -93,8 +93,7 @@ nearest flop site, any distance     70 flops, up to 142.5 um away, not kept: tie
 nearest flop site within 30 um      23 flops for 35 islands        kept, listed as open
 =================================== ============================== =========================
 
-The kept placement gives [FIG:islands_with_two] islands both spare flops,
-[FIG:islands_with_one] one and [FIG:islands_with_none] none. A spare flop
+The kept placement gives 8 islands both spare flops, 7 one and 20 none. A spare flop
 therefore stands where the routed block has room for it, and the spare map
 gives its island and its distance from the island's gates. The two flops an
 island of the plan and the review are not met, and the miss stands in

@@ -71,9 +71,17 @@ Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) 
        with sign-off's          clone, whole
        reference pin            sign-off:
                                 SIGNOFF PASS
+015    release 1.2 spare stage  spare stage   +1.083       0          +7.123    --         --         12,720 um2
+       on run 014's database,   and GDS on a
+       35 islands, 1,038 cells  copy of run
+                                014's build,
+                                partial
+                                sign-off
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 
 The cell area is the standard-cell area after synthesis, without the macros.
+Run 015's setup and hold figures are the spare stage's own timing, setup at
+SS and hold at FF; no DRC deck and no global route ran on it.
 `signoff.csv` holds the main figures of run 014 (release 1.1), which its
 `--record` wrote; run 012 passed the record check against run 011's. It is
 written by `signoff run signoff/pfe.toml --record`, which
@@ -84,6 +92,6 @@ Records of the runs that decided something are in this folder
 `006_global_route_margin.rst`, `007_clock_gating.rst`, `007_views.rst`,
 `008_closure.rst`, `008_views.rst`, `011_release.rst`, which also records
 run 010, `012_release_1.0.1.rst`, `013_area_recovery.rst`,
-`014_release_1.1.rst`).
+`014_release_1.1.rst`, `015_spare_stage.rst`).
 `007_views.rst` records the hand-off views made from run 007's final
 database, with no flow stage run, so it has no row in the table.

@@ -75,11 +75,11 @@ patch's nets. The spare map and clock-leaf table are in `doc/spares/`, and
 integration notes section 12 says how a fix uses them.
 
 Release 1.2 is **not signed off**: its release run has not been made. Run
-015 (`runs/015_spare_stage.rst`) developed both stages on a copy of run
-014's build. In its last spare stage [FIG:readme_islands] islands of gates
-([FIG:readme_cells] spare cells) stand within reach of every register
-(largest distance [FIG:readme_distance] um), their tie nets routed with
-every other net held and the timing moved by at most [FIG:readme_wns] ps.
+015 (`runs/015_spare_stage.rst`, picture `runs/015_spare_layout.png`)
+developed both stages on a copy of run 014's build. In its last spare stage
+35 islands of gates (1,038 spare cells) stand within reach of every
+register (largest distance 25.7 um), their tie nets routed with every other
+net held and the timing moved by at most 0.023 ps.
 The scan flop, which covers five of a row's six M2 tracks with its own
 shapes, fits in only 139 free places under the routed wiring, so 23 of the
 planned 70 spare flops stand within 30 um of their islands; that miss is
@@ -171,8 +171,25 @@ the idle figure by 5%, so the ratio rose.
 
 ## What is open
 
-Nothing is open against the specification's targets. The following limits
-and weaknesses stand:
+Release 1.1 meets every target of the specification. Release 1.2 is not
+signed off, and the following are open on it:
+
+* Its release run, `make signoff SIGNOFF_FLAGS=--record` from a clean clone,
+  has not been made, nor the metal-only trial on that run's database, nor a
+  CI dry run at the release commit. Run 015 made the spare stage, the
+  filler and final stages and a part of the sign-off on a copy of run 014's
+  build (`runs/015_spare_stage.rst`).
+* Only 23 of the planned 70 spare flops (two an island) stand within 30 um
+  of their islands: the scan flop covers five of a row's six M2 tracks with
+  its own pins and wiring, and fits in only 139 places of the free rows
+  under release 1.1's wiring, most of them in the north rows. Three
+  placements were tried (run 015, section 3). `check_spares` fails on the 27
+  islands short of a flop, and `signoff/pending` lists it.
+* An island spreads over the free sites near its target, so its box can be
+  10 to 25 um on a side, and the spare check measures a register's reach to
+  the nearest point of that box.
+
+The following limits and weaknesses of release 1.1 stand:
 
 * A read reported after its FLUSH has timed out is reached only with
   `TIMEOUT` below its supported minimum of 64, so the `errors` run sets it
