@@ -595,7 +595,11 @@ Where the router leaves a violation on a tie net, the sites within 2.5 um
 of it are refused and the islands are placed again, for up to five
 attempts. The stage times the block at SS and FF before and after, and
 stops when a setup or hold WNS has moved by more than 0.1 ps. The largest
-change in run 015's last spare stage was 0.023 ps (setup at FF).
+change in run 015's last spare stage was 0.023 ps (setup at FF). The
+sign-off routing check of that database still found 37 spacing violations
+between tie nets and held wires (corner spacing, end-of-line rules), which
+the scratch router does not check against special wires, so the tie nets'
+wiring is open (README, what is open).
 
 12.2 Cell mix and ties
 ----------------------

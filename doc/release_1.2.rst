@@ -100,5 +100,8 @@ addition:
   free rows, most of them in the north rows. 23 spare flops stand within
   30 um of their islands, against the two an island of the plan, and the
   spare check fails on the islands without them (`signoff/pending`).
+* The sign-off routing check found 37 spacing violations between tie nets
+  and held wires (run 015, section 6), which the scratch router does not
+  check against held special wires (`signoff/pending`).
 * The release run, the metal-only trial on its database, and the CI dry
   run at the release commit are still to be made.

@@ -117,11 +117,59 @@ design, size, structure, placement, frozen (26 of 26 items, base layers
 kept) and crossings, and failed LVS with the shorts of section 3. It was
 then stopped. The trial is run again on the release database.
 
-5 What was not run
+5 Last spare stage
 ==================
 
-No whole sign-off run of release 1.2 was made: the first, on the database
-of section 2, was stopped when section 3's shorts were found. The release
-run (`make signoff SIGNOFF_FLAGS=--record` from a clean clone) and the
-metal-only trial on its database are still to be made, as is the CI dry
-run.
+With the cell shapes kept clear and the flops placed within reach, the
+stage placed 35 islands of gates and 23 spare flops (1,038 cells) and routed
+the 35 tie nets in its first attempt. Its timing before and after (ps):
+
+================= ========== ========== ========
+Figure            Before     After      Change
+================= ========== ========== ========
+setup WNS, SS     +1.089     +1.083     -0.006
+hold WNS, SS      +11.851    +11.843    -0.008
+setup WNS, FF     +209.436   +209.459   +0.023
+hold WNS, FF      +7.122     +7.123     +0.001
+================= ========== ========== ========
+
+`check_spares` found every register within 25.7 um of an island's gates
+and failed on the 27 islands short of a spare flop; its bad input failed at
+46.1 um without island `core1`. A scan of the database's DEF found no tie
+net shape on another net's shapes.
+
+6 Sign-off of the last spare database
+=====================================
+
+A partial sign-off run (`--only lock,structure,frozen,placement,grid,
+routing,lvs,rebuilt`) passed lock, rebuilt (the committed spare map and
+clock-leaf table), placement, structure, grid, frozen (26 of 26 items, with
+`cells_added` 1,003, `cells_moved` 0, `cells_removed` 0 and
+`nets_rerouted` 35) and LVS (7 of 7 items). The routing check failed:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 9 items passed, 1140 s
+           fail rules/Corner_Spacing/M3: 20 in .../routing/violations.txt: clknet_leaf_22_u_tracker/g_group[5].u_group/gated_clk
+           and spare_tracker_group5_tie_low at 45.603 78.126 um, ...
+
+The 37 violations (corner spacing 3 on M2 and 20 on M3, end-of-line
+keep-out 12 and end-of-line spacing 2 on M2) each join a tie net and a held
+net. The scratch router, which reported none, does not hold those rules
+against special wires. A first trial with the held wires as routing
+blockages did report an end-of-line keep-out against them (section 3), so
+that form, or a check of the spliced database that drives the retries, is
+the next step. The item stands in `signoff/pending`.
+
+The metal-only trial was run again on this database: 35 islands, 350
+operations, 140 nets routed with no router violation, and its constraint
+check let the 23 tied spare clock pins through. Its partial sign-off is in
+section 7.
+
+7 What was not run
+==================
+
+No whole sign-off run of release 1.2 was made. The release run (`make
+signoff SIGNOFF_FLAGS=--record` from a clean clone), the metal-only trial
+on its database and the CI dry run at the release commit are still to be
+made.

@@ -31,8 +31,8 @@ reason = "The spare flops are added clocked cells whose clock, data, scan input 
 # One tie net an island, and no other net routed again
 [[goal]]
 figure = "nets_rerouted"
-min    = 34
-max    = 34
+min    = 35
+max    = 35
 
 # The committed spare map is the one that the spare stage writes
 [[rebuilt]]

@@ -79,7 +79,8 @@ Release 1.2 is **not signed off**: its release run has not been made. Run
 developed both stages on a copy of run 014's build. In its last spare stage
 35 islands of gates (1,038 spare cells) stand within reach of every
 register (largest distance 25.7 um), their tie nets routed with every other
-net held and the timing moved by at most 0.023 ps.
+net held and the timing moved by at most 0.023 ps; the sign-off routing
+check still found 37 spacing violations on those tie nets.
 The scan flop, which covers five of a row's six M2 tracks with its own
 shapes, fits in only 139 free places under the routed wiring, so 23 of the
 planned 70 spare flops stand within 30 um of their islands; that miss is
@@ -185,6 +186,11 @@ signed off, and the following are open on it:
   under release 1.1's wiring, most of them in the north rows. Three
   placements were tried (run 015, section 3). `check_spares` fails on the 27
   islands short of a flop, and `signoff/pending` lists it.
+* The sign-off routing check found 37 spacing violations between tie nets
+  and held wires on run 015's last spare database (corner spacing on M2 and
+  M3, end-of-line rules on M2), which the scratch router does not check
+  against held special wires; frozen, LVS, structure, grid and placement
+  passed on it (run 015, section 6). `signoff/pending` lists it.
 * An island spreads over the free sites near its target, so its box can be
   10 to 25 um on a side, and the spare check measures a register's reach to
   the nearest point of that box.
