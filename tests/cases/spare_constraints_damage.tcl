@@ -15,11 +15,15 @@ load_stage $::env(SPARE_FINAL_ODB)
 check_constraints_beside_spares $::env(SPARE_MAP)
 puts "spare_constraints_damage: the released database passes"
 
-# The first scan flop that is not a spare loses its clock
+# The first scan flop that is not a spare loses its clock. The clock tree
+# is marked do-not-touch, which refuses the change, so the mark is lifted.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[string match "SDF*" [[$inst getMaster] getName]] && ![string match "spare_*" [$inst getName]]} {
-    [$inst findITerm CLK] disconnect
+    set clock_pin [$inst findITerm CLK]
+    [$clock_pin getNet] setDoNotTouch 0
+    $inst setDoNotTouch 0
+    $clock_pin disconnect
     break
   }
 }
