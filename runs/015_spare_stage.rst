@@ -163,8 +163,15 @@ the next step. The item stands in `signoff/pending`.
 
 The metal-only trial was run again on this database: 35 islands, 350
 operations, 140 nets routed with no router violation, and its constraint
-check let the 23 tied spare clock pins through. Its partial sign-off is in
-section 7.
+check let the 23 tied spare clock pins through. Its partial sign-off run
+(`--only lock,structure,frozen,lvs,routing,goals`) passed lock, structure,
+frozen with base layers kept (26 of 26 items, `cells_added`,
+`cells_moved` and `cells_removed` 0, `nets_rerouted` 140 against the
+goal's 140) and LVS (7 of 7). Routing failed with 54 violations, the 37 of
+the spare database among them and 6 on the trial's new nets, of the same
+kinds. Equivalence, DRC and timing were not run on the trial. The goals
+check also reported the bench and size figures that a partial run does
+not measure.
 
 7 What was not run
 ==================

@@ -256,10 +256,14 @@ The following limits and weaknesses of release 1.1 stand:
   (integration notes, section 6.1).
 * CI (`make ci`: the bench, mutants, coverage and the flow to global
   placement with the standalone SDC check on the placed database, side by
-  side) passed a dry run from a clean clone of commit 8df5d81 with an empty
-  HOME in 25 min 50 s, against an aim of 20. It was not run again for
-  release 1.1; the extra bench run adds to the mutant check's time (its
-  `make mutants` took 46 min at 3 jobs beside run 014's flow).
+  side) passed a dry run from a clean clone of commit 3cd5841 with an empty
+  HOME in 56 min 52 s (3,412 s), against an aim of 20 min; the mutant check
+  alone took 3,408 s at 4 jobs with the two extra benches, and the run
+  shared the machine with run 015's stages and sign-off runs. Release 1.0.1's
+  dry run took 25 min 50 s. The later commits of this landing change only
+  documents, run records, `signoff/pending`, the release 1.2 and trial
+  configurations and a bad-input test of the metal-only stage, none of
+  which CI runs.
 
 ## Layout of the repository
 
