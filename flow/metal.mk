@@ -49,15 +49,23 @@ $(METAL_DIR)/held.def: $(METAL_DIR)/patched.def $(METAL_DIR)/patch_nets.txt $(FL
 	python3 $(FLOW_DIR)/def_wiring.py --lef $(call ORFS_VALUE,TECH_LEF) --def $< \
 	  --route $(METAL_DIR)/patch_nets.txt --out $@
 
-$(METAL_DIR)/scratch.odb: $(METAL_DIR)/held.def $(FLOW_DIR)/spare_route.tcl
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/spare_route.tcl RUN_LOG_NAME_STEM=metal_route \
-	  SPARE_ROUTE_DEF=$< SPARE_ROUTE_NETS=$(METAL_DIR)/patch_nets.txt SPARE_ROUTE_ODB=$@ \
-	  SPARE_ROUTE_DRC=$(METAL_DIR)/metal_route_drc.rpt
+# The router's rule check of the released database, against which the
+# patched database's check is compared (flow/spare_drc.py)
+$(METAL_DIR)/base_drc.txt: $(METAL_BASE) $(METAL_DIR)/patched.def $(FLOW_DIR)/spare_drc.py $(FLOW_DIR)/spare_drc.tcl
+	python3 $(FLOW_DIR)/spare_drc.py --odb $(METAL_BASE) --def $(METAL_DIR)/patched.def --out $@.tmp \
+	  --work $(METAL_DIR)/drc --orfs '$(ORFS) run' --script $(FLOW_DIR)/spare_drc.tcl --label base
+	mv $@.tmp $@
 
-$(METAL_DIR)/routed.odb: $(METAL_DIR)/patched.odb $(METAL_DIR)/scratch.odb $(FLOW_DIR)/spare_splice.py
-	SPARE_ODB=$(METAL_DIR)/patched.odb SPARE_ROUTE_ODB=$(METAL_DIR)/scratch.odb \
-	  SPARE_ROUTE_NETS=$(METAL_DIR)/patch_nets.txt SPARE_OUT_ODB=$@ \
-	  $(OR_PYTHON_RUN) $(FLOW_DIR)/spare_splice.py
+# The patch nets routed in the scratch session, spliced back and checked,
+# with up to four attempts (flow/metal_attempts.py)
+$(METAL_DIR)/scratch.odb $(METAL_DIR)/routed.odb &: $(METAL_DIR)/held.def $(METAL_DIR)/patched.odb $(METAL_DIR)/base_drc.txt \
+    $(FLOW_DIR)/metal_attempts.py $(FLOW_DIR)/spare_attempts.py $(FLOW_DIR)/spare_route.tcl $(FLOW_DIR)/spare_splice.py \
+    $(FLOW_DIR)/spare_drc.py $(FLOW_DIR)/spare_drc.tcl
+	METAL_DIR=$(METAL_DIR) METAL_PATCHED_ODB=$(METAL_DIR)/patched.odb METAL_HELD_DEF=$(METAL_DIR)/held.def \
+	  METAL_NETS=$(METAL_DIR)/patch_nets.txt METAL_BASE_DRC=$(METAL_DIR)/base_drc.txt \
+	  METAL_BASE_DEF=$(METAL_DIR)/patched.def METAL_SCRATCH_ODB=$(METAL_DIR)/scratch.odb \
+	  METAL_ROUTED_ODB=$(METAL_DIR)/routed.odb SPARE_FLOW_DIR=$(FLOW_DIR) SPARE_ORFS='$(ORFS) run' \
+	  python3 $(FLOW_DIR)/metal_attempts.py
 
 $(METAL_DIR)/final.odb $(METAL_DIR)/final.def $(METAL_DIR)/final.v &: $(METAL_DIR)/routed.odb $(FLOW_DIR)/metal_final.tcl \
     $(FLOW_DIR)/spare_constraints.tcl

@@ -77,12 +77,23 @@ $(SPARE_DIR)/base.def: $(SPARE_BASE) $(SPARE_DIR)/base.sha256 $(FLOW_DIR)/write_
 
 SPARE_MAP_FILES := $(addprefix $(SPARE_DIR)/,spare_map.csv spare_islands.csv spare_clock_leaves.csv tie_nets.txt)
 
+# The router's rule check of release 1.1's database, in the four tiles that
+# each attempt's spliced database is checked in: the attempts count only
+# the violations that it does not list (flow/spare_drc.py)
+$(SPARE_DIR)/base_drc.txt: $(SPARE_BASE) $(SPARE_DIR)/base.sha256 $(SPARE_DIR)/base.def $(FLOW_DIR)/spare_drc.py $(FLOW_DIR)/spare_drc.tcl
+	python3 $(FLOW_DIR)/spare_drc.py --odb $(SPARE_BASE) --def $(SPARE_DIR)/base.def --out $@.tmp \
+	  --work $(SPARE_DIR)/drc --orfs '$(ORFS) run' --script $(FLOW_DIR)/spare_drc.tcl --label base
+	mv $@.tmp $@
+
 # Islands, then the tie nets routed in a scratch session with every other
-# net held, with up to five attempts (flow/spare_attempts.py)
+# net held and checked on the spliced database, with up to six attempts
+# (flow/spare_attempts.py)
 $(SPARE_DIR)/spare_placed.odb $(SPARE_DIR)/scratch.odb $(SPARE_MAP_FILES) &: $(SPARE_BASE) $(SPARE_DIR)/base.def \
     $(foreach corner,$(SPARE_CORNERS),$(SPARE_DIR)/base_timing_$(corner).txt) $(FLOW_DIR)/spare_attempts.py \
-    $(FLOW_DIR)/spare_cells.py $(FLOW_DIR)/def_wiring.py $(FLOW_DIR)/write_def.tcl $(FLOW_DIR)/spare_route.tcl
+    $(FLOW_DIR)/spare_cells.py $(FLOW_DIR)/def_wiring.py $(FLOW_DIR)/write_def.tcl $(FLOW_DIR)/spare_route.tcl \
+    $(SPARE_DIR)/base_drc.txt $(FLOW_DIR)/spare_drc.py $(FLOW_DIR)/spare_drc.tcl $(FLOW_DIR)/spare_splice.py
 	SPARE_BASE_ODB=$(SPARE_BASE) SPARE_BASE_DEF=$(SPARE_DIR)/base.def SPARE_DIR=$(SPARE_DIR) \
+	  SPARE_BASE_DRC=$(SPARE_DIR)/base_drc.txt \
 	  SPARE_CRITICAL="$(foreach corner,$(SPARE_CORNERS),$(SPARE_DIR)/base_critical_$(corner).txt)" \
 	  SPARE_ODB=$(SPARE_DIR)/spare_placed.odb SPARE_ROUTE_ODB=$(SPARE_DIR)/scratch.odb \
 	  TECH_LEF=$(call ORFS_VALUE,TECH_LEF) SPARE_FLOW_DIR=$(FLOW_DIR) SPARE_ORFS='$(ORFS) run' \

@@ -10,8 +10,14 @@
 # are routed. Reading the .odb and marking nets special instead stops the
 # router. The new wiring is spliced back by flow/spare_splice.py.
 #
+# The router does hold its rules against routing blockages. Where the rule
+# check of an earlier attempt's spliced database found a tie net too close
+# to a held wire (flow/spare_attempts.py), a blockage over that place keeps
+# the next attempt's wire clear of it.
+#
 # Environment: SPARE_ROUTE_DEF, SPARE_ROUTE_NETS, SPARE_ROUTE_ODB (written),
-# SPARE_ROUTE_DRC (the router's violation report)
+# SPARE_ROUTE_DRC (the router's violation report), SPARE_ROUTE_BLOCKAGES
+# (optional: layer x1 y1 x2 y2 in DEF units, one a line, '#' comments)
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
@@ -41,6 +47,28 @@ foreach name $names {
   }
 }
 utl::info FLW 162 "[llength $names] nets to route, $regular regular nets in all"
+
+set blockages 0
+if {[info exists ::env(SPARE_ROUTE_BLOCKAGES)] && $::env(SPARE_ROUTE_BLOCKAGES) ne ""} {
+  set tech [ord::get_db_tech]
+  set channel [open $::env(SPARE_ROUTE_BLOCKAGES)]
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 5} {
+      utl::error FLW 175 "unread blockage line: $line"
+    }
+    lassign $line name x1 y1 x2 y2
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 176 "blockage on unknown layer $name"
+    }
+    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+    incr blockages
+  }
+  close $channel
+}
+utl::info FLW 177 "$blockages routing blockages from earlier attempts"
 
 # ------------------------------------------------------------------------------
 # Routing
