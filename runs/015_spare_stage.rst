@@ -176,7 +176,56 @@ not measure.
 7 What was not run
 ==================
 
-No whole sign-off run of release 1.2 was made. The release run (`make
-signoff SIGNOFF_FLAGS=--record` from a clean clone), the metal-only trial
-on its database and the CI dry run at the release commit are still to be
-made.
+No whole sign-off run of release 1.2 was made in this run. The release run
+(`make signoff SIGNOFF_FLAGS=--record` from a clean clone) is run 016.
+
+8 Rule check of the spliced tie nets
+====================================
+
+In a later session the spare stage gained a check of the spliced database
+(`flow/spare_drc.py`): the router's own rule check (`drt::check_drc`) over
+the die in four overlapping tiles, one session a tile, where every net is a
+regular routed net again. The check lists 624 shapes on release 1.1's own
+database, which sign-off passed (most name a single net), so the stage
+checks the base the same way and counts only the violations that the base
+does not have. On the last database of section 5 it counted 37: the same
+37 that sign-off's routing check had listed (section 6), kind by kind
+(corner spacing 3 on M2 and 20 on M3, end-of-line keep-out 12 and
+end-of-line spacing 2 on M2).
+
+A first form of the retries held a routing blockage over each violation,
+0.03 um wider on each side. Of the 37, the next attempt moved 19 of the 20
+on M3 and one of the 17 on M2; the other 16 came back at the same
+coordinates. On M2 the tie net's shape there is a pin's access via, whose
+place the router chooses before it routes, so the stage now refuses the
+sites within 2.5 um of a violation on M1, V1 or M2 (or of one that comes
+back beside a blockage) and moves the cell, and holds a blockage over the
+others. The stage then ran on run 014's database:
+
+======== ============================ ========= ===================
+Attempt  New violations in the check  Blockages Sites refused
+======== ============================ ========= ===================
+1        37                           20        17
+2        20                           9         11
+3        3 (corner spacing, M3)       3         0
+4        0                            (passed)
+======== ============================ ========= ===================
+
+The islands then hold 1,037 cells with 22 spare flops (one fewer than
+section 5), and the timing moved by at most 0.005 ps (ps):
+
+================= ========== ========== ========
+Figure            Before     After      Change
+================= ========== ========== ========
+setup WNS, SS     +1.089     +1.084     -0.005
+hold WNS, SS      +11.851    +11.849    -0.002
+setup WNS, FF     +209.436   +209.433   -0.003
+hold WNS, FF      +7.122     +7.123     +0.001
+================= ========== ========== ========
+
+Each attempt takes about 11 minutes: 2.5 for the islands, 4.5 for the
+scratch route and 4 for the check. The check's first attempt is its bad
+input: it failed there on the 37 violations that sign-off found. The
+metal-only stage routes, splices and checks its patch nets the same way
+(`flow/metal_attempts.py`), with blockages only, since its cells are placed
+already.
