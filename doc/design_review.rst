@@ -390,8 +390,9 @@ fix now in the design and the run that covers each are below.
        a WNS at SS or FF moves by more than 0.1 ps.
      - run 015 (WNS at SS and FF before and after the stage, beside
        sign-off's; frozen check on its first spare database with
-       nets_rerouted 34 for 34 tie nets); the release run, still to be
-       made
+       nets_rerouted 34 for 34 tie nets); run 015, section 8 (the rule
+       check of the spliced database, sign-off's routing and frozen checks
+       passing with nets_rerouted 35); the release run, still to be made
    * - SP-2
      - The clock-tree item lists every instance with a clock pin, so each
        spare flop shows as an added cell and the item fails. The plan had
@@ -429,7 +430,8 @@ fix now in the design and the run that covers each are below.
        and says so.
      - the clock-leaf table (`doc/spares/spare_clock_leaves.csv`); run 015
        (scan shift of the eight chains with 68 spare flops left out). Only
-       23 spare flops fit within 30 um of their islands under the wiring,
+       22 spare flops (run 015, section 8) fit within 30 um of their
+       islands under the wiring,
        which stays open
    * - SP-5
      - On the base layers the frozen check compares only cells and places,

@@ -554,9 +554,10 @@ Island                           Unit                                          C
                                  (K from 0)
 ================================ ============================================= =======
 
-Run 015's last spare stage placed 1,038 spare cells in 35 islands (29 unit
-islands and 6 cover islands), 0.9% of the routed cells, with no register
-farther than 25.7 um from an island's gates (`flow/spare_cells.py`'s own
+Run 015's spare stage with the rule check (section 8 of its record) placed
+1,037 spare cells in 35 islands (29 unit islands and 6 cover islands), 0.9%
+of the routed cells, with no register farther than 25.7 um from an island's
+gates (`flow/spare_cells.py`'s own
 figure; the release run's spare check gives the release figure). The
 islands spread over the free sites near their targets, so an island's box
 can be 10 to 25 um on a side.
@@ -578,7 +579,8 @@ macro signal pins                               3 um
 port pins                                       5 um
 supply via stacks on the M2 rails               0.1 um on each side
 tie-net violations of an earlier routing        2.5 um
-attempt
+attempt, and violations of the rule check on
+M1, V1 and M2
 =============================================== ====================
 
 Each island's tie net is routed in a scratch session that reads a copy of
@@ -592,14 +594,20 @@ needs its cell's own M2 and V1 shapes clear of the wiring above it: in run
 015's first spare stage such cells stood under held M2 wires, which gave
 63 shorts that the router did not report, since neither shape was its own.
 Where the router leaves a violation on a tie net, the sites within 2.5 um
-of it are refused and the islands are placed again, for up to five
-attempts. The stage times the block at SS and FF before and after, and
+of it are refused and the islands are placed again. The scratch router does
+not hold corner spacing and end-of-line rules of its wires against the held
+special wires, so each attempt's wiring is also spliced into a copy of the
+database and the router's own rule check runs on it
+(`flow/spare_drc.py`), where every net is a regular net; only violations
+that release 1.1's database does not have count. A violation above M2
+gets a routing blockage in the next attempt, and one on M1, V1 or M2,
+mostly at a pin's access via, has its sites refused. There are up to six
+attempts. On run 014's database the check found the 37 violations that
+sign-off's routing check had found in run 015, and the fourth attempt had
+none; sign-off's routing check then passed on that database (run 015,
+section 8). The stage times the block at SS and FF before and after, and
 stops when a setup or hold WNS has moved by more than 0.1 ps. The largest
-change in run 015's last spare stage was 0.023 ps (setup at FF). The
-sign-off routing check of that database still found 37 spacing violations
-between tie nets and held wires (corner spacing, end-of-line rules), which
-the scratch router does not check against special wires, so the tie nets'
-wiring is open (README, what is open).
+change in that stage was 0.005 ps (setup at SS).
 
 12.2 Cell mix and ties
 ----------------------

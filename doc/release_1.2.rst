@@ -52,21 +52,22 @@ cases and that bench among them.
 2 Figures of run 015
 ====================
 
-The spare stage's last run in run 015 gave the figures below, beside
+The spare stage with the rule check (run 015, section 8) gave the figures below, beside
 release 1.1's of run 014. No sign-off run of release 1.2 has measured
 power, leakage or timing at TT yet.
 
 ================================== =================== ===================================
 Figure                             Release 1.1         Run 015
 ================================== =================== ===================================
-spare cells added                  none                1,038 in 35 islands
-spare flops                        none                23 (two an island planned)
-setup WNS at SS / FF               +1.089 / +209.436   +1.083 / +209.459 ps
+spare cells added                  none                1,037 in 35 islands
+spare flops                        none                22 (two an island planned)
+setup WNS at SS / FF               +1.089 / +209.436   +1.084 / +209.433 ps
                                    ps
-hold WNS at SS / FF                +11.851 / +7.122    +11.843 / +7.123 ps
+hold WNS at SS / FF                +11.851 / +7.122    +11.849 / +7.123 ps
                                    ps
-largest WNS change, SS and FF      not applicable      0.023 ps
-tie nets routed                    not applicable      35, with every other net held
+largest WNS change, SS and FF      not applicable      0.005 ps
+tie nets routed                    not applicable      35, with every other net held,
+                                                       in the fourth attempt
 ================================== =================== ===================================
 
 The size check reads release 1.1's synthesized netlist, so its count of
@@ -97,11 +98,12 @@ addition:
 
 * A scan flop covers five of a row's six M2 tracks with its own pins and
   wiring, so under release 1.1's wiring it fits in only 139 places of the
-  free rows, most of them in the north rows. 23 spare flops stand within
+  free rows, most of them in the north rows. 22 spare flops stand within
   30 um of their islands, against the two an island of the plan, and the
   spare check fails on the islands without them (`signoff/pending`).
-* The sign-off routing check found 37 spacing violations between tie nets
-  and held wires (run 015, section 6), which the scratch router does not
-  check against held special wires (`signoff/pending`).
+* The scratch router does not check corner spacing and end-of-line rules
+  against held special wires; the stage's own rule check of the spliced
+  database (run 015, section 8) stands in for it and drives the retries,
+  at about 11 minutes an attempt.
 * The release run, the metal-only trial on its database, and the CI dry
   run at the release commit are still to be made.

@@ -223,6 +223,22 @@ setup WNS, FF     +209.436   +209.433   -0.003
 hold WNS, FF      +7.122     +7.123     +0.001
 ================= ========== ========== ========
 
+A partial sign-off run of that database (`--only lock,structure,frozen,
+placement,grid,routing,lvs,rebuilt`, with the filler and final stages made
+on it) passed all eight checks:
+
+.. code-block:: text
+
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 81 s
+   PASS  structure    6 of 6 items passed, 108 s
+   PASS  grid         7 of 7 items passed, 147 s
+   PASS  frozen       26 of 26 items passed, 315 s
+   PASS  lvs          7 of 7 items passed, 390 s
+   PASS  routing      6 of 6 items passed, 732 s
+   SIGNOFF PARTIAL pfe_spare (not signed off): 8 passed; not run: design, bench, ...
+
 Each attempt takes about 11 minutes: 2.5 for the islands, 4.5 for the
 scratch route and 4 for the check. The check's first attempt is its bad
 input: it failed there on the 37 violations that sign-off found. The

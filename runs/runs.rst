@@ -71,10 +71,10 @@ Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) 
        with sign-off's          clone, whole
        reference pin            sign-off:
                                 SIGNOFF PASS
-015    release 1.2 spare stage  spare stage   +1.083       0          +7.123    --         --         12,720 um2
+015    release 1.2 spare stage  spare stage   +1.084       0          +7.123    --         --         12,720 um2
        on run 014's database,   and GDS on a
-       35 islands, 1,038 cells  copy of run
-                                014's build,
+       35 islands, 1,037 cells  copy of run
+       (section 8)              014's build,
                                 partial
                                 sign-off
 ====== ======================== ============= ============ ========== ========= ========== ========== ============

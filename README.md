@@ -76,15 +76,21 @@ integration notes section 12 says how a fix uses them.
 
 Release 1.2 is **not signed off**: its release run has not been made. Run
 015 (`runs/015_spare_stage.rst`, picture `runs/015_spare_layout.png`)
-developed both stages on a copy of run 014's build. In its last spare stage
-35 islands of gates (1,038 spare cells) stand within reach of every
-register (largest distance 25.7 um), their tie nets routed with every other
-net held and the timing moved by at most 0.023 ps; the sign-off routing
-check still found 37 spacing violations on those tie nets.
-The scan flop, which covers five of a row's six M2 tracks with its own
-shapes, fits in only 139 free places under the routed wiring, so 23 of the
-planned 70 spare flops stand within 30 um of their islands; that miss is
-listed in `signoff/pending`. The release note is
+developed both stages on a copy of run 014's build. The spare stage now
+splices each attempt's tie-net wiring into a copy of the database and runs
+the router's own rule check on it (`flow/spare_drc.py`), counting only the
+violations that release 1.1's database does not have; it found there the 37
+spacing violations that sign-off's routing check had listed, and the
+stage's retries (blockages above M2, refused sites at the access vias on
+M2) cleared them in four attempts; a partial sign-off run of that database
+then passed routing, frozen (`nets_rerouted` 35), LVS, structure, grid and
+placement (run 015, section 8). That stage placed
+35 islands of gates and 22 spare flops (1,037 spare cells) within reach of
+every register (largest distance 25.7 um), with the timing moved by at most
+0.005 ps. The scan flop, which covers five of a row's six M2 tracks with
+its own shapes, fits in only 139 free places under the routed wiring, so 22
+of the planned 70 spare flops stand within 30 um of their islands; that
+miss is listed in `signoff/pending`. The release note is
 [doc/release_1.2.rst](doc/release_1.2.rst).
 
 ## Targets
@@ -179,18 +185,20 @@ signed off, and the following are open on it:
   has not been made, nor the metal-only trial on that run's database, nor a
   CI dry run at the release commit. Run 015 made the spare stage, the
   filler and final stages and a part of the sign-off on a copy of run 014's
-  build (`runs/015_spare_stage.rst`).
-* Only 23 of the planned 70 spare flops (two an island) stand within 30 um
+  build (`runs/015_spare_stage.rst`). A whole release run takes about six
+  hours (release 1.1's 5 h 2 min in run 014, and the spare stage's 45 to 75
+  minutes).
+* Only 22 of the planned 70 spare flops (two an island) stand within 30 um
   of their islands: the scan flop covers five of a row's six M2 tracks with
   its own pins and wiring, and fits in only 139 places of the free rows
   under release 1.1's wiring, most of them in the north rows. Three
-  placements were tried (run 015, section 3). `check_spares` fails on the 27
+  placements were tried (run 015, section 3). `check_spares` fails on the
   islands short of a flop, and `signoff/pending` lists it.
-* The sign-off routing check found 37 spacing violations between tie nets
-  and held wires on run 015's last spare database (corner spacing on M2 and
-  M3, end-of-line rules on M2), which the scratch router does not check
-  against held special wires; frozen, LVS, structure, grid and placement
-  passed on it (run 015, section 6). `signoff/pending` lists it.
+* The scratch router does not check corner spacing and end-of-line rules
+  against held special wires. The spare stage's own rule check of the
+  spliced database (`flow/spare_drc.py`, the router's checker) stands in
+  and drives the retries; on run 015's database sign-off's routing check
+  then passed (run 015, section 8).
 * An island spreads over the free sites near its target, so its box can be
   10 to 25 um on a side, and the spare check measures a register's reach to
   the nearest point of that box.
