@@ -57,14 +57,20 @@ $(METAL_DIR)/base_drc.txt: $(METAL_BASE) $(METAL_DIR)/patched.def $(FLOW_DIR)/sp
 	mv $@.tmp $@
 
 # The patch nets routed in the scratch session, spliced back and checked,
-# with up to four attempts (flow/metal_attempts.py)
+# with up to four attempts (flow/metal_attempts.py). The last attempt's
+# database is kept whatever its check gave, so that the trial's sign-off
+# shows what is left; make metal-trial fails afterwards unless the check
+# passed (route_status.txt).
 $(METAL_DIR)/scratch.odb $(METAL_DIR)/routed.odb &: $(METAL_DIR)/held.def $(METAL_DIR)/patched.odb $(METAL_DIR)/base_drc.txt \
+    $(SPARE_DIR)/route_blockages.txt \
     $(FLOW_DIR)/metal_attempts.py $(FLOW_DIR)/spare_attempts.py $(FLOW_DIR)/spare_route.tcl $(FLOW_DIR)/spare_splice.py \
     $(FLOW_DIR)/spare_drc.py $(FLOW_DIR)/spare_drc.tcl
 	METAL_DIR=$(METAL_DIR) METAL_PATCHED_ODB=$(METAL_DIR)/patched.odb METAL_HELD_DEF=$(METAL_DIR)/held.def \
 	  METAL_NETS=$(METAL_DIR)/patch_nets.txt METAL_BASE_DRC=$(METAL_DIR)/base_drc.txt \
 	  METAL_BASE_DEF=$(METAL_DIR)/patched.def METAL_SCRATCH_ODB=$(METAL_DIR)/scratch.odb \
-	  METAL_ROUTED_ODB=$(METAL_DIR)/routed.odb SPARE_FLOW_DIR=$(FLOW_DIR) SPARE_ORFS='$(ORFS) run' \
+	  METAL_ROUTED_ODB=$(METAL_DIR)/routed.odb METAL_SEED_BLOCKAGES=$(SPARE_DIR)/route_blockages.txt \
+	  METAL_ROUTE_STATUS=$(METAL_DIR)/route_status.txt \
+	  SPARE_FLOW_DIR=$(FLOW_DIR) SPARE_ORFS='$(ORFS) run' \
 	  python3 $(FLOW_DIR)/metal_attempts.py
 
 $(METAL_DIR)/final.odb $(METAL_DIR)/final.def $(METAL_DIR)/final.v &: $(METAL_DIR)/routed.odb $(FLOW_DIR)/metal_final.tcl \
@@ -87,6 +93,10 @@ metal-trial-gds: $(METAL_DIR)/final.odb
 # run stops when the committed copy is not the one just generated
 metal-trial: metal-trial-gds metal-constraints-damage
 	cmp $(METAL_DIR)/pfe_metal_trial.toml $(PFE_ROOT)/signoff/pfe_metal_trial.toml
-	signoff run signoff/pfe_metal_trial.toml -j $(JOBS) --out $(BUILD)/signoff/pfe_metal_trial
+	status=0; \
+	signoff run signoff/pfe_metal_trial.toml -j $(JOBS) --out $(BUILD)/signoff/pfe_metal_trial || status=1; \
+	echo "metal-only stage's routing: $$(cat $(METAL_DIR)/route_status.txt)"; \
+	grep -q "^PASS" $(METAL_DIR)/route_status.txt || status=1; \
+	exit $$status
 
 endif

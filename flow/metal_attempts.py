@@ -9,13 +9,25 @@ database (flow/spare_splice.py) and runs the router's rule check on it
 (flow/spare_attempts.py). A violation that the released database (the
 same check, METAL_BASE_DRC) does not have fails the attempt; where it
 names a patch net, the next attempt holds a routing blockage over it on
-its layer, 0.03 um wider on each side. The patch's cells are placed
-already, so a violation that names no patch net ends the stage. Up to
-four attempts.
+its layer, 0.03 um wider on each side, if that layer is above M2. On M1,
+V1 and M2 the shape is mostly a pin's access via, which a blockage does
+not move and where a blockage can bar the pin (run 015, section 8); the
+spare stage moves the cell there, but the patch's cells are placed
+already, so such a violation, like one that names no patch net, stays.
+The stage ends when an attempt leaves no violation, or none that a
+blockage can take, or after four attempts. It keeps the last attempt's
+database either way, so that the trial's sign-off shows what is left, and
+writes its verdict to METAL_ROUTE_STATUS (a first word PASS or FAIL),
+which `make metal-trial` reads after the sign-off run. It exits non-zero
+only when a step could not run.
+
+The patch reroutes each island's tie net, whose pins it changes, so the
+first attempt already holds the blockages with which the spare stage's
+last attempt routed those nets (METAL_SEED_BLOCKAGES).
 
 Environment: METAL_DIR, METAL_PATCHED_ODB, METAL_HELD_DEF, METAL_NETS,
 METAL_BASE_DRC, METAL_BASE_DEF, METAL_SCRATCH_ODB, METAL_ROUTED_ODB,
-SPARE_ORFS, SPARE_FLOW_DIR
+METAL_SEED_BLOCKAGES, METAL_ROUTE_STATUS, SPARE_ORFS, SPARE_FLOW_DIR
 """
 
 import os
@@ -23,22 +35,37 @@ import shlex
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from spare_attempts import BLOCK_UM, list_entry, read_list, run  # noqa: E402
+from spare_attempts import BLOCK_UM, PIN_LAYERS, list_entry, read_list, run  # noqa: E402
 
 ATTEMPTS = 4
+
+
+def verdict(env, text):
+    print(f"metal_attempts: {text}", flush=True)
+    with open(env["METAL_ROUTE_STATUS"], "w") as sink:
+        sink.write(text + "\n")
+    return 0
 
 
 def main():
     env = dict(os.environ)
     work = env["METAL_DIR"]
+    if os.path.exists(env["METAL_ROUTE_STATUS"]):
+        os.remove(env["METAL_ROUTE_STATUS"])
     flow_dir = env["SPARE_FLOW_DIR"]
     orfs = shlex.split(env["SPARE_ORFS"])
     nets_path = env["METAL_NETS"]
+    # Net names as the router's report gives them, without escapes
     with open(nets_path) as source:
-        nets = {line.strip() for line in source if line.strip()}
+        nets = {line.strip().replace("\\", "") for line in source if line.strip()}
     blockages = os.path.join(work, "route_blockages.txt")
+    with open(env["METAL_SEED_BLOCKAGES"]) as source:
+        seed = [line for line in source if line.strip() and not line.startswith("#")]
     with open(blockages, "w") as sink:
-        sink.write("# Routing blockages of earlier attempts: layer x1 y1 x2 y2 in DEF units\n")
+        sink.write("# Routing blockages: the spare stage's, then those of earlier attempts; "
+                   "layer x1 y1 x2 y2 in DEF units\n")
+        sink.writelines(seed)
+    print(f"metal_attempts: {len(seed)} blockages of the spare stage's tie nets to start with", flush=True)
     with open(env["METAL_BASE_DRC"]) as source:
         base = {list_entry(line) for line in source if line.strip()}
     print(f"metal_attempts: the released database has {len(base)} violations in the router's check", flush=True)
@@ -74,8 +101,7 @@ def main():
             return 1
         new = [entry for entry in read_list(listing) if entry not in base]
         if not new:
-            print(f"metal_attempts: PASS attempt {attempt}: no violation in the router's check beyond the released database's")
-            return 0
+            return verdict(env, f"PASS attempt {attempt}: no violation in the router's check beyond the released database's")
         blocked = 0
         unfixable = 0
         for layer, x1, y1, x2, y2, kind, sources in new:
@@ -83,19 +109,19 @@ def main():
             print(f"metal_attempts: attempt {attempt}: {kind} on {layer} at {x1 / 1000:.3f} {y1 / 1000:.3f} um: "
                   f"{sources.strip()}", flush=True)
             names = {word.split(":", 1)[1].replace("\\", "") for word in sources.split() if ":" in word}
-            if names & nets:
+            if names & nets and layer not in PIN_LAYERS:
                 grow = round(BLOCK_UM * 1000)
                 with open(blockages, "a") as sink:
                     sink.write(f"{layer} {x1 - grow} {y1 - grow} {x2 + grow} {y2 + grow}\n")
                 blocked += 1
             else:
                 unfixable += 1
-        if unfixable:
-            print(f"metal_attempts: FAIL attempt {attempt}: {unfixable} violations name no patch net")
-            return 1
-        print(f"metal_attempts: attempt {attempt} left {len(new)} violations, held as blockages", flush=True)
-    print(f"metal_attempts: FAIL violations remain after {ATTEMPTS} attempts")
-    return 1
+        print(f"metal_attempts: attempt {attempt} left {len(new)} violations: {blocked} held as blockages, "
+              f"{unfixable} on M1, V1 or M2 or on no patch net", flush=True)
+        if not blocked:
+            return verdict(env, f"FAIL attempt {attempt}: {unfixable} violations in the router's check that no "
+                                f"blockage can take, listed in {listing}")
+    return verdict(env, f"FAIL violations remain in the router's check after {ATTEMPTS} attempts, listed in {listing}")
 
 
 if __name__ == "__main__":

@@ -88,7 +88,7 @@ $(SPARE_DIR)/base_drc.txt: $(SPARE_BASE) $(SPARE_DIR)/base.sha256 $(SPARE_DIR)/b
 # Islands, then the tie nets routed in a scratch session with every other
 # net held and checked on the spliced database, with up to six attempts
 # (flow/spare_attempts.py)
-$(SPARE_DIR)/spare_placed.odb $(SPARE_DIR)/scratch.odb $(SPARE_MAP_FILES) &: $(SPARE_BASE) $(SPARE_DIR)/base.def \
+$(SPARE_DIR)/spare_placed.odb $(SPARE_DIR)/scratch.odb $(SPARE_DIR)/route_blockages.txt $(SPARE_MAP_FILES) &: $(SPARE_BASE) $(SPARE_DIR)/base.def \
     $(foreach corner,$(SPARE_CORNERS),$(SPARE_DIR)/base_timing_$(corner).txt) $(FLOW_DIR)/spare_attempts.py \
     $(FLOW_DIR)/spare_cells.py $(FLOW_DIR)/def_wiring.py $(FLOW_DIR)/write_def.tcl $(FLOW_DIR)/spare_route.tcl \
     $(SPARE_DIR)/base_drc.txt $(FLOW_DIR)/spare_drc.py $(FLOW_DIR)/spare_drc.tcl $(FLOW_DIR)/spare_splice.py
