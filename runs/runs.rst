@@ -20,7 +20,9 @@ release 1.0, repeats it from a clean clone of the next commit, with the
 same flow figures, through the whole sign-off. Run 012, the run of release
 1.0.1, repeats run 011's final database bit for bit and adds the standalone
 SDC views and their check. Run 013 is the release 1.1 RTL's synthesis and
-outline, and run 014 its release run.
+outline, and run 014 its release run. Run 015 developed release 1.2's spare
+stage on a copy of run 014's build, and run 016 is release 1.2's first
+release run, stopped during its sign-off run.
 
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) Overflow   DRC        Cell area
@@ -77,11 +79,17 @@ Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) 
        (section 8)              014's build,
                                 partial
                                 sign-off
+016    release 1.2, first       spare stage   +1.084       0          +7.123    --         --         12,720 um2
+       release run              to views from
+                                a clean
+                                clone; sign-
+                                off stopped
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 
 The cell area is the standard-cell area after synthesis, without the macros.
-Run 015's setup and hold figures are the spare stage's own timing, setup at
-SS and hold at FF; no DRC deck and no global route ran on it.
+Run 015's and run 016's setup and hold figures are the spare stage's own
+timing, setup at SS and hold at FF; no DRC deck and no global route ran on
+run 015, and run 016's sign-off run was stopped before its timing checks.
 `signoff.csv` holds the main figures of run 014 (release 1.1), which its
 `--record` wrote; run 012 passed the record check against run 011's. It is
 written by `signoff run signoff/pfe.toml --record`, which
@@ -92,6 +100,6 @@ Records of the runs that decided something are in this folder
 `006_global_route_margin.rst`, `007_clock_gating.rst`, `007_views.rst`,
 `008_closure.rst`, `008_views.rst`, `011_release.rst`, which also records
 run 010, `012_release_1.0.1.rst`, `013_area_recovery.rst`,
-`014_release_1.1.rst`, `015_spare_stage.rst`).
+`014_release_1.1.rst`, `015_spare_stage.rst`, `016_release_1.2.rst`).
 `007_views.rst` records the hand-off views made from run 007's final
 database, with no flow stage run, so it has no row in the table.

@@ -74,7 +74,13 @@ patch of spare pins and nets to the released database and routes only the
 patch's nets. The spare map and clock-leaf table are in `doc/spares/`, and
 integration notes section 12 says how a fix uses them.
 
-Release 1.2 is **not signed off**: its release run has not been made. Run
+Release 1.2 is **not signed off**. Its first release run, run 016
+(`runs/016_release_1.2.rst`, picture `runs/016_spare_layout.png`), rebuilt
+release 1.1's database bit for bit in a clean clone, ran the spare stage,
+the filler, final and view stages and the checks beside the sign-off run
+(all passing but the spare check), and was stopped during its sign-off run
+after lock, rebuilt, design, size, structure, grid, frozen, LVS and
+equivalence had passed, so it gives no verdict. Run
 015 (`runs/015_spare_stage.rst`, picture `runs/015_spare_layout.png`)
 developed both stages on a copy of run 014's build. The spare stage now
 splices each attempt's tie-net wiring into a copy of the database and runs
@@ -181,13 +187,15 @@ the idle figure by 5%, so the ratio rose.
 Release 1.1 meets every target of the specification. Release 1.2 is not
 signed off, and the following are open on it:
 
-* Its release run, `make signoff SIGNOFF_FLAGS=--record` from a clean clone,
-  has not been made, nor the metal-only trial on that run's database, nor a
-  CI dry run at the release commit. Run 015 made the spare stage, the
-  filler and final stages and a part of the sign-off on a copy of run 014's
-  build (`runs/015_spare_stage.rst`). A whole release run takes about six
-  hours (release 1.1's 5 h 2 min in run 014, and the spare stage's 45 to 75
-  minutes).
+* No release run has ended: run 016 stopped during its sign-off run
+  (`runs/016_release_1.2.rst`), and neither the metal-only trial on a
+  release database nor a CI dry run at the release commit has been made. A
+  whole release run takes about six hours (release 1.1's 2 h 44 min to its
+  repaired database in run 016, the spare stage's 66 minutes, 15 for the
+  filler, final and view stages, and run 014's 2 h 35 min of sign-off and
+  checks after it), too long to end between two landings, so run 016
+  built release 1.1's database with its own make command before `make
+  signoff` and is not one command from an empty folder.
 * Only 22 of the planned 70 spare flops (two an island) stand within 30 um
   of their islands: the scan flop covers five of a row's six M2 tracks with
   its own pins and wiring, and fits in only 139 places of the free rows
@@ -267,11 +275,14 @@ The following limits and weaknesses of release 1.1 stand:
   side) passed a dry run from a clean clone of commit 3cd5841 with an empty
   HOME in 56 min 52 s (3,412 s), against an aim of 20 min; the mutant check
   alone took 3,408 s at 4 jobs with the two extra benches, and the run
-  shared the machine with run 015's stages and sign-off runs. Release 1.0.1's
-  dry run took 25 min 50 s. The later commits of this landing change only
-  documents, run records, `signoff/pending`, the release 1.2 and trial
-  configurations and a bad-input test of the metal-only stage, none of
-  which CI runs.
+  shared the machine with run 015's stages and sign-off runs. CI of commit
+  083a163 took 55 min 36 s (3,336 s). Release 1.0.1's dry run took 25 min
+  50 s. The mutant check and the coverage run now take 8 and 5 jobs (were 4
+  and 3), so that the cores are used once the benches end; no dry run has
+  timed that yet. The aim of 20 minutes is not met: by the dry run's times and
+  job counts the three benches, the mutants and the coverage run hold some
+  40,000 core-seconds of work (an estimate from a shared machine), about 45
+  minutes on the machine's 15 cores.
 
 ## Layout of the repository
 
