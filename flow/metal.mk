@@ -85,7 +85,12 @@ metal-constraints-damage: $(METAL_BASE)
 	  $(ORFS) run RUN_SCRIPT=$(PFE_ROOT)/tests/cases/spare_constraints_damage.tcl RUN_LOG_NAME_STEM=spare_constraints_damage
 	grep -q "^spare_constraints_damage: PASS" $(FLOW_BUILD)/orfs/logs/asap7/pfe/base/spare_constraints_damage.log
 
+# The GDS rule reads final.odb, final.def and final.v, which it would make
+# again in the stage folder, so they are taken as made (-o); the GDS itself
+# is then streamed anew each time, since with -o make would not see that
+# final.odb has changed since the last stream
 metal-trial-gds: $(METAL_DIR)/final.odb
+	rm -f $(METAL_DIR)/final.gds
 	$(MAKE) --no-print-directory STAGE_DIR=$(METAL_DIR) -o $(METAL_DIR)/final.def -o $(METAL_DIR)/final.odb \
 	  -o $(METAL_DIR)/final.v $(METAL_DIR)/final.gds
 
