@@ -727,7 +727,12 @@ The metal-only stage (`flow/metal.mk`) applies a patch to the released
 database (`flow/metal_eco.py`), removes the wires of every net that the
 patch touches, and routes those nets alone, with every other net held, in
 the same scratch session as the spare stage's tie nets. Every cell, place
-and other wire stays as it is. A patch is a text file with one operation a
+and other wire stays as it is. As in the spare stage, each attempt's
+wiring is spliced back and the router's rule check runs on it
+(`flow/metal_attempts.py`): the first attempt holds the spare stage's
+blockages, a new violation above M2 gets a blockage in the next attempt,
+and the stage keeps its last database and writes whether the check
+passed, which `make metal-trial` reads after the trial's sign-off. A patch is a text file with one operation a
 line, in which `#` starts a comment. The operations are listed below.
 
 =========================== ====================================================
@@ -757,10 +762,14 @@ the island, within 8 um, on a net of at most four sinks, with at least
 200 ps of setup slack and 30 ps of hold slack at both SS and FF, and no net
 is taken twice. Each island adds four nets to the patch: the spliced net,
 the two new nets of the pair and the island's tie net. `make metal-trial`
-runs the trial after release 1.2's sign-off. In run 015, on an earlier
-spare database, the patch held 136 nets of 34 islands and routed with no
-violation, but that database's spare cells shorted held wires (run 015,
-section 3), so the trial has yet to be run on the release database.
+runs the trial after release 1.2's sign-off. In run 015, on the spare
+database that is bit for bit run 016's, the patch held 140 nets of 35
+islands; after three attempts three corner-spacing violations on M2 were
+left at the output nets of three tracker-group islands' inverter pairs,
+and a partial sign-off run of the trial passed lock, structure,
+equivalence, frozen and LVS and failed routing on those three (run 015,
+section 9). The trial has yet to be run in a run of its own after a
+release run that has ended.
 
 12.6 Sign-off of a metal fix
 ----------------------------

@@ -105,5 +105,11 @@ addition:
   against held special wires; the stage's own rule check of the spliced
   database (run 015, section 8) stands in for it and drives the retries,
   at about 11 minutes an attempt.
-* The release run, the metal-only trial on its database, and the CI dry
-  run at the release commit are still to be made.
+* No release run has ended: run 016 rebuilt release 1.1's database bit
+  for bit and made the spare, filler, final and view stages, and was
+  stopped during its sign-off run (its record). The metal-only trial in a
+  run of its own and the CI dry run at the release commit are still to be
+  made.
+* The metal-only trial on the same database left three corner-spacing
+  violations on M2 at trial nets, which its routing check failed on (run
+  015, section 9).

@@ -245,3 +245,51 @@ input: it failed there on the 37 violations that sign-off found. The
 metal-only stage routes, splices and checks its patch nets the same way
 (`flow/metal_attempts.py`), with blockages only, since its cells are placed
 already.
+
+9 Metal-only trial with the rule check
+======================================
+
+The metal-only stage now routes, splices and checks its patch nets as the
+spare stage does (`flow/metal_attempts.py`). It was tried on the spare
+database of section 8, which is bit for bit run 016's, with the patch that
+`flow/metal_patch.py` wrote on it: 35 islands, 350 operations, 140 nets
+(each island's spliced net, the inverter pair's two new nets and its tie
+net, whose pins the patch changes). The rule check of the released
+database (with filler) listed the same 624 violations as release 1.1's.
+
+A first try held a blockage over every new violation, M2 included. Its
+first attempt left 42 violations, most of them where the rerouted tie nets
+met the shapes that the spare stage had already held blockages for, and
+the router of its second attempt reported a spacing violation between an
+M2 blockage and the trial net it barred from its pin. The stage now starts
+from the spare stage's 32 blockages and holds new ones above M2 only:
+
+======== ============================ ========= ==========================
+Attempt  New violations in the check  Blockages Left (M1, V1, M2)
+======== ============================ ========= ==========================
+1        26                           22        4
+2        6                            3         3
+3        3                            0         3 (the stage stops there)
+======== ============================ ========= ==========================
+
+The three left are corner spacing on M2 between the second inverter's
+output net (`spare_tracker_group1_trial_b`, `..._group2_...`,
+`..._group3_...`) and a held net. The constraint check at the final load
+let the 22 tied spare clock pins through. A partial sign-off run of the
+trial (`--only lock,structure,frozen,lvs,routing,equiv`) passed lock,
+structure, equivalence (6 of 6), frozen with base layers kept (26 of 26)
+and LVS (7 of 7), and failed routing on the same three violations, at the
+coordinates that the stage's check gave:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 667 s
+           fail rules/Corner_Spacing/M2: 3 in .../routing/violations.txt: spare_tracker_group1_trial_b and
+           u_tracker/_01693_ at 155.142 106.245 um, spare_tracker_group2_trial_b and u_tracker/net6751 at
+           52.913 90.009 um, spare_tracker_group3_trial_b and u_tracker/live[49] at 188.844 98.991 um
+
+The patch's cells cannot move, so a next step is to let the trial patch
+take another net in an island whose trial net has such a violation. DRC on
+the trial's GDS was started beside it; timing and the rest of the trial's
+sign-off were not run.
+

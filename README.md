@@ -188,8 +188,9 @@ Release 1.1 meets every target of the specification. Release 1.2 is not
 signed off, and the following are open on it:
 
 * No release run has ended: run 016 stopped during its sign-off run
-  (`runs/016_release_1.2.rst`), and neither the metal-only trial on a
-  release database nor a CI dry run at the release commit has been made. A
+  (`runs/016_release_1.2.rst`), and neither the metal-only trial in a run
+  of its own after a release run nor a CI dry run at the release commit has
+  been made. A
   whole release run takes about six hours (release 1.1's 2 h 44 min to its
   repaired database in run 016, the spare stage's 66 minutes, 15 for the
   filler, final and view stages, and run 014's 2 h 35 min of sign-off and
@@ -207,6 +208,13 @@ signed off, and the following are open on it:
   spliced database (`flow/spare_drc.py`, the router's checker) stands in
   and drives the retries; on run 015's database sign-off's routing check
   then passed (run 015, section 8).
+* The metal-only trial, tried on a spare database bit for bit run 016's
+  (run 015, section 9), leaves three corner-spacing violations on M2 at the
+  output nets of three tracker-group islands' inverter pairs, which no
+  blockage moves; its partial sign-off run passed lock, structure,
+  equivalence, frozen and LVS and failed routing on those three. DRC,
+  timing and the rest of its sign-off were not run. The trial does not
+  hold the release.
 * An island spreads over the free sites near its target, so its box can be
   10 to 25 um on a side, and the spare check measures a register's reach to
   the nearest point of that box.
