@@ -79,12 +79,7 @@ early: $(PLACED_ODB)
 # The bench, the mutants, the coverage run and the flow run side by side,
 # each with a thread count of its own, so that the landing checks take about
 # as long as the longest of them rather than their sum (run 007's landing
-# run took 48 minutes with the function checks one after the other). The
-# mutant check is the longest (CI of commit 083a163 took 55 min 36 s, most
-# of it the mutant check at 4 jobs), and the benches end about half way, so
-# the mutant check and the coverage run take 8 and 5 jobs: the machine's 15
-# cores are then oversubscribed while the benches run, and used once they
-# have ended.
+# run took 48 minutes with the function checks one after the other)
 ci:
 	$(MAKE) -j 4 ci-bench ci-mutants ci-coverage ci-layout
 
@@ -97,10 +92,10 @@ ci-bench:
 	  SIGNOFF_OUT=$(abspath $(BUILD))/signoff/bench
 
 ci-mutants:
-	$(MAKE) mutants JOBS=8
+	$(MAKE) mutants JOBS=4
 
 ci-coverage:
-	$(MAKE) coverage JOBS=5
+	$(MAKE) coverage JOBS=3
 
 ci-layout:
 	$(MAKE) flow-ci
