@@ -285,12 +285,12 @@ The following limits and weaknesses of release 1.1 stand:
   alone took 3,408 s at 4 jobs with the two extra benches, and the run
   shared the machine with run 015's stages and sign-off runs. CI of commit
   083a163 took 55 min 36 s (3,336 s). Release 1.0.1's dry run took 25 min
-  50 s. The mutant check and the coverage run now take 8 and 5 jobs (were 4
-  and 3), so that the cores are used once the benches end; no dry run has
-  timed that yet. The aim of 20 minutes is not met: by the dry run's times and
+  50 s. The aim of 20 minutes is not met: by the dry run's times and
   job counts the three benches, the mutants and the coverage run hold some
   40,000 core-seconds of work (an estimate from a shared machine), about 45
-  minutes on the machine's 15 cores.
+  minutes on the machine's 15 cores, and the mutant check and the coverage
+  run keep 4 and 3 jobs after the benches end, which leaves cores idle; more
+  jobs for them have not been tried.
 
 ## Layout of the repository
 
