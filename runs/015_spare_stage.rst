@@ -288,8 +288,15 @@ coordinates that the stage's check gave:
            u_tracker/_01693_ at 155.142 106.245 um, spare_tracker_group2_trial_b and u_tracker/net6751 at
            52.913 90.009 um, spare_tracker_group3_trial_b and u_tracker/live[49] at 188.844 98.991 um
 
+DRC on the trial's streamed GDS (`--only drc`, 80 of the die's 400
+windows) failed on one of them:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1515 s
+           fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (52.91, 90.01) in pfe
+
 The patch's cells cannot move, so a next step is to let the trial patch
-take another net in an island whose trial net has such a violation. DRC on
-the trial's GDS was started beside it; timing and the rest of the trial's
-sign-off were not run.
+take another net in an island whose trial net has such a violation.
+Timing and the rest of the trial's sign-off were not run.
 

@@ -212,8 +212,9 @@ signed off, and the following are open on it:
   (run 015, section 9), leaves three corner-spacing violations on M2 at the
   output nets of three tracker-group islands' inverter pairs, which no
   blockage moves; its partial sign-off run passed lock, structure,
-  equivalence, frozen and LVS and failed routing on those three. DRC,
-  timing and the rest of its sign-off were not run. The trial does not
+  equivalence, frozen and LVS and failed routing on those three, and DRC
+  on 80 of the GDS's 400 windows failed on one of them (M2.S.6). Timing
+  and the rest of its sign-off were not run. The trial does not
   hold the release.
 * An island spreads over the free sites near its target, so its box can be
   10 to 25 um on a side, and the spare check measures a register's reach to
