@@ -1,11 +1,12 @@
 =====================================================
-Run 016: release 1.2, first release run (not ended)
+Run 016: release 1.2, first release run
 =====================================================
 
-Run 016 is the first release run of release 1.2. It ran in a clean clone
-with an empty build folder, but it did not end: the session stopped it
-while the sign-off run was still going, so it gives no verdict. This
-record gives what it made and the checks that ended before the stop.
+Run 016 is the first release run of release 1.2, in a clean clone with an
+empty build folder. Its sign-off run gave SIGNOFF PASS (section 4). The
+session stopped `make signoff` during the project's checks after the
+sign-off run, so the idle-power check had not ended; the make command
+gives no status.
 
 1 How the run was made
 ======================
@@ -76,31 +77,36 @@ scan shift         PASS, 8 chains, 13,223 flip-flops, 22 unlinked spare flops
 `check_spares`     FAIL, 27 islands short of a spare flop (listed in
                    `signoff/pending`); largest register distance 25.7 um
 `check-spares-bad` failed as required on the map without island `core1`
-                   (largest register distance over 30 um)
+                   (largest register distance 46.081 um)
 ================== ===========================================================
 
 4 Sign-off run
 ==============
 
-The sign-off run of `signoff/pfe_spare.toml` started at 14:20. These
-checks ended before the stop:
+The sign-off run of `signoff/pfe_spare.toml` started at 14:20 and ended at
+16:02 with SIGNOFF PASS; its `--record` wrote release 1.2's figures to
+`runs/signoff.csv` (rows `pfe_spare`).
 
 .. code-block:: text
 
-   PASS  rebuilt      2 of 2 items passed, 0 s
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 107 s
-   PASS  size         2 of 2 items passed, 108 s
-   PASS  structure    6 of 6 items passed, 124 s
-   PASS  grid         7 of 7 items passed, 168 s
    PASS  frozen       26 of 26 items passed, 427 s
    PASS  lvs          7 of 7 items passed, 542 s
    PASS  equiv        6 of 6 items passed, 1421 s
+   PASS  bench        16 of 16 items passed, 3814 s
+   PASS  slack        36 of 36 items passed, 4899 s
+   PASS  corners      11 of 11 items passed, 4899 s
+   PASS  drc          3 of 3 items passed, 5510 s
+   PASS  ir           2 of 2 items passed, 5555 s
+   PASS  routing      6 of 6 items passed, 5859 s
+   PASS  mutants      2 of 2 items passed, 5903 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS pfe_spare: 30 passed; not applicable: antenna, levels, faults, record
 
-The run was stopped before the other checks ended (routing, DRC, timing,
-power, IR drop, bench, coverage, mutants and the rest), so none of their
-figures stands for release 1.2 yet, and the drop map and the project's
-checks after the sign-off run were not made. In run 014 the whole sign-off
-run of release 1.1 took 2 h 10 min, and the checks after it 25 minutes.
-The routing check passed on the same database in a partial run of run 015
-(its record, section 8).
+Its figures include setup slack +1.084 ps and hold slack +7.123 ps (the
+worst over the corners), 80.652 mW, 7 lookup cycles on every bank, 3.323
+records a cycle and a die of 37,884 um2. The project's checks after it:
+the drop map (VDD 8.55 mV, 1.22%; VSS 8.54 mV, 1.22%), `check_lookup`
+(7 cycles on every bank), `check_slvt` (20.8% of 114,626 logic cells) and
+`check_idle_gates` (45 gates) passed; `check_idle_power` had not ended at
+the stop, and `check_spares` failed as listed in section 3, so the release
+targets are not all met.

@@ -22,7 +22,7 @@ same flow figures, through the whole sign-off. Run 012, the run of release
 SDC views and their check. Run 013 is the release 1.1 RTL's synthesis and
 outline, and run 014 its release run. Run 015 developed release 1.2's spare
 stage on a copy of run 014's build, and run 016 is release 1.2's first
-release run, stopped during its sign-off run.
+release run (SIGNOFF PASS; stopped during the idle-power check after it).
 
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) Overflow   DRC        Cell area
@@ -79,17 +79,17 @@ Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) 
        (section 8)              014's build,
                                 partial
                                 sign-off
-016    release 1.2, first       spare stage   +1.084       0          +7.123    --         --         12,720 um2
-       release run              to views from
-                                a clean
-                                clone; sign-
-                                off stopped
+016    release 1.2, first       make signoff  +1.084       0          +7.123    --         0          12,720 um2
+       release run              from a clean
+                                clone, whole
+                                sign-off:
+                                SIGNOFF PASS
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 
 The cell area is the standard-cell area after synthesis, without the macros.
 Run 015's and run 016's setup and hold figures are the spare stage's own
 timing, setup at SS and hold at FF; no DRC deck and no global route ran on
-run 015, and run 016's sign-off run was stopped before its timing checks.
+run 015.
 `signoff.csv` holds the main figures of run 014 (release 1.1), which its
 `--record` wrote; run 012 passed the record check against run 011's. It is
 written by `signoff run signoff/pfe.toml --record`, which

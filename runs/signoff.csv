@@ -27,3 +27,31 @@ pfe,setup_slack_ns,0.001089
 pfe,synth_cells,103433
 pfe,timed_endpoints,55815
 pfe,wire_length_um,737016
+pfe_spare,bench_cycles_per_flush,8
+pfe_spare,bench_idle_end_ns,11630
+pfe_spare,bench_idle_start_ns,9748
+pfe_spare,bench_load_end_ns,8790
+pfe_spare,bench_load_start_ns,3415
+pfe_spare,bench_lookup_cycles,7
+pfe_spare,bench_lookup_cycles_bank0,7
+pfe_spare,bench_lookup_cycles_bank1,7
+pfe_spare,bench_lookup_cycles_bank2,7
+pfe_spare,bench_lookup_cycles_bank3,7
+pfe_spare,bench_lookup_cycles_bank4,7
+pfe_spare,bench_lookup_cycles_bank5,7
+pfe_spare,bench_lookup_cycles_bank6,7
+pfe_spare,bench_lookup_cycles_bank7,7
+pfe_spare,bench_records_per_cycle,3.323
+pfe_spare,cell_area_um2,15109.3
+pfe_spare,core_area_um2,37019.2
+pfe_spare,die_area_um2,37883.6
+pfe_spare,excepted_endpoints,6112
+pfe_spare,exceptions,20
+pfe_spare,hold_slack_ns,0.007123
+pfe_spare,max_delays_ns,10.941
+pfe_spare,period_ns,0.941
+pfe_spare,power_mw,80.6523
+pfe_spare,setup_slack_ns,0.001084
+pfe_spare,synth_cells,103433
+pfe_spare,timed_endpoints,55815
+pfe_spare,wire_length_um,738595

@@ -78,9 +78,11 @@ Release 1.2 is **not signed off**. Its first release run, run 016
 (`runs/016_release_1.2.rst`, picture `runs/016_spare_layout.png`), rebuilt
 release 1.1's database bit for bit in a clean clone, ran the spare stage,
 the filler, final and view stages and the checks beside the sign-off run
-(all passing but the spare check), and was stopped during its sign-off run
-after lock, rebuilt, design, size, structure, grid, frozen, LVS and
-equivalence had passed, so it gives no verdict. Run
+(all passing but the spare check), and its sign-off run of
+`signoff/pfe_spare.toml` gave **SIGNOFF PASS** (30 checks, setup +1.084 ps,
+hold +7.123 ps); the project's checks after it passed but for the
+idle-power check, which had not ended when the run was stopped, and the
+spare check fails (22 of 70 spare flops). Run
 015 (`runs/015_spare_stage.rst`, picture `runs/015_spare_layout.png`)
 developed both stages on a copy of run 014's build. The spare stage now
 splices each attempt's tie-net wiring into a copy of the database and runs
@@ -187,8 +189,8 @@ the idle figure by 5%, so the ratio rose.
 Release 1.1 meets every target of the specification. Release 1.2 is not
 signed off, and the following are open on it:
 
-* No release run has ended: run 016 stopped during its sign-off run
-  (`runs/016_release_1.2.rst`), and neither the metal-only trial in a run
+* Run 016's sign-off passed, but `make signoff` was stopped during the
+  idle-power check (`runs/016_release_1.2.rst`), and neither the metal-only trial in a run
   of its own after a release run nor a CI dry run at the release commit has
   been made. A
   whole release run takes about six hours (release 1.1's 2 h 44 min to its
