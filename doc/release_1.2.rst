@@ -105,9 +105,10 @@ addition:
   against held special wires; the stage's own rule check of the spliced
   database (run 015, section 8) stands in for it and drives the retries,
   at about 11 minutes an attempt.
-* No release run has ended: run 016 rebuilt release 1.1's database bit
-  for bit and made the spare, filler, final and view stages, and was
-  stopped during its sign-off run (its record). The metal-only trial in a
+* Run 016 rebuilt release 1.1's database bit for bit, made the spare,
+  filler, final and view stages, and its sign-off run gave SIGNOFF PASS
+  (its record); `make signoff` was stopped during the idle-power check
+  after it, and the release's figures in this note are still run 015's. The metal-only trial in a
   run of its own and the CI dry run at the release commit are still to be
   made.
 * The metal-only trial on the same database left three corner-spacing
