@@ -30,44 +30,42 @@ $(METAL_DIR)/candidates_%.tsv: $(METAL_BASE) $(METAL_VIEWS)/pfe_%.spef $(METAL_V
 
 .SECONDARY: $(METAL_DIR)/candidates_slow.tsv $(METAL_DIR)/candidates_fast.tsv
 
-$(METAL_DIR)/metal_trial.patch $(METAL_DIR)/pfe_metal_trial.toml &: $(METAL_DIR)/candidates_slow.tsv $(METAL_DIR)/candidates_fast.tsv $(FLOW_DIR)/metal_patch.py
-	python3 $(FLOW_DIR)/metal_patch.py --slow $(METAL_DIR)/candidates_slow.tsv --fast $(METAL_DIR)/candidates_fast.tsv \
-	  --patch $(METAL_DIR)/metal_trial.patch --config $(METAL_DIR)/pfe_metal_trial.toml
-
 # ------------------------------------------------------------------------------
 # Metal-only stage
 # ------------------------------------------------------------------------------
 
-$(METAL_DIR)/patched.odb $(METAL_DIR)/patch_nets.txt &: $(METAL_BASE) $(METAL_DIR)/metal_trial.patch $(FLOW_DIR)/metal_eco.py
-	METAL_IN_ODB=$(METAL_BASE) METAL_PATCH=$(METAL_DIR)/metal_trial.patch METAL_OUT_ODB=$(METAL_DIR)/patched.odb \
-	  METAL_NETS=$(METAL_DIR)/patch_nets.txt $(OR_PYTHON_RUN) $(FLOW_DIR)/metal_eco.py
-
-$(METAL_DIR)/patched.def: $(METAL_DIR)/patched.odb $(FLOW_DIR)/write_def.tcl
-	DEF_DB=$< DEF_OUT=$@ openroad -exit -no_init -no_splash $(FLOW_DIR)/write_def.tcl
-
-$(METAL_DIR)/held.def: $(METAL_DIR)/patched.def $(METAL_DIR)/patch_nets.txt $(FLOW_DIR)/def_wiring.py
-	python3 $(FLOW_DIR)/def_wiring.py --lef $(call ORFS_VALUE,TECH_LEF) --def $< \
-	  --route $(METAL_DIR)/patch_nets.txt --out $@
-
 # The router's rule check of the released database, against which the
-# patched database's check is compared (flow/spare_drc.py)
-$(METAL_DIR)/base_drc.txt: $(METAL_BASE) $(METAL_DIR)/patched.def $(FLOW_DIR)/spare_drc.py $(FLOW_DIR)/spare_drc.tcl
-	python3 $(FLOW_DIR)/spare_drc.py --odb $(METAL_BASE) --def $(METAL_DIR)/patched.def --out $@.tmp \
+# patched database's check is compared (flow/spare_drc.py); the DEF gives
+# the die's outline
+$(METAL_DIR)/base_drc.txt: $(METAL_BASE) $(SPARE_DIR)/final.def $(FLOW_DIR)/spare_drc.py $(FLOW_DIR)/spare_drc.tcl
+	mkdir -p $(METAL_DIR)
+	python3 $(FLOW_DIR)/spare_drc.py --odb $(METAL_BASE) --def $(SPARE_DIR)/final.def --out $@.tmp \
 	  --work $(METAL_DIR)/drc --orfs '$(ORFS) run' --script $(FLOW_DIR)/spare_drc.tcl --label base
 	mv $@.tmp $@
 
-# The patch nets routed in the scratch session, spliced back and checked,
-# with up to four attempts (flow/metal_attempts.py). The last attempt's
-# database is kept whatever its check gave, so that the trial's sign-off
-# shows what is left; make metal-trial fails afterwards unless the check
-# passed (route_status.txt).
-$(METAL_DIR)/scratch.odb $(METAL_DIR)/routed.odb &: $(METAL_DIR)/held.def $(METAL_DIR)/patched.odb $(METAL_DIR)/base_drc.txt \
-    $(SPARE_DIR)/route_blockages.txt \
-    $(FLOW_DIR)/metal_attempts.py $(FLOW_DIR)/spare_attempts.py $(FLOW_DIR)/spare_route.tcl $(FLOW_DIR)/spare_splice.py \
-    $(FLOW_DIR)/spare_drc.py $(FLOW_DIR)/spare_drc.tcl
-	METAL_DIR=$(METAL_DIR) METAL_PATCHED_ODB=$(METAL_DIR)/patched.odb METAL_HELD_DEF=$(METAL_DIR)/held.def \
-	  METAL_NETS=$(METAL_DIR)/patch_nets.txt METAL_BASE_DRC=$(METAL_DIR)/base_drc.txt \
-	  METAL_BASE_DEF=$(METAL_DIR)/patched.def METAL_SCRATCH_ODB=$(METAL_DIR)/scratch.odb \
+# The trial patch written and applied, its nets routed in the scratch
+# session, spliced back and checked, with up to eight attempts; an island
+# whose new net breaks a rule on M1, V1 or M2 takes another sink in a new
+# patch (flow/metal_attempts.py). The last attempt's patch, configuration
+# and database are kept whatever its check gave, so that the trial's
+# sign-off shows what is left; make metal-trial fails afterwards unless the
+# check passed (route_status.txt).
+METAL_PATCH_FILES := $(METAL_DIR)/metal_trial.patch $(METAL_DIR)/pfe_metal_trial.toml $(METAL_DIR)/patch_sinks.tsv \
+                     $(METAL_DIR)/patched.odb $(METAL_DIR)/patch_nets.txt $(METAL_DIR)/patched.def $(METAL_DIR)/held.def
+
+$(METAL_PATCH_FILES) $(METAL_DIR)/scratch.odb $(METAL_DIR)/routed.odb &: $(METAL_BASE) \
+    $(METAL_DIR)/candidates_slow.tsv $(METAL_DIR)/candidates_fast.tsv $(METAL_DIR)/base_drc.txt \
+    $(SPARE_DIR)/route_blockages.txt $(FLOW_DIR)/metal_patch.py $(FLOW_DIR)/metal_eco.py $(FLOW_DIR)/write_def.tcl \
+    $(FLOW_DIR)/def_wiring.py $(FLOW_DIR)/metal_attempts.py $(FLOW_DIR)/spare_attempts.py $(FLOW_DIR)/spare_route.tcl \
+    $(FLOW_DIR)/spare_splice.py $(FLOW_DIR)/spare_drc.py $(FLOW_DIR)/spare_drc.tcl
+	METAL_DIR=$(METAL_DIR) METAL_BASE_ODB=$(METAL_BASE) \
+	  METAL_CANDIDATES_SLOW=$(METAL_DIR)/candidates_slow.tsv METAL_CANDIDATES_FAST=$(METAL_DIR)/candidates_fast.tsv \
+	  METAL_PATCH=$(METAL_DIR)/metal_trial.patch METAL_CONFIG=$(METAL_DIR)/pfe_metal_trial.toml \
+	  METAL_SINKS=$(METAL_DIR)/patch_sinks.tsv METAL_REFUSED=$(METAL_DIR)/refused_sinks.txt \
+	  METAL_PATCHED_ODB=$(METAL_DIR)/patched.odb METAL_PATCHED_DEF=$(METAL_DIR)/patched.def \
+	  METAL_HELD_DEF=$(METAL_DIR)/held.def METAL_NETS=$(METAL_DIR)/patch_nets.txt \
+	  METAL_TECH_LEF=$(call ORFS_VALUE,TECH_LEF) METAL_BASE_DRC=$(METAL_DIR)/base_drc.txt \
+	  METAL_SCRATCH_ODB=$(METAL_DIR)/scratch.odb \
 	  METAL_ROUTED_ODB=$(METAL_DIR)/routed.odb METAL_SEED_BLOCKAGES=$(SPARE_DIR)/route_blockages.txt \
 	  METAL_ROUTE_STATUS=$(METAL_DIR)/route_status.txt \
 	  SPARE_FLOW_DIR=$(FLOW_DIR) SPARE_ORFS='$(ORFS) run' \

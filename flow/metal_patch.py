@@ -3,15 +3,20 @@
 # metal_patch.py          Trial patch: a spare inverter pair in every island
 # ==============================================================================
 """Usage: metal_patch.py --slow SLOW.tsv --fast FAST.tsv --patch OUT.patch
-                         --config OUT.toml
+                         --config OUT.toml --sinks OUT.tsv [--refuse SINKS]
 
 Writes the metal-only trial's patch, which changes no function: in every
 island the two small spare inverters are spliced in series between a net
 with ample slack and one of its sinks. The sink pin is taken from
 flow/metal_candidates.tcl's tables, nearest the island among those with at
-least the slack below at both corners, and never twice on one net. Also
-writes the trial's sign-off configuration, whose frozen table excepts the
-patch's nets by name.
+least the slack below at both corners, and never twice on one net. A sink
+listed in the --refuse file (island, instance and pin, a tab between) is
+passed over: flow/metal_attempts.py lists there a sink whose new net broke
+a rule on M1, V1 or M2 next to held wiring, where a routing blockage
+cannot help, and the island then takes the next sink. Also writes the
+trial's sign-off configuration, whose frozen table excepts the patch's
+nets by name, and the chosen sinks with their nets (--sinks: island,
+spliced net, instance, pin, then the island's three other patch nets).
 """
 
 import argparse
@@ -64,7 +69,19 @@ def main():
     parser.add_argument("--fast", required=True)
     parser.add_argument("--patch", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--sinks", required=True)
+    parser.add_argument("--refuse")
     args = parser.parse_args()
+    refused = set()
+    if args.refuse:
+        with open(args.refuse) as source:
+            for line in source:
+                if line.strip() and not line.startswith("#"):
+                    words = line.rstrip("\n").split("\t")
+                    if len(words) != 3:
+                        print(f"metal_patch: FAIL unreadable line in {args.refuse}: {line.strip()}")
+                        return 1
+                    refused.add(tuple(words))
     slow = read_table(args.slow)
     fast = read_table(args.fast)
 
@@ -85,6 +102,8 @@ def main():
                 continue
             if min(slacks) < SETUP_MIN_PS or min(holds) < HOLD_MIN_PS or row["net"] in used_nets:
                 continue
+            if key in refused:
+                continue
             # Nets whose names need no escaped brackets come first, so that
             # the configuration names them as the database does
             rank = ("\\" in row["net"], float(row["distance_um"]), -min(slacks), row["instance"], row["pin"])
@@ -101,6 +120,9 @@ def main():
         "# Each island's two small inverters are spliced in series between a net and one sink.",
         "# island  net  sink  setup and hold slack (ps, worst of SS and FF)",
     ]
+    if refused:
+        lines[2:2] = [f"# Sinks refused after an earlier routing attempt: {len(refused)}"] + \
+                     [f"#   {island}  {instance}/{pin}" for island, instance, pin in sorted(refused)]
     for island, row, setup, hold in chosen:
         lines.append(f"# {island}  {row['net']}  {row['instance']}/{row['pin']}  {setup:.1f}  {hold:.1f}")
     nets = []
@@ -126,11 +148,17 @@ def main():
     with open(args.patch, "w") as sink:
         sink.write("\n".join(lines) + "\n")
 
+    with open(args.sinks, "w") as sink:
+        sink.write("island\tnet\tinstance\tpin\ttrial_a\ttrial_b\ttie_low\n")
+        for island, row, setup, hold in chosen:
+            sink.write(f"{island}\t{row['net']}\t{row['instance']}\t{row['pin']}\tspare_{island}_trial_a\t"
+                       f"spare_{island}_trial_b\tspare_{island}_tie_low\n")
+
     # Literal strings, since database names hold backslashes
     quoted = ",\n".join(f"  '{name}'" for name in nets)
     with open(args.config, "w") as sink:
         sink.write(CONFIG.format(nets=quoted, count=len(nets)))
-    print(f"metal_patch: {len(chosen)} islands, {len(nets)} nets in the patch")
+    print(f"metal_patch: {len(chosen)} islands, {len(nets)} nets in the patch, {len(refused)} sinks refused")
     return 0
 
 
