@@ -12,7 +12,7 @@ METAL_DIR   := $(FLOW_BUILD)/metal_trial
 METAL_BASE  := $(SPARE_DIR)/final.odb
 METAL_VIEWS := $(SPARE_DIR)/views
 
-.PHONY: metal-trial metal-trial-gds metal-constraints-damage
+.PHONY: metal-trial metal-trial-gds metal-trial-image metal-constraints-damage
 
 # As in flow/spare.mk, the stage's rules are left out when its folder is the
 # stage folder of the GDS rule
@@ -91,6 +91,12 @@ metal-trial-gds: $(METAL_DIR)/final.odb
 	rm -f $(METAL_DIR)/final.gds
 	$(MAKE) --no-print-directory STAGE_DIR=$(METAL_DIR) -o $(METAL_DIR)/final.def -o $(METAL_DIR)/final.odb \
 	  -o $(METAL_DIR)/final.v $(METAL_DIR)/final.gds
+
+# The trial's layout with the islands framed and the patch's wires in red
+metal-trial-image: $(METAL_DIR)/final.gds $(FLOW_DIR)/metal_shapes.py $(FLOW_DIR)/metal_image.py
+	METAL_ODB=$(METAL_DIR)/final.odb METAL_NETS=$(METAL_DIR)/patch_nets.txt METAL_SHAPES=$(METAL_DIR)/patch_shapes.txt \
+	  $(OR_PYTHON_RUN) $(FLOW_DIR)/metal_shapes.py
+	METAL_DIR=$(METAL_DIR) SPARE_DIR=$(SPARE_DIR) klayout -zz -r $(FLOW_DIR)/metal_image.py
 
 # The trial's configuration is generated with its patch and committed; the
 # run stops when the committed copy is not the one just generated
