@@ -103,7 +103,7 @@ metal-trial-image: $(METAL_DIR)/final.gds $(FLOW_DIR)/metal_shapes.py $(FLOW_DIR
 metal-trial: metal-trial-gds metal-constraints-damage
 	cmp $(METAL_DIR)/pfe_metal_trial.toml $(PFE_ROOT)/signoff/pfe_metal_trial.toml
 	status=0; \
-	signoff run signoff/pfe_metal_trial.toml -j $(JOBS) --out $(BUILD)/signoff/pfe_metal_trial || status=1; \
+	signoff run signoff/pfe_metal_trial.toml $(SIGNOFF_FLAGS) -j $(JOBS) --out $(BUILD)/signoff/pfe_metal_trial || status=1; \
 	echo "metal-only stage's routing: $$(cat $(METAL_DIR)/route_status.txt)"; \
 	grep -q "^PASS" $(METAL_DIR)/route_status.txt || status=1; \
 	exit $$status
