@@ -392,7 +392,9 @@ fix now in the design and the run that covers each are below.
        sign-off's; frozen check on its first spare database with
        nets_rerouted 34 for 34 tie nets); run 015, section 8 (the rule
        check of the spliced database, sign-off's routing and frozen checks
-       passing with nets_rerouted 35); the release run, still to be made
+       passing with nets_rerouted 35); runs 016 and 017 (release 1.2's
+       sign-off: routing, frozen with nets_rerouted 35, slack and corners
+       passing; WNS at SS and FF within 0.005 ps of the base)
    * - SP-2
      - The clock-tree item lists every instance with a clock pin, so each
        spare flop shows as an added cell and the item fails. The plan had
@@ -402,7 +404,8 @@ fix now in the design and the run that covers each are below.
      - The except list names only the spare flops and the tie nets, and
        logic is kept. An except pattern that matches no change fails.
      - run 015 (frozen check passed with logic kept, 68 spare flops and 34
-       tie nets excepted); the release run, still to be made
+       tie nets excepted); runs 016 and 017 (frozen check passed, 26 of
+       26 items, with logic kept, 22 spare flops and 35 tie nets excepted)
    * - SP-3
      - Tied inputs and unread outputs are not findings of the structure
        check, so an allow entry for the spares' pins matches nothing and
@@ -413,7 +416,8 @@ fix now in the design and the run that covers each are below.
        again every pin that it frees, since a floating input is an undriven
        net.
      - run 015 (the metal-only trial's structure check passed with no
-       allow entry); the release run, still to be made
+       allow entry); runs 016 and 017 (release 1.2's structure check
+       passed with no allow entry)
    * - SP-4
      - A fix that adds a sticky status bit with a plain spare flop cannot
        put it on a chain in metal, and the scan shift simulation, which
@@ -429,7 +433,8 @@ fix now in the design and the run that covers each are below.
        shift simulation leaves the unlinked spares out of its count by name
        and says so.
      - the clock-leaf table (`doc/spares/spare_clock_leaves.csv`); run 015
-       (scan shift of the eight chains with 68 spare flops left out). Only
+       (scan shift of the eight chains with 68 spare flops left out); run
+       017 (the same with release 1.2's 22 spare flops left out). Only
        22 spare flops (run 015, section 8) fit within 30 um of their
        islands under the wiring,
        which stays open
@@ -450,5 +455,8 @@ fix now in the design and the run that covers each are below.
        through.
      - run 015 (the trial's patch of 136 nets routed clean, its constraint
        check passed the 68 tied clock pins, and its LVS found the 63 shorts
-       of run 015's section 3); the trial on the release database, still to
-       be made
+       of run 015's section 3); run 018 (the trial on the release
+       database: 140 nets, routing check passed in the third attempt;
+       frozen with nets_rerouted 140, routing, DRC, LVS, equivalence,
+       structure, slack and corners passed in its sign-off run, and the
+       constraint check passed the 22 tied clock pins)

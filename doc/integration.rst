@@ -731,8 +731,11 @@ and other wire stays as it is. As in the spare stage, each attempt's
 wiring is spliced back and the router's rule check runs on it
 (`flow/metal_attempts.py`): the first attempt holds the spare stage's
 blockages, a new violation above M2 gets a blockage in the next attempt,
-and the stage keeps its last database and writes whether the check
-passed, which `make metal-trial` reads after the trial's sign-off. A patch is a text file with one operation a
+and a new violation on M1, V1 or M2 at an island's spliced net or at the
+net into its sink, where a blockage does not help, sends the island to its
+next sink in a new patch. The stage keeps its last database and writes
+whether the check passed, which `make metal-trial` reads after the trial's
+sign-off. A patch is a text file with one operation a
 line, in which `#` starts a comment. The operations are listed below.
 
 =========================== ====================================================
@@ -762,14 +765,16 @@ the island, within 8 um, on a net of at most four sinks, with at least
 200 ps of setup slack and 30 ps of hold slack at both SS and FF, and no net
 is taken twice. Each island adds four nets to the patch: the spliced net,
 the two new nets of the pair and the island's tie net. `make metal-trial`
-runs the trial after release 1.2's sign-off. In run 015, on the spare
-database that is bit for bit run 016's, the patch held 140 nets of 35
-islands; after three attempts three corner-spacing violations on M2 were
-left at the output nets of three tracker-group islands' inverter pairs,
-and a partial sign-off run of the trial passed lock, structure,
-equivalence, frozen and LVS and failed routing on those three (run 015,
-section 9). The trial has yet to be run in a run of its own after a
-release run that has ended.
+runs the trial after release 1.2's sign-off. In run 018, on release 1.2's
+final database, the patch held 140 nets of 35 islands; three islands of the
+tracker took another sink after the first attempt and one of them a third
+after the second, and the third attempt left no new violation in the
+router's check. The trial's sign-off run with `--record` gave SIGNOFF PASS,
+with nets_rerouted 140 (run 018, section 5); a first run without it had
+failed the record check alone, for want of the trial's rows in
+`runs/signoff.csv`. Run 015, section 9, had
+stopped with three corner-spacing violations on M2 before the stage could
+change a sink.
 
 12.6 Sign-off of a metal fix
 ----------------------------

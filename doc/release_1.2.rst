@@ -6,9 +6,10 @@ Release 1.2 adds spare cells to the layout of release 1.1, so that a later
 functional fix can be made in the metal and via layers alone. Its RTL,
 synthesized netlist, outline, pins, placement, clock tree and wiring are
 those of release 1.1, and the locked testbench is the same. Release 1.2 is
-not yet released: its release run, `make signoff` from a clean clone of its
-commit, has not been made. The figures below are those of run 015, which
-developed the stages on a copy of run 014's build.
+not signed off: its sign-off run passes (SIGNOFF PASS, runs 016 and 017),
+and every project script that `make signoff` runs passes but the spare
+check, which fails on the spare flops (section 4). The figures below are
+those of run 017, which ran `make signoff` to its end.
 
 1 What changed
 ==============
@@ -49,25 +50,29 @@ review finding R-1, which had run only in the reviewer's own port
 schedules, and `make bench` plays every bench, the release 1.1 bank queue
 cases and that bench among them.
 
-2 Figures of run 015
+2 Figures of run 017
 ====================
 
-The spare stage with the rule check (run 015, section 8) gave the figures below, beside
-release 1.1's of run 014. No sign-off run of release 1.2 has measured
-power, leakage or timing at TT yet.
+Run 017 ran `make signoff SIGNOFF_FLAGS=--record` to its end in run 016's
+clone, in which run 016 had rebuilt release 1.1's database bit for bit and
+made the spare, filler, final and view stages. Its sign-off figures equal
+run 016's. Release 1.1's figures are run 014's.
 
 ================================== =================== ===================================
-Figure                             Release 1.1         Run 015
+Figure                             Release 1.1         Release 1.2 (run 017)
 ================================== =================== ===================================
 spare cells added                  none                1,037 in 35 islands
 spare flops                        none                22 (two an island planned)
-setup WNS at SS / FF               +1.089 / +209.436   +1.084 / +209.433 ps
-                                   ps
-hold WNS at SS / FF                +11.851 / +7.122    +11.849 / +7.123 ps
-                                   ps
-largest WNS change, SS and FF      not applicable      0.005 ps
-tie nets routed                    not applicable      35, with every other net held,
-                                                       in the fourth attempt
+setup WNS at SS / TT / FF          +1.089 / +140.6 /   +1.084 / +140.0 / +209.7 ps
+                                   +209.4 ps
+hold WNS at SS / TT / FF           +11.9 / +9.2 /      +11.849 / +9.150 / +7.123 ps
+                                   +7.122 ps
+power at TT, load (leakage)        80.649 mW (2.52)    80.652 mW (2.518)
+idle-to-load, standard cells       13.6%               13.6% (3.357 over 24.619 mW)
+SLVT share                         21.0%               20.8% of 114,626 cells
+IR drop, VDD and VSS               1.22%, 1.22%        1.22%, 1.22%
+lookup, every bank                 7 cycles            7 cycles
+tie nets routed                    not applicable      35, with every other net held
 ================================== =================== ===================================
 
 The size check reads release 1.1's synthesized netlist, so its count of
@@ -105,12 +110,12 @@ addition:
   against held special wires; the stage's own rule check of the spliced
   database (run 015, section 8) stands in for it and drives the retries,
   at about 11 minutes an attempt.
-* Run 016 rebuilt release 1.1's database bit for bit, made the spare,
-  filler, final and view stages, and its sign-off run gave SIGNOFF PASS
-  (its record); `make signoff` was stopped during the idle-power check
-  after it, and the release's figures in this note are still run 015's. The metal-only trial in a
-  run of its own and the CI dry run at the release commit are still to be
-  made.
-* The metal-only trial on the same database left three corner-spacing
-  violations on M2 at trial nets, which its routing check failed on (run
-  015, section 9).
+* No run of release 1.2 is one `make signoff` from an empty folder: run
+  016 built release 1.1's database with its own make command, then made
+  the spare, filler, final and view stages and the sign-off run, and run
+  017 ran `make signoff` to its end in the same clone. A whole run takes
+  about six hours.
+* The metal-only trial (run 018) is not part of the release. Its routing
+  check passed once three islands had taken another sink, and its
+  sign-off run with `--record` gave SIGNOFF PASS (140 nets rerouted,
+  setup +1.012 ps, hold +7.094 ps).

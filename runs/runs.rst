@@ -84,22 +84,36 @@ Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) 
                                 clone, whole
                                 sign-off:
                                 SIGNOFF PASS
+017    release 1.2, make        make signoff  +1.084       0          +7.123    --         0          12,720 um2
+       signoff to its end in    in run 016's
+       run 016's clone          clone: SIGNOFF
+                                PASS, exit 2
+                                (check_spares)
+018    release 1.2, metal-only  metal-only    +1.012       0          +7.094    --         0          12,720 um2
+       trial, 140 nets of 35    stage and its
+       islands                  sign-off run
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 
 The cell area is the standard-cell area after synthesis, without the macros.
-Run 015's and run 016's setup and hold figures are the spare stage's own
-timing, setup at SS and hold at FF; no DRC deck and no global route ran on
+Run 015's setup and hold figures are the spare stage's own timing, setup
+at SS and hold at FF, and those of runs 016 to 018 the sign-off run's
+(setup at SS, hold at FF); no DRC deck and no global route ran on
 run 015.
-`signoff.csv` holds the main figures of run 014 (release 1.1), which its
-`--record` wrote; run 012 passed the record check against run 011's. It is
-written by `signoff run signoff/pfe.toml --record`, which
-`make signoff SIGNOFF_FLAGS=--record` runs.
+`signoff.csv` holds the main figures of run 014 (release 1.1, rows
+`pfe`), which its `--record` wrote, those of run 016 (release 1.2, rows
+`pfe_spare`, which run 017's `--record` wrote again unchanged) and those
+of run 018 (the metal-only trial, rows `pfe_metal_trial`); run 012 passed
+the record check against run 011's. `make signoff SIGNOFF_FLAGS=--record`
+writes the rows of release 1.2, `make release-signoff
+SIGNOFF_FLAGS=--record` those of release 1.1 and `make metal-trial
+SIGNOFF_FLAGS=--record` the trial's.
 Records of the runs that decided something are in this folder
 (`001_sizing.rst`, `002_first_placement.rst`, `003_pipeline_macro_pairs.rst`,
 `004_registered_spine_paths.rst`, `005_first_full_pass.rst`,
 `006_global_route_margin.rst`, `007_clock_gating.rst`, `007_views.rst`,
 `008_closure.rst`, `008_views.rst`, `011_release.rst`, which also records
 run 010, `012_release_1.0.1.rst`, `013_area_recovery.rst`,
-`014_release_1.1.rst`, `015_spare_stage.rst`, `016_release_1.2.rst`).
+`014_release_1.1.rst`, `015_spare_stage.rst`, `016_release_1.2.rst`,
+`017_release_1.2.rst`, `018_metal_trial.rst`).
 `007_views.rst` records the hand-off views made from run 007's final
 database, with no flow stage run, so it has no row in the table.

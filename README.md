@@ -54,7 +54,7 @@ commit 58bf9ed (run 011, [doc/release_1.0.rst](doc/release_1.0.rst)). A
 checkout of either commit builds it with the same `make signoff`, at that
 commit's fixed thread count of 8.
 
-## Release 1.2 (being built)
+## Release 1.2 (not signed off: one target missed)
 
 Release 1.2 adds spare cells to release 1.1's layout, as an ECO that moves
 no cell and no wire, so that a later functional fix can be made in the metal
@@ -74,32 +74,68 @@ patch of spare pins and nets to the released database and routes only the
 patch's nets. The spare map and clock-leaf table are in `doc/spares/`, and
 integration notes section 12 says how a fix uses them.
 
-Release 1.2 is **not signed off**. Its first release run, run 016
-(`runs/016_release_1.2.rst`, picture `runs/016_spare_layout.png`), rebuilt
-release 1.1's database bit for bit in a clean clone, ran the spare stage,
-the filler, final and view stages and the checks beside the sign-off run
-(all passing but the spare check), and its sign-off run of
-`signoff/pfe_spare.toml` gave **SIGNOFF PASS** (30 checks, setup +1.084 ps,
-hold +7.123 ps); the project's checks after it passed but for the
-idle-power check, which had not ended when the run was stopped, and the
-spare check fails (22 of 70 spare flops). Run
-015 (`runs/015_spare_stage.rst`, picture `runs/015_spare_layout.png`)
-developed both stages on a copy of run 014's build. The spare stage now
-splices each attempt's tie-net wiring into a copy of the database and runs
-the router's own rule check on it (`flow/spare_drc.py`), counting only the
-violations that release 1.1's database does not have; it found there the 37
-spacing violations that sign-off's routing check had listed, and the
-stage's retries (blockages above M2, refused sites at the access vias on
-M2) cleared them in four attempts; a partial sign-off run of that database
-then passed routing, frozen (`nets_rerouted` 35), LVS, structure, grid and
-placement (run 015, section 8). That stage placed
-35 islands of gates and 22 spare flops (1,037 spare cells) within reach of
-every register (largest distance 25.7 um), with the timing moved by at most
-0.005 ps. The scan flop, which covers five of a row's six M2 tracks with
-its own shapes, fits in only 139 free places under the routed wiring, so 22
-of the planned 70 spare flops stand within 30 um of their islands; that
-miss is listed in `signoff/pending`. The release note is
-[doc/release_1.2.rst](doc/release_1.2.rst).
+Release 1.2's sign-off run gives **SIGNOFF PASS** (30 checks; setup +1.084
+ps, hold +7.123 ps), and every project script that `make signoff` runs
+passes except the spare check, which fails: only 22 of the planned 70 spare
+flops (two an island) fit within 30 um of their islands, since the scan
+flop covers five of a row's six M2 tracks with its own shapes and fits in
+only 139 free places under release 1.1's wiring (run 015, section 3;
+`signoff/pending`). `make signoff` therefore exits with an error, and
+release 1.2 is not signed off. Run 016 (`runs/016_release_1.2.rst`,
+picture `runs/016_spare_layout.png`) rebuilt release 1.1's database bit
+for bit in a clean clone and made the spare, filler, final and view stages
+and the sign-off run; run 017 (`runs/017_release_1.2.rst`) ran `make
+signoff SIGNOFF_FLAGS=--record` in the same clone at commit 21f6c2d to its
+end (1 h 47 min): SIGNOFF PASS with the same figures, every check passing
+but `check_spares`, exit status 2. Neither is one command from an empty
+folder, since a whole run takes about six hours. Run 015
+(`runs/015_spare_stage.rst`) developed both stages on a copy of run 014's
+build. The spare stage places 35 islands of gates and 22 spare flops
+(1,037 cells) within reach of every register (largest distance 25.7 um),
+routes their 35 tie nets with every other net held, checks the spliced
+wiring with the router's own rule check (`flow/spare_drc.py`) and retries
+(blockages above M2, refused sites at the access vias on M2); the timing
+moves by at most 0.005 ps.
+
+The metal-only trial (run 018, `runs/018_metal_trial.rst`, picture
+`runs/018_metal_trial_layout.png`) splices a spare inverter pair into one
+net with ample slack at each of the 35 islands (140 nets) of release 1.2's
+final database, routes only those nets and checks the spliced wiring as
+the spare stage does; an island whose new net breaks a rule on M1, V1 or
+M2, where a blockage does not help, takes another sink in a new patch.
+Three tracker-group islands did, and the third attempt left no new
+violation. Its sign-off run of `signoff/pfe_metal_trial.toml`, with
+`--record`, gave **SIGNOFF PASS** (29 checks, among them frozen with
+`nets_rerouted` 140, routing, DRC on the streamed GDS, LVS, equivalence,
+structure, slack and corners; setup +1.012 ps, hold +7.094 ps), and `make
+metal-trial SIGNOFF_FLAGS=--record` exited with status 0. The trial is not
+part of the release.
+
+The release note is [doc/release_1.2.rst](doc/release_1.2.rst).
+
+## Release 1.1 against release 1.2
+
+Release 1.1's figures are run 014's; release 1.2's are run 017's, whose
+sign-off figures equal run 016's. Both sign-off runs read the same
+synthesized netlist.
+
+| Figure | Release 1.1 (run 014) | Release 1.2 (run 017) |
+|---|---|---|
+| Spare cells | none | 1,037 in 35 islands (0.90% of 114,626 placed cells), 22 of them spare flops |
+| Placed standard cells | 113,589 | 114,626 |
+| Standard-cell area, routed | 15,001.7 um2 | 15,109.3 um2 |
+| Die area (frozen outline) | 37,883.6 um2 | 37,883.6 um2 |
+| Setup WNS at SS, TT and FF | +1.089, +140.6, +209.4 ps | +1.084, +140.0, +209.7 ps |
+| Hold WNS at SS, TT and FF | +11.9, +9.2, +7.122 ps | +11.849, +9.150, +7.123 ps |
+| Port-register skew at SS | 19.0 ps | 19.0 ps |
+| Clock-pin slew at TT | 35.8 ps | 35.8 ps |
+| Power at TT, load window (leakage) | 80.649 mW (2.52 mW) | 80.652 mW (2.518 mW) |
+| Standard-cell power, load and idle | 24.616 and 3.357 mW (13.6%) | 24.619 and 3.357 mW (13.6%) |
+| SLVT share | 21.0% of 113,589 | 20.8% of 114,626 |
+| Static IR drop, VDD and VSS | 1.22% and 1.22% | 1.22% and 1.22% |
+| Lookup, every bank | 7 cycles | 7 cycles |
+| Wire length | 737,016 um | 738,595 um |
+| Frozen check | not applicable | 26 of 26 items; 1,002 cells added (the command's count), 0 removed, moved or resized; `nets_rerouted` 35 |
 
 ## Targets
 
@@ -186,38 +222,38 @@ the idle figure by 5%, so the ratio rose.
 
 ## What is open
 
-Release 1.1 meets every target of the specification. Release 1.2 is not
-signed off, and the following are open on it:
+Release 1.1 meets every target of the specification. Release 1.2 meets
+every target of release 1.1 (run 017) but is not signed off, and the
+following are open on it:
 
-* Run 016's sign-off passed, but `make signoff` was stopped during the
-  idle-power check (`runs/016_release_1.2.rst`), and neither the metal-only trial in a run
-  of its own after a release run nor a CI dry run at the release commit has
-  been made. A
-  whole release run takes about six hours (release 1.1's 2 h 44 min to its
-  repaired database in run 016, the spare stage's 66 minutes, 15 for the
-  filler, final and view stages, and run 014's 2 h 35 min of sign-off and
-  checks after it), too long to end between two landings, so run 016
-  built release 1.1's database with its own make command before `make
-  signoff` and is not one command from an empty folder.
 * Only 22 of the planned 70 spare flops (two an island) stand within 30 um
   of their islands: the scan flop covers five of a row's six M2 tracks with
   its own pins and wiring, and fits in only 139 places of the free rows
   under release 1.1's wiring, most of them in the north rows. Three
   placements were tried (run 015, section 3). `check_spares` fails on the
-  islands short of a flop, and `signoff/pending` lists it.
+  islands short of a flop, `signoff/pending` lists it, and `make signoff`
+  exits with an error on it (run 017). This target cannot be met while
+  the spares go in as an ECO that moves no cell and no wire.
+* No release run of release 1.2 is one `make signoff` from an empty
+  folder: a whole run takes about six hours, too long to end between two
+  landings, so run 016 built release 1.1's database with its own make
+  command first, and run 017 ran `make signoff` to its end in the same
+  clone.
 * The scratch router does not check corner spacing and end-of-line rules
-  against held special wires. The spare stage's own rule check of the
-  spliced database (`flow/spare_drc.py`, the router's checker) stands in
-  and drives the retries; on run 015's database sign-off's routing check
-  then passed (run 015, section 8).
-* The metal-only trial, tried on a spare database bit for bit run 016's
-  (run 015, section 9), leaves three corner-spacing violations on M2 at the
-  output nets of three tracker-group islands' inverter pairs, which no
-  blockage moves; its partial sign-off run passed lock, structure,
-  equivalence, frozen and LVS and failed routing on those three, and DRC
-  on 80 of the GDS's 400 windows failed on one of them (M2.S.6). Timing
-  and the rest of its sign-off were not run. The trial does not
-  hold the release.
+  against held special wires. The stages' own rule check of the spliced
+  database (`flow/spare_drc.py`, the router's checker) stands in and
+  drives the retries; sign-off's routing check then passed on release 1.2
+  (runs 016 and 017).
+* The metal-only trial (run 018) ran on the development build, whose spare
+  stage and final database are bit for bit run 016's, not in a clone of
+  its own. Its first sign-off run failed the record check alone, since the
+  trial had no rows in `runs/signoff.csv` and `make metal-trial` passed no
+  flags; the second, with `--record`, passed. Setup WNS at SS fell by
+  0.072 ps on a path with no patch net, which was not traced further.
+* The frozen check of release 1.2 counts 1,002 added cells, while the
+  spare map and the final database hold 1,037 spare instances (35 more,
+  one an island); which kind the command leaves out of its count was not
+  traced (run 017, section 3).
 * An island spreads over the free sites near its target, so its box can be
   10 to 25 um on a side, and the spare check measures a register's reach to
   the nearest point of that box.
@@ -287,7 +323,8 @@ The following limits and weaknesses of release 1.1 stand:
   HOME in 56 min 52 s (3,412 s), against an aim of 20 min; the mutant check
   alone took 3,408 s at 4 jobs with the two extra benches, and the run
   shared the machine with run 015's stages and sign-off runs. CI of commit
-  083a163 took 55 min 36 s (3,336 s). Release 1.0.1's dry run took 25 min
+  083a163 took 55 min 36 s (3,336 s), and the CI run that landed commit
+  21f6c2d, the commit at which run 017 ran, 39 min 1 s (2,341 s). Release 1.0.1's dry run took 25 min
   50 s. The aim of 20 minutes is not met: by the dry run's times and
   job counts the three benches, the mutants and the coverage run hold some
   40,000 core-seconds of work (an estimate from a shared machine), about 45
@@ -335,7 +372,11 @@ platform, OpenSTA (`sta`, for the standalone SDC check), KLayout, Icarus Verilog
 | `make flow-ci` | the flow through global placement, the floorplan check and the flow's bad-input test |
 | `make early` | `signoff run signoff/pfe.toml --early` on the placed database |
 | `make ci` | what CI runs: `.ci/run` calls it |
-| `make signoff` | the flow to GDS and the views, then `signoff run signoff/pfe.toml` (every check) with the standalone SDC check and its bad input, the scan shift simulation and the four-state simulation beside it, and after it the drop map and the project's other checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | release 1.2: release 1.1's flow to its repaired routed database, the spare stage, filler, final, GDS and views in `build/flow/spare/`, then `signoff run signoff/pfe_spare.toml` (every check) with the standalone SDC check and its bad input, the scan shift simulation, the four-state simulation, the spare check and its bad input and the views' comparison beside it, and after it the drop map and the project's other checks; `SIGNOFF_FLAGS=--record` renews the rows `pfe_spare` of `runs/signoff.csv` |
+| `make release-signoff` | the same for release 1.1 in `build/flow/stages/`, against `signoff/pfe.toml` |
+| `make spare-image` | release 1.2's routed layout with the islands framed (`build/flow/spare/spare_layout.png`) |
+| `make metal-trial` | the metal-only stage on release 1.2's final database with the trial's patch (written, applied, routed and checked with retries in `build/flow/metal_trial/`), its GDS, the constraint check's bad input, then `signoff run signoff/pfe_metal_trial.toml`; fails unless the stage's routing check passed; `SIGNOFF_FLAGS=--record` writes the trial's rows |
+| `make metal-trial-image` | the trial's layout with the islands framed and the patch's wires in red |
 
 `build/` may be a link to a folder elsewhere; every result rebuilds from the
 committed files.
