@@ -18,7 +18,7 @@ The run used the development build of commit 5da2ac8 and later (the
 metal-only stage's changes, section 2), whose spare stage, final database
 and views are bit for bit those of run 016 (run 016's record, section 2),
 at the flow's fixed thread count of 12. `make
-build/flow/metal_trial/routed.odb` ran from 17:01 to 17:30 UTC on 27
+build/flow/metal_trial/routed.odb` ran from 17:01 to 17:17 UTC on 27
 December and `make metal-trial` from 17:30, both beside run 017's sign-off
 run; the trial's candidates, taken from the release's SPEF and standalone
 SDC files, were those of run 015, section 9. A first start of the stage,
@@ -46,9 +46,9 @@ or when an attempt leaves only violations with no remedy.
 3 Attempts
 ==========
 
-Each attempt took about seven minutes: some 20 s for the patch, its
-database and held DEF, 3.5 minutes of routing and 3 of the rule check in
-four tiles. The check of the released database lists 624 violations.
+Each attempt took about five minutes: some 25 s for the patch, its
+database and held DEF, 3 minutes of routing, 10 s of splicing and under 2
+minutes of the rule check in four tiles. The check of the released database lists 624 violations.
 
 ======= ===== ============================= ========== ==================
 Attempt Patch New violations in the check   Blockages  Sinks refused
