@@ -324,7 +324,10 @@ The following limits and weaknesses of release 1.1 stand:
   alone took 3,408 s at 4 jobs with the two extra benches, and the run
   shared the machine with run 015's stages and sign-off runs. CI of commit
   083a163 took 55 min 36 s (3,336 s), and the CI run that landed commit
-  21f6c2d, the commit at which run 017 ran, 39 min 1 s (2,341 s). Release 1.0.1's dry run took 25 min
+  21f6c2d, the commit at which run 017 ran, 39 min 1 s (2,341 s). A dry
+  run of `.ci/run` from a clean clone of commit cc527fc (runs 017 and 018
+  recorded), with an empty environment but `PATH` and an empty HOME,
+  passed in 44 min 45 s (2,685 s), beside no other run. Release 1.0.1's dry run took 25 min
   50 s. The aim of 20 minutes is not met: by the dry run's times and
   job counts the three benches, the mutants and the coverage run hold some
   40,000 core-seconds of work (an estimate from a shared machine), about 45
