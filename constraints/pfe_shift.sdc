@@ -35,9 +35,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late  -cell_delay -net_delay 1.05
 
-# The SRAM views are typical only, so they carry twice the derate of the cells
+# The SRAM views are typical only, so they carry twice the derate of the
+# cells, on their access times and on their setup and hold checks alike. A
+# check derate scales the library's setup time on late paths and its hold
+# time on early ones, so both take 1.10 to grow.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -late  -cell_check 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
 # ------------------------------------------------------------------------------
 # Port drivers and loads

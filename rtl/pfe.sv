@@ -85,14 +85,16 @@ module pfe
     .clk           (clk),
     .test_mode     (test_mode),
     .reset_n_async (rst_n),
-    .reset_sync    (reset)
+    .reset_sync    (reset),
+    .reset_next    ()
   );
 
   pfe_reset_sync u_apb_reset (
     .clk           (pclk),
     .test_mode     (test_mode),
     .reset_n_async (presetn),
-    .reset_sync    (preset)
+    .reset_sync    (preset),
+    .reset_next    ()
   );
 
   // The APB side of the crossing is also cleared by the core reset.
@@ -100,7 +102,8 @@ module pfe
     .clk           (pclk),
     .test_mode     (test_mode),
     .reset_n_async (rst_n),
-    .reset_sync    (core_reset_pclk)
+    .reset_sync    (core_reset_pclk),
+    .reset_next    ()
   );
 
   // Every unit takes its own copy of the core reset, so that each reset net
@@ -109,10 +112,13 @@ module pfe
   // of equal length, so every unit enters and leaves reset in the same cycle.
   logic                 reset_n;
   logic [NUM_LINKS-1:0] ingress_reset;
+  logic [NUM_LINKS-1:0] ingress_reset_next;
   logic [1:0]           crossbar_reset;
   logic [NUM_BANKS-1:0] bank_reset;
   logic                 return_reset;
+  logic                 return_reset_next;
   logic                 tracker_reset;
+  logic                 tracker_reset_next;
   logic                 register_reset;
 
   assign reset_n = ~reset;
@@ -122,7 +128,8 @@ module pfe
       .clk           (clk),
       .test_mode     (test_mode),
       .reset_n_async (reset_n),
-      .reset_sync    (ingress_reset[link])
+      .reset_sync    (ingress_reset[link]),
+      .reset_next    (ingress_reset_next[link])
     );
   end
 
@@ -131,7 +138,8 @@ module pfe
       .clk           (clk),
       .test_mode     (test_mode),
       .reset_n_async (reset_n),
-      .reset_sync    (crossbar_reset[half])
+      .reset_sync    (crossbar_reset[half]),
+      .reset_next    ()
     );
   end
 
@@ -140,7 +148,8 @@ module pfe
       .clk           (clk),
       .test_mode     (test_mode),
       .reset_n_async (reset_n),
-      .reset_sync    (bank_reset[bank])
+      .reset_sync    (bank_reset[bank]),
+      .reset_next    ()
     );
   end
 
@@ -148,21 +157,24 @@ module pfe
     .clk           (clk),
     .test_mode     (test_mode),
     .reset_n_async (reset_n),
-    .reset_sync    (return_reset)
+    .reset_sync    (return_reset),
+    .reset_next    (return_reset_next)
   );
 
   pfe_reset_sync u_tracker_reset (
     .clk           (clk),
     .test_mode     (test_mode),
     .reset_n_async (reset_n),
-    .reset_sync    (tracker_reset)
+    .reset_sync    (tracker_reset),
+    .reset_next    (tracker_reset_next)
   );
 
   pfe_reset_sync u_register_reset (
     .clk           (clk),
     .test_mode     (test_mode),
     .reset_n_async (reset_n),
-    .reset_sync    (register_reset)
+    .reset_sync    (register_reset),
+    .reset_next    ()
   );
 
   // Chains are stitched after synthesis.
@@ -255,6 +267,7 @@ module pfe
     pfe_record_ingress u_ingress (
       .clk            (clk),
       .reset          (ingress_reset[link]),
+      .reset_next     (ingress_reset_next[link]),
       .scan_en        (scan_en),
       .open           (sweep_done),
       .record_valid   (record_valid[link]),
@@ -415,6 +428,7 @@ module pfe
   pfe_return u_return (
     .clk                 (clk),
     .reset               (return_reset),
+    .reset_next          (return_reset_next),
     .scan_en             (scan_en),
     .link_enable         (link_enable),
     .bank_result_valid   (result_valid),
@@ -449,6 +463,7 @@ module pfe
   pfe_flush_tracker u_tracker (
     .clk                    (clk),
     .reset                  (tracker_reset),
+    .reset_next             (tracker_reset_next),
     .scan_en                (scan_en),
     .link_enable            (link_enable),
     .flush_enable           (flush_enable),

@@ -45,6 +45,7 @@ module pfe_context_group
   input  logic [CONTEXT_BITS-1:0]                 ack_mark_context,
   input  logic                                    ack_sent,
   input  logic [CONTEXT_BITS-1:0]                 ack_sent_context,
+  input  logic [3:0]                              ack_last_index,
 
   // Same-queue check
   input  logic [QUEUE_BITS-1:0]                   lookup_queue,
@@ -75,6 +76,8 @@ module pfe_context_group
   output logic [3:0]                              expire_index,
   output logic                                    ack_any,
   output logic [3:0]                              ack_index,
+  output logic                                    ack_next_any,
+  output logic [3:0]                              ack_next_index,
   output logic                                    free_any,
   output logic [3:0]                              free_index
 );
@@ -405,6 +408,7 @@ module pfe_context_group
 
   logic [SIZE-1:0] expired;
   logic [SIZE-1:0] ack_ready;
+  logic [SIZE-1:0] ack_ready_next;
 
   // The expiry taken in the previous cycle is not applied yet, so it is
   // masked here to avoid taking it twice.
@@ -415,15 +419,25 @@ module pfe_context_group
     end
   end
 
+  // Ready contexts above the last one acknowledged, for the tracker's round
+  // robin. Only the group of that context uses this pick.
+  always_comb begin
+    for (int i = 0; i < SIZE; i++) begin
+      ack_ready_next[i] = ack_ready[i] & (4'(i) > ack_last_index);
+    end
+  end
+
   always_ff @(posedge pick_clk) begin
     if (reset) begin
-      {expire_any, expire_index} <= '0;
-      {ack_any, ack_index}       <= '0;
-      {free_any, free_index}     <= '0;
+      {expire_any, expire_index}     <= '0;
+      {ack_any, ack_index}           <= '0;
+      {ack_next_any, ack_next_index} <= '0;
+      {free_any, free_index}         <= '0;
     end else begin
-      {expire_any, expire_index} <= lowest(expired);
-      {ack_any, ack_index}       <= lowest(ack_ready);
-      {free_any, free_index}     <= lowest(~live);
+      {expire_any, expire_index}     <= lowest(expired);
+      {ack_any, ack_index}           <= lowest(ack_ready);
+      {ack_next_any, ack_next_index} <= lowest(ack_ready_next);
+      {free_any, free_index}         <= lowest(~live);
     end
   end
 

@@ -7,6 +7,7 @@ module pfe_flush_tracker
 (
   input  logic                                    clk,
   input  logic                                    reset,
+  input  logic                                    reset_next,
   input  logic                                    scan_en,
 
   // Control and status
@@ -134,6 +135,8 @@ module pfe_flush_tracker
   logic [NUM_GROUPS-1:0][3:0]                  group_expire_index;
   logic [NUM_GROUPS-1:0]                       group_ack_any;
   logic [NUM_GROUPS-1:0][3:0]                  group_ack_index;
+  logic [NUM_GROUPS-1:0]                       group_ack_next_any;
+  logic [NUM_GROUPS-1:0][3:0]                  group_ack_next_index;
   logic [NUM_GROUPS-1:0]                       group_free_any;
   logic [NUM_GROUPS-1:0][3:0]                  group_free_index;
   logic [NUM_GROUPS-1:0]                       group_active;
@@ -216,6 +219,7 @@ module pfe_flush_tracker
       .ack_mark_context   (ack_context),
       .ack_sent           (ack_sent_q),
       .ack_sent_context   (ack_sent_context_q),
+      .ack_last_index     (ack_context[3:0]),
       .lookup_queue       (flush_queue),
       .force_links        (group_force[group]),
       .live               (live[group*GROUP_SIZE +: GROUP_SIZE]),
@@ -236,6 +240,8 @@ module pfe_flush_tracker
       .expire_index         (group_expire_index[group]),
       .ack_any              (group_ack_any[group]),
       .ack_index            (group_ack_index[group]),
+      .ack_next_any         (group_ack_next_any[group]),
+      .ack_next_index       (group_ack_next_index[group]),
       .free_any             (group_free_any[group]),
       .free_index           (group_free_index[group])
     );
@@ -374,7 +380,7 @@ module pfe_flush_tracker
       flush_req_ready <= 1'b0;
     end else begin
       flush_valid     <= flush_transfer | flush_waiting;
-      flush_req_ready <= ready_next & ~flush_transfer;
+      flush_req_ready <= ready_next & ~flush_transfer & ~reset_next;
     end
   end
 
@@ -449,7 +455,24 @@ module pfe_flush_tracker
     end
   end
 
-  assign {restore_found, restore_pick} = first_set(owed_any);
+  // Round robin from the last context restored, as a fixed order would
+  // starve the high contexts while the low ones are freed and refilled.
+  logic [NUM_CONTEXTS-1:0] owed_next;
+  logic                    owed_next_found;
+  logic [CONTEXT_BITS-1:0] owed_next_pick;
+  logic                    owed_first_found;
+  logic [CONTEXT_BITS-1:0] owed_first_pick;
+
+  always_comb begin
+    for (int context_number = 0; context_number < NUM_CONTEXTS; context_number++) begin
+      owed_next[context_number] = owed_any[context_number] & (CONTEXT_BITS'(context_number) > restore_context);
+    end
+  end
+
+  assign {owed_next_found, owed_next_pick}   = first_set(owed_next);
+  assign {owed_first_found, owed_first_pick} = first_set(owed_any);
+  assign restore_found                       = owed_first_found;
+  assign restore_pick                        = owed_next_found ? owed_next_pick : owed_first_pick;
   always_comb begin
     restore_owed = '0;
     for (int group = 0; group < NUM_GROUPS; group++) begin
@@ -520,7 +543,7 @@ module pfe_flush_tracker
   end
 
   always_ff @(posedge engine_clk) begin
-    if (restore_state == RESTORE_IDLE) begin
+    if (restore_state == RESTORE_IDLE && restore_found) begin
       restore_context <= restore_pick;
     end
     if (restore_state == RESTORE_CAPTURE || restore_accepted) begin
@@ -644,7 +667,26 @@ module pfe_flush_tracker
 
   // The group picks are a cycle old. A marked context is still offered until
   // its mark is applied, but the engine is idle again only after that.
-  assign {ack_found, ack_pick} = first_group(group_ack_any, group_ack_index);
+  // Round robin from the last context acknowledged: the rest of its group,
+  // then the groups above it in turn, then its group from the bottom.
+  logic [GROUP_BITS-1:0] ack_last_group;
+
+  assign ack_last_group = ack_context[CONTEXT_BITS-1 -: GROUP_BITS];
+  assign ack_found      = |group_ack_any;
+
+  always_comb begin
+    logic [GROUP_BITS-1:0] group;
+    ack_pick = {ack_last_group, group_ack_index[ack_last_group]};
+    for (int step = NUM_GROUPS - 1; step >= 1; step--) begin
+      group = ack_last_group + GROUP_BITS'(step);
+      if (group_ack_any[group]) begin
+        ack_pick = {group, group_ack_index[group]};
+      end
+    end
+    if (group_ack_next_any[ack_last_group]) begin
+      ack_pick = {ack_last_group, group_ack_next_index[ack_last_group]};
+    end
+  end
 
   assign ack_start = ack_state == ACK_IDLE && ack_found && fifo_count < ($clog2(ACK_DEPTH)+1)'(ACK_DEPTH);
   assign ack_read  = ack_state == ACK_READ && restore_state != RESTORE_READ;
@@ -715,7 +757,7 @@ module pfe_flush_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || reset_next) begin
       flush_ack_valid <= 1'b0;
     end else if (fifo_pop) begin
       flush_ack_valid <= 1'b1;
@@ -874,7 +916,7 @@ module pfe_flush_tracker
       cpl_ready   <= '0;
       cpl_valid_q <= '0;
     end else begin
-      cpl_ready   <= cpl_ready | {NUM_LINKS{sweep_done}};
+      cpl_ready   <= (cpl_ready | {NUM_LINKS{sweep_done}}) & ~{NUM_LINKS{reset_next}};
       cpl_valid_q <= cpl_valid & cpl_ready;
     end
   end

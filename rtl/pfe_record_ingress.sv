@@ -7,6 +7,7 @@ module pfe_record_ingress
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    reset_next,
   input  logic                    scan_en,
   input  logic                    open,
 
@@ -83,7 +84,7 @@ module pfe_record_ingress
       record_ready   <= 1'b0;
     end else begin
       port_valid     <= port_valid_next;
-      record_ready   <= open && ready_next;
+      record_ready   <= open && ready_next && !reset_next;
     end
   end
 

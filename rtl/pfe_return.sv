@@ -7,6 +7,7 @@ module pfe_return
 (
   input  logic                                          clk,
   input  logic                                          reset,
+  input  logic                                          reset_next,
   input  logic                                          scan_en,
   input  logic [NUM_LINKS-1:0]                          link_enable,
 
@@ -292,7 +293,7 @@ module pfe_return
     // The read port's ready is left out of that choice, because it arrives
     // late from the controller.
     always_ff @(posedge clk) begin
-      if (reset || !link_enable[link]) begin
+      if (reset || reset_next || !link_enable[link]) begin
         port_valid <= 1'b0;
       end else if (load || bypass) begin
         port_valid <= 1'b1;
@@ -319,7 +320,7 @@ module pfe_return
 
     assign read_valid[link]    = port_valid;
     assign read_data[link]     = {port_entry, sequence_number};
-    assign issue_valid[link]   = transfer & link_enable[link];
+    assign issue_valid[link]   = transfer;
     assign issue_context[link] = port_entry[ENTRY_BITS-1 -: CONTEXT_BITS];
   end
 
