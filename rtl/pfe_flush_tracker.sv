@@ -163,6 +163,7 @@ module pfe_flush_tracker
   logic [1:0]                                  restore_done_link_q;
   logic                                        ack_mark_q;
   logic [CONTEXT_BITS-1:0]                     ack_context;
+  logic [CONTEXT_BITS-1:0]                     ack_pointer;
   logic                                        ack_sent_q;
   logic [CONTEXT_BITS-1:0]                     ack_sent_context_q;
   logic [3:0]                                  epoch;
@@ -219,7 +220,7 @@ module pfe_flush_tracker
       .ack_mark_context   (ack_context),
       .ack_sent           (ack_sent_q),
       .ack_sent_context   (ack_sent_context_q),
-      .ack_last_index     (ack_context[3:0]),
+      .ack_last_index     (ack_pointer[3:0]),
       .lookup_queue       (flush_queue),
       .force_links        (group_force[group]),
       .live               (live[group*GROUP_SIZE +: GROUP_SIZE]),
@@ -456,7 +457,10 @@ module pfe_flush_tracker
   end
 
   // Round robin from the last context restored, as a fixed order would
-  // starve the high contexts while the low ones are freed and refilled.
+  // starve the high contexts while the low ones are freed and refilled. The
+  // pointer is a register of its own to keep the compares off
+  // restore_context, which is on the spine gate's path.
+  logic [CONTEXT_BITS-1:0] restore_pointer;
   logic [NUM_CONTEXTS-1:0] owed_next;
   logic                    owed_next_found;
   logic [CONTEXT_BITS-1:0] owed_next_pick;
@@ -465,7 +469,7 @@ module pfe_flush_tracker
 
   always_comb begin
     for (int context_number = 0; context_number < NUM_CONTEXTS; context_number++) begin
-      owed_next[context_number] = owed_any[context_number] & (CONTEXT_BITS'(context_number) > restore_context);
+      owed_next[context_number] = owed_any[context_number] & (CONTEXT_BITS'(context_number) > restore_pointer);
     end
   end
 
@@ -543,7 +547,15 @@ module pfe_flush_tracker
   end
 
   always_ff @(posedge engine_clk) begin
-    if (restore_state == RESTORE_IDLE && restore_found) begin
+    if (reset) begin
+      restore_pointer <= '0;
+    end else if (restore_state == RESTORE_SETTLE) begin
+      restore_pointer <= restore_context;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (restore_state == RESTORE_IDLE) begin
       restore_context <= restore_pick;
     end
     if (restore_state == RESTORE_CAPTURE || restore_accepted) begin
@@ -669,22 +681,26 @@ module pfe_flush_tracker
   // its mark is applied, but the engine is idle again only after that.
   // Round robin from the last context acknowledged: the rest of its group,
   // then the groups above it in turn, then its group from the bottom.
-  logic [GROUP_BITS-1:0] ack_last_group;
+  // The pointer loads a cycle after the pick, as the mark does, so that the
+  // groups' next picks are registered against it by the time the engine is
+  // idle again. It also keeps the compares off ack_context, which addresses
+  // the macro.
+  logic [GROUP_BITS-1:0] ack_pointer_group;
 
-  assign ack_last_group = ack_context[CONTEXT_BITS-1 -: GROUP_BITS];
-  assign ack_found      = |group_ack_any;
+  assign ack_pointer_group = ack_pointer[CONTEXT_BITS-1 -: GROUP_BITS];
+  assign ack_found         = |group_ack_any;
 
   always_comb begin
     logic [GROUP_BITS-1:0] group;
-    ack_pick = {ack_last_group, group_ack_index[ack_last_group]};
+    ack_pick = {ack_pointer_group, group_ack_index[ack_pointer_group]};
     for (int step = NUM_GROUPS - 1; step >= 1; step--) begin
-      group = ack_last_group + GROUP_BITS'(step);
+      group = ack_pointer_group + GROUP_BITS'(step);
       if (group_ack_any[group]) begin
         ack_pick = {group, group_ack_index[group]};
       end
     end
-    if (group_ack_next_any[ack_last_group]) begin
-      ack_pick = {ack_last_group, group_ack_next_index[ack_last_group]};
+    if (group_ack_next_any[ack_pointer_group]) begin
+      ack_pick = {ack_pointer_group, group_ack_next_index[ack_pointer_group]};
     end
   end
 
@@ -713,6 +729,14 @@ module pfe_flush_tracker
           ack_state <= ACK_IDLE;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (reset) begin
+      ack_pointer <= '0;
+    end else if (ack_mark_q) begin
+      ack_pointer <= ack_context;
     end
   end
 
