@@ -191,7 +191,8 @@ Reset     Minimum       Clears
 
 After a core reset the FLUSH port is brought up as follows.
 
-1. `rst_n` is released. Every core `ready` and `valid` output stays low.
+1. `rst_n` is released. Every core `ready` and `valid` output stays low
+   (interface specification, section 9.1).
 2. The block sweeps every interval to all-dirty in 256 `clk` cycles, then the
    record and completion ports become ready.
 3. For `TIMEOUT` cycles (2,126 at reset, 2.0 us) completions are accepted,
@@ -300,8 +301,9 @@ What the chip's own SDC must add or keep:
 * the block's clock-crossing bounds (`set_max_delay -ignore_clock_latency`
   of one core period between `clk` and `pclk`, no hold check) and the reset
   bounds, which the block's files carry with their reasons;
-* the SRAM derates (0.90 early, 1.10 late) on the two macro cells, since
-  their views are typical only;
+* the SRAM derates on the two macro cells, 0.90 early and 1.10 late on their
+  delays and 1.10 early and late on their setup and hold checks
+  (`set_timing_derate -cell_check`), since their views are typical only;
 * on-chip variation, and, in OpenSTA, `sta_recovery_removal_checks_enabled`
   and `sta_gated_clock_checks_enabled` set to 1, as the block was timed.
 

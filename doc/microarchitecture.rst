@@ -476,8 +476,8 @@ The port register of a link doubles as the skid entry in front of the
 a flip-flop of its own, loaded with the FIFO count after the edge, so the
 crossbar arbitration starts from flip-flops. `record_ready` is registered
 and is high when the port register and the FIFO together will hold at most
-four records after the current edge, the port is open and reset is not
-asserted. The parity check
+four records after the current edge, the port is open and the unit's reset
+will not be asserted after the edge (section 5.10). The parity check
 and the last page (start + pages minus one) are computed between the port
 register and the FIFO. The transfer count is held with its next value in
 flip-flops, and a transfer loads the one into the other, so the port's
@@ -634,23 +634,48 @@ later event would otherwise prove or restore it.
 5.5 Restores and acknowledgments
 --------------------------------
 
-One restore engine serves all contexts. It picks the lowest context with a
-restore owed, reads the range from the context macro, and offers one restore
-for each owed link on the spine of that link's half, with priority over new
-lookups. A restore is merged, and its owed flag cleared, at the edge at which
-the crossbar accepts it.
+One restore engine serves all contexts. It picks the next context with a
+restore owed above the one that it restored last, and the lowest one when
+none is owed above it. The register that names the context in service keeps
+it until the next pick, so it gives the starting point. The engine reads the
+range from the context macro, and offers one restore for each owed link on
+the spine of that link's half, with priority over new lookups. A restore is
+merged, and its owed flag cleared, at the edge at which the crossbar accepts
+it.
 
 A context is ready to be acknowledged when both halves have reported, no
 restore is owed, and no read is pending or the context has timed out. Each
-group registers its lowest ready context, and the acknowledgment engine takes
-the one of the lowest group that has any. Readiness holds until the context is
-marked, and the engine is idle again only after the group pick shows the mark,
-so a context is never taken twice. The engine reads its tag from the
-macro (the restore engine has priority on the read port) and writes the tag
-and status into a two-entry FIFO in front of the port register. The context
-is freed when its acknowledgment has been transferred at the port and no
-read of it is pending, so a timed-out context stays allocated until its late
-completions arrive or its link is disabled (rule 4).
+group registers two picks: its lowest ready context, and its lowest ready
+context above the index of the context last acknowledged. From these the
+acknowledgment engine takes the next ready context after the one last
+acknowledged: the rest of that context's group, then the groups above it in
+turn, wrapping from group 7 to group 0, and last that context's own group
+from its lowest context. Readiness holds until the context is marked, and the
+engine is idle again only after the group pick shows the mark, so a context
+is never taken twice. The engine reads its tag from the macro (the restore
+engine has priority on the read port) and writes the tag and status into a
+two-entry FIFO in front of the port register. It takes three cycles a FLUSH
+(pick, macro read, FIFO write), and four when the restore engine reads the
+macro in the same cycle. The context is freed when its acknowledgment has
+been transferred at the port and no read of it is pending, so a timed-out
+context stays allocated until its late completions arrive or its link is
+disabled (rule 4).
+
+Both engines serve the contexts in round-robin order because allocation
+takes the lowest free context. A low context is freed, allocated and ready
+again at once, so a pick by fixed priority would never reach the high
+contexts while the demand on an engine reaches its rate. The order and the
+bound that the round robin gives are stated in the interface specification,
+section 6.3. Each engine keeps the last context served in a register of
+its own (`restore_pointer`, `ack_pointer`), loaded as the restore settles
+and a cycle after the acknowledgment pick. Both reset to context 0.
+
+Allocation and expiry keep their fixed order, since neither can hold a
+context back. Allocation takes the lowest free context (5.1), but no FLUSH
+waits for a particular context. Expiry takes the lowest expired context
+(5.4), one a cycle across the groups, which is faster than contexts are
+allocated (at most one every four cycles), so every context that expires on
+a tick is taken before the next tick.
 
 5.6 Link disable
 ----------------
@@ -663,6 +688,18 @@ pending read on the link. A retired read owes a restore and sets the `error`
 status bit, unless its context has already timed out. The `read<N>` status
 bits are set only for requests transferred at the port, so a withdrawn
 request is not reported as read.
+
+The port register still offers its request in the first cycle with the link
+enable low, and a transfer in that cycle is reported like any other (5.8).
+The tracker registers the issue event, and the group applies it at the
+following edge. The group retires the link's pending reads at that same
+edge, through its registered retire request, or one edge earlier when
+another event of the group has opened its gate in the cycle of the transfer.
+A context whose read is retired before its timeout owes a restore, so it is
+still live when the issue event arrives. A timed-out context that the
+retirement frees takes the event while free, which changes nothing, because
+it cannot be allocated again before then (the next free context is found in
+two registered steps, 5.1), and an allocation clears its status.
 
 5.7 Parity flag clear
 ---------------------
@@ -682,7 +719,9 @@ channels, in round-robin order starting after the bank last served, and
 registers the report for the tracker. In the same cycle (t7) it writes each
 read into the link's read port register when the link's queue and port
 register are both empty, and otherwise into the queue. The port register is
-loaded from the queue head at a later edge.
+loaded from the queue head at a later edge. Every transfer at a read port is
+reported to the tracker as an issue event with the request's context,
+whatever the state of the link enable.
 
 The reservation count of a link includes its port register, so a link holds
 at most eight requests between its queue and its port. `reserve_ok` is
@@ -718,13 +757,17 @@ side and its acknowledge toggle never moves while the APB side waits on it.
 The core reset alone only holds a pending access until the registers leave
 reset.
 
-An access that meets a reset on the APB side is dropped there, and the bus,
-which still holds it in its access phase, starts it again after both sides
-have left reset. A write that the core side had already performed when
-`presetn` arrived is therefore performed a second time with the same data,
-which can clear a counter or arm the test hook again. A reply that arrives in
-the first cycle of a reset is held back in the same way, so `apb_ready` is
-never high while the APB side is in reset.
+Both resets reach the APB side through two `pclk` flip-flops, so a reply
+already on its way can still complete an access at the first or second
+`pclk` edge after either reset is asserted (interface specification, section
+9.2). An access that then meets the reset on the APB side is dropped there,
+and the bus, which still holds it in its access phase, starts it again after
+both sides have left reset. A write that the core side had already performed
+when `presetn` arrived, without its reply completing the access, is
+therefore performed a second time with the same data, which can clear a
+counter or arm the test hook again. A reply that arrives in the first cycle
+in which the APB side is in reset is held back in the same way, so
+`apb_ready` is never high while the APB side is in reset.
 
 Counter events are counted into a register before they are added, and a
 write to a counter clears it at its own edge. Events of the cycle before the
@@ -764,13 +807,21 @@ Copy                 Units
 `register_reset`     registers and the core side of the crossing
 ==================== ========================================================
 
-A unit therefore takes the core reset four `clk` edges after `rst_n`
-changes, two edges later than the common synchronizer alone. Its outputs
-follow one edge later, and the sweep starts two cycles later. The minimum
-lengths of the interface specification (section 9.3) still hold, because a
-copy delays both edges of the reset alike. Every clock gate enable of a unit
-is held high by the unit's own copy. In test mode each copy passes `rst_n`
-straight through, like the common synchronizer.
+A unit therefore takes the core reset four `clk` edges after `rst_n` changes,
+two edges later than the common synchronizer alone. Its registers clear one
+edge later, and the sweep starts two cycles later. The minimum lengths of the
+interface specification (section 9.3) still hold, because a copy delays both
+edges of the reset alike. Every clock gate enable of a unit is held high by
+the unit's own copy. In test mode each copy passes `rst_n` straight through,
+like the common synchronizer.
+
+The core port registers clear one edge earlier, at the fourth edge itself.
+Each copy also gives `reset_next`, the output of its first stage, which shows
+the reset as it will stand after the next edge, and the registers behind
+`record_ready`, `flush_req_ready`, `cpl_ready`, `flush_ack_valid` and the read
+ports' `read_valid` clear on it. So every core port is closed from the edge at
+which its unit's reset copy rises, and no port transfers in a cycle in which
+the unit behind it is in reset (interface specification, section 9.1).
 
 5.11 Clock gating in the tracker
 --------------------------------

@@ -106,8 +106,10 @@ its queue, and sent as a lookup to its bank in both halves. The lookup uses
 the same pipeline and forwarding path as a record. It compares each link's
 interval with the range, asks for a read where they overlap or where a read
 is forced, clears what the range covers, and reports the links that it read.
-The tracker acknowledges when both halves have reported and every read has
-completed or been restored.
+The tracker acknowledges once both halves have reported, every read has
+completed or timed out, and every failed or timed-out read has been
+restored. Restores and acknowledgments are served in round-robin order of
+context number (interface specification, section 6.3).
 
 3.3 Ordering rules
 ------------------
@@ -199,9 +201,8 @@ Reset               Effect
 both                Either order and any overlap give the union of the above.
 =================== ==========================================================
 
-An APB access that is in progress when either reset arrives is held with
-`apb_ready` low until both sides of the crossing are out of reset, and then
-completes on the registers as they are.
+What an APB access does when either reset arrives is given in section 9.2
+of the interface specification.
 
 4.4 Minimum reset lengths
 -------------------------
@@ -259,13 +260,17 @@ flip-flop clock-to-output and setup 110
 logic and wire                      761
 =================================== ========
 
-The macro access is 218 ps in its typical-only view and is timed with a 10%
-derate, 240 ps. After it the read stage has room for the select between a
-pipeline's two macros and the SEC-DED correction only, so the corrected row is
-registered there. The interval ends (start + length - 1) are formed in the
-next cycle ahead of the forwarding select, and the merge or FLUSH compare and
-the clear follow in the same cycle. The first placement showed that the end
-add did not fit after the correction (run 002). Macro inputs are driven from flip-flops, with 50 ps of setup and hold.
+The macro access is 218 ps in its typical-only view. Because the SRAM views
+are typical only, the constraints of both modes derate the two macro cells by
+10%, on their delays (0.90 early, 1.10 late, so the access is timed at 240 ps)
+and on their setup and hold checks (1.10 early and late, so a 50 ps check is
+timed at 55 ps). After the access the read stage has room for the select
+between a pipeline's two macros and the SEC-DED correction only, so the
+corrected row is registered there. The interval ends (start + length - 1) are
+formed in the next cycle ahead of the forwarding select, and the merge or
+FLUSH compare and the clear follow in the same cycle. The first placement
+showed that the end add did not fit after the correction (run 002). Macro
+inputs are driven from flip-flops.
 
 The port budgets leave the following internal time at SS: south ports 441 ps
 (941 - 470 - 30), north ports 531 ps, and APB 5.97 ns.

@@ -391,15 +391,13 @@ The following are not covered, or only in part.
   with the present bench.
 * A lookup takes a snapshot of the records transferred before its FLUSH is
   given a context, so a record transferred after the FLUSH is observed only
-  while the FLUSH waits in the port register. Section 8 of the
-  specification names two causes of that wait (no free context, a link
-  that holds `read_ready` low with its reservations used). The design also
-  waits while the previous lookup is held in a crossbar by the records ahead
-  of it and while the restore engine claims the spine, which the `ordering`
-  run uses. A FLUSH that waits for these reasons also starts its timeout
-  later than the specification states. The difference is at most the time
-  that a lookup is held, and no run checks a timeout window under that
-  contention.
+  while the FLUSH waits in the port register. Section 8 of the specification
+  names the causes of that wait: no free context, a link that holds
+  `read_ready` low with its reservations used, and a spine still taken by the
+  previous lookup (held in a crossbar by the records ahead of it) or by a
+  restore. The `ordering` run uses the last two. A FLUSH that waits also
+  starts its timeout later, as section 8 states, and no run checks a timeout
+  window under that contention.
 * A read is reported after its FLUSH has timed out (section 8 of the
   specification) only with `TIMEOUT` below its supported minimum of 64. The
   longest time from an allocation to its lookup's report in any run or

@@ -276,11 +276,6 @@ The following limits and weaknesses of release 1.1 stand:
 * A read reported after its FLUSH has timed out is reached only with
   `TIMEOUT` below its supported minimum of 64, so the `errors` run sets it
   to 8 for that one FLUSH (verification plan, section 6).
-* The design also holds a FLUSH in its port register, and starts its timeout
-  later, while the previous lookup is held in a crossbar or the restore
-  engine claims the spine. Section 8 of the interface specification names
-  only a full context table and a held `read_ready`, and no run checks a
-  timeout window under that contention (verification plan, section 6).
 * No bench run catches a clock gate held open, so mutants 10, 16 and 109
   (110 in release 1.0's numbering) survive the mutant check. The project's own `check_idle_gates`, run by
   `make signoff` and CI, sees each of them.
