@@ -11,6 +11,7 @@
     "rtl/pfe_crossbar.sv",
     "rtl/pfe_flush_tracker.sv",
     "rtl/pfe_record_ingress.sv",
+    "rtl/pfe_reset_copy.sv",
     "rtl/pfe_reset_sync.sv",
     "rtl/pfe_return.sv",
     "rtl/pfe_secded_decode.sv",

@@ -85,16 +85,14 @@ module pfe
     .clk           (clk),
     .test_mode     (test_mode),
     .reset_n_async (rst_n),
-    .reset_sync    (reset),
-    .reset_next    ()
+    .reset_sync    (reset)
   );
 
   pfe_reset_sync u_apb_reset (
     .clk           (pclk),
     .test_mode     (test_mode),
     .reset_n_async (presetn),
-    .reset_sync    (preset),
-    .reset_next    ()
+    .reset_sync    (preset)
   );
 
   // The APB side of the crossing is also cleared by the core reset.
@@ -102,15 +100,13 @@ module pfe
     .clk           (pclk),
     .test_mode     (test_mode),
     .reset_n_async (rst_n),
-    .reset_sync    (core_reset_pclk),
-    .reset_next    ()
+    .reset_sync    (core_reset_pclk)
   );
 
   // Every unit takes its own copy of the core reset, so that each reset net
-  // stays within its unit. The copies pass through pfe_reset_sync because
+  // stays within its unit. The copies pass through pfe_reset_copy because
   // synthesis would merge equal flops of one module into one. They are all
   // of equal length, so every unit enters and leaves reset in the same cycle.
-  logic                 reset_n;
   logic [NUM_LINKS-1:0] ingress_reset;
   logic [NUM_LINKS-1:0] ingress_reset_next;
   logic [1:0]           crossbar_reset;
@@ -121,60 +117,58 @@ module pfe
   logic                 tracker_reset_next;
   logic                 register_reset;
 
-  assign reset_n = ~reset;
-
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_ingress_reset
-    pfe_reset_sync u_reset (
-      .clk           (clk),
-      .test_mode     (test_mode),
-      .reset_n_async (reset_n),
-      .reset_sync    (ingress_reset[link]),
-      .reset_next    (ingress_reset_next[link])
+    pfe_reset_copy u_reset (
+      .clk        (clk),
+      .test_mode  (test_mode),
+      .reset_in   (reset),
+      .reset      (ingress_reset[link]),
+      .reset_next (ingress_reset_next[link])
     );
   end
 
   for (genvar half = 0; half < 2; half++) begin : g_crossbar_reset
-    pfe_reset_sync u_reset (
-      .clk           (clk),
-      .test_mode     (test_mode),
-      .reset_n_async (reset_n),
-      .reset_sync    (crossbar_reset[half]),
-      .reset_next    ()
+    pfe_reset_copy u_reset (
+      .clk        (clk),
+      .test_mode  (test_mode),
+      .reset_in   (reset),
+      .reset      (crossbar_reset[half]),
+      .reset_next ()
     );
   end
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank_reset
-    pfe_reset_sync u_reset (
-      .clk           (clk),
-      .test_mode     (test_mode),
-      .reset_n_async (reset_n),
-      .reset_sync    (bank_reset[bank]),
-      .reset_next    ()
+    pfe_reset_copy u_reset (
+      .clk        (clk),
+      .test_mode  (test_mode),
+      .reset_in   (reset),
+      .reset      (bank_reset[bank]),
+      .reset_next ()
     );
   end
 
-  pfe_reset_sync u_return_reset (
-    .clk           (clk),
-    .test_mode     (test_mode),
-    .reset_n_async (reset_n),
-    .reset_sync    (return_reset),
-    .reset_next    (return_reset_next)
+  pfe_reset_copy u_return_reset (
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .reset_in   (reset),
+    .reset      (return_reset),
+    .reset_next (return_reset_next)
   );
 
-  pfe_reset_sync u_tracker_reset (
-    .clk           (clk),
-    .test_mode     (test_mode),
-    .reset_n_async (reset_n),
-    .reset_sync    (tracker_reset),
-    .reset_next    (tracker_reset_next)
+  pfe_reset_copy u_tracker_reset (
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .reset_in   (reset),
+    .reset      (tracker_reset),
+    .reset_next (tracker_reset_next)
   );
 
-  pfe_reset_sync u_register_reset (
-    .clk           (clk),
-    .test_mode     (test_mode),
-    .reset_n_async (reset_n),
-    .reset_sync    (register_reset),
-    .reset_next    ()
+  pfe_reset_copy u_register_reset (
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .reset_in   (reset),
+    .reset      (register_reset),
+    .reset_next ()
   );
 
   // Chains are stitched after synthesis.

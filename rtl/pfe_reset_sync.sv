@@ -6,8 +6,7 @@ module pfe_reset_sync (
   input  logic clk,
   input  logic test_mode,
   input  logic reset_n_async,
-  output logic reset_sync,
-  output logic reset_next
+  output logic reset_sync
 );
 
   logic stage1;
@@ -24,9 +23,5 @@ module pfe_reset_sync (
   // Test mode takes the reset straight from the pin, so that scan capture
   // controls it.
   assign reset_sync = test_mode ? ~reset_n_async : stage2;
-
-  // The reset as it will stand after the next edge. Port registers clear on
-  // it, so that no port can transfer in the first cycle of the reset.
-  assign reset_next = stage1;
 
 endmodule
