@@ -9,7 +9,7 @@ JOBS           ?= 6
 # that moves the main figures
 SIGNOFF_FLAGS  ?=
 
-.PHONY: all bench bench-locked bench-pipeline bench-record-ready bench-record-ready-bad mutants coverage early ci ci-function ci-bench ci-mutants ci-coverage ci-layout signoff model
+.PHONY: all bench bench-locked bench-pipeline bench-record-ready bench-record-ready-bad bench-repairs mutants coverage early ci ci-function ci-bench ci-mutants ci-coverage ci-layout signoff model
 
 all: bench
 
@@ -22,7 +22,7 @@ all: bench
 # in its bench entry. The runs go side by side, and the target fails if any
 # of them failed.
 bench:
-	$(MAKE) -k -j 3 --output-sync=target bench-locked bench-pipeline bench-record-ready
+	$(MAKE) -k -j 4 --output-sync=target bench-locked bench-pipeline bench-record-ready bench-repairs
 
 bench-locked:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/bench
@@ -34,6 +34,10 @@ bench-pipeline:
 bench-record-ready:
 	signoff run $(SIGNOFF_CONFIG) -D design_file=signoff/design_record_ready.json \
 	  --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/bench_record_ready
+
+bench-repairs:
+	signoff run $(SIGNOFF_CONFIG) -D design_file=signoff/design_repairs.json \
+	  --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/bench_repairs
 
 # The record-ready bench on a copy with the two-entry bank queue of design
 # review finding R-1. It passes only when the bench fails there with its own

@@ -530,3 +530,157 @@ now in the design and the run that covers each are below.
        a spare flop); `make check-spares-bad` (one island removed) and
        `make check-spares-flops-bad` (one island's flops removed from the
        map, 47.925 um) failed as required
+
+7 Review of the arbitration and reset repairs
+=============================================
+
+The repairs to restore and acknowledgment order (interface specification,
+section 6.3), to the closing of the core ports at a core reset (section 9.1)
+and to requests transferred in the first cycle with the link enable low
+(section 7.6) were reviewed once, by reading, against the requirements, the
+plan, the interface specification and the microarchitecture, with concrete
+cases worked step by step. The three faults that led to the repairs, RR-1 to
+RR-3, were found in simulation of the block through its ports, not by the
+review. RR-4 to RR-11 are the review's findings. The fix now in the design or
+the documents and the test that covers each are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - Allocation takes the lowest free context, so while the demand reaches
+       an engine's rate a low context is freed, allocated and ready again at
+       once. Restore and acknowledgment picks by fixed priority then never
+       reached FLUSHes in high contexts, which starved.
+     - serious
+     - Restores and acknowledgments are served in round-robin order of
+       context number, from pointers in registers of their own
+       (interface specification, section 6.3; microarchitecture,
+       section 5.5).
+     - repairs bench, `+test=restore_order` and `+test=ack_order`
+   * - RR-2
+     - A core port transferred at the fifth `clk` edge after `rst_n` fell,
+       in the first cycle of its unit's reset, because its port register
+       cleared with the unit's other registers.
+     - serious
+     - The port registers behind every core `ready` and `valid` output clear
+       on the first flip-flop of the unit's reset copy, at the fourth edge
+       (interface specification, section 9.1; microarchitecture, section
+       5.10).
+     - repairs bench, `+test=reset_ports`
+   * - RR-3
+     - A request that transferred in the first cycle with the link enable
+       low left `read<N>` clear.
+     - moderate
+     - Every transfer at a read port gives an issue event whatever the link
+       enable (microarchitecture, sections 5.6 and 5.8), and is reported
+       under the rule of interface specification section 3.3.
+     - repairs bench, `+test=disable_read`
+   * - RR-4
+     - Section 6.3 counted the acknowledgment bound from the point at which
+       a FLUSH is ready, which is not seen at the ports. A FLUSH reads link
+       0, its completion transfers at edge C and nothing else waits, and
+       the bench had no figure to hold `flush_ack_valid` to (about six
+       cycles by the microarchitecture, one more when a restore read meets
+       the acknowledgment read).
+     - moderate
+     - Section 6.3 counts the bound from the edge at which the last
+       completion transfers, for a FLUSH whose reads all completed without
+       error and which owes no restore, with `flush_ack_ready` held high.
+       For a FLUSH with a restore or a timeout only the order is bounded.
+     - Interface specification, section 6.3 (4 x n + 7 cycles). Repairs
+       bench, `+test=ack_order`, fails over 7 (6 and 7 measured at seeds 1
+       and 2; a limit of 6 failed at seed 2)
+   * - RR-5
+     - `TIMEOUT` 65,535 (ticks 8,192 cycles apart) and a FLUSH every four
+       cycles fill all 128 contexts within one tick. Software then writes
+       64 (ticks 8 cycles apart). All 128 expire on one tick and are taken
+       one a cycle, and a context not taken within seven ticks drops out
+       of the expired set when its 4-bit tick difference wraps, and waits
+       for the next pass. Section 8 did not say which value the bound uses
+       across a write.
+     - moderate
+     - The RTL is unchanged. Section 8 asks software to write `TIMEOUT`
+       only while no FLUSH is outstanding, and the bound then holds for
+       every FLUSH. Otherwise a FLUSH outstanding at the write, or given
+       its context while one is, times out no earlier than the smaller
+       value allows and no later than the larger value's bound plus 32
+       ticks of the new value (microarchitecture, section 5.4).
+     - Interface specification, section 8. No test: the rule binds
+       software, and no run lowers `TIMEOUT` while enough FLUSHes are
+       outstanding to expire on one tick
+   * - RR-6
+     - Section 7.6 contradicted section 3.3 and the microarchitecture
+       (section 5.6) for a timed-out FLUSH. With `TIMEOUT` 64 and link 1
+       holding `read_ready` low, a FLUSH times out, is restored and is
+       acknowledged with `read1` 0. When `LINK_EN[1]` is then cleared and
+       the request transfers in the first disabled cycle, 7.6 reported it
+       in `read1`, after the acknowledgment had gone. A FLUSH that reads
+       links 0 and 2 times out, and a disable of link 2 retires that read
+       before its restores are accepted: 7.6 gave `error` 1, the RTL 0.
+     - moderate
+     - Section 7.6 treats a retired read of a timed-out FLUSH like a late
+       completion (7.4), with no status bit and no new restore, and
+       reports a transfer in the first disabled cycle under the rule of
+       3.3. The `error` bit in 3.3 names failures before the timeout.
+     - Interface specification, sections 3.3 and 7.6. No directed test of
+       either case
+   * - RR-7
+     - Section 3.3 reported the requests that transferred before the
+       acknowledgment was formed, which is not seen at the ports and off
+       by one: the issue event is registered and applied an edge later,
+       and the status is copied in the acknowledgment's macro read cycle.
+       A timed-out FLUSH's request that transfers at the edge before that
+       copy transferred before the acknowledgment was formed, yet is
+       missing from `read<N>`.
+     - minor
+     - Section 3.3 counts back from the edge P at which the acknowledgment
+       is loaded into the port. A transfer at P - 3 or later is never
+       reported, and one at P - 4 or earlier is reported while
+       `flush_ack_ready` is held high (microarchitecture, section 5.5).
+     - Interface specification, section 3.3. No directed test: it needs a
+       timed-out FLUSH whose request transfers within a few edges of its
+       acknowledgment
+   * - RR-8
+     - Section 6.3 gave one restore of each other FLUSH ahead of a waiting
+       one. A context that owes restores on all four links gets all four
+       in one service, so four restores go ahead.
+     - minor
+     - Section 6.3: each other FLUSH is served at most once, with one
+       restore for each link that it owes.
+     - Interface specification, section 6.3; the order as for RR-1
+   * - RR-9
+     - Microarchitecture section 3.6 released a read-queue entry when its
+       read transfers or is withdrawn, and in the first cycle with the
+       link enable low the port entry does both.
+     - minor
+     - The RTL is unchanged. Section 3.6 states that the occupied count is
+       loaded with zero at every edge while the enable is low, so the entry
+       is released once.
+     - Microarchitecture, section 3.6. No test: the count is internal, and
+       a double release cannot occur
+   * - RR-10
+     - No guard against a second restore of one context was stated. The
+       owed flag clears one edge after the crossbar accepts the restore, so
+       an engine that picked again at once would restore the same link
+       twice.
+     - minor
+     - The RTL is unchanged. Microarchitecture section 5.5 states the
+       guard: the settle state covers the edge that applies the clear, and
+       between two links of one context a cycle in the send state does.
+     - Microarchitecture, section 5.5. No test: a second restore would only
+       merge the same range again, which can cost a later FLUSH an extra
+       read but never makes an acknowledgment false
+   * - RR-11
+     - Plan section 4.3 still said that each reset is synchronized by two
+       flip-flops, while each core unit takes its own copy through two
+       more, four edges in all.
+     - minor
+     - Plan section 4.3 gives both stages and the fourth edge.
+     - Plan, section 4.3; the edge count as for RR-2

@@ -68,6 +68,9 @@ netlist each `scan_out` bit follows the inverted output of the last flip-flop
 of its chain. Its value in functional mode is therefore not defined and must
 not be used.
 
+`pclk` may be stopped while no APB access is in progress, and the core runs
+without it.
+
 3 Data formats
 ==============
 
@@ -118,22 +121,33 @@ Bit   Name          Set when
 0-3   `read<N>`     an ordering read was issued on link N for this FLUSH
 4     `timeout`     some read of this FLUSH was still pending at its timeout
 5     `error`       some read completed with error or was retired by a link
-                    disable, or the lookup found a disabled link that it
-                    would have read
+                    disable before the FLUSH timed out, or the lookup found
+                    a disabled link that it would have read
 6     `ecc`         the lookup found an uncorrectable ECC error in the row
 ===== ============= ===========================================================
 
-The read bits show the requests that transferred before the acknowledgment
-was formed. A read counts as pending from its lookup until its completion,
-also while it still waits at its read port. Only a FLUSH that times out can
-be acknowledged while one of its requests still waits to transfer (a
-withdrawn request never transfers, 7.6). A request held by a low
-`read_ready` at the timeout is counted in `TIMEOUTS`, sets `timeout` and is
-restored (section 8), and the acknowledgment can be offered before the
-request transfers. Its read bit is then 0, so a timed-out acknowledgment
-may name fewer links than were read, or none. The request stays queued and
-transfers later with the FLUSH's context, its completion is late (7.4), and
-the context stays allocated until that completion or a disable of the link.
+A read counts as pending from its lookup until its completion, also while it
+still waits at its read port. Only a FLUSH that times out can be acknowledged
+while one of its requests still waits to transfer (a withdrawn request never
+transfers, 7.6). A request held by a low `read_ready` at the timeout is
+counted in `TIMEOUTS`, sets `timeout` and is restored (section 8), and the
+acknowledgment can be offered before the request transfers. Its read bit is
+then 0, so a timed-out acknowledgment may name fewer links than were read, or
+none. The request stays queued and transfers later with the FLUSH's context,
+its completion is late (7.4), and the context stays allocated until that
+completion or a disable of the link.
+
+The read bits are fixed before the acknowledgment is offered. This matters
+only for a FLUSH that times out, since every other FLUSH is acknowledged after
+all its requests have transferred. Edges are counted back from the edge P at
+which the acknowledgment is loaded into the port (`flush_ack_valid` rises, or
+stays high after a transfer at that edge), and a request transfers at the edge
+at which `read_valid` and `read_ready` are sampled high. A request of the
+FLUSH that transfers at edge P - 3 or later is never reported. While
+`flush_ack_ready` is held high, a request that transfers at edge P - 4 or
+earlier is reported. While it is low, an acknowledgment can wait after its
+bits are fixed, so a request that transfers at edge P - 4 or earlier may also
+be missing.
 
 3.4 Ordering-read request
 -------------------------
@@ -219,16 +233,37 @@ A FLUSH that wants no read on any link is acknowledged without reads.
 
 Without contention, `link<N>_read_valid` rises no more than 8 cycles after the
 FLUSH's transfer cycle, for every queue and bank. The design gives 7. The
-first read request of a FLUSH may appear on any of its links first.
+first read request of a FLUSH may appear on any of its links first. Records
+and restores taken ahead of a lookup at its bank delay it further. Every
+lookup ends, but no bound is given for that case.
 
 6.3 Acknowledgment
 ------------------
 
-A FLUSH is acknowledged once every read issued for it has completed without
-error, or once its failed and timed-out reads have been restored (section 8).
+A FLUSH is acknowledged once every read issued for it has completed or timed
+out, and every read that failed or timed out has been restored (section 8).
 `flush_ack_valid` stays high until `flush_ack_ready` is sampled high.
 Acknowledgments of different FLUSHes may come in any order, and several
 FLUSHes of one queue may be outstanding at once.
+
+Restores are served in round-robin order of context number (3.4), starting
+after the context last restored, and acknowledgments in round-robin order of
+context number, starting after the context last acknowledged. After a core
+reset both start after context 0. Ahead of a FLUSH that waits for its
+restores, each other FLUSH is served at most once, with one restore for each
+link that it owes. Ahead of a FLUSH that waits for its acknowledgment, each
+other FLUSH is acknowledged at most once, so at most 127 acknowledgments are
+taken ahead of it.
+
+A cycle bound is given for a FLUSH that read at least one link, whose reads
+all completed without error before its timeout, and which owes no restore.
+While `flush_ack_ready` is held high, its `flush_ack_valid` rises no more than
+4 x n + 7 cycles after the edge at which its last completion
+transfers at its completion port, where n is the number of acknowledgments
+taken ahead of it. Each of those takes at most four cycles. A lookup half that
+reads no link ends without a port event, so the bound also needs both halves
+to count as reported by that edge, which holds without contention (7.2). For a
+FLUSH with a restore or a timeout only the order above is bounded.
 
 6.4 Contexts
 ------------
@@ -267,6 +302,11 @@ acknowledged before the writes that an older FLUSH of its queue is still
 proving, while a FLUSH of a clean queue with no older live FLUSH reads
 nothing.
 
+Without contention a lookup half counts as reported nine cycles after its
+FLUSH's transfer, so a FLUSH of the queue transferred up to eight cycles
+after an older one reads every link. In general a half counts as reported
+no later than two cycles after its read requests are first offered.
+
 7.3 Failed and timed-out reads
 ------------------------------
 
@@ -292,19 +332,34 @@ every FLUSH reads that link. The flag clears itself when a read on that link,
 issued after the last parity error of the link, completes without error.
 A read counts as issued when it transfers at its read port, and a read that
 transfers within one cycle of the record's dispatch counts as issued before
-it. Software cannot clear it.
+it. With no earlier record of the link still waiting in the block, a read
+that transfers up to three cycles after the bad record counts as issued
+before it, and one that transfers four or more cycles after it, as issued
+after it. Software cannot clear the flag.
 
 7.6 Link disable and enable
 ---------------------------
 
-Clearing a bit of `CTRL.LINK_EN` retires the link. Its read requests not yet
-transferred are withdrawn (`link<N>_read_valid` falls, even when a request was
-waiting for `ready`). Every read pending on it, and every withdrawn request,
-is retired as failed with its restore, and sets the `error` status bit. A
-withdrawn request does not set `read<N>`, which reports only requests that
-transferred. Lookups do not read the link (6.1), and every completion on it
-is accepted, dropped and counted in `STRAY_COMPLETIONS`. Retiring takes at most 16 cycles
-from the register write's completion.
+Clearing a bit of `CTRL.LINK_EN` retires the link from the core's write of
+`CTRL`, which falls inside the register access (section 12). Its read requests
+not yet transferred are withdrawn (`link<N>_read_valid` falls, even when a
+request was waiting for `ready`). Every read pending on the link, a withdrawn
+request included, is retired. A retired read of a FLUSH that has not timed out
+is treated as failed. It is restored (7.3) and sets the `error` status bit. A
+retired read of a FLUSH that has timed out, or times out in the same cycle, is
+treated like a late completion (7.4). It frees the read and sets no status
+bit, and it owes no new restore, because the timeout has already made it owe
+one. A withdrawn request does not set `read<N>`, which reports only requests
+that transferred. Lookups do not read the link (6.1), and every completion on
+it is accepted, dropped and counted in `STRAY_COMPLETIONS`. Retiring takes at
+most 16 cycles from the register write's completion.
+
+`link<N>_read_valid` falls one cycle after the core's link enable falls, so a
+request can still transfer in the first cycle in which the core's link
+enable is low. Its read is retired like the others, and the transfer is
+reported in `read<N>` under the rule of 3.3. For a FLUSH that has not timed
+out by then it is always reported, because the FLUSH's acknowledgment waits
+for the restore of the retired read.
 
 The link controller must discard every read that it holds when its link is
 disabled. Software must set a link's enable bit again only after the
@@ -314,17 +369,34 @@ stale one would otherwise match a new read of the same context.
 8 Timeout
 =========
 
-`TIMEOUT` holds the flush timeout in `clk` cycles. A FLUSH times out no earlier
-than `TIMEOUT` cycles and no later than 1.25 x `TIMEOUT` + 16 cycles after it
-is given a context. That is one cycle after its transfer, unless every
-context is taken or a link that holds `read_ready` low has used up its
-read-queue reservations, in which case the FLUSH waits in the port register
-and its timeout starts later. At the timeout every read of the FLUSH still pending is counted in
-`TIMEOUTS`, marks the `timeout` status bit, and is restored as in 7.3. A read
-reported after its FLUSH has timed out is restored and counted in the same
-way when its report arrives. The context stays allocated until those reads
-complete (7.4) or their link is disabled. The reset value, 2,126 cycles (2.0 us), is more than twice the
-900 ns read bound. Values below 64 are not supported.
+`TIMEOUT` holds the flush timeout in `clk` cycles. A FLUSH times out no
+earlier than `TIMEOUT` cycles and no later than 1.25 x `TIMEOUT` + 16 cycles
+after it is given a context. That is one cycle after its transfer, unless
+every context is taken, a link that holds `read_ready` low has used up its
+read-queue reservations, or the spine to the banks is still taken by the
+previous lookup or a restore, in which case the FLUSH waits in the port
+register and its timeout starts later. At the timeout every read of the FLUSH
+still pending is counted in `TIMEOUTS`, marks the `timeout` status bit, and is
+restored as in 7.3. A read reported after its FLUSH has timed out is restored
+and counted in the same way when its report arrives. The context stays
+allocated until those reads complete (7.4) or their link is disabled. The
+reset value, 2,126 cycles (2.0 us), is more than twice the 900 ns read bound.
+Values below 64 are not supported.
+
+Software must write `TIMEOUT` only while no FLUSH is outstanding (every FLUSH
+accepted has been acknowledged), and the bound above then holds for every
+FLUSH. The engine counts the timeout in ticks of ceil(`TIMEOUT` / 8) cycles,
+and a FLUSH expires at the ninth tick after it is given its context. A write
+also changes the tick in progress. A FLUSH outstanding at a write times out no
+earlier than the smaller of the two values allows, and expires no later than
+the larger value's bound. The engine then times out expired FLUSHes at about
+one a cycle. When the value is lowered, up to 128 FLUSHes given their contexts
+within one tick of the old value can expire on one tick of the new value. An
+expired FLUSH can be timed out only in the seven ticks in which its 4-bit tick
+count runs from 9 to 15, and one that misses them waits sixteen ticks for the
+next seven. Such a FLUSH, and a FLUSH given its context while one of them is
+still outstanding, can then time out later than the larger value's bound, by
+up to 32 ticks of the new value (256 cycles for `TIMEOUT` 64).
 
 9 Resets
 ========
@@ -334,9 +406,14 @@ complete (7.4) or their link is disabled. The reset value, 2,126 cycles (2.0 us)
 
 `rst_n` resets the core clock domain: every interval, context, queue, counter
 and register of section 10. It is synchronized inside, so it may be asserted
-and released at any time. While it is asserted, and until the sweep below has
-ended, every `ready` output of the core ports is low and every `valid` output
-is low.
+and released at any time. Every `ready` and `valid` output of the core ports
+(`link<N>_record_ready`, `flush_req_ready`, `link<N>_cpl_ready`,
+`link<N>_read_valid` and `flush_ack_valid`) is low from the fourth `clk` edge
+after `rst_n` falls until the sweep below has ended, so no core port
+transfers in a cycle in which the logic behind it is in reset. The edges are
+counted from the first edge that samples `rst_n` low. A transfer at the
+fourth edge or earlier is taken as usual, and the reset then clears its
+effect with the rest of the core.
 
 After the core reset is released the engine sweeps every interval to
 all-dirty in 256 cycles, because writes posted before the reset are not known
@@ -352,12 +429,15 @@ than the drain.
 -------------
 
 `presetn` resets the APB interface and both sides of the register crossing. It
-does not change the registers of section 10, which are in the core domain. An
-access that is in progress when either reset arrives is held (`apb_ready`
-low) until both sides of the crossing are out of reset, and then completes
-on the registers as they are at that time. Note that a write which the core
-had already performed when `presetn` arrived is performed again with the same
-data.
+does not change the registers of section 10, which are in the core domain. A
+reply already on its way can still complete an access at the first or second
+`pclk` edge after either reset is asserted, and a write so completed is then
+cleared by a core reset like every register. From then on `apb_ready` stays
+low until both sides of the crossing are out of reset, and an access still
+in progress completes on the registers as they are at that time. Note that a
+write which the core had already performed when `presetn` arrived, and whose
+access was still in progress after those two edges, is performed again with
+the same data.
 
 9.3 Minimum lengths
 -------------------
@@ -462,8 +542,14 @@ FLUSHes to one bank                 looked up one at a time in arrival order
 completion and timeout, one read    whichever the engine sees first decides; a
                                     completion in the timeout cycle counts as
                                     late
-completion and link disable         the disable wins from the cycle the
-                                    register write completes
+retirement and timeout, one read    whichever the engine sees first decides; a
+                                    read retired in the timeout cycle counts as
+                                    timed out (7.6)
+completion and link disable         the disable wins from the core's write
+                                    of `CTRL`, which falls inside the
+                                    register access, so a completion on the
+                                    link during the access may be taken or
+                                    dropped as stray
 two completions, one context        each clears its own link's read
 several FLUSHes, one link's reads   requests leave in lookup order; the
                                     `sequence` field counts them

@@ -154,7 +154,10 @@ takes one entry on every link. The return path registers `reserve` before it
 counts it and adds the registered pulse to the free counts, so `reserve_ok`
 still shows an allocation at the next edge. A report releases the entries of
 the links of its half that it did not read, and an entry that a read used is
-released when the read transfers at the port or is withdrawn.
+released when the read transfers at the port or is withdrawn. While a link's
+enable is low its occupied count is loaded with zero at every edge, whatever
+transfers. A request that transfers in the first cycle with the enable low,
+and is withdrawn at the same edge, therefore releases its entry once.
 
 3.7 Status and events
 ---------------------
@@ -613,7 +616,9 @@ the groups saw.
 A tick is generated every ceil(`TIMEOUT` / 8) cycles, and a 4-bit epoch
 counts the ticks. A context expires at the ninth tick after its allocation,
 which is between `TIMEOUT` + 1 and 1.125 x `TIMEOUT` + 9 cycles after the
-FLUSH's transfer. A change of `TIMEOUT` takes effect from the next tick.
+FLUSH's transfer. A write of `TIMEOUT` applies to the tick in progress, which
+ends when its count reaches the new length, or at the next edge if the count
+has already passed it.
 
 Expired contexts are taken in two registered steps. Each group registers its
 lowest expired context, and the tracker takes the one of the lowest group that
@@ -622,9 +627,20 @@ group one edge later. The first context of a tick is therefore taken two
 cycles after the tick. A group pick loaded at the edge that takes its context
 still names that context, so it is masked for one cycle, and a group offers a
 new context every second cycle. Because allocations are at least four cycles
-apart, at most ceil(ceil(`TIMEOUT` / 8) / 4) contexts expire on one tick, and
-the last of them is taken no later than 1.1875 x `TIMEOUT` + 11 cycles after
-its FLUSH's transfer. Every context of a tick is taken before the next tick.
+apart, at most ceil(ceil(`TIMEOUT` / 8) / 4) contexts expire on one tick
+while `TIMEOUT` is unchanged, and the last of them is taken no later than
+1.1875 x `TIMEOUT` + 11 cycles after its FLUSH's transfer. Every context of a
+tick is then taken before the next tick.
+
+A context counts as expired while the epoch minus its start epoch, modulo 16,
+is 9 to 15, so for seven ticks. After a write that shortens the tick, the
+contexts allocated within one old tick share a start epoch and expire on one
+new tick, up to 128 of them. With the shortest tick (8 cycles, `TIMEOUT` 64)
+seven ticks take 56 of them at one a cycle. The rest drop out when the
+difference wraps to 0 and come back nine ticks later, and the last is taken in
+the third such period. The interface specification (section 8) therefore asks
+software to write `TIMEOUT` only while no FLUSH is outstanding, and bounds the
+delay otherwise.
 
 At the timeout every pending read of the context owes a restore, is counted
 in `TIMEOUTS` and sets the `timeout` status bit. A read that is reported after
@@ -635,13 +651,18 @@ later event would otherwise prove or restore it.
 --------------------------------
 
 One restore engine serves all contexts. It picks the next context with a
-restore owed above the one that it restored last, and the lowest one when
-none is owed above it. The register that names the context in service keeps
-it until the next pick, so it gives the starting point. The engine reads the
-range from the context macro, and offers one restore for each owed link on
-the spine of that link's half, with priority over new lookups. A restore is
-merged, and its owed flag cleared, at the edge at which the crossbar accepts
-it.
+restore owed above the one that it restored last, and the lowest one when none
+is owed above it. The engine reads the range from the context macro, and
+offers one restore for each owed link on the spine of that link's half, with
+priority over new lookups. A restore is merged at the edge at which the
+crossbar accepts it. The acceptance is registered (`restore_done_q`), and the
+group clears the owed flag one edge later. The engine covers that edge, so no
+link is restored twice. After the context's last owed link it spends one cycle
+in its settle state, whose edge applies the clear, so its next pick in the
+idle state sees the flag cleared. Between two links of one context it chooses
+the next link at the acceptance edge, from the owed flags with the accepted
+link masked. A link accepted before that is already cleared then, because at
+least one cycle in the send state lies between two acceptances.
 
 A context is ready to be acknowledged when both halves have reported, no
 restore is owed, and no read is pending or the context has timed out. Each
@@ -649,17 +670,23 @@ group registers two picks: its lowest ready context, and its lowest ready
 context above the index of the context last acknowledged. From these the
 acknowledgment engine takes the next ready context after the one last
 acknowledged: the rest of that context's group, then the groups above it in
-turn, wrapping from group 7 to group 0, and last that context's own group
-from its lowest context. Readiness holds until the context is marked, and the
-engine is idle again only after the group pick shows the mark, so a context
-is never taken twice. The engine reads its tag from the macro (the restore
-engine has priority on the read port) and writes the tag and status into a
-two-entry FIFO in front of the port register. It takes three cycles a FLUSH
-(pick, macro read, FIFO write), and four when the restore engine reads the
-macro in the same cycle. The context is freed when its acknowledgment has
-been transferred at the port and no read of it is pending, so a timed-out
-context stays allocated until its late completions arrive or its link is
-disabled (rule 4).
+turn, wrapping from group 7 to group 0, and last that context's own group from
+its lowest context. Readiness holds until the context is marked, and the
+engine is idle again only after the group pick shows the mark, so a context is
+never taken twice. The engine reads its tag from the macro (the restore engine
+has priority on the read port) and writes the tag and status into a two-entry
+FIFO in front of the port register. It takes three cycles a FLUSH (pick, macro
+read, FIFO write), and four when the restore engine reads the macro in the
+same cycle. The status is copied into `ack_status` at the edge that ends the
+macro read cycle (`ack_read`), and into the FIFO at the next edge. The port
+register loads from the FIFO one edge later at the earliest, and exactly then
+while `flush_ack_ready` is held high. Counted back from that load at edge P,
+an issue event registered at edge P - 3 is applied by the group at P - 2, the
+edge of the copy, and misses it. This gives the window of the interface specification
+(section 3.3). The context is freed when its acknowledgment has been
+transferred at the port and no read of it is pending, so a timed-out context
+stays allocated until its late completions arrive or its link is disabled
+(rule 4).
 
 Both engines serve the contexts in round-robin order because allocation
 takes the lowest free context. A low context is freed, allocated and ready
@@ -674,32 +701,35 @@ Allocation and expiry keep their fixed order, since neither can hold a
 context back. Allocation takes the lowest free context (5.1), but no FLUSH
 waits for a particular context. Expiry takes the lowest expired context
 (5.4), one a cycle across the groups, which is faster than contexts are
-allocated (at most one every four cycles), so every context that expires on
-a tick is taken before the next tick.
+allocated (at most one every four cycles), so while `TIMEOUT` is unchanged
+every context that expires on a tick is taken before the next tick.
 
 5.6 Link disable
 ----------------
 
 When `CTRL.LINK_EN` clears a link, the return path empties that link's queue
 and port register in the next cycle, and writes no new request for it. An
-outcome for the link that was computed before the disable still sets the
-read pending in the tracker, and that read is then retired like any other
-pending read on the link. A retired read owes a restore and sets the `error`
-status bit, unless its context has already timed out. The `read<N>` status
-bits are set only for requests transferred at the port, so a withdrawn
-request is not reported as read.
+outcome for the link that was computed before the disable still sets the read
+pending in the tracker, and that read is then retired like any other pending
+read on the link. A retired read owes a restore and sets the `error` status
+bit, unless its context has timed out at that edge or earlier. Then it only
+frees the read, as a late completion does, because the timeout has already
+made it owe its restore. The `read<N>` status bits are set only for requests
+transferred at the port, so a withdrawn request is not reported as read.
 
 The port register still offers its request in the first cycle with the link
-enable low, and a transfer in that cycle is reported like any other (5.8).
-The tracker registers the issue event, and the group applies it at the
-following edge. The group retires the link's pending reads at that same
-edge, through its registered retire request, or one edge earlier when
-another event of the group has opened its gate in the cycle of the transfer.
-A context whose read is retired before its timeout owes a restore, so it is
-still live when the issue event arrives. A timed-out context that the
-retirement frees takes the event while free, which changes nothing, because
-it cannot be allocated again before then (the next free context is found in
-two registered steps, 5.1), and an allocation clears its status.
+enable low, and a transfer in that cycle gives an issue event like any other
+(5.8). It reaches `read<N>` if the acknowledgment copies the status after the
+event is applied (5.5). The tracker registers the issue event, and the group
+applies it at the following edge. The group retires the link's pending reads
+at that same edge, through its registered retire request, or one edge earlier
+when another event of the group has opened its gate in the cycle of the
+transfer. A context whose read is retired before its timeout owes a restore,
+so it is still live, and its status not yet copied, when the issue event
+arrives. A timed-out context that the retirement frees takes the event while
+free, which changes nothing, because it cannot be allocated again before then
+(the next free context is found in two registered steps, 5.1), and an
+allocation clears its status.
 
 5.7 Parity flag clear
 ---------------------
@@ -790,9 +820,11 @@ which they load.
 -----------------------
 
 Each unit instance takes its own copy of the core reset, so that every reset
-net stays within the unit that it resets. A copy is a second
-`pfe_reset_sync` fed from the common one, because synthesis would merge equal
-flip-flops of one module. Every copy has the same length, so all units enter
+net stays within the unit that it resets. A copy is a `pfe_reset_copy`, two
+flip-flops fed from the common synchronizer's output, in a module of its own
+because synthesis would merge equal flip-flops of one module. The common
+reset is already synchronous to `clk`, so a copy is a delay and not a
+synchronizer, and scan chains pass through it like any other flip-flops. Every copy has the same length, so all units enter
 and leave reset in the same cycle, and no reset term is needed in logic
 between units. The copies are listed below.
 
@@ -812,11 +844,11 @@ two edges later than the common synchronizer alone. Its registers clear one
 edge later, and the sweep starts two cycles later. The minimum lengths of the
 interface specification (section 9.3) still hold, because a copy delays both
 edges of the reset alike. Every clock gate enable of a unit is held high by
-the unit's own copy. In test mode each copy passes `rst_n` straight through,
-like the common synchronizer.
+the unit's own copy. In test mode each copy passes the common reset straight
+through, and so `rst_n`, like the common synchronizer.
 
 The core port registers clear one edge earlier, at the fourth edge itself.
-Each copy also gives `reset_next`, the output of its first stage, which shows
+Each copy also gives `reset_next`, the output of its first flip-flop, which shows
 the reset as it will stand after the next edge, and the registers behind
 `record_ready`, `flush_req_ready`, `cpl_ready`, `flush_ack_valid` and the read
 ports' `read_valid` clear on it. So every core port is closed from the edge at

@@ -182,8 +182,11 @@ with the delay buffers of the designed clock tree, 11.6% (3.437 mW over
 4.3 Resets
 ----------
 
-Each reset is synchronized inside by two flip-flops of its own clock, and
-its effect is given below.
+`presetn` is synchronized by two flip-flops of `pclk`, and `rst_n` by two
+flip-flops of `clk`. Each core unit then takes its own copy of the core reset
+through two more flip-flops (`pfe_reset_copy`, microarchitecture, section 5.10), so a unit
+enters and leaves reset four `clk` edges after `rst_n` changes, and its port
+registers close at the fourth edge. The effect of each reset is given below.
 
 =================== ==========================================================
 Reset               Effect

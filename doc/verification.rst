@@ -180,6 +180,12 @@ Bench and run                                          Design file              
                                                                                           (section 2.1)
 ====================================================== ================================== ================
 
+The repairs bench, `pfe_repairs_tb` (section 2.2), is played the same way,
+with `signoff/design_repairs.json`, by `make bench-repairs` and `make
+bench`. It is not an extra bench of the sign-off settings, so the mutant
+and coverage checks do not count it: it was added after the release run of
+the repaired RTL had started, and that run's settings stay as they were.
+
 The runs print the following figures.
 
 ================================ ============== ================================================
@@ -243,6 +249,65 @@ follows for the first offset.
 `design.json` pass on the same copy, with 3.189 records a cycle in the
 `throughput` run, so the bench of `design.json` does not see the two-entry
 queue.
+
+2.2 Repairs testbench
+---------------------
+
+`pfe_repairs_tb` holds one test for each fault of design review findings
+RR-1 to RR-3, at the ports of `pfe`, with the drivers and start-up of
+`pfe_record_ready_tb`. Its six runs are listed below. Each fails on the RTL
+before the repairs and passes on the repaired RTL.
+
+================================================ =========================================================
+Run                                              Checks
+================================================ =========================================================
+`+test=restore_order`                            TIMEOUT 64, a FLUSH every 8 cycles to an all-dirty queue,
+                                                 every completion 400 cycles after its request. No FLUSH
+                                                 waits longer than its timeout bound plus one turn of
+                                                 every other context, or is passed by more than 127
+                                                 later FLUSHes plus one for each 4 cycles before it is
+                                                 ready.
+`+test=restore_order +timeout=500 +reply=900`    the same at TIMEOUT 500, completions after 900 cycles
+`+test=ack_order +seed=1`                        FLUSHes back to back to random queues and ranges, reads
+                                                 answered after 2 to 60 cycles with 2% errors,
+                                                 `flush_ack_ready` high in 10% of cycles, the same
+                                                 order checks. Then, with `flush_ack_ready` high, the
+                                                 acknowledgment comes within 4 x n + 7 cycles of the
+                                                 last completion (interface specification, 6.3).
+`+test=ack_order +seed=2 +ack_percent=20`        the same, `flush_ack_ready` high in 20% of cycles
+`+test=reset_ports +seed=3`                      six core resets of 40 to 45 ns in mid-traffic. Every core
+                                                 `ready` and `valid` output is low from the fourth `clk`
+                                                 edge after `rst_n` falls until the sweep has ended, and
+                                                 no transfer happens from the fifth edge on.
+`+test=disable_read`                             a request held at a read port while `CTRL.LINK_EN[N]` is
+                                                 cleared, `read_ready` raised for one cycle at edges 17
+                                                 to 23 into the register write. Every request that
+                                                 transfers is reported in `read<N>`.
+================================================ =========================================================
+
+The six runs take about 4 s of CPU together, and the sign-off run about
+30 s. On the RTL before the repairs the runs failed with 186, 106, 125,
+135, 109 and 8 check messages. The first messages of the first and last
+runs read as follows.
+
+.. code-block:: text
+
+   CHECK FAILED cycle 5838 (5493558): FLUSH 35 (tag 35, context 35, transferred at cycle 3193) not acknowledged within 2645 cycles, passed by 202 later FLUSHes
+   CHECK FAILED cycle 4506 (4240000): trial 8: link 0 request of FLUSH 17 (context 0) transferred 21 edges into the CTRL write, acknowledgment status 20 has error without read0
+
+With the limit of the acknowledgment latency set to 6 in place of 7, the
+`ack_order` run at seed 2 failed, as follows.
+
+.. code-block:: text
+
+   CHECK FAILED cycle 29124 (27406154): ack_order: flush_ack_valid 7 cycles beyond 4 x n after the last completion, more than 6
+
+The restore runs send no saturating records before the load, and whether
+their queues are all-dirty from the sweep alone was not checked apart. Every
+acknowledgment carried status 0x1F and `TIMEOUTS` rose by four for each
+FLUSH, so every lookup read all four links. The three slow links variant
+of the restore case, and a test that an issue event never reaches a freed
+context, were not written.
 
 3 Review findings
 =================
