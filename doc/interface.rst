@@ -396,7 +396,8 @@ expired FLUSH can be timed out only in the seven ticks in which its 4-bit tick
 count runs from 9 to 15, and one that misses them waits sixteen ticks for the
 next seven. Such a FLUSH, and a FLUSH given its context while one of them is
 still outstanding, can then time out later than the larger value's bound, by
-up to 32 ticks of the new value (256 cycles for `TIMEOUT` 64).
+up to 32 ticks of the new value (256 cycles for `TIMEOUT` 64). That figure
+is counted from the rate of the takes, and no run checks the case.
 
 9 Resets
 ========
