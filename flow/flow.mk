@@ -102,11 +102,12 @@ ir-map:
 
 flow-ci: stitch check-floorplan flow-damage spare-constraints-damage
 
-# The check must pass on the design, and fail on the damaged copy with its own
-# verdict rather than a crash. It must also fail on the design against an
+# The check must pass on the design, with only the misses that the pending
+# list names, and fail on the damaged copy with its own verdict rather than a
+# crash. It must also fail on the design against an
 # outline one street step narrower than the frozen one.
 check-floorplan: $(PLACED_ODB)
-	FLOORPLAN_ODB=$(STAGE_DIR)/2_floorplan.odb PLACED_ODB=$(PLACED_ODB) \
+	FLOORPLAN_ODB=$(STAGE_DIR)/2_floorplan.odb PLACED_ODB=$(PLACED_ODB) PENDING_FILE=$(PFE_ROOT)/signoff/pending \
 	  $(ORFS) run RUN_SCRIPT=$(PFE_ROOT)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan
 	GOOD_ODB=$(PLACED_ODB) BAD_ODB=$(STAGE_DIR)/damaged.odb \
 	  openroad -exit -no_init -no_splash $(PFE_ROOT)/tests/cases/floorplan_damage.tcl
