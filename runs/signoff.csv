@@ -14,19 +14,19 @@ pfe,bench_lookup_cycles_bank5,7
 pfe,bench_lookup_cycles_bank6,7
 pfe,bench_lookup_cycles_bank7,7
 pfe,bench_records_per_cycle,3.323
-pfe,cell_area_um2,15001.7
+pfe,cell_area_um2,15381.4
 pfe,core_area_um2,37019.2
 pfe,die_area_um2,37883.6
-pfe,excepted_endpoints,6112
+pfe,excepted_endpoints,6234
 pfe,exceptions,20
-pfe,hold_slack_ns,0.007122
+pfe,hold_slack_ns,0.005333
 pfe,max_delays_ns,10.941
 pfe,period_ns,0.941
-pfe,power_mw,80.6492
-pfe,setup_slack_ns,0.001089
-pfe,synth_cells,103433
-pfe,timed_endpoints,55815
-pfe,wire_length_um,737016
+pfe,power_mw,80.6238
+pfe,setup_slack_ns,-0.042132
+pfe,synth_cells,105176
+pfe,timed_endpoints,56038
+pfe,wire_length_um,758795
 pfe_metal_trial,bench_cycles_per_flush,8
 pfe_metal_trial,bench_idle_end_ns,11630
 pfe_metal_trial,bench_idle_start_ns,9748
