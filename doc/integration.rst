@@ -41,15 +41,15 @@ carry the same RC under their corner's name. The kit ships no layout for
 either SRAM, so the GDS holds their cell names without shapes, and the
 chip's GDS needs the memory layouts from elsewhere.
 
-Release 1.1 is the build of run 014. It has new RTL and a new, smaller
-outline, frozen with that RTL. The edges, pin order, macro rows and supply
-plan are those of release 1.0, and the views carry standalone SDC files as
-those of release 1.0.1 did (section 6.1). Sections 2, 3, 7 and 9 give the
-outline, pins, supply pins, scan chains and keep-outs as run 014 measured
-them. Release 1.2 adds spare cells to this layout without moving any cell
-or wire (section 12). Figures that each run measures again (clock arrival,
-static drop, power, lookup latency, idle-to-load ratio and the sign-off
-state) are marked with the run that gave them.
+These notes describe release 1.3, built by run 020. Release 1.3 is release
+1.1's design with three repairs to its RTL (round-robin restore and
+acknowledgment picks in the flush tracker, core port registers closed at the
+edge that starts a unit's reset, and every issued read reported to the
+tracker whether or not its link is enabled) and one to its constraints (the SRAM
+check derates of section 6.1). It carries the spare cells of section 12,
+placed ahead of detailed placement. The outline, edges, pin order, macro
+rows and supply plan are those of release 1.1. Each figure below is marked
+with the run that measured it. Release 1.3 is not signed off (section 11).
 
 2 Outline and pins
 ==================
@@ -58,10 +58,10 @@ state) are marked with the run that gave them.
 -----------
 
 The die is 247.024 x 153.360 um (37,883.601 um2) with its origin at the
-lower left corner, as the LEF of run 014 gives it. This outline was frozen
-with the RTL. The core is inset by 1.08 um on the west, south and north
-sides, and on the east side it ends on the last whole site, 1.108 um from
-the edge. The block is placed in R0, so that each edge faces the neighbours
+lower left corner, as the LEF of run 020 gives it. This outline was frozen
+with release 1.1's RTL. The core rows of run 020 are inset by 1.08 um on the
+west, south and north sides, and on the east side they end on the last whole
+site, 1.108 um from the edge. The block is placed in R0, so that each edge faces the neighbours
 that the specification gives it and the links run 0 to 3 from west to east.
 
 2.2 Pin map
@@ -70,7 +70,7 @@ that the specification gives it and the links run 0 to 3 from west to east.
 Every signal pin is a 0.024 x 0.192 um rectangle on a routing track, abutting
 the die edge. The west edge has no pins. The groups are listed below in their
 order along each edge, west to east on the north and south edges and north
-to south on the east edge (run 014, from its LEF).
+to south on the east edge (run 020, from its LEF).
 
 ========== ===== ===== ==== ==================== ========== =========================================
 Group      Edge  Layer Pins Span (um)            Pitch (um) Order within the group
@@ -100,7 +100,7 @@ placed in ascending order, west to east and north to south.
 
 The block has one supply pair, VDD and VSS, on the core supply. Each rail has
 12 straps on M9 that are its pins, 1.6 um wide and running the height of the
-core (y 1.071 to 152.289 um) at a pitch of 21.6 um (run 014, from its LEF).
+core (y 1.071 to 152.289 um) at a pitch of 21.6 um (run 020, from its LEF).
 The VSS straps start at x = 4.28 um and the VDD straps at x = 6.68 um, and
 the last of each starts at x = 241.88 and 244.28 um. The chip feeds the
 block by continuing these straps or landing its bumps on them, since the LEF
@@ -109,17 +109,17 @@ closes M9 elsewhere over the block.
 The block's own static drop, from its M9 pins to its cells, is limited by the
 specification to 2.5% of the supply on each rail. The drops of the levels
 add, so the chip's grid up to the block's pins must fit in the chip's budget
-less the block's 2.5%. The figures of run 014, the release 1.1 run, are
-listed below, with every M9 pin taken as an ideal source at 0.70 V.
+less the block's 2.5%. The figures of run 020's sign-off are listed below,
+with every M9 pin taken as an ideal source at 0.70 V.
 
 ============================ =============================== =====
 Figure                       Value                           Run
 ============================ =============================== =====
-VDD drop                     1.22% (8.55 mV), at the context 014
+VDD drop                     1.22% (8.51 mV), at the context 020
                              macro's supply pins
-VSS drop                     1.22% (8.54 mV), at the context 014
+VSS drop                     1.22% (8.51 mV), at the context 020
                              macro's supply pins
-power, workload load window  80.65 mW at TT (56.03 mW in     014
+power, workload load window  80.62 mW at TT (56.04 mW in     020
                              the macros)
 ============================ =============================== =====
 
@@ -145,33 +145,34 @@ shift  `clk`, `pclk` 10 ns each  30 ps                8 ps
 register crossing, bounded inside the block.
 
 The insertion delay from the clock pin to the block's sinks is given below
-for run 014 with its SPEF, early and late with the 5% derates and with a
+for run 020 with its SPEF, early and late with the 5% derates and with a
 BUFx4 driving the pin. `make clock-insertion` measures it on the final
 database, one corner a session, into `clock_insertion_slow.tsv` and
 `clock_insertion_fast.tsv` in the stage folder. The mean is taken over the
-registers, each at the mean of its early and late arrival, as sign-off
-takes it. The last column is the rising minimum and maximum clock tree path
-of run 014's timing models, which `write_timing_model` measures without
-derates from an ideal edge at the pin.
+registers (13,189 of `clk` and 88 of `pclk`), each at the mean of its early
+and late arrival, as sign-off takes it. The last column is the rising
+minimum and maximum clock tree path of run 020's timing models, which
+`write_timing_model` measures without derates from an ideal edge at the pin.
 
 ======= ======= ============ ============ ============ =================
 Clock   Corner  Registers,   Registers,   Registers,   Model clock
                 earliest     mean         latest       tree path
 ======= ======= ============ ============ ============ =================
-`clk`   SS      295.0 ps     347.7 ps     396.5 ps     181.5 to 339.5 ps
-`clk`   FF      175.9 ps     206.7 ps     243.8 ps     111.5 to 218.4 ps
-`pclk`  SS      58.1 ps      65.8 ps      74.0 ps      46.5 to 54.5 ps
-`pclk`  FF      34.0 ps      38.8 ps      43.8 ps      29.6 to 35.1 ps
+`clk`   SS      295.5 ps     354.1 ps     405.2 ps     199.3 to 345.8 ps
+`clk`   FF      174.8 ps     206.1 ps     249.0 ps     129.2 to 221.0 ps
+`pclk`  SS      56.9 ps      64.4 ps      71.9 ps      45.9 to 53.2 ps
+`pclk`  FF      33.3 ps      38.0 ps      42.5 ps      29.1 to 34.1 ps
 ======= ======= ============ ============ ============ =================
 
-The 18 SRAM clock pins arrive at 211.7 to 349.9 ps at SS and 119.0 to
-212.4 ps at FF, and the 45 clock gates at 152.5 to 323.4 ps at SS and 92.7
-to 192.8 ps at FF (run 014). The port budgets of section 6 count from the
+The 18 SRAM clock pins arrive at 228.7 to 371.8 ps at SS and 137.5 to
+223.6 ps at FF, and the 45 clock gates at 173.8 to 336.4 ps at SS and 101.6
+to 199.6 ps at FF (run 020). The port budgets of section 6 count from the
 mean register arrival, so the chip's registers on paths to and from the
 block should be clocked at the block's clock pin arrival plus that mean
-(348 ps at SS, 207 ps at FF, run 014). In run 014's sign-off the port
-registers lie within 19.0 ps of the mean at SS, 14.4 ps at TT and 13.8 ps
-at FF, against the 47.05 ps that the specification allows, none over.
+(354 ps at SS, 206 ps at FF, run 020). In run 020's sign-off the 479 port
+registers of `clk` lie within 24.1 ps of the mean at SS, 25.9 ps at TT and
+27.0 ps at FF, against the 47.05 ps that the specification allows, none
+over.
 
 5 Resets
 ========
@@ -267,16 +268,16 @@ Each port budget names the register clock pin that it counts from with
 `-reference_pin`. Sign-off resolves that pin at each corner, and at SS and
 FF it is a different register, so each file serves one corner and is read
 only with that corner's Liberty files and SPEF. The pins, the same in both
-modes, are listed below (run 014; each is the pin that sign-off's own
+modes, are listed below (run 020; each is the pin that sign-off's own
 constraints report names).
 
 ======== ====== ================================================================
 Corner   Clock  Reference pin of every port budget
 ======== ====== ================================================================
-SS       `clk`  `u_tracker/g_group[4].u_group/status[87]$_SDFF_PP0_/CLK`
-SS       `pclk` `u_cdc/apb_rdata[28]$_SDFFE_PP0P_/CLK`
-FF       `clk`  `u_tracker/g_group[7].u_group/reported[9]$_SDFF_PP0_/CLK`
-FF       `pclk` `u_cdc/apb_rdata[10]$_SDFFE_PP0P_/CLK`
+SS       `clk`  `g_ingress[3].u_ingress/fifo_entry[141]$_DFFE_PP_/CLK`
+SS       `pclk` `u_cdc/held_wdata[19]$_DFFE_PP_/CLK`
+FF       `clk`  `g_crossbar[1].u_crossbar/bank_op_last[64]$_DFFE_PP_/CLK`
+FF       `pclk` `u_cdc/apb_rdata[19]$_SDFFE_PP0P_/CLK`
 ======== ====== ================================================================
 
 What the chip's timer reads:
@@ -321,40 +322,41 @@ both modes twice: in openroad with the project's SDC as sign-off reads it,
 and in a plain OpenSTA session (`sta`) with the standalone file. Setup and
 hold WNS and TNS and the worst slack of each port group's inputs and
 outputs (south, north, APB, scan, resets) must agree within 0.1 ps. In run
-014 all 96 figures agreed to the fourth decimal, and they equal sign-off's
-own setup and hold slack (func SS setup +1.089 ps, FF hold +7.122 ps). `make check-sdc-bad` is
-seen to fail on the func SS file with the north inputs' delays moved by
-20 ps (`tests/cases/sdc_damage.py`), naming the north inputs' setup and
-hold (run 014).
+020 all 96 figures agreed to the fourth decimal, and they equal sign-off's
+own setup and hold slack (func SS setup -42.132 ps, FF hold +5.652 ps).
+`make check-sdc-bad` is seen to fail on the func SS file with the north
+inputs' delays moved by 20 ps (`tests/cases/sdc_damage.py`), naming the
+north inputs' setup and hold (run 020).
 
 
 7 Scan
 ======
 
 The block has full scan with eight chains, stitched by location after
-placement (run 014 lengths below). Shift mode needs `scan_en` = 1 and
-`test_mode` = 1, which take both resets straight from their pins and hold
-every clock gate open. Both clocks shift at 10 ns. In functional mode both
-pins are 0 and `scan_out` is not defined.
+placement (run 020 lengths below, from the stitch stage's chain table).
+Shift mode needs `scan_en` = 1 and `test_mode` = 1, which take both resets
+straight from their pins and hold every clock gate open. Both clocks shift
+at 10 ns. In functional mode both pins are 0 and `scan_out` is not defined.
 
 ====== ======= ============ ===================== ======================
 Chain  Clock   Flip-flops   Ports                 Output against input
 ====== ======= ============ ===================== ======================
-0      `clk`   1,876        `scan_in[0]`,         not inverted
+0      `clk`   1,884        `scan_in[0]`,         not inverted
                             `scan_out[0]`
-1      `clk`   1,877        `scan_*[1]`           inverted
-2      `clk`   1,876        `scan_*[2]`           not inverted
-3      `clk`   1,877        `scan_*[3]`           inverted
-4      `clk`   1,876        `scan_*[4]`           not inverted
-5      `clk`   1,877        `scan_*[5]`           inverted
-6      `clk`   1,876        `scan_*[6]`           not inverted
+1      `clk`   1,884        `scan_*[1]`           not inverted
+2      `clk`   1,884        `scan_*[2]`           not inverted
+3      `clk`   1,885        `scan_*[3]`           inverted
+4      `clk`   1,884        `scan_*[4]`           not inverted
+5      `clk`   1,884        `scan_*[5]`           not inverted
+6      `clk`   1,884        `scan_*[6]`           not inverted
 7      `pclk`  88           `scan_*[7]`           not inverted
 ====== ======= ============ ===================== ======================
 
 Each scan flip-flop (`SDFH`) has only an inverted output, so every stage
-inverts and a chain of odd length returns its input inverted. Run 014's
+inverts and a chain of odd length returns its input inverted. Run 020's
 scan shift simulation passed every chain with these lengths and this
-inversion. The tester holds `rst_n` and `presetn` inactive during shift.
+inversion (13,277 flip-flops), with the 82 spare flops of section 12 left
+out. The tester holds `rst_n` and `presetn` inactive during shift.
 
 8 Timing model
 ==============
@@ -396,8 +398,8 @@ The block's figures are taken from the clock edge ahead of the BUFx4 that
 the SDC puts on the clock port, while the chip adds its own driver's delay
 at the clock pin. The setup checks and the early clock-to-output are
 therefore moved by the clock's latest arrival at the loads of the clock
-port in the block (54.2 ps for `clk` and 11.2 ps for `pclk` at SS, run 014), which
-is more than that driver's delay into the pin's capacitance. The hold checks
+port in the block (43.1 ps for `clk` and 10.5 ps for `pclk` at SS, run
+020), which is more than that driver's delay into the pin's capacitance. The hold checks
 and the late clock-to-output are not moved, and the driver makes them later
 at the chip. Either way the driver makes no figure optimistic. The arcs
 already hold the block's derates, so a chip derate on the model's arcs adds
@@ -407,25 +409,25 @@ to them (5% of the clock-to-output with the block's own SDC).
 and in the models under the same SDC at each corner. On the views of run
 008's database it passed with no miss, where the views written by
 `write_timing_model` alone had missed 77 of the 100 figures, and on the
-release views of run 014 it passed with no miss again. The model's lead
+release views of run 020 it passed with no miss again. The model's lead
 over the block on the release views is summarized below (ps, positive
-where the model asks more of the chip than the block needs, run 014).
+where the model asks more of the chip than the block needs, run 020).
 
 ============= ===== ============== ==============
 Figure        Clock SS             FF
 ============= ===== ============== ==============
-setup         clk   19.6 to 21.9   19.1 to 20.2
-setup         pclk  3.4 to 3.9     2.4 to 2.7
-hold          clk   36.5 to 38.4   16.3 to 17.2
-hold          pclk  8.4 to 8.9     4.0 to 4.2
-late output   clk   55.3 to 73.4   24.9 to 36.0
-late output   pclk  17.1 to 26.0   8.4 to 13.3
-early output  clk   40.0 to 49.7   30.9 to 38.6
-early output  pclk  10.0 to 12.3   6.3 to 7.5
+setup         clk   13.4 to 16.1   10.8 to 12.0
+setup         pclk  3.3 to 4.4     2.3 to 2.8
+hold          clk   30.8 to 33.1   13.9 to 15.0
+hold          pclk  7.3 to 8.3     3.5 to 4.0
+late output   clk   50.9 to 65.3   24.9 to 33.0
+late output   pclk  18.0 to 26.7   9.1 to 13.8
+early output  clk   35.7 to 48.5   24.3 to 31.1
+early output  pclk  10.0 to 12.5   6.2 to 7.5
 ============= ===== ============== ==============
 
 No figure is on the block's optimistic side. The smallest lead is the
-setup check of `apb_addr[0]`, 3.4 ps at SS and 2.4 ps at FF. The
+setup check of `apb_addr[0]`, 3.3 ps at SS and 2.3 ps at FF. The
 comparison allows up to 5 ps on the optimistic side for the load table's
 interpolation and the scalar check's fixed input slew. On release 1.0's
 views the hold check of `apb_sel` was optimistic by 1.3 ps at SS and
@@ -451,12 +453,11 @@ SPEF, for figures without the margins above.
 9 Keep-outs
 ===========
 
-The LEF obstructs M1 to M9 and the threshold-voltage layers over x 1.039
-to 247.024 um for the whole height (run 014), so the chip routes no signal
-and places no cell over the block. The 1.039 um margin along the west edge
-is left open and holds no metal of the block. The obstruction starts
-0.041 um west of the core edge, because one signal net of the block is
-routed on M2 and M3 just outside that edge (at x = 1.053 um). Pins are
+The LEF obstructs M1 to M9 and the threshold-voltage layers over x 1.080
+to 247.024 um for the whole height (run 020), so the chip routes no signal
+and places no cell over the block. The obstruction starts at the core's
+west edge. The 1.08 um margin along the west edge is left open and holds
+no metal of the block. Pins are
 reached from outside the outline on their own layer, M5 on the north and
 south edges and M4 on the east edge. On M9 the chip joins only the block's
 supply straps.
@@ -465,41 +466,46 @@ supply straps.
 ===================
 
 The lookup latency, from a FLUSH transfer to `link<N>_read_valid`, was
-measured in the lookup run of run 014's sign-off bench for each queue group
+measured in the lookup run of run 020's sign-off bench for each queue group
 (queue number modulo 8, which covers every bank at 4 banks) and is given
 below. The limit is 8 cycles.
 
 =========== =============== =====
 Queue group Lookup (cycles) Run
 =========== =============== =====
-0           7               014
-1           7               014
-2           7               014
-3           7               014
-4           7               014
-5           7               014
-6           7               014
-7           7               014
+0           7               020
+1           7               020
+2           7               020
+3           7               020
+4           7               020
+5           7               020
+6           7               020
+7           7               020
 =========== =============== =====
 
 The standard-cell power with the clock running and no traffic (the
-workload run's idle window, 9,748 to 11,630 ns) was 3.357 mW, against
-24.616 mW in its load window (3,415 to 8,790 ns), an idle-to-load ratio of
-13.6% against the 15% cap (`check_idle_power`, run 014; run 011: 11.9%).
+workload run's idle window, 9,748 to 11,630 ns) was 3.357 mW in run 014,
+against 24.616 mW in its load window (3,415 to 8,790 ns), an idle-to-load
+ratio of 13.6% against the 15% cap (`check_idle_power`, run 014). Run 020
+has no idle-window figure in these notes.
 
 11 Sign-off state
 =================
 
-Run 014, the run of release 1.1, ended its sign-off in SIGNOFF PASS for
-pfe, and the project's own scripts, the standalone SDC check among them,
-passed on its final files (run 014's record, section 5). Release 1.2 is not
-signed off. Its development build (run 019) ended its sign-off in SIGNOFF
-FAIL on setup at SS alone (-27.5 ps on five tracker endpoints), with every
-project script passing, and no release run of it has been made. No item is open against the specification's targets. What the
-sign-off leaves as estimates or did not run is listed below.
+Release 1.3 is not signed off. Run 020's sign-off ended in SIGNOFF FAIL for
+pfe on two checks. Setup at SS in functional mode misses by 42.1 ps on nine
+endpoints, the worst from `link2_cpl_valid` to
+`u_tracker/cpl_context_q[19]`, a check that the pending list holds open.
+The rebuilt check fails because the committed spare map and clock-leaf
+table (section 12.3) differ from the ones that run 020 built. Every other
+check passed or did not apply, among them hold at SS, TT and FF (+5.3 ps at
+the least), port-register spread, clock-pin slew (43.8 ps at TT, at most
+60 ps), static drop, DRC (no violation, 44,333 stock markers in 18 rules),
+LVS and equivalence. What the sign-off leaves as estimates or did not run
+is listed below.
 
 =============== ============================================================
-Item            Finding (run 014)
+Item            Finding (run 020)
 =============== ============================================================
 SRAM views      typical-only timing views: paths, power and drop that touch
                 the SRAMs are estimates
@@ -507,8 +513,8 @@ DRC             the kit's deck ran on 80 of the die's 400 windows, which the
                 sign-off command draws
 LVS             metal and vias traced to the cells' pins (the kit has no
                 LVS deck); the SRAMs are black boxes
-equivalence     compared with `scan_en` = 0 only; 510 of the RTL
-                comparison's 41,142 points rest on 20,000 random cycles
+equivalence     compared with `scan_en` = 0 only; 477 of the RTL
+                comparison's 41,304 points rest on 20,000 random cycles
 power           activity from a simulation without cell delays, so glitch
                 power is left out
 timing models   compared with the flat block at the 6 fF load and in
@@ -518,17 +524,16 @@ timing models   compared with the flat block at the 6 fF load and in
 12 Spare cells
 ==============
 
-Release 1.2 is release 1.1 with spare cells, so that a later functional fix
-can be made in the metal and via layers alone. It keeps release 1.1's RTL,
-synthesis, constraints, floorplan, pin placement, supply grid and outline.
-The spare stage (`flow/spare.mk`, `flow/spare_cells.py`) runs on the
-stitched database, after global placement and scan stitching and before
-detailed placement. It adds the islands, ties their inputs and fixes every
-spare cell in place (`FIRM`), so that legalization places the design around
-them. The clock tree, routing, repair, filler, final and view stages then
-run as in release 1.1, and the tie nets are routed with every other net.
-The outline, pins, supplies, scan chains and keep-outs of sections 2 to 9
-are unchanged.
+Release 1.3 carries spare cells, placed as in release 1.2, so that a later
+functional fix can be made in the metal and via layers alone. The spare
+stage (`flow/spare.mk`, `flow/spare_cells.py`) runs on the stitched
+database, after global placement and scan stitching and before detailed
+placement. It adds the islands, ties their inputs and fixes every spare
+cell in place (`FIRM`), so that legalization places the design around them.
+The clock tree, routing, repair, filler, final and view stages then run as
+in release 1.1, and the tie nets are routed with every other net. The
+spares leave the outline, pins, supplies and scan chains of sections 2 to 9
+as they are.
 
 12.1 Islands
 ------------
@@ -561,12 +566,13 @@ Island                           Unit                                          C
                                  (K from 0)
 ================================ ============================================= =======
 
-The stage places 1,209 spare cells in 39 islands (29 unit islands and 10
-cover islands), with 78 spare flops. At global placement no register lies
-farther than 26.8 um from a spare flop. Three cover islands serve the
-registers in the 2.16 um channel between the south row of macros and the
-die's south edge, where an island of four rows does not fit, and stand
-22 to 24 um from their targets. An island's block is 4.752 by 1.080 um.
+The stage places 1,271 spare cells in 41 islands (29 unit islands and 12
+cover islands), with 82 spare flops (run 020, from its spare map). At
+global placement no register lies farther than 27.0 um from a spare flop
+(run 020, spare stage). Three cover islands serve the registers in the
+2.16 um channel between the south row of macros and the die's south edge,
+where an island of four rows does not fit, and stand 18.9 to 24.5 um from
+their targets. An island's block is 4.752 by 1.080 um.
 The sites listed below are kept clear.
 
 =============================================== ====================
@@ -641,8 +647,8 @@ The spare stage writes the spare map, and `flow/clock_leaves.py` writes the
 clock-leaf table from the final database, after the repair stage's clock
 rounds, since the leaves do not exist when the spares are placed. Both are
 committed, as `doc/spares/spare_map.csv` and
-`doc/spares/spare_clock_leaves.csv`, and release 1.2's sign-off holds each
-equal to the one that its run built. Both are comma-separated with one
+`doc/spares/spare_clock_leaves.csv`, and the sign-off holds each equal to
+the one that its run built. Both are comma-separated with one
 comment line above the header. The spare map has one row for each spare
 cell, with the columns below.
 
@@ -759,7 +765,7 @@ the two new nets of the pair and the island's tie net. `make metal-trial`
 runs the trial after release 1.2's sign-off. It was last run (run 018) on
 the final database of the ECO insertion that runs 015 to 017 tried, which
 commit f480a41 still builds, and has not yet run on the release 1.2 built
-with its spares placed before legalization. In run 018 the patch held 140
+with its spares placed before legalization, nor on release 1.3. In run 018 the patch held 140
 nets of 35 islands; three islands of the
 tracker took another sink after the first attempt and one of them a third
 after the second, and the third attempt left no new violation in the

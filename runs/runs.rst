@@ -25,7 +25,10 @@ stage on a copy of run 014's build, and run 016 is release 1.2's first
 release run (SIGNOFF PASS; stopped during the idle-power check after it).
 Runs 015 to 018 insert the spares into release 1.1's routed layout. Run
 019 places them ahead of legalization and implements the block again, in
-a development build.
+a development build. Run 020 is release 1.3's release run: the repaired
+RTL and constraints from synthesis, with the spare stage. Its TNS is the
+repair stage's own figure; the sign-off run reports no TNS, and its cell
+area is that of the synthesis report less the 17 macros.
 
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) Overflow   DRC        Cell area
@@ -100,6 +103,11 @@ Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) 
        legalization, 39         development
        islands, 1,209 cells     build: FAIL
                                 (setup at SS)
+020    release 1.3, repaired    make signoff  -42.1        -0.169     +5.652    0          0          12,671 um2
+       RTL and constraints,     from a clean
+       spares placed ahead of   clone: FAIL
+       legalization, 41         (setup at SS,
+       islands, 1,271 cells     rebuilt)
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 
 The cell area is the standard-cell area after synthesis, without the macros.
@@ -107,15 +115,15 @@ Run 015's setup and hold figures are the spare stage's own timing, setup
 at SS and hold at FF, and those of runs 016 to 019 the sign-off run's
 (setup at SS, hold at FF); no DRC deck and no global route ran on
 run 015.
-`signoff.csv` holds the main figures of run 014 (release 1.1, rows
-`pfe`), which its `--record` wrote, those of run 016 (release 1.2, rows
+`signoff.csv` holds the main figures of run 020 (release 1.3, rows `pfe`),
+which its `--record` wrote in place of run 014's (release 1.1; commit
+515fcdd holds them), those of run 016 (release 1.2's ECO insertion, rows
 `pfe_spare`, which run 017's `--record` wrote again unchanged) and those
 of run 018 (the metal-only trial, rows `pfe_metal_trial`); run 012 passed
 the record check against run 011's. `make signoff SIGNOFF_FLAGS=--record`
-writes the rows `pfe` of release 1.2 and `make metal-trial
-SIGNOFF_FLAGS=--record` the trial's. Run 019's `--record` rows were not
-kept, since it is not a release run, and the rows `pfe_spare` belong to
-the ECO insertion of commit f480a41.
+writes the rows `pfe` and `make metal-trial SIGNOFF_FLAGS=--record` the
+trial's. Run 019's `--record` rows were not kept, since it is not a
+release run.
 Records of the runs that decided something are in this folder
 (`001_sizing.rst`, `002_first_placement.rst`, `003_pipeline_macro_pairs.rst`,
 `004_registered_spine_paths.rst`, `005_first_full_pass.rst`,
@@ -123,6 +131,6 @@ Records of the runs that decided something are in this folder
 `008_closure.rst`, `008_views.rst`, `011_release.rst`, which also records
 run 010, `012_release_1.0.1.rst`, `013_area_recovery.rst`,
 `014_release_1.1.rst`, `015_spare_stage.rst`, `016_release_1.2.rst`,
-`017_release_1.2.rst`, `018_metal_trial.rst`, `019_release_1.2.rst`).
+`017_release_1.2.rst`, `018_metal_trial.rst`, `019_release_1.2.rst`, `020_release_1.3.rst`).
 `007_views.rst` records the hand-off views made from run 007's final
 database, with no flow stage run, so it has no row in the table.

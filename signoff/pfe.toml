@@ -1,5 +1,5 @@
 # ==============================================================================
-# pfe.toml                Masterton-PFE sign-off configuration, release 1.2
+# pfe.toml                Masterton-PFE sign-off configuration, release 1.3
 # ==============================================================================
 
 include = ["signoff/pfe.limits.toml", "signoff/pfe_common.toml"]
