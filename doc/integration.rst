@@ -484,10 +484,9 @@ Queue group Lookup (cycles) Run
 =========== =============== =====
 
 The standard-cell power with the clock running and no traffic (the
-workload run's idle window, 9,748 to 11,630 ns) was 3.357 mW in run 014,
-against 24.616 mW in its load window (3,415 to 8,790 ns), an idle-to-load
-ratio of 13.6% against the 15% cap (`check_idle_power`, run 014). Run 020
-has no idle-window figure in these notes.
+workload run's idle window, 9,748 to 11,630 ns) was 3.276 mW in run 020,
+against 24.589 mW in its load window (3,415 to 8,790 ns), an idle-to-load
+ratio of 13.3% against the 15% cap (`check_idle_power`, run 020).
 
 11 Sign-off state
 =================

@@ -77,6 +77,7 @@ clock-pin slew at TT               35.8 ps             43.8 ps
 static IR drop, VDD / VSS          1.22% / 1.22%       1.22% / 1.22%
 power at TT, load window           80.65 mW            80.62 mW
 leakage                            2.52 mW             2.52 mW
+idle-to-load, standard cells       13.6%               13.3%
 SLVT share                         21.0%               20.4%
 lookup, every bank                 7 cycles            7 cycles
 records per cycle                  3.323               3.323

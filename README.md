@@ -8,14 +8,82 @@ once every read has completed. It is one flat ASAP7 block with 16 summary
 macros (`fakeram_256x64`) and one context macro (`fakeregfile_128x64`), built
 for 1.0625 GHz (0.941 ns) at SS 0.63 V 100 C.
 
-![Routed layout of run 014](runs/014_routed_layout.png)
+![Routed layout of run 020 with the spare islands framed](runs/020_spare_layout.png)
 
-The picture is the routed layout of run 014, the run of release 1.1 (M2
-blue, M3 cyan, M4 green, M5 yellow, M6 orange, M7 red, supply straps on M8
-and M9 grey). The 16 summary macros stand in a north and a south row, each
-pipeline in the street between its two macros, and the flush tracker with
-its context macro in the centre. `runs/005_placed_units.png` shows the
-placement coloured by unit.
+The picture is the routed layout of run 020, the run of release 1.3, with
+its 41 spare islands framed in black (M2 blue, M3 cyan, M4 green, M5
+yellow, M6 orange, M7 red, supply straps on M8 and M9 grey). The 16
+summary macros stand in a north and a south row, each pipeline in the
+street between its two macros, and the flush tracker with its context
+macro in the centre. `runs/014_routed_layout.png` is release 1.1's layout
+and `runs/005_placed_units.png` shows the placement coloured by unit.
+
+## Release 1.3 (not signed off)
+
+Release 1.3 is release 1.1's design with three repairs of the RTL and one
+of the constraints, implemented once more from synthesis in the frozen
+outline with the spare islands of release 1.2's flow. The repairs are
+listed below, each with its test in the repairs testbench
+(`tb/pfe_repairs_tb.sv`, `make bench-repairs`), which fails on release
+1.1's RTL and passes on release 1.3's (verification plan, section 2.2;
+design review, section 7).
+
+* Restores and acknowledgments are served in round-robin order from the
+  last context served. Picked lowest first, they starved FLUSHes in high
+  contexts while the low contexts were freed and refilled: one FLUSH
+  waited 13,911 cycles and 1,135 later FLUSHes were acknowledged ahead of
+  it, against 1,533 cycles and 52 now (`+test=restore_order`,
+  `+test=ack_order`; interface specification, section 6.3).
+* The registers behind every core `ready` and `valid` output clear at the
+  fourth `clk` edge after `rst_n` falls, the edge at which their unit
+  enters reset, so that no core port transfers in a unit's first reset
+  cycle (`+test=reset_ports`; section 9.1).
+* A read request that transfers in the first cycle with the link enable
+  low is reported in `read<N>` (`+test=disable_read`; sections 3.3 and
+  7.6).
+* The SDCs derate the SRAMs' setup and hold checks by 10%
+  (`-cell_check 1.10`), as they derate the access arcs.
+
+Run 020 (`runs/020_release_1.3.rst`) is release 1.3's release run: `make
+signoff SIGNOFF_FLAGS=--record JOBS=8` from a clean clone of commit
+696a81f with an empty build folder, on 28 December 2026, at the flow's
+fixed thread count of 12. The flow
+took 2 h 25 min from synthesis to the views and the sign-off run 6,400 s,
+and the make run ended at 21:38 UTC. Its sign-off run ended in **SIGNOFF FAIL**:
+
+* Setup at SS misses by 42.1 ps on the input path from `link2_cpl_valid`
+  to the completion port register `u_tracker/cpl_context_q[19]`, which
+  passes eight hold buffers (about 200 ps) that earlier hold repairs left
+  on it. The repair stage's clock round took setup at SS from -15.2 ps to
+  -64.1 ps while it brought the port registers inside the skew window, and
+  its two data rounds recovered to -40.7 ps (run 020, section 3). The miss
+  stands in `signoff/pending`, so the slack check reads OPEN. Setup at TT
+  and FF and hold at every corner pass.
+* The rebuilt check failed: the committed spare map and clock-leaf table
+  were run 019's, built before the RTL changed. Run 020's tables are
+  committed since, and no second run has compared them.
+
+The other 26 checks that apply passed, among them DRC, LVS, equivalence,
+crossings, routing, the IR drop, the mutant check (90% of mutants, 80% in
+control logic) and coverage (100% of lines, 99.0% of branches). Every
+project script that `make signoff` runs passed (section 5 of the run
+record): the scan shift of 8 chains with 13,277 flops, the four-state
+simulation, the standalone SDC check, the views' comparison, the spare
+and clock-leaf checks with their bad inputs, `check_lookup` (7 cycles on
+every bank), `check_slvt` (20.4%), `check_idle_gates` and
+`check_idle_power` (13.3%). `make signoff` took 4 h 33 min and exited with
+status 2, from the sign-off verdict.
+
+Release 1.1 stays the signed-off release. The commits after 696a81f change
+the documents, the run records, the repairs testbench and its design file,
+the `bench` target of the Makefile, `scripts/check_floorplan.py` and its
+`check-floorplan` rule (a miss named in `signoff/pending` is printed as a
+listed miss), `runs/signoff.csv` (run 020's rows), `signoff/pending`, the
+release named in the title comment of `signoff/pfe.toml`, and
+the committed spare map and clock-leaf table in `doc/spares/`. No stage of
+`make signoff` reads them, but the sign-off command compares the two tables
+with the ones just built (its rebuilt check), and the pending list decides
+between FAIL and OPEN for a listed miss. The release note is [doc/release_1.3.rst](doc/release_1.3.rst).
 
 ## Release 1.1
 
@@ -54,132 +122,98 @@ commit 58bf9ed (run 011, [doc/release_1.0.rst](doc/release_1.0.rst)). A
 checkout of either commit builds it with the same `make signoff`, at that
 commit's fixed thread count of 8.
 
-## Release 1.2 (not signed off: no clean release run yet)
+## Release 1.2 (never signed off)
 
-Release 1.2 is release 1.1 with spare cells, so that a later functional fix
-can be made in the metal and via layers alone. It keeps release 1.1's RTL,
-synthesis, constraints, floorplan, pin placement, supply grid, outline and
-fixed thread count. The spare stage (`flow/spare.mk`,
-`flow/spare_cells.py`) runs on the stitched database, after global
-placement and scan stitching and before detailed placement. It adds 39
-islands of 31 cells (1,209 spare cells, 78 of them spare flops), ties every
-spare input to its island's tie-low cell and fixes every spare in place, so
-that legalization places the design around them. The islands keep clear of
-macro pins, port pins, the supply via stacks and release 1.1's global-route
-congestion peaks (`flow/groute_peaks_1_1.csv`, listed by
-`flow/groute_peaks.py`). The clock tree, routing, repair, filler, final and
-view stages then run as in release 1.1, the tie nets are routed with every
-other net, and the repair stage repairs timing again. Every stage that loads
-a database with spares lets the spare map's flops through its constraint
-check by name and still stops on any other unclocked register. `make
-signoff` builds release 1.2 alone, from synthesis through the views, and
-signs it off in the main configuration, `signoff/pfe.toml`, with the locked
-limits and no frozen table. The spare map and the clock-leaf table are in
-`doc/spares/`, and integration notes section 12 says how a fix uses them.
+Release 1.2 was release 1.1 with spare cells, so that a later functional
+fix can be made in the metal and via layers alone. Its spare stage
+(`flow/spare.mk`, `flow/spare_cells.py`) runs on the stitched database,
+ahead of detailed placement, and places islands of 31 cells (two of them
+spare flops), each tied to its own tie-low cell and fixed in place, clear
+of macro pins, port pins, the supply via stacks and release 1.1's
+global-route congestion peaks (`flow/groute_peaks_1_1.csv`). Release 1.3
+is built with that stage. Release 1.2 itself was never signed off: its
+development build, run 019 (`runs/019_release_1.2.rst`), missed setup at
+SS by 27.5 ps, and no release run of it was made. Commit b9de0a9 builds it
+with `make signoff`, and there `make interface-check` (`signoff/pfe_interface.toml`)
+compares its interface with release 1.1's database, and `make metal-trial`
+runs the metal-only stage on its final database. Both targets stay in the
+tree, outside `make signoff` and CI: the interface check keeps release
+1.1's logic, which release 1.3 changes, and the metal-only trial has not
+run on release 1.3. The earlier insertion of spares into release 1.1's
+routed layout (runs 015 to 018) is built by commit f480a41. The spare map
+and the clock-leaf table in `doc/spares/`, and integration notes section
+12, say how a fix uses the spares.
 
-Run 019 (`runs/019_release_1.2.rst`, picture `runs/019_spare_layout.png`)
-is release 1.2's development build: the spare stage on a copy of release
-1.1's stitched database (its checksum equal to run 016's clean rebuild of
-release 1.1), then detailed
-placement through the views at the fixed thread count of 12 (1 h 42 min
-from the spare stage to the final database), then `make signoff
-SIGNOFF_FLAGS=--record` in the same build. The sign-off run ended in
-**SIGNOFF FAIL** on one check: setup at SS misses by 27.5 ps on five
-endpoints in the tracker, behind a hold buffer that the repair stage's
-first data round put on a register's `D`, after its second round had
-stopped with RSZ-0074 (run 019, section 4). Every other check of the 29
-that apply passed, among them DRC, LVS, equivalence, routing, the IR drop
-and hold at every corner, and every project script passed: the spare
-check (largest register distance 25.442 um to an island and 26.217 um to a
-spare flop), the clock-leaf check, the scan shift of the eight chains with
-the 78 spare flops left out, and the others (idle-to-load 13.7%).
-Repairing setup without new buffers in the later rounds was tried and
-gained nothing. Run 019 is not one `make signoff` from an empty folder, which the release needs, so release 1.2 is
-not signed off and release 1.1 stays the signed-off release. By run 019's
-stage times a whole run takes about four hours.
+## Release 1.1 against release 1.3
 
-The interface is shown unchanged by a frozen-only run (`make
-interface-check`, `signoff/pfe_interface.toml`) of release 1.2's final
-database against release 1.1's repaired routed database, whose checksum is
-run 014's: ports, pins, pin order, outline and logic passed, with only the
-78 spare flops excepted (run 019, section 5).
+Release 1.1's figures are run 014's and release 1.3's run 020's.
 
-Release 1.2 was first made as an ECO on release 1.1's routed layout, with
-no cell or wire moved (runs 015 to 018). That insertion fit only 22 of its
-70 planned spare flops within reach, since the kit's scan flop covers five
-of a row's six M2 tracks, and its release run took about 6 h 20 min. Its
-post-route spare stage and `signoff/pfe_spare.toml` have left the flow;
-commit f480a41 still builds and signs it off with `make signoff`. The
-metal-only trial of run 018 ran on that insertion's final database.
-
-The release note is [doc/release_1.2.rst](doc/release_1.2.rst).
-
-## Release 1.1 against release 1.2
-
-Release 1.1's figures are run 014's and release 1.2's run 019's. Both
-sign-off runs read the same synthesized netlist.
-
-| Figure | Release 1.1 (run 014) | Release 1.2 (run 019) |
+| Figure | Release 1.1 (run 014) | Release 1.3 (run 020) |
 |---|---|---|
-| Spare cells | none | 1,209 in 39 islands (1.05% of 114,737 placed cells), 78 of them spare flops |
-| Largest register distance to an island, to a spare flop | not applicable | 25.442 um, 26.217 um (limit 30 um) |
-| Placed standard cells | 113,589 | 114,737 |
-| Standard-cell area, routed | 15,001.7 um2 | 15,136.8 um2 |
+| Flip-flops (scan shift, spare flops left out) | 13,223 | 13,277 |
+| Starting utilization of the frozen outline | 53.0% | 53.8% |
+| Spare cells | none | 1,271 in 41 islands (1.09% of 117,053 placed cells), 82 of them spare flops |
+| Largest register distance to an island, to a spare flop | not applicable | 25.726 um, 26.288 um (limit 30 um) |
+| Placed standard cells | 113,589 | 117,053 |
+| Logic cells after synthesis (all cells) | 94,060 (103,433) | 95,509 (105,176) |
+| Standard-cell area, routed | 15,001.7 um2 | 15,381.4 um2 |
 | Die area (frozen outline) | 37,883.6 um2 | 37,883.6 um2 |
-| Setup WNS at SS, TT and FF | +1.089, +140.6, +209.4 ps | **-27.488**, +143.754, +216.866 ps |
-| Hold WNS at SS, TT and FF | +11.9, +9.2, +7.122 ps | +5.976, +4.957, +5.109 ps |
-| Port-register skew | 19.0 ps | 22.2 ps |
-| Clock-pin slew at TT | 35.8 ps | 37.2 ps |
-| Power at TT, load window (leakage) | 80.649 mW (2.52 mW) | 80.591 mW (2.518 mW) |
-| Standard-cell power, load and idle | 24.616 and 3.357 mW (13.6%) | 24.557 and 3.352 mW (13.7%) |
-| SLVT share | 21.0% of 113,589 | 20.8% of 114,737 |
-| Static IR drop, VDD and VSS | 1.22% and 1.22% | 1.22% and 1.22% |
+| Setup WNS at SS, TT and FF | +1.089, +140.6, +209.4 ps | **-42.132**, +114.021, +199.281 ps |
+| Hold WNS at SS, TT and FF | +11.9, +9.2, +7.122 ps | +5.837, +5.333, +5.652 ps |
+| Port-register skew | 19.0 ps | 27.0 ps |
+| Clock-pin slew at TT | 35.8 ps | 43.8 ps |
+| Power at TT, load window (leakage) | 80.649 mW (2.52 mW) | 80.624 mW (2.521 mW) |
+| Standard-cell power, load and idle | 24.616 and 3.357 mW (13.6%) | 24.589 and 3.276 mW (13.3%) |
+| SLVT share | 21.0% of 113,589 | 20.4% of 117,053 |
+| Static IR drop, VDD and VSS | 1.22% and 1.22% | 1.22% and 1.22% (8.51 mV) |
 | Lookup, every bank | 7 cycles | 7 cycles |
-| Wire length | 737,016 um | 738,428 um |
-| Interface against release 1.1 | not applicable | ports, pins, pin order, outline and logic unchanged (frozen-only run, 78 spare flops excepted) |
+| Records per cycle, cycles per FLUSH | 3.323, 8.0 | 3.323, 8.0 |
+| Wire length | 737,016 um | 758,795 um |
+| DRC stock markers (violations) | 42,895 (0) | 44,333 (0) |
+| Mutants caught, all and in control logic | 27 of 30, 15 of 20 | 90%, 80% |
+| Coverage, lines and branches | 100%, 99.5% | 100%, 99.0% |
 
 ## Targets
 
-The table gives every target of the specification with its measured figure
-from run 014: `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
-commit 515fcdd with an empty build folder, on 26 and 27 December 2026, at
-the flow's fixed thread count of 12 (`runs/014_release_1.1.rst`). The
-commits after 515fcdd change only the README, the documents and the run
-records, which no stage of `make signoff` reads.
+The table gives every target of the specification with release 1.3's
+figure from run 020: `make signoff SIGNOFF_FLAGS=--record` from a clean
+clone of commit 696a81f with an empty build folder, on 28 December 2026, at
+the flow's fixed thread count of 12 (`runs/020_release_1.3.rst`). Release
+1.1's figures, all met, are those of run 014 at commit 515fcdd
+(`runs/014_release_1.1.rst`, and the comparison above). The head of main
+builds release 1.3.
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Records per cycle, sustained | at least 2.0 | 3.323 | `+test=throughput`, run 014 | met |
-| Cycles per FLUSH | at most 8.0 | 8.0 | `+test=throughput`, run 014 | met |
-| FLUSH lookup, every bank | at most 8 cycles | 7 on every bank (`check_lookup`) | `+test=lookup`, run 014 | met |
-| Setup at SS, 5% OCV, 30 ps uncertainty | WNS 0 | +1.1 ps at SS (`u_tracker` `report_context_q[12]` into `timeout_event[6]`); +140.6 ps at TT, +209.4 ps at FF | run 014 | met |
-| Hold at SS, TT and FF, 8 ps uncertainty | 0 | +11.9 ps at SS, +9.2 ps at TT, +7.1 ps at FF | run 014 | met |
-| South link ports | 470 ps in and out | met: every input and output check passes at SS, TT and FF | run 014 | met |
-| North transport ports | 380 ps | met | run 014 | met |
-| APB ports | 4.0 ns of 10 ns | met | run 014 | met |
-| Port register skew | 5% of the period (47.05 ps) | 19.0 ps at SS, 14.4 ps at TT, 13.8 ps at FF; 0 of 479 port registers over | run 014 | met |
-| SLVT share of cells | at most 28% | 21.0% of 113,589 logic cells (`check_slvt`) | run 014 | met |
-| Starting utilization | 53% of free area | 53.0% of 23,983 um2 | run 014 floorplan | met |
-| Die area (frozen outline) | at most 41,697.6 um2 | 37,883.6 um2 (247.024 x 153.360 um) | run 014 | met |
-| Static IR drop per rail | at most 2.5% | 1.22% (8.55 mV) on VDD, 1.22% (8.54 mV) on VSS | run 014 | met |
-| Idle-to-load standard-cell power | at most 15% | 13.6% (3.357 mW idle over 24.616 mW load) (`check_idle_power`) | run 014 | met |
-| Cell count | planned about 50,000; sign-off limits 100,000, size check at most 150,000 | 94,060 logic cells after synthesis (103,433 with buffers and ties), 113,589 routed | run 014 | over the first plan, within the limits |
+| Target | Limit | Measured (run 020) | State |
+|---|---|---|---|
+| Records per cycle, sustained | at least 2.0 | 3.323 (`+test=throughput`) | met |
+| Cycles per FLUSH | at most 8.0 | 8.0 (`+test=throughput`) | met |
+| FLUSH lookup, every bank | at most 8 cycles | 7 on every bank (`check_lookup`, `+test=lookup`) | met |
+| Setup at SS, 5% OCV, 30 ps uncertainty | WNS 0 | **-42.1 ps** at SS (`link2_cpl_valid` into `u_tracker/cpl_context_q[19]`); +114.0 ps at TT, +199.3 ps at FF | **missed at SS**, listed in `signoff/pending` |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 | +5.8 ps at SS, +5.3 ps at TT, +5.7 ps at FF | met |
+| South link ports | 470 ps in and out | every output and hold check passes; the SS setup miss above is a south input | **missed at SS** |
+| North transport ports | 380 ps | met | met |
+| APB ports | 4.0 ns of 10 ns | met | met |
+| Port register skew | 5% of the period (47.05 ps) | 27.0 ps at the worst corner, 480 port registers | met |
+| SLVT share of cells | at most 28% | 20.4% of 117,053 cells (`check_slvt`) | met |
+| Starting utilization | 53% of free area | 53.8% of 23,982 um2 in the frozen outline | **missed**, listed in `signoff/pending` |
+| Die area (frozen outline) | at most 41,697.6 um2 | 37,883.6 um2 (247.024 x 153.360 um) | met |
+| Static IR drop per rail | at most 2.5% | 1.22% (8.51 mV) on VDD and on VSS | met |
+| Idle-to-load standard-cell power | at most 15% | 13.3% (3.276 mW idle over 24.589 mW load) (`check_idle_power`) | met |
+| Cell count | planned about 50,000; sign-off limits 100,000, size check at most 150,000 | 95,509 logic cells after synthesis (105,176 with buffers and ties), 117,053 placed with 1,271 spares | over the first plan, within the limits |
 
-The figures come from the whole sign-off run of run 014 and the project's
+The figures come from the whole sign-off run of run 020 and the project's
 own scripts on its final files. The clock tree's mean latency at SS was
-347.7 ps and its skew 52.0 ps, and the clock-pin slew at TT 35.8 ps against
-60 ps. The load window's power was 80.65 mW at TT (56.03 mW of it in the
+354.1 ps and its skew 58.3 ps, and the clock-pin slew at TT 43.8 ps against
+60 ps. The load window's power was 80.62 mW at TT (56.04 mW of it in the
 macros), with 2.52 mW of leakage. No pin was over a slew or capacitance
-limit, the router left no violation on 737 mm of wire, and DRC judged no
-violation (42,895 stock markers in 18 rules that stock blocks break too, on
-80 of the die's 400 windows, as the command draws them). The mutant check
-caught 27 of 30 mutants over all modules and 15 of 20 in control logic, and
-coverage was 100% of lines and 99.5% of branches. Equivalence and the RTL
-comparison compare with `scan_en` = 0 only, and 510 of the RTL comparison's
-41,142 points rest on 20,000 random cycles rather than a proof. Figures
-that touch the SRAMs rest on their typical-only timing views and are
-estimates, and the IR drop is that of the block alone, fed over its 12
-supply pins on M9 (drop map: `runs/014_ir_map.png`).
+limit, the router left no violation on 759 mm of wire, and DRC judged no
+violation (44,333 stock markers in rules that stock blocks break too, on
+the windows that the command draws). Equivalence and the RTL comparison
+compare with `scan_en` = 0 only, and 477 of the RTL comparison's 41,304
+points rest on 20,000 random cycles rather than a proof. Figures that touch
+the SRAMs rest on their typical-only timing views and are estimates, and
+the IR drop is that of the block alone, fed over its 12 supply pins on M9
+(drop map: `runs/020_ir_map.png`).
 
 ## Release 1.0 against release 1.1
 
@@ -205,71 +239,64 @@ Cells and flip-flops by unit are after synthesis.
 ## Measured results for integration
 
 The FLUSH lookup latency, from a FLUSH transfer to `link<N>_read_valid`, in
-the lookup run of run 014's sign-off bench (`+test=lookup`), for each queue
+the lookup run of run 020's sign-off bench (`+test=lookup`), for each queue
 group (queue number modulo 8, which covers every bank at four banks), is
 given below. The limit is 8 cycles.
 
 | Queue group | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 |
 |---|---|---|---|---|---|---|---|---|
-| Lookup (cycles), run 014 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 |
+| Lookup (cycles), run 020 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 |
 
 The standard-cell power with the clock running and no traffic (the
-workload run's idle window, 9,748 to 11,630 ns) was 3.357 mW, against
-24.616 mW in its load window (3,415 to 8,790 ns), an idle-to-load ratio of
-13.6% against the 15% cap (`check_idle_power`, run 014; release 1.0: 11.9%,
-3.531 over 29.610 mW). The smaller pipelines cut the load figure by 17% and
-the idle figure by 5%, so the ratio rose.
-
+workload run's idle window, 9,748 to 11,630 ns) was 3.276 mW, against
+24.589 mW in its load window (3,415 to 8,790 ns), an idle-to-load ratio of
+13.3% against the 15% cap (`check_idle_power`, run 020; run 014: 13.6%,
+3.357 over 24.616 mW).
 
 ## What is open
 
-Release 1.1 meets every target of the specification. Release 1.2 is not
+Release 1.1 meets every target of the specification. Release 1.3 is not
 signed off, and the following are open on it:
 
-* No release run of release 1.2 has been made: one `make signoff
-  SIGNOFF_FLAGS=--record` in a clean clone of the release commit with an
-  empty build folder. Run 019 built release 1.2 from release 1.1's stitched
-  database in a development build and ran `make signoff` there, which
-  failed on setup at SS (-27.5 ps).
-* Release 1.2 has 39 islands and 78 spare flops (1,209 spare cells, 1.05%
-  of the placed standard cells), where the plan counted about 35 islands,
-  70 spare flops and 1,100 cells. The 29 unit islands leave registers
-  farther than 27 um from a spare flop in ten places. Three of the ten
-  cover islands serve registers in the 2.16 um channel between the south
-  macro row and the die's south edge, where an island of four rows does
-  not fit, from 22 to 24 um away. A two-row island for such channels
-  was not tried.
-* Setup at SS misses by 27.5 ps in run 019. The repair stage's second data
-  round stopped with RSZ-0074 while rebuffering, so the first round's
-  database was kept, with a hold buffer on the `D` pin of
-  `u_tracker/spine_open`, whose long path starts on the engine's gated
-  clock, 71 ps after the capture register's. Repairing setup by sizing,
-  pin swaps and cloning alone in up to three later rounds was tried on a
-  copy of run 019's routed database: the second round read +6.5 ps in its
-  repair and -23.9 ps after routing, and the third -27.4 ps, so it was
-  taken out again (run 019, section 7). The miss stands in
-  `signoff/pending`.
-* The metal-only trial has not been repeated on release 1.2 in a clean
-  clone after a release run. On run 019's final database the stage stopped
-  after three attempts with 10 corner-spacing violations on M2 between
-  rerouted tie nets and held neighbours inside the islands, where it has no
-  remedy (run 019, section 7). The patch reroutes each island's whole tie
-  net, and the scratch router does not hold corner spacing against held
-  special wires.
-* The interface check (`make interface-check`) ran against a copy of
-  release 1.1's database that run 016's clone had rebuilt (its checksum is
-  run 014's, which commit 515fcdd built), not against a database that
-  `make release-1.1-database` built at commit 515fcdd in this build. The
-  frozen check counts 2,577 added cells: the 1,209 spares less the 39
-  unconnected tie-high cells (one an island; inferred from the count, since
-  the command does not list them) and 1,407 repair and clock cells whose
-  names differ between the two implementations (run 019, section 5).
+* Setup at SS misses by 42.1 ps in run 020 (the slack check reads OPEN,
+  since the miss stands in `signoff/pending`). The worst path runs from
+  `link2_cpl_valid` through eight hold buffers (about 200 ps) into the
+  completion port register `u_tracker/cpl_context_q[19]`, eight other
+  endpoints miss by less. The repair stage's clock round, which brought the
+  port registers from 86 outside the skew window to none, cost 49 ps of
+  setup at SS, and its two data rounds ended at -40.7 ps; the first round's
+  repair estimated -14.9 ps and read -60.3 ps after routing. Removing hold
+  buffers that a later clock round makes needless, a third data round, or
+  a setup margin in the earlier stages were not tried, since one release
+  run took the session. Run 019's miss (-27.5 ps, release 1.2) had the same
+  kind of cause, a hold buffer on a setup-critical pin.
+* The rebuilt check of run 020 failed, because the committed spare map and
+  clock-leaf table were run 019's. Run 020's tables are committed now;
+  whether a rebuild at commit 696a81f writes them again is shown only by
+  another run.
+* The starting utilization of release 1.3's netlist is 53.8% of the frozen
+  outline's 23,982 um2 of free rows, outside the floorplan check's 0.5
+  points of 53%. The repairs add 54 flip-flops and the round-robin picks,
+  and the outline stays as frozen at RTL freeze. The miss stands in
+  `signoff/pending` (`check_floorplan_utilization`), and the floorplan
+  check in CI prints it as a listed miss and fails on any other item.
+* The repairs testbench is not an extra bench of the sign-off settings,
+  since it was written after run 020 had started, so the mutant and
+  coverage checks do not count it. `make bench` and CI run it.
+* A test that an issue event never reaches a freed context, and the
+  restore case with three slow links, were not written. The timeout bound
+  across a write of `TIMEOUT` (interface specification, section 8) is a
+  count, and no run checks it.
+* The metal-only trial has not run on release 1.3, and the interface check
+  against release 1.1 does not apply to it, since its logic differs.
+* The spare count is 41 islands and 82 spare flops (1,271 spare cells),
+  where the plan counted about 35 islands and 70 flops: the cover islands
+  that bring every register within 27 um of a spare flop follow the
+  placement.
 * The scratch router of the metal-only stage does not check corner spacing
-  and end-of-line rules against held special wires. The stage's own rule
-  check of the spliced database (`flow/spare_drc.py`, the router's checker)
-  stands in and drives the retries.
-* In run 018 (the ECO insertion's trial) setup WNS at SS fell by 0.072 ps on
-  a path with no patch net, which was not traced further.
+  and end-of-line rules against held special wires, and on run 019's
+  final database it stopped with 10 corner-spacing violations on M2 at
+  rerouted tie nets (run 019, section 7).
 
 The following limits and weaknesses of release 1.1 stand:
 
@@ -353,7 +380,7 @@ The following limits and weaknesses of release 1.1 stand:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `sim/` | simulation models of the macros and the clock-gate cell |
-| `tb/` | top-level testbench, scan shift, four-state and idle clock-gate benches |
+| `tb/` | top-level testbench, record-ready and repairs benches, scan shift, four-state and idle clock-gate benches |
 | `model/` | Murphi protocol models, Python reference model and case generator |
 | `tests/cases/` | directed cases (generated), flow and floorplan bad inputs |
 | `constraints/` | SDC by mode (`func`, `shift`) |
@@ -372,7 +399,8 @@ platform, OpenSTA (`sta`, for the standalone SDC check), KLayout, Icarus Verilog
 
 | Command | What it does |
 |---|---|
-| `make bench` | `signoff run signoff/pfe.toml --only lock,design,bench` for the bench of `design.json`, and once more for each extra bench with `-D design_file=signoff/design_NAME.json` (the pipeline cases and the record-ready bench), side by side |
+| `make bench` | `signoff run signoff/pfe.toml --only lock,design,bench` for the bench of `design.json`, and once more for each extra bench with `-D design_file=signoff/design_NAME.json` (the pipeline cases, the record-ready bench and the repairs bench), side by side |
+| `make bench-repairs` | the repairs bench alone (`signoff/design_repairs.json`) |
 | `make bench-record-ready-bad` | the record-ready bench through `signoff` on a copy with the two-entry bank queue (`tests/cases/queue_two_entries.patch`), which must fail with the bench's own message |
 | `make mutants`, `make coverage` | the mutant and coverage checks |
 | `make model` | both Murphi models and the reference model's self-test |
@@ -387,13 +415,13 @@ platform, OpenSTA (`sta`, for the standalone SDC check), KLayout, Icarus Verilog
 | `make flow-ci` | the flow through global placement, the floorplan check and the flow's bad-input test |
 | `make early` | `signoff run signoff/pfe.toml --early` on the placed database |
 | `make ci` | what CI runs: `.ci/run` calls it |
-| `make signoff` | release 1.2 from synthesis: the flow with the spare stage ahead of detailed placement, GDS, views and the clock-leaf table in `build/flow/stages/`, then `signoff run signoff/pfe.toml` (every check) with the standalone SDC check and its bad input, the scan shift simulation, the four-state simulation, the views' comparison, the spare check, the clock-leaf check and their bad inputs beside it, and after it the drop map and the project's other checks; `SIGNOFF_FLAGS=--record` renews the rows `pfe` of `runs/signoff.csv` |
+| `make signoff` | release 1.3 from synthesis: the flow with the spare stage ahead of detailed placement, GDS, views and the clock-leaf table in `build/flow/stages/`, then `signoff run signoff/pfe.toml` (every check) with the standalone SDC check and its bad input, the scan shift simulation, the four-state simulation, the views' comparison, the spare check, the clock-leaf check and their bad inputs beside it, and after it the drop map and the project's other checks; `SIGNOFF_FLAGS=--record` renews the rows `pfe` of `runs/signoff.csv` |
 | `make spare`, `make spare-constraints-damage` | the spare stage on the stitched database (`5_spare.odb`, the spare map, island table and tie nets); the stage-load constraint check on it, which must stop once a register loses its clock (in CI) |
 | `make spare-clock-leaves`, `make check-spares`, `make check-clock-leaves` | the clock-leaf table from the final database, and the spare and clock-leaf checks (`-bad` targets: their bad inputs) |
-| `make interface-check` | `signoff run signoff/pfe_interface.toml --only frozen`: release 1.2's ports, pins, pin order, outline and logic against release 1.1's database in `build/release_1_1/`, which must have run 014's checksum; `make release-1.1-database` builds that database at commit 515fcdd |
-| `make spare-image` | release 1.2's routed layout with the islands framed (`build/flow/stages/spare_layout.png`) |
+| `make interface-check` | `signoff run signoff/pfe_interface.toml --only frozen`: at commit b9de0a9, release 1.2's ports, pins, pin order, outline and logic against release 1.1's database in `build/release_1_1/`, which must have run 014's checksum; `make release-1.1-database` builds that database at commit 515fcdd |
+| `make spare-image` | the routed layout with the islands framed (`build/flow/stages/spare_layout.png`) |
 | `python3 flow/groute_peaks.py GUIDES OUT` | the congestion peaks of a global route from its route guides (`flow/groute_peaks_1_1.csv` is release 1.1's) |
-| `make metal-trial` | the metal-only stage on release 1.2's final database (`build/flow/stages/final.odb`) with the trial's patch (written, applied, routed and checked with retries in `build/flow/metal_trial/`), its GDS, the constraint check's bad input, then `signoff run signoff/pfe_metal_trial.toml`; fails unless the stage's routing check passed; `SIGNOFF_FLAGS=--record` writes the trial's rows |
+| `make metal-trial` | the metal-only stage on the final database (`build/flow/stages/final.odb`) with the trial's patch (written, applied, routed and checked with retries in `build/flow/metal_trial/`), its GDS, the constraint check's bad input, then `signoff run signoff/pfe_metal_trial.toml`; fails unless the stage's routing check passed; `SIGNOFF_FLAGS=--record` writes the trial's rows |
 | `make metal-trial-image` | the trial's layout with the islands framed and the patch's wires in red |
 
 `build/` may be a link to a folder elsewhere; every result rebuilds from the
