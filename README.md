@@ -261,8 +261,8 @@ signed off, and the following are open on it:
 * Setup at SS misses by 42.1 ps in run 020 (the slack check reads OPEN,
   since the miss stands in `signoff/pending`). The worst path runs from
   `link2_cpl_valid` through eight hold buffers (about 200 ps) into the
-  completion port register `u_tracker/cpl_context_q[19]`, eight other
-  endpoints miss by less. The repair stage's clock round, which brought the
+  completion port register `u_tracker/cpl_context_q[19]`, and eight more
+  endpoints of the repair stage's count miss by less. The repair stage's clock round, which brought the
   port registers from 86 outside the skew window to none, cost 49 ps of
   setup at SS, and its two data rounds ended at -40.7 ps; the first round's
   repair estimated -14.9 ps and read -60.3 ps after routing. Removing hold
