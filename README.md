@@ -371,8 +371,11 @@ The following limits and weaknesses of release 1.1 stand:
   the flow part), in the same way, passed in 29 min 33 s (1,773 s) beside
   a repair-stage run of 12 threads. Both runs shared the machine with placement
   and routing runs of 12 threads, so their times are not those of an idle
-  machine. One compile of the testbench's largest C++ file takes about 18
-  minutes, and no job count shortens it.
+  machine. A dry run of `.ci/run` from a clean clone of commit 4da1aa3
+  (release 1.3, with the repairs bench), in the same way, passed in
+  21 min 55 s (1,315 s), beside the last project check of run 020. One
+  compile of the testbench's largest C++ file takes about 18 minutes, and
+  no job count shortens it.
 
 ## Layout of the repository
 
