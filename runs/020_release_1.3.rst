@@ -228,7 +228,8 @@ the standalone SDC check on the placed database included.
 
 * Nothing was tried against the setup miss at SS (taking needless hold
   buffers out after the clock round, a third data round, a setup margin in
-  the earlier stages), since one release run took the session's time.
+  the earlier stages), since the release run took about four and a half
+  hours.
 * The committed spare map and clock-leaf table were not rebuilt by a
   second run of commit 696a81f.
 * The metal-only trial and the interface check were not run on release

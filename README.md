@@ -267,8 +267,8 @@ signed off, and the following are open on it:
   setup at SS, and its two data rounds ended at -40.7 ps; the first round's
   repair estimated -14.9 ps and read -60.3 ps after routing. Removing hold
   buffers that a later clock round makes needless, a third data round, or
-  a setup margin in the earlier stages were not tried, since one release
-  run took the session. Run 019's miss (-27.5 ps, release 1.2) had the same
+  a setup margin in the earlier stages were not tried before the release
+  run. Run 019's miss (-27.5 ps, release 1.2) had the same
   kind of cause, a hold buffer on a setup-critical pin.
 * The rebuilt check of run 020 failed, because the committed spare map and
   clock-leaf table were run 019's. Run 020's tables are committed now;
