@@ -160,8 +160,8 @@ Run                              Coverage
                                  of every counter. Background traffic follows.
 ================================ ===============================================================
 
-Release 1.1 adds two runs beyond the twelve, listed below. Both are extra
-benches in the sign-off settings, which the mutant and coverage checks
+Releases 1.1 and 1.3 add runs beyond the twelve, listed below. Each is an
+extra bench in the sign-off settings, which the mutant and coverage checks
 count. The bench check plays only the bench entry of `design.json`, so
 `make bench` runs the sign-off command once more for each extra run, with
 `-D design_file` naming a copy of `design.json` whose bench entry holds that
@@ -178,13 +178,24 @@ Bench and run                                          Design file              
                                                                                           (section 5)
 `pfe_record_ready_tb +first_offset=4 +last_offset=44`  `signoff/design_record_ready.json` finding R-1
                                                                                           (section 2.1)
+`pfe_repairs_tb`, six runs: `restore_order` twice,     `signoff/design_repairs.json`      release 1.3
+`ack_order` twice, `reset_ports`, `disable_read`                                          repairs
+                                                                                          (section 2.2)
 ====================================================== ================================== ================
 
 The repairs bench, `pfe_repairs_tb` (section 2.2), is played the same way,
 with `signoff/design_repairs.json`, by `make bench-repairs` and `make
-bench`. It is not an extra bench of the sign-off settings, so the mutant
-and coverage checks do not count it: it was added after the release run of
-the repaired RTL had started, and that run's settings stay as they were.
+bench`. `signoff run --only lock,design,bench,coverage,mutants -j 4` on
+the release 1.3 RTL with the repairs bench among the extra benches passed
+(bench 5,164 s, mutants 5,517 s). It drew the mutants of run 020's draw
+and caught the same 27 of 30 over all modules and 16 of 20 in control
+logic, with run 020's survivors (0, 11 and 16 over all modules; 100, 101,
+108 and 110 in control logic), and coverage stayed at 100% of lines (1,238
+of 1,238) and 99.0% of branches (413 of 417). The six runs catch no mutant
+of that draw that the other benches miss. Survivor 101 of that draw, the
+crossbar's `spine_held_kind != OP_LOOKUP` term of `spine_offer` stuck at
+0, is not in the table of release 1.1's draw in section 7, and no test or
+reason has been written for it.
 
 The runs print the following figures.
 

@@ -118,6 +118,19 @@ top      = "pfe_record_ready_tb"
 files    = ["tb/pfe_record_ready_tb.sv"]
 plusargs = ["+first_offset=4 +last_offset=44"]
 
+# The repairs of release 1.3: round-robin restores and acknowledgments, port
+# registers closed at the fourth edge, and reads reported without the link
+# enable (verification plan, section 2.2; design review, section 7)
+[[extra_bench]]
+top      = "pfe_repairs_tb"
+files    = ["tb/pfe_repairs_tb.sv"]
+plusargs = ["+test=restore_order",
+            "+test=restore_order +timeout=500 +reply=900",
+            "+test=ack_order +seed=1",
+            "+test=ack_order +seed=2 +ack_percent=20",
+            "+test=reset_ports +seed=3",
+            "+test=disable_read"]
+
 # ------------------------------------------------------------------------------
 # Goals
 # ------------------------------------------------------------------------------

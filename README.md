@@ -280,9 +280,9 @@ signed off, and the following are open on it:
   and the outline stays as frozen at RTL freeze. The miss stands in
   `signoff/pending` (`check_floorplan_utilization`), and the floorplan
   check in CI prints it as a listed miss and fails on any other item.
-* The repairs testbench is not an extra bench of the sign-off settings,
-  since it was written after run 020 had started, so the mutant and
-  coverage checks do not count it. `make bench` and CI run it.
+* Survivor 101 of release 1.3's mutant draw (the crossbar's
+  `spine_held_kind != OP_LOOKUP` term of `spine_offer` stuck at 0) has no
+  test and no written reason (verification plan, section 7).
 * A test that an issue event never reaches a freed context, and the
   restore case with three slow links, were not written. The timeout bound
   across a write of `TIMEOUT` (interface specification, section 8) is a
@@ -331,8 +331,9 @@ The following limits and weaknesses of release 1.1 stand:
   every offset on a copy with two queue entries (`make
   bench-record-ready-bad`, in CI). It came after run 014, so no sign-off
   run of a release has played it (design review, section 5).
-* The release 1.1 fold cases (`tests/cases/pipeline/`) and the record-ready
-  testbench are extra benches, which the mutant and coverage checks count.
+* The release 1.1 fold cases (`tests/cases/pipeline/`), the record-ready
+  testbench and the repairs testbench are extra benches, which the mutant
+  and coverage checks count.
   The sign-off bench check plays only `design.json`'s bench, so `make bench`
   runs the command once more for each, with a design file that differs only
   in its bench entry (verification plan, section 2).
