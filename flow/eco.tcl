@@ -13,7 +13,10 @@
 #    by a clone of its driver (flow/clock_balance.tcl).
 # 2. Clock: delay buffers ahead of the leaves that arrive early
 #    (flow/clock_balance.tcl), measured on the routed tree.
-# 3. Data: electrical repair, then setup and hold repair, repeated while a
+# 3. Hold buffers: hold buffers on paths short of setup, which the clock
+#    round made needless, are taken out where hold allows
+#    (flow/hold_buffers.tcl).
+# 4. Data: electrical repair, then setup and hold repair, repeated while a
 #    violation remains.
 #
 # Only new and resized cells are legalized; every other cell stays locked
@@ -24,6 +27,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] port_skew.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] hold_buffers.tcl]
 
 set_thread_count $::env(NUM_CORES)
 
@@ -77,6 +81,7 @@ report_state "routed, before the repair"
 proc start_round {} {
   set block [ord::get_db_block]
   set ::round_masters {}
+  set ::round_nets {}
   set ::round_locked {}
   foreach inst [$block getInsts] {
     dict set ::round_masters [$inst getName] [[$inst getMaster] getName]
@@ -164,6 +169,14 @@ proc finish_round {label} {
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set touched [$net getName] $net
       }
+    }
+  }
+  # So does every net that the round names in ::round_nets, such as the net
+  # that takes over the loads of a buffer taken out
+  foreach name $::round_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $name $net
     }
   }
   dict for {name net} $touched {
@@ -377,13 +390,32 @@ set hold_goal [expr {$fast_offset * 1e-12}]
 utl::info FLW 113 [format "data rounds: setup margin %.1f ps, repeated until setup reaches %.1f ps" \
   $setup_margin [expr {$setup_goal * 1e12}]]
 
+# ------------------------------------------------------------------------------
+# Hold buffer round
+# ------------------------------------------------------------------------------
+
+# Hold buffers that the clock round made needless come out in a round of
+# their own (flow/hold_buffers.tcl), so that the data rounds start from
+# routed and extracted nets. A buffer stays where the hold slack of a pin
+# that it drove would fall under the data rounds' hold margin plus 5 ps.
+start_round
+remove_needless_hold_buffers $setup_margin [expr {$hold_margin + 5.0}]
+if {[finish_round unbuffer]} {
+  set last_odb [stage_path 10_eco_unbuffer.odb]
+}
+report_state "routed, after the hold buffer round"
+
 # On run 008's routed database (with the leaf and clock rounds of this
 # script) the second data round ended at -17.4 ps, and the third stopped in
 # repair_design with RSZ-0074 (a net whose global route reached one of its
 # four pins), before it had changed a cell. Electrical repair therefore runs
-# in the first round alone, a round that stops with an error ends the data
-# rounds with the database of the round before it, and the rounds are held
-# to two, since each costs a detailed routing pass of about 17 minutes.
+# in the first round alone, and a round that stops with an error ends the
+# data rounds with the database of the round before it. The rounds are held
+# to two. On run 020's routed database with the hold buffer round (run
+# 021), a third round stopped the stage with a segmentation fault in the
+# repair's buffer removal move, and data rounds that estimated their
+# changed nets from the placement stopped in the second round's global
+# route with GRT-0116 (congestion).
 set data_round 0
 set data_rounds 2
 while 1 {

@@ -26,7 +26,9 @@ release run (SIGNOFF PASS; stopped during the idle-power check after it).
 Runs 015 to 018 insert the spares into release 1.1's routed layout. Run
 019 places them ahead of legalization and implements the block again, in
 a development build. Run 020 is release 1.3's release run: the repaired
-RTL and constraints from synthesis, with the spare stage. Its TNS is the
+RTL and constraints from synthesis, with the spare stage. Run 021 runs the
+head's repair stage, with its hold buffer round, on run 020's routed
+database; its figures are the repair stage's own. Run 020's TNS is the
 repair stage's own figure; the sign-off run reports no TNS, and its cell
 area is that of the synthesis report less the 17 macros.
 
@@ -108,6 +110,10 @@ Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) 
        spares placed ahead of   clone: FAIL
        legalization, 41         (setup at SS,
        islands, 1,271 cells     rebuilt)
+021    release 1.3, run 020's   repair stage  -34.8        -0.036     +5.7      --         --         12,671 um2
+       routed database, hold    on run 020's
+       buffer round             routed
+                                database
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 
 The cell area is the standard-cell area after synthesis, without the macros.
@@ -131,6 +137,6 @@ Records of the runs that decided something are in this folder
 `008_closure.rst`, `008_views.rst`, `011_release.rst`, which also records
 run 010, `012_release_1.0.1.rst`, `013_area_recovery.rst`,
 `014_release_1.1.rst`, `015_spare_stage.rst`, `016_release_1.2.rst`,
-`017_release_1.2.rst`, `018_metal_trial.rst`, `019_release_1.2.rst`, `020_release_1.3.rst`).
+`017_release_1.2.rst`, `018_metal_trial.rst`, `019_release_1.2.rst`, `020_release_1.3.rst`, `021_repair_trials.rst`).
 `007_views.rst` records the hand-off views made from run 007's final
 database, with no flow stage run, so it has no row in the table.
