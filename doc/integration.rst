@@ -500,8 +500,11 @@ table (section 12.3) differ from the ones that run 020 built. Every other
 check passed or did not apply, among them hold at SS, TT and FF (+5.3 ps at
 the least), port-register spread, clock-pin slew (43.8 ps at TT, at most
 60 ps), static drop, DRC (no violation, 44,333 stock markers in 18 rules),
-LVS and equivalence. What the sign-off leaves as estimates or did not run
-is listed below.
+LVS and equivalence. The head's repair stage adds a hold buffer round;
+on run 020's routed database it ends at -34.8 ps of setup at SS at its own
+timing (run 021), and no sign-off run has been made with it, so the figures
+of these notes stay run 020's. What the sign-off leaves as estimates or did
+not run is listed below.
 
 =============== ============================================================
 Item            Finding (run 020)

@@ -115,10 +115,15 @@ addition:
 
 * Setup at SS misses by 42.1 ps (listed in `signoff/pending`).
 * The starting utilization in the frozen outline is 53.8%, outside the
-  floorplan check's 0.5 points of 53% (listed in `signoff/pending`).
+  floorplan check's 0.5 points of 53% (listed in `signoff/pending`). Three
+  attempts missed (run 021's record, section 2).
 * The committed spare map and clock-leaf table are run 020's, committed
   after the run, whose rebuilt check compared run 019's.
-* The repairs testbench is not an extra bench of the sign-off settings, so
-  the mutant and coverage checks do not count it.
+* The repairs testbench was not an extra bench of run 020's sign-off
+  settings, so its mutant and coverage checks did not count it. The head's
+  settings add it.
+* The head's repair stage adds a hold buffer round to run 020's. On run
+  020's routed database it ended at setup -34.8 ps and hold +5.7 ps at its
+  own timing (run 021); no sign-off run has been made with it.
 * The metal-only trial and the interface check against release 1.1 were
   not run on release 1.3.

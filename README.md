@@ -74,16 +74,31 @@ every bank), `check_slvt` (20.4%), `check_idle_gates` and
 `check_idle_power` (13.3%). `make signoff` took 4 h 33 min and exited with
 status 2, from the sign-off verdict.
 
-Release 1.1 stays the signed-off release. The commits after 696a81f change
-the documents, the run records, the repairs testbench and its design file,
-the `bench` target of the Makefile, `scripts/check_floorplan.py` and its
-`check-floorplan` rule (a miss named in `signoff/pending` is printed as a
-listed miss), `runs/signoff.csv` (run 020's rows), `signoff/pending`, the
-release named in the title comment of `signoff/pfe.toml`, and
-the committed spare map and clock-leaf table in `doc/spares/`. No stage of
-`make signoff` reads them, but the sign-off command compares the two tables
-with the ones just built (its rebuilt check), and the pending list decides
-between FAIL and OPEN for a listed miss. The release note is [doc/release_1.3.rst](doc/release_1.3.rst).
+Release 1.1 stays the signed-off release. The head is not release 1.3's
+build: its repair stage differs from run 020's, and no `make signoff` has
+run on it. Since 696a81f the commits changed, besides documents and run
+records, the repairs testbench (now an extra bench of the sign-off
+settings, so that the sign-off run plays it on the RTL and the netlists and
+the mutant and coverage checks count it), `scripts/check_floorplan.py` (a
+miss named in `signoff/pending` is printed as a listed miss),
+`signoff/pending`, `runs/signoff.csv` (run 020's rows), the committed spare
+tables in `doc/spares/`, and the repair stage, which gained a hold buffer
+round after the clock round (`flow/hold_buffers.tcl`): it takes out hold
+buffers on paths under the setup margin where hold allows.
+
+Run 021 (`runs/021_repair_trials.rst`) ran that repair stage on run 020's
+routed database, which a rebuild of the head repeats up to the repair
+stage. The hold buffer round took out 10 buffers, after which only
+reg-to-reg paths missed setup, and the stage ended at setup -34.8 ps and hold +5.7 ps at
+its own timing (run 020: -40.7 and +5.7 ps), on the reg-to-reg path from
+`u_tracker/restore_context[4]` to `u_tracker/spine_open`, whose capture
+clock reaches its register 85.8 ps before the launch clock (315.9 against
+401.7 ps, with the 5% derates) after the clock round. A third
+data round and estimates for the nets that the data rounds change each
+stopped the stage (a segmentation fault in the repair's buffer removal
+move; RSZ-0074, then GRT-0116), and are not in the head. The clock-leaf
+table written from that result equals the committed one. The release note is
+[doc/release_1.3.rst](doc/release_1.3.rst).
 
 ## Release 1.1
 
@@ -259,25 +274,27 @@ Release 1.1 meets every target of the specification. Release 1.3 is not
 signed off, and the following are open on it:
 
 * Setup at SS misses by 42.1 ps in run 020 (the slack check reads OPEN,
-  since the miss stands in `signoff/pending`). The worst path runs from
-  `link2_cpl_valid` through eight hold buffers (about 200 ps) into the
-  completion port register `u_tracker/cpl_context_q[19]`, and eight more
-  endpoints of the repair stage's count miss by less. The repair stage's clock round, which brought the
-  port registers from 86 outside the skew window to none, cost 49 ps of
-  setup at SS, and its two data rounds ended at -40.7 ps; the first round's
-  repair estimated -14.9 ps and read -60.3 ps after routing. Removing hold
-  buffers that a later clock round makes needless, a third data round, or
-  a setup margin in the earlier stages were not tried before the release
-  run. Run 019's miss (-27.5 ps, release 1.2) had the same
-  kind of cause, a hold buffer on a setup-critical pin.
-* The rebuilt check of run 020 failed, because the committed spare map and
-  clock-leaf table were run 019's. Run 020's tables are committed now;
-  whether a rebuild at commit 696a81f writes them again is shown only by
-  another run.
+  since the miss stands in `signoff/pending`), on the input path from
+  `link2_cpl_valid` through eight hold buffers into
+  `u_tracker/cpl_context_q[19]`. The head's hold buffer round mends the
+  input paths, and on run 020's routed database the repair stage then ends
+  at -34.8 ps (its own timing, two endpoints, TNS -36.2 ps) on
+  `u_tracker/restore_context[4]` to `u_tracker/spine_open`, whose capture
+  clock reaches its register 85.8 ps before the launch clock (315.9
+  against 401.7 ps at SS, with the 5% derates) after the clock round (run
+  021).
+  The clock round delays leaves in whole buffers of 28.8 ps, so a leaf can
+  stay up to one unit early; that cause is not addressed.
+* The committed spare map and clock-leaf table are run 020's. A final
+  database from the head's repair stage on run 020's routed database gives
+  the same clock-leaf table (run 021), but no `make signoff` of the head
+  has compared them.
 * The starting utilization of release 1.3's netlist is 53.8% of the frozen
   outline's 23,982 um2 of free rows, outside the floorplan check's 0.5
   points of 53%. The repairs add 54 flip-flops and the round-robin picks,
-  and the outline stays as frozen at RTL freeze. The miss stands in
+  and the outline stays as frozen at RTL freeze. ABC's area script (56.6%),
+  the stock floorplan repair (53.8%) and removing ABC's buffers (50.6%)
+  each missed the band (run 021, section 2). The miss stands in
   `signoff/pending` (`check_floorplan_utilization`), and the floorplan
   check in CI prints it as a listed miss and fails on any other item.
 * Survivor 101 of release 1.3's mutant draw (the crossbar's
