@@ -21,6 +21,13 @@
 #   remove    ORFS's REMOVE_ABC_BUFFERS: remove_buffers takes out every
 #             buffer that ABC inserted
 #   rebuffer  remove_buffers, then repair_design to the library limits
+#   gain      remove_buffers, then repair_design -pre_placement with
+#             gain-based buffering (PROBE_GAIN), then repair_timing -setup
+#   recover   repair_timing -recover_power on PROBE_PERCENT percent of the
+#             paths with slack, which sizes cells down where slack allows
+#   slack     remove_buffers on the ABC buffers whose output has at least
+#             PROBE_SLACK ps of setup slack at SS (no wires), then
+#             repair_design and repair_timing -setup
 
 source [file join [file dirname [info script]] load.tcl]
 
@@ -63,6 +70,46 @@ switch -- $::env(PROBE_MODE) {
   rebuffer {
     remove_buffers
     repair_design
+  }
+  gain {
+    remove_buffers
+    repair_design -pre_placement -buffer_gain $::env(PROBE_GAIN)
+    puts "utilization_probe: after gain buffering: [probe_area]; [probe_slack]"
+    repair_timing -setup -skip_last_gasp
+  }
+  recover {
+    repair_timing -recover_power $::env(PROBE_PERCENT)
+  }
+  slack {
+    # remove_buffers with an empty list strips every buffer, so the list is
+    # checked first
+    set cells {}
+    set kept 0
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ BUF*" *] {
+      set pin [get_pins -of_objects $cell -filter "direction == output"]
+      if {[llength $pin] != 1} {
+        utl::error FLW 192 "buffer [get_full_name $cell] has [llength $pin] outputs"
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack eq ""} {
+        utl::error FLW 193 "no setup slack at [get_full_name $pin]"
+      }
+      if {$slack eq "INF" || $slack >= $::env(PROBE_SLACK)} {
+        lappend cells $cell
+      } else {
+        incr kept
+      }
+    }
+    if {[llength $cells] == 0} {
+      utl::error FLW 191 "no buffer with $::env(PROBE_SLACK) ps of setup slack"
+    }
+    set names $cells
+    puts "utilization_probe: [llength $names] buffers with at least $::env(PROBE_SLACK) ps, $kept kept"
+    remove_buffers {*}$cells
+    puts "utilization_probe: after removal: [probe_area]; [probe_slack]"
+    repair_design
+    puts "utilization_probe: after repair_design: [probe_area]; [probe_slack]"
+    repair_timing -setup -skip_last_gasp
   }
   default {
     utl::error FLW 190 "unknown PROBE_MODE $::env(PROBE_MODE)"
