@@ -35,7 +35,7 @@ route: droute
 
 eco: $(STAGE_DIR)/10_eco.odb
 
-$(STAGE_DIR)/10_eco.odb: $(STAGE_DIR)/9_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_buffers.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/port_skew.tcl $(FLOW_DIR)/timing_report.tcl \
+$(STAGE_DIR)/10_eco.odb: $(STAGE_DIR)/9_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_buffers.tcl $(FLOW_DIR)/useful_skew.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/port_skew.tcl $(FLOW_DIR)/timing_report.tcl \
     $(FLOW_DIR)/standalone_sdc.tcl $(FLOW_DIR)/icg_liberty.py
 	$(call stage,eco)
 

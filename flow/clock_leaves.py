@@ -104,7 +104,9 @@ def clock_source(net, memo):
 
 
 # Leaf nets that reach register clock pins, with their clock, gate, driver
-# and sinks
+# and sinks. A net behind a skew buffer of the repair stage's skew round
+# (clkskew_*, flow/useful_skew.tcl) clocks one register later than its leaf
+# on purpose, so it is no leaf for a spare flop.
 def clock_leaves(block, spares):
     memo = {}
     leaves = {}
@@ -119,8 +121,10 @@ def clock_leaves(block, spares):
             untraced.append(plain(inst.getName()))
             continue
         name = net.getName()
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is not None and driver.getInst().getName().startswith("clkskew_"):
+            continue
         if name not in leaves:
-            driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
             leaves[name] = {"clock": port, "gate": gate or "none",
                             "driver": plain(driver.getInst().getName()) if driver is not None else "port",
                             "sinks": []}

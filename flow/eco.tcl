@@ -16,7 +16,10 @@
 # 3. Hold buffers: hold buffers on paths short of setup, which the clock
 #    round made needless, are taken out where hold allows
 #    (flow/hold_buffers.tcl).
-# 4. Data: electrical repair, then setup and hold repair, repeated while a
+# 4. Skew: a delay buffer ahead of the clock pin of a register that ends a
+#    path short of setup, where the paths that it launches, its hold and
+#    the port-register window allow (flow/useful_skew.tcl).
+# 5. Data: electrical repair, then setup and hold repair, repeated while a
 #    violation remains.
 #
 # Only new and resized cells are legalized; every other cell stays locked
@@ -28,6 +31,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] port_skew.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] hold_buffers.tcl]
+source [file join [file dirname [info script]] useful_skew.tcl]
 
 set_thread_count $::env(NUM_CORES)
 
@@ -275,11 +279,12 @@ proc restore_marks {} {
   }
 }
 
-# The new delay buffers and leaf clones are kept from the data repair too, once
-# global_connect, which skips do-not-touch cells, has joined their supplies
+# The new delay buffers, leaf clones and skew buffers are kept from the data
+# repair too, once global_connect, which skips do-not-touch cells, has joined
+# their supplies
 proc keep_delay_buffers {} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {([string match clkdelay_* [$inst getName]] || [string match clkleaf_* [$inst getName]]) && ![$inst isDoNotTouch]} {
+    if {[regexp {^clk(delay|leaf|skew)_} [$inst getName]] && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       [[$inst findITerm Y] getNet] setDoNotTouch 1
     }
@@ -404,6 +409,30 @@ if {[finish_round unbuffer]} {
   set last_odb [stage_path 10_eco_unbuffer.odb]
 }
 report_state "routed, after the hold buffer round"
+
+# ------------------------------------------------------------------------------
+# Skew round
+# ------------------------------------------------------------------------------
+
+# The clock round delays whole leaves, in whole buffers, toward the latest
+# register, so a register can stay early within its leaf. On run 022's
+# routed database, after the hold buffer round, the worst endpoint was the
+# port register u_tracker/spine_open, clocked at 340.0 ps at SS against a
+# mean of 353.9 ps, with 572.5 ps of setup slack on the paths that it
+# launches. Registers that end a path under the setup margin get delay
+# buffers of their own here (flow/useful_skew.tcl), up to two each, a
+# buffer counted at the clock round's delay unit at SS for setup and at FF
+# for hold, and a port register kept 7 ps inside the window.
+start_round
+useful_skew $setup_margin [expr {$hold_margin + 5.0}] \
+  [delay_unit clk slow 28.8] [delay_unit clk fast 15.6] \
+  [expr {$::port_skew_window - 7.0}] 2 BUFx2_ASAP7_75t_L $port_registers
+if {[finish_round skew]} {
+  set last_odb [stage_path 10_eco_skew.odb]
+}
+keep_delay_buffers
+report_state "routed, after the skew round"
+report_port_skew $port_registers "routed, after the skew round"
 
 # On run 008's routed database (with the leaf and clock rounds of this
 # script) the second data round ended at -17.4 ps, and the third stopped in
