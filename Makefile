@@ -112,7 +112,7 @@ ci-layout:
 	$(MAKE) early JOBS=2
 	$(MAKE) check-sdc-ci
 
-# make signoff builds release 1.2 from synthesis to the hand-off views, with
+# make signoff builds the block from synthesis to the hand-off views, with
 # the spare islands placed by the spare stage ahead of detailed placement
 # (flow/spare.mk), then runs the sign-off command and every project check.
 # The spare flops' leaf table is written from the final database beside the

@@ -41,7 +41,7 @@ carry the same RC under their corner's name. The kit ships no layout for
 either SRAM, so the GDS holds their cell names without shapes, and the
 chip's GDS needs the memory layouts from elsewhere.
 
-These notes describe release 1.3, built by run 020. Release 1.3 is release
+These notes describe release 1.3, built by run 022 (commit b791c0e). Release 1.3 is release
 1.1's design with three repairs to its RTL (round-robin restore and
 acknowledgment picks in the flush tracker, core port registers closed at the
 edge that starts a unit's reset, and every issued read reported to the
@@ -49,7 +49,10 @@ tracker whether or not its link is enabled) and one to its constraints (the SRAM
 check derates of section 6.1). It carries the spare cells of section 12,
 placed ahead of detailed placement. The outline, edges, pin order, macro
 rows and supply plan are those of release 1.1. Each figure below is marked
-with the run that measured it. Release 1.3 is not signed off (section 11).
+with the run that measured it. Run 022 repeated run 020 up to the routed
+database, with the same stage figures, spare map and scan chains, so the
+outline, pin and spare figures of run 020 hold for it. Release 1.3 is not
+signed off (section 11).
 
 2 Outline and pins
 ==================
@@ -109,17 +112,17 @@ closes M9 elsewhere over the block.
 The block's own static drop, from its M9 pins to its cells, is limited by the
 specification to 2.5% of the supply on each rail. The drops of the levels
 add, so the chip's grid up to the block's pins must fit in the chip's budget
-less the block's 2.5%. The figures of run 020's sign-off are listed below,
+less the block's 2.5%. The figures of run 022's sign-off are listed below,
 with every M9 pin taken as an ideal source at 0.70 V.
 
 ============================ =============================== =====
 Figure                       Value                           Run
 ============================ =============================== =====
-VDD drop                     1.22% (8.51 mV), at the context 020
+VDD drop                     1.22% (8.51 mV), at the context 022
                              macro's supply pins
-VSS drop                     1.22% (8.51 mV), at the context 020
+VSS drop                     1.22% (8.51 mV), at the context 022
                              macro's supply pins
-power, workload load window  80.62 mW at TT (56.04 mW in     020
+power, workload load window  80.62 mW at TT (56.04 mW in     022
                              the macros)
 ============================ =============================== =====
 
@@ -145,31 +148,31 @@ shift  `clk`, `pclk` 10 ns each  30 ps                8 ps
 register crossing, bounded inside the block.
 
 The insertion delay from the clock pin to the block's sinks is given below
-for run 020 with its SPEF, early and late with the 5% derates and with a
+for run 022 with its SPEF, early and late with the 5% derates and with a
 BUFx4 driving the pin. `make clock-insertion` measures it on the final
 database, one corner a session, into `clock_insertion_slow.tsv` and
 `clock_insertion_fast.tsv` in the stage folder. The mean is taken over the
 registers (13,189 of `clk` and 88 of `pclk`), each at the mean of its early
 and late arrival, as sign-off takes it. The last column is the rising
-minimum and maximum clock tree path of run 020's timing models, which
+minimum and maximum clock tree path of run 022's timing models, which
 `write_timing_model` measures without derates from an ideal edge at the pin.
 
 ======= ======= ============ ============ ============ =================
 Clock   Corner  Registers,   Registers,   Registers,   Model clock
                 earliest     mean         latest       tree path
 ======= ======= ============ ============ ============ =================
-`clk`   SS      295.5 ps     354.1 ps     405.2 ps     199.3 to 345.8 ps
-`clk`   FF      174.8 ps     206.1 ps     249.0 ps     129.2 to 221.0 ps
+`clk`   SS      295.7 ps     354.1 ps     405.5 ps     199.3 to 346.0 ps
+`clk`   FF      174.7 ps     206.1 ps     249.0 ps     129.2 to 221.0 ps
 `pclk`  SS      56.9 ps      64.4 ps      71.9 ps      45.9 to 53.2 ps
 `pclk`  FF      33.3 ps      38.0 ps      42.5 ps      29.1 to 34.1 ps
 ======= ======= ============ ============ ============ =================
 
-The 18 SRAM clock pins arrive at 228.7 to 371.8 ps at SS and 137.5 to
-223.6 ps at FF, and the 45 clock gates at 173.8 to 336.4 ps at SS and 101.6
-to 199.6 ps at FF (run 020). The port budgets of section 6 count from the
+The 18 SRAM clock pins arrive at 228.7 to 372.1 ps at SS and 137.5 to
+223.8 ps at FF, and the 45 clock gates at 173.8 to 336.7 ps at SS and 101.6
+to 199.8 ps at FF (run 022). The port budgets of section 6 count from the
 mean register arrival, so the chip's registers on paths to and from the
 block should be clocked at the block's clock pin arrival plus that mean
-(354 ps at SS, 206 ps at FF, run 020). In run 020's sign-off the 479 port
+(354 ps at SS, 206 ps at FF, run 022). In run 022's sign-off the 479 port
 registers of `clk` lie within 24.1 ps of the mean at SS, 25.9 ps at TT and
 27.0 ps at FF, against the 47.05 ps that the specification allows, none
 over.
@@ -268,15 +271,15 @@ Each port budget names the register clock pin that it counts from with
 `-reference_pin`. Sign-off resolves that pin at each corner, and at SS and
 FF it is a different register, so each file serves one corner and is read
 only with that corner's Liberty files and SPEF. The pins, the same in both
-modes, are listed below (run 020; each is the pin that sign-off's own
+modes, are listed below (run 022; each is the pin that sign-off's own
 constraints report names).
 
 ======== ====== ================================================================
 Corner   Clock  Reference pin of every port budget
 ======== ====== ================================================================
-SS       `clk`  `g_ingress[3].u_ingress/fifo_entry[141]$_DFFE_PP_/CLK`
-SS       `pclk` `u_cdc/held_wdata[19]$_DFFE_PP_/CLK`
-FF       `clk`  `g_crossbar[1].u_crossbar/bank_op_last[64]$_DFFE_PP_/CLK`
+SS       `clk`  `g_ingress[3].u_ingress/fifo_entry[156]$_DFFE_PP_/CLK`
+SS       `pclk` `u_cdc/apb_rdata[17]$_SDFFE_PP0P_/CLK`
+FF       `clk`  `u_tracker/g_group[3].u_group/pending[10]$_SDFF_PP0_/CLK`
 FF       `pclk` `u_cdc/apb_rdata[19]$_SDFFE_PP0P_/CLK`
 ======== ====== ================================================================
 
@@ -322,18 +325,18 @@ both modes twice: in openroad with the project's SDC as sign-off reads it,
 and in a plain OpenSTA session (`sta`) with the standalone file. Setup and
 hold WNS and TNS and the worst slack of each port group's inputs and
 outputs (south, north, APB, scan, resets) must agree within 0.1 ps. In run
-020 all 96 figures agreed to the fourth decimal, and they equal sign-off's
-own setup and hold slack (func SS setup -42.132 ps, FF hold +5.652 ps).
+022 all 96 figures agreed to the fourth decimal, and they equal sign-off's
+own setup and hold slack (func SS setup -34.821 ps, FF hold +5.755 ps).
 `make check-sdc-bad` is seen to fail on the func SS file with the north
 inputs' delays moved by 20 ps (`tests/cases/sdc_damage.py`), naming the
-north inputs' setup and hold (run 020).
+north inputs' setup and hold (run 022).
 
 
 7 Scan
 ======
 
 The block has full scan with eight chains, stitched by location after
-placement (run 020 lengths below, from the stitch stage's chain table).
+placement (run 022 lengths below, from the stitch stage's chain table).
 Shift mode needs `scan_en` = 1 and `test_mode` = 1, which take both resets
 straight from their pins and hold every clock gate open. Both clocks shift
 at 10 ns. In functional mode both pins are 0 and `scan_out` is not defined.
@@ -353,7 +356,7 @@ Chain  Clock   Flip-flops   Ports                 Output against input
 ====== ======= ============ ===================== ======================
 
 Each scan flip-flop (`SDFH`) has only an inverted output, so every stage
-inverts and a chain of odd length returns its input inverted. Run 020's
+inverts and a chain of odd length returns its input inverted. Run 022's
 scan shift simulation passed every chain with these lengths and this
 inversion (13,277 flip-flops), with the 82 spare flops of section 12 left
 out. The tester holds `rst_n` and `presetn` inactive during shift.
@@ -409,20 +412,20 @@ to them (5% of the clock-to-output with the block's own SDC).
 and in the models under the same SDC at each corner. On the views of run
 008's database it passed with no miss, where the views written by
 `write_timing_model` alone had missed 77 of the 100 figures, and on the
-release views of run 020 it passed with no miss again. The model's lead
+release views of run 022 it passed with no miss again. The model's lead
 over the block on the release views is summarized below (ps, positive
-where the model asks more of the chip than the block needs, run 020).
+where the model asks more of the chip than the block needs, run 022).
 
 ============= ===== ============== ==============
 Figure        Clock SS             FF
 ============= ===== ============== ==============
-setup         clk   13.4 to 16.1   10.8 to 12.0
-setup         pclk  3.3 to 4.4     2.3 to 2.8
-hold          clk   30.8 to 33.1   13.9 to 15.0
+setup         clk   13.4 to 16.2   10.8 to 12.0
+setup         pclk  3.3 to 4.3     2.3 to 2.8
+hold          clk   30.9 to 33.2   13.9 to 14.9
 hold          pclk  7.3 to 8.3     3.5 to 4.0
-late output   clk   50.9 to 65.3   24.9 to 33.0
-late output   pclk  18.0 to 26.7   9.1 to 13.8
-early output  clk   35.7 to 48.5   24.3 to 31.1
+late output   clk   51.0 to 65.3   24.9 to 33.0
+late output   pclk  18.0 to 26.7   9.1 to 13.9
+early output  clk   35.7 to 48.5   24.3 to 31.2
 early output  pclk  10.0 to 12.5   6.2 to 7.5
 ============= ===== ============== ==============
 
@@ -466,48 +469,51 @@ supply straps.
 ===================
 
 The lookup latency, from a FLUSH transfer to `link<N>_read_valid`, was
-measured in the lookup run of run 020's sign-off bench for each queue group
+measured in the lookup run of run 022's sign-off bench for each queue group
 (queue number modulo 8, which covers every bank at 4 banks) and is given
 below. The limit is 8 cycles.
 
 =========== =============== =====
 Queue group Lookup (cycles) Run
 =========== =============== =====
-0           7               020
-1           7               020
-2           7               020
-3           7               020
-4           7               020
-5           7               020
-6           7               020
-7           7               020
+0           7               022
+1           7               022
+2           7               022
+3           7               022
+4           7               022
+5           7               022
+6           7               022
+7           7               022
 =========== =============== =====
 
 The standard-cell power with the clock running and no traffic (the
-workload run's idle window, 9,748 to 11,630 ns) was 3.276 mW in run 020,
-against 24.589 mW in its load window (3,415 to 8,790 ns), an idle-to-load
-ratio of 13.3% against the 15% cap (`check_idle_power`, run 020).
+workload run's idle window, 9,748 to 11,630 ns) was 3.274 mW in run 022,
+against 24.580 mW in its load window (3,415 to 8,790 ns), an idle-to-load
+ratio of 13.3% against the 15% cap (`check_idle_power`, run 022).
 
 11 Sign-off state
 =================
 
-Release 1.3 is not signed off. Run 020's sign-off ended in SIGNOFF FAIL for
-pfe on two checks. Setup at SS in functional mode misses by 42.1 ps on nine
-endpoints, the worst from `link2_cpl_valid` to
-`u_tracker/cpl_context_q[19]`, a check that the pending list holds open.
-The rebuilt check fails because the committed spare map and clock-leaf
-table (section 12.3) differ from the ones that run 020 built. Every other
-check passed or did not apply, among them hold at SS, TT and FF (+5.3 ps at
-the least), port-register spread, clock-pin slew (43.8 ps at TT, at most
-60 ps), static drop, DRC (no violation, 44,333 stock markers in 18 rules),
-LVS and equivalence. The head's repair stage adds a hold buffer round;
-on run 020's routed database it ends at -34.8 ps of setup at SS at its own
-timing (run 021), and no sign-off run has been made with it, so the figures
-of these notes stay run 020's. What the sign-off leaves as estimates or did
-not run is listed below.
+Release 1.3 is not signed off. Run 022's sign-off ended in SIGNOFF OPEN
+for pfe. Setup at SS in functional mode misses by 34.8 ps on two
+endpoints inside the flush tracker, the worst from
+`u_tracker/restore_context[4]` to the port register `u_tracker/spine_open`
+(the other, `u_tracker/flush_req_ready`, by 1.3 ps), a check that the
+pending list holds open. Every port check passes. Every other check passed
+or did not apply, among them the rebuilt check of the spare tables of
+section 12.3, hold at SS, TT and FF (+5.7 ps at the least), port-register
+spread, clock-pin slew (43.8 ps at TT, at most 60 ps), static drop, DRC
+(no violation, 44,278 stock markers in 18 rules), LVS and equivalence.
+The head of main adds a skew round to the repair stage after run 022's
+commit; on run 022's routed database its repair stage ends at -19.2 ps of
+setup at SS at its own timing (run 023), and no sign-off run has been made
+with it, so the figures of these notes are those of run 022 (or of run
+020, where so marked), and the clock-leaf table of section 12.3 is run
+023's. What the sign-off leaves as estimates or did not run is listed
+below.
 
 =============== ============================================================
-Item            Finding (run 020)
+Item            Finding (run 022)
 =============== ============================================================
 SRAM views      typical-only timing views: paths, power and drop that touch
                 the SRAMs are estimates
@@ -515,7 +521,7 @@ DRC             the kit's deck ran on 80 of the die's 400 windows, which the
                 sign-off command draws
 LVS             metal and vias traced to the cells' pins (the kit has no
                 LVS deck); the SRAMs are black boxes
-equivalence     compared with `scan_en` = 0 only; 477 of the RTL
+equivalence     compared with `scan_en` = 0 only; 526 of the RTL
                 comparison's 41,304 points rest on 20,000 random cycles
 power           activity from a simulation without cell delays, so glitch
                 power is left out
@@ -666,7 +672,9 @@ Column     Contents
 ========== ==============================================================
 
 The clock-leaf table has one row for each spare flop and each pair of clock
-and clock gate in the block, with the columns below. A project check
+and clock gate in the block, with the columns below. A net behind one of
+the repair stage's skew buffers (`clkskew_*`), which clocks one register
+later than its leaf on purpose, is no leaf in the table. A project check
 (`scripts/check_clock_leaves.py`, run by `make signoff`) shows that every
 leaf net and driver in the table exists in the final database and drives
 registers of the named clock and gate.

@@ -1,6 +1,6 @@
-=====================================================================
+=======================================================================
 Run 023: a skew round in the repair stage, on run 022's routed database
-=====================================================================
+=======================================================================
 
 Run 023 ran the repair stage with a new skew round (`flow/useful_skew.tcl`,
 called from `flow/eco.tcl` after the hold buffer round) on run 022's

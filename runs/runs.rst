@@ -28,7 +28,10 @@ Runs 015 to 018 insert the spares into release 1.1's routed layout. Run
 a development build. Run 020 is release 1.3's release run: the repaired
 RTL and constraints from synthesis, with the spare stage. Run 021 runs the
 head's repair stage, with its hold buffer round, on run 020's routed
-database; its figures are the repair stage's own. Run 020's TNS is the
+database; its figures are the repair stage's own. Run 022 is release
+1.3's release run of commit b791c0e, with that repair stage, and run 023
+runs the next commit's repair stage, with its skew round, on run 022's
+routed database (the repair stage's own figures). Run 020's TNS is the
 repair stage's own figure; the sign-off run reports no TNS, and its cell
 area is that of the synthesis report less the 17 macros.
 
@@ -114,6 +117,14 @@ Run    RTL                      Stage         WNS (ps)     TNS (ns)   Hold (ps) 
        routed database, hold    on run 020's
        buffer round             routed
                                 database
+022    release 1.3, repair      make signoff  -34.8        -0.036     +5.755    0          0          12,671 um2
+       stage with the hold      from a clean
+       buffer round             clone: OPEN
+                                (setup at SS)
+023    release 1.3, run 022's   repair stage  -19.2        -0.019     +5.8      --         --         12,671 um2
+       routed database, skew    on run 022's
+       round                    routed
+                                database
 ====== ======================== ============= ============ ========== ========= ========== ========== ============
 
 The cell area is the standard-cell area after synthesis, without the macros.
@@ -121,8 +132,8 @@ Run 015's setup and hold figures are the spare stage's own timing, setup
 at SS and hold at FF, and those of runs 016 to 019 the sign-off run's
 (setup at SS, hold at FF); no DRC deck and no global route ran on
 run 015.
-`signoff.csv` holds the main figures of run 020 (release 1.3, rows `pfe`),
-which its `--record` wrote in place of run 014's (release 1.1; commit
+`signoff.csv` holds the main figures of run 022 (release 1.3, rows `pfe`),
+which its `--record` wrote in place of run 020's, which wrote them in place of run 014's (release 1.1; commit
 515fcdd holds them), those of run 016 (release 1.2's ECO insertion, rows
 `pfe_spare`, which run 017's `--record` wrote again unchanged) and those
 of run 018 (the metal-only trial, rows `pfe_metal_trial`); run 012 passed
@@ -137,6 +148,7 @@ Records of the runs that decided something are in this folder
 `008_closure.rst`, `008_views.rst`, `011_release.rst`, which also records
 run 010, `012_release_1.0.1.rst`, `013_area_recovery.rst`,
 `014_release_1.1.rst`, `015_spare_stage.rst`, `016_release_1.2.rst`,
-`017_release_1.2.rst`, `018_metal_trial.rst`, `019_release_1.2.rst`, `020_release_1.3.rst`, `021_repair_trials.rst`).
+`017_release_1.2.rst`, `018_metal_trial.rst`, `019_release_1.2.rst`, `020_release_1.3.rst`, `021_repair_trials.rst`, `022_release_1.3.rst`,
+`023_skew_round.rst`).
 `007_views.rst` records the hand-off views made from run 007's final
 database, with no flow stage run, so it has no row in the table.

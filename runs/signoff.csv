@@ -14,19 +14,19 @@ pfe,bench_lookup_cycles_bank5,7
 pfe,bench_lookup_cycles_bank6,7
 pfe,bench_lookup_cycles_bank7,7
 pfe,bench_records_per_cycle,3.323
-pfe,cell_area_um2,15381.4
+pfe,cell_area_um2,15377.1
 pfe,core_area_um2,37019.2
 pfe,die_area_um2,37883.6
 pfe,excepted_endpoints,6234
 pfe,exceptions,20
-pfe,hold_slack_ns,0.005333
+pfe,hold_slack_ns,0.005701
 pfe,max_delays_ns,10.941
 pfe,period_ns,0.941
-pfe,power_mw,80.6238
-pfe,setup_slack_ns,-0.042132
+pfe,power_mw,80.6151
+pfe,setup_slack_ns,-0.034821
 pfe,synth_cells,105176
 pfe,timed_endpoints,56038
-pfe,wire_length_um,758795
+pfe,wire_length_um,758618
 pfe_metal_trial,bench_cycles_per_flush,8
 pfe_metal_trial,bench_idle_end_ns,11630
 pfe_metal_trial,bench_idle_start_ns,9748

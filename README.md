@@ -8,12 +8,12 @@ once every read has completed. It is one flat ASAP7 block with 16 summary
 macros (`fakeram_256x64`) and one context macro (`fakeregfile_128x64`), built
 for 1.0625 GHz (0.941 ns) at SS 0.63 V 100 C.
 
-![Routed layout of run 020 with the spare islands framed](runs/020_spare_layout.png)
+![Routed layout of run 022 with the spare islands framed](runs/022_spare_layout.png)
 
-The picture is the routed layout of run 020, the run of release 1.3, with
-its 41 spare islands framed in black (M2 blue, M3 cyan, M4 green, M5
-yellow, M6 orange, M7 red, supply straps on M8 and M9 grey). The 16
-summary macros stand in a north and a south row, each pipeline in the
+The picture is the routed layout of run 022, release 1.3's build of
+record, with its 41 spare islands framed in black (M2 blue, M3 cyan, M4
+green, M5 yellow, M6 orange, M7 red, supply straps on M8 and M9 grey). The
+16 summary macros stand in a north and a south row, each pipeline in the
 street between its two macros, and the flush tracker with its context
 macro in the centre. `runs/014_routed_layout.png` is release 1.1's layout
 and `runs/005_placed_units.png` shows the placement coloured by unit.
@@ -44,61 +44,46 @@ design review, section 7).
 * The SDCs derate the SRAMs' setup and hold checks by 10%
   (`-cell_check 1.10`), as they derate the access arcs.
 
-Run 020 (`runs/020_release_1.3.rst`) is release 1.3's release run: `make
-signoff SIGNOFF_FLAGS=--record JOBS=8` from a clean clone of commit
-696a81f with an empty build folder, on 28 December 2026, at the flow's
-fixed thread count of 12. The flow
-took 2 h 25 min from synthesis to the views and the sign-off run 6,400 s,
-and the make run ended at 21:38 UTC. Its sign-off run ended in **SIGNOFF FAIL**:
+The repairs testbench is an extra bench of the sign-off settings, which
+the mutant and coverage checks count.
 
-* Setup at SS misses by 42.1 ps on the input path from `link2_cpl_valid`
-  to the completion port register `u_tracker/cpl_context_q[19]`, which
-  passes eight hold buffers (about 200 ps) that earlier hold repairs left
-  on it. The repair stage's clock round took setup at SS from -15.2 ps to
-  -64.1 ps while it brought the port registers inside the skew window, and
-  its two data rounds recovered to -40.7 ps (run 020, section 3). The miss
-  stands in `signoff/pending`, so the slack check reads OPEN. Setup at TT
-  and FF and hold at every corner pass.
-* The rebuilt check failed: the committed spare map and clock-leaf table
-  were run 019's, built before the RTL changed. Run 020's tables are
-  committed since, and no second run has compared them.
+Run 022 (`runs/022_release_1.3.rst`) is release 1.3's build of record:
+`make signoff SIGNOFF_FLAGS=--record JOBS=8` from a clean clone of commit
+b791c0e with an empty build folder, on 30 December 2026, at the flow's
+fixed thread count of 12. The flow took 1 h 57 min from synthesis to the GDS,
+and the sign-off run 5,691 s. The sign-off run ended in **SIGNOFF OPEN**:
+27 checks passed, none failed, and the slack check read OPEN on its one
+miss, which stands in `signoff/pending`:
 
-The other 26 checks that apply passed, among them DRC, LVS, equivalence,
+* Setup at SS misses by 34.8 ps on the reg-to-reg path from
+  `u_tracker/restore_context[4]` to the port register
+  `u_tracker/spine_open`, whose clock stays early within its leaf after
+  the repair stage's clock round (its clock arrives at 315.6 ps against
+  the launching register's 402.0 ps in sign-off's setup report at SS),
+  and by 1.3 ps at the port register `u_tracker/flush_req_ready`. Setup
+  at TT and FF, every port check and hold at every corner pass.
+
+The rebuilt check passed: the spare map and clock-leaf table that the run
+wrote equal the ones committed at b791c0e. DRC, LVS, equivalence,
 crossings, routing, the IR drop, the mutant check (90% of mutants, 80% in
-control logic) and coverage (100% of lines, 99.0% of branches). Every
-project script that `make signoff` runs passed (section 5 of the run
-record): the scan shift of 8 chains with 13,277 flops, the four-state
-simulation, the standalone SDC check, the views' comparison, the spare
-and clock-leaf checks with their bad inputs, `check_lookup` (7 cycles on
-every bank), `check_slvt` (20.4%), `check_idle_gates` and
-`check_idle_power` (13.3%). `make signoff` took 4 h 33 min and exited with
-status 2, from the sign-off verdict.
+control logic) and coverage (100% of lines, 99.0% of branches) passed
+among the others, and so did every project script that `make signoff`
+runs (run record, section 5). `make signoff` took 4 h 01 min and exited
+with status 0. The starting utilization, which the
+floorplan check measures and the sign-off command does not, is 53.8%,
+outside the band of 53% +/- 0.5 points, and stands in `signoff/pending`.
 
-Release 1.1 stays the signed-off release. The head is not release 1.3's
-build: its repair stage differs from run 020's, and no `make signoff` has
-run on it. Since 696a81f the commits changed, besides documents and run
-records, the repairs testbench (now an extra bench of the sign-off
-settings, so that the sign-off run plays it on the RTL and the netlists and
-the mutant and coverage checks count it), `scripts/check_floorplan.py` (a
-miss named in `signoff/pending` is printed as a listed miss),
-`signoff/pending`, `runs/signoff.csv` (run 020's rows), the committed spare
-tables in `doc/spares/`, and the repair stage, which gained a hold buffer
-round after the clock round (`flow/hold_buffers.tcl`): it takes out hold
-buffers on paths under the setup margin where hold allows.
-
-Run 021 (`runs/021_repair_trials.rst`) ran that repair stage on run 020's
-routed database, which a rebuild of the head repeats up to the repair
-stage. The hold buffer round took out 10 buffers, after which only
-reg-to-reg paths missed setup, and the stage ended at setup -34.8 ps and hold +5.7 ps at
-its own timing (run 020: -40.7 and +5.7 ps), on the reg-to-reg path from
-`u_tracker/restore_context[4]` to `u_tracker/spine_open`, whose capture
-clock reaches its register 85.8 ps before the launch clock (315.9 against
-401.7 ps, with the 5% derates) after the clock round. A third
-data round and estimates for the nets that the data rounds change each
-stopped the stage (a segmentation fault in the repair's buffer removal
-move; RSZ-0074, then GRT-0116), and are not in the head. The clock-leaf
-table written from that result equals the committed one. The release note is
-[doc/release_1.3.rst](doc/release_1.3.rst).
+Release 1.1 stays the signed-off release. The head of main has release 1.3's RTL
+and constraints with a changed repair stage, and has not been signed off:
+after b791c0e it adds a skew round to the repair stage
+(`flow/useful_skew.tcl`), which gives a register that ends a path short of
+setup a delay buffer of its own, and the clock-leaf table that the round
+gives (`doc/spares/`). On run 022's routed database, at 12 threads, the
+repair stage then ends at -19.2 ps of setup at SS on the same path, its
+only endpoint under 0, with hold at +5.8 ps (run 023,
+`runs/023_skew_round.rst`); no GDS, views or sign-off run were made from
+it. The last finished layout is run 022's, of commit b791c0e. The release
+note is [doc/release_1.3.rst](doc/release_1.3.rst).
 
 ## Release 1.1
 
@@ -161,74 +146,78 @@ and the clock-leaf table in `doc/spares/`, and integration notes section
 
 ## Release 1.1 against release 1.3
 
-Release 1.1's figures are run 014's and release 1.3's run 020's.
+Release 1.1's figures are run 014's and release 1.3's run 022's.
 
-| Figure | Release 1.1 (run 014) | Release 1.3 (run 020) |
+| Figure | Release 1.1 (run 014) | Release 1.3 (run 022) |
 |---|---|---|
 | Flip-flops (scan shift, spare flops left out) | 13,223 | 13,277 |
 | Starting utilization of the frozen outline | 53.0% | 53.8% |
-| Spare cells | none | 1,271 in 41 islands (1.09% of 117,053 placed cells), 82 of them spare flops |
+| Spare cells | none | 1,271 in 41 islands (1.09% of 117,030 placed cells), 82 of them spare flops |
 | Largest register distance to an island, to a spare flop | not applicable | 25.726 um, 26.288 um (limit 30 um) |
-| Placed standard cells | 113,589 | 117,053 |
+| Placed standard cells | 113,589 | 117,030 |
 | Logic cells after synthesis (all cells) | 94,060 (103,433) | 95,509 (105,176) |
-| Standard-cell area, routed | 15,001.7 um2 | 15,381.4 um2 |
+| Standard-cell area, routed | 15,001.7 um2 | 15,377.1 um2 |
 | Die area (frozen outline) | 37,883.6 um2 | 37,883.6 um2 |
-| Setup WNS at SS, TT and FF | +1.089, +140.6, +209.4 ps | **-42.132**, +114.021, +199.281 ps |
-| Hold WNS at SS, TT and FF | +11.9, +9.2, +7.122 ps | +5.837, +5.333, +5.652 ps |
+| Setup WNS at SS, TT and FF | +1.089, +140.6, +209.4 ps | **-34.821**, +147.862, +224.745 ps |
+| Hold WNS at SS, TT and FF | +11.9, +9.2, +7.122 ps | +5.701, +6.128, +5.755 ps |
 | Port-register skew | 19.0 ps | 27.0 ps |
 | Clock-pin slew at TT | 35.8 ps | 43.8 ps |
-| Power at TT, load window (leakage) | 80.649 mW (2.52 mW) | 80.624 mW (2.521 mW) |
-| Standard-cell power, load and idle | 24.616 and 3.357 mW (13.6%) | 24.589 and 3.276 mW (13.3%) |
-| SLVT share | 21.0% of 113,589 | 20.4% of 117,053 |
+| Power at TT, load window (leakage) | 80.649 mW (2.52 mW) | 80.615 mW (2.521 mW) |
+| Standard-cell power, load and idle | 24.616 and 3.357 mW (13.6%) | 24.580 and 3.274 mW (13.3%) |
+| SLVT share | 21.0% of 113,589 | 20.5% of 117,030 |
 | Static IR drop, VDD and VSS | 1.22% and 1.22% | 1.22% and 1.22% (8.51 mV) |
 | Lookup, every bank | 7 cycles | 7 cycles |
 | Records per cycle, cycles per FLUSH | 3.323, 8.0 | 3.323, 8.0 |
-| Wire length | 737,016 um | 758,795 um |
-| DRC stock markers (violations) | 42,895 (0) | 44,333 (0) |
+| Wire length | 737,016 um | 758,618 um |
+| DRC stock markers (violations) | 42,895 (0) | 44,278 (0) |
 | Mutants caught, all and in control logic | 27 of 30, 15 of 20 | 90%, 80% |
 | Coverage, lines and branches | 100%, 99.5% | 100%, 99.0% |
 
 ## Targets
 
 The table gives every target of the specification with release 1.3's
-figure from run 020: `make signoff SIGNOFF_FLAGS=--record` from a clean
-clone of commit 696a81f with an empty build folder, on 28 December 2026, at
-the flow's fixed thread count of 12 (`runs/020_release_1.3.rst`). Release
+figure from run 022: `make signoff SIGNOFF_FLAGS=--record` from a clean
+clone of commit b791c0e with an empty build folder, on 30 December 2026, at
+the flow's fixed thread count of 12 (`runs/022_release_1.3.rst`). Release
 1.1's figures, all met, are those of run 014 at commit 515fcdd
 (`runs/014_release_1.1.rst`, and the comparison above). The head of main
-builds release 1.3.
+has release 1.3's RTL and constraints with a changed repair stage, and has
+not been signed off.
 
-| Target | Limit | Measured (run 020) | State |
+| Target | Limit | Measured (run 022) | State |
 |---|---|---|---|
 | Records per cycle, sustained | at least 2.0 | 3.323 (`+test=throughput`) | met |
 | Cycles per FLUSH | at most 8.0 | 8.0 (`+test=throughput`) | met |
 | FLUSH lookup, every bank | at most 8 cycles | 7 on every bank (`check_lookup`, `+test=lookup`) | met |
-| Setup at SS, 5% OCV, 30 ps uncertainty | WNS 0 | **-42.1 ps** at SS (`link2_cpl_valid` into `u_tracker/cpl_context_q[19]`); +114.0 ps at TT, +199.3 ps at FF | **missed at SS**, listed in `signoff/pending` |
-| Hold at SS, TT and FF, 8 ps uncertainty | 0 | +5.8 ps at SS, +5.3 ps at TT, +5.7 ps at FF | met |
-| South link ports | 470 ps in and out | every output and hold check passes; the SS setup miss above is a south input | **missed at SS** |
+| Setup at SS, 5% OCV, 30 ps uncertainty | WNS 0 | **-34.8 ps** at SS (`u_tracker/restore_context[4]` into `u_tracker/spine_open`; two endpoints, TNS -36.2 ps); +147.9 ps at TT, +224.7 ps at FF | **missed at SS**, listed in `signoff/pending` |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 | +5.7 ps at SS, +6.1 ps at TT, +5.8 ps at FF | met |
+| South link ports | 470 ps in and out | met | met |
 | North transport ports | 380 ps | met | met |
 | APB ports | 4.0 ns of 10 ns | met | met |
 | Port register skew | 5% of the period (47.05 ps) | 27.0 ps at the worst corner, 480 port registers | met |
-| SLVT share of cells | at most 28% | 20.4% of 117,053 cells (`check_slvt`) | met |
+| SLVT share of cells | at most 28% | 20.5% of 117,030 cells (`check_slvt`) | met |
 | Starting utilization | 53% of free area | 53.8% of 23,982 um2 in the frozen outline | **missed**, listed in `signoff/pending` |
 | Die area (frozen outline) | at most 41,697.6 um2 | 37,883.6 um2 (247.024 x 153.360 um) | met |
 | Static IR drop per rail | at most 2.5% | 1.22% (8.51 mV) on VDD and on VSS | met |
-| Idle-to-load standard-cell power | at most 15% | 13.3% (3.276 mW idle over 24.589 mW load) (`check_idle_power`) | met |
-| Cell count | planned about 50,000; sign-off limits 100,000, size check at most 150,000 | 95,509 logic cells after synthesis (105,176 with buffers and ties), 117,053 placed with 1,271 spares | over the first plan, within the limits |
+| Idle-to-load standard-cell power | at most 15% | 13.3% (3.274 mW idle over 24.580 mW load) (`check_idle_power`) | met |
+| Cell count | planned about 50,000; sign-off limits 100,000, size check at most 150,000 | 95,509 logic cells after synthesis (105,176 with buffers and ties), 117,030 placed with 1,271 spares | over the first plan, within the limits |
 
-The figures come from the whole sign-off run of run 020 and the project's
-own scripts on its final files. The clock tree's mean latency at SS was
-354.1 ps and its skew 58.3 ps, and the clock-pin slew at TT 43.8 ps against
-60 ps. The load window's power was 80.62 mW at TT (56.04 mW of it in the
-macros), with 2.52 mW of leakage. No pin was over a slew or capacitance
-limit, the router left no violation on 759 mm of wire, and DRC judged no
-violation (44,333 stock markers in rules that stock blocks break too, on
-the windows that the command draws). Equivalence and the RTL comparison
-compare with `scan_en` = 0 only, and 477 of the RTL comparison's 41,304
-points rest on 20,000 random cycles rather than a proof. Figures that touch
-the SRAMs rest on their typical-only timing views and are estimates, and
-the IR drop is that of the block alone, fed over its 12 supply pins on M9
-(drop map: `runs/020_ir_map.png`).
+The figures come from the whole sign-off run of run 022 and the project's
+own scripts on its final files. The two setup misses at SS are reg-to-reg
+paths inside the flush tracker that end at port registers
+(`u_tracker/spine_open` -34.8 ps, `u_tracker/flush_req_ready` -1.3 ps);
+every port check passes. The clock tree's mean latency at SS was 354.1 ps
+and its skew 58.1 ps, and the clock-pin slew at TT 43.8 ps against 60 ps.
+The load window's power was 80.62 mW at TT (56.04 mW of it in the macros),
+with 2.52 mW of leakage. No pin was over a slew or capacitance limit, the
+router left no violation on 759 mm of wire, and DRC judged no violation
+(44,278 stock markers in rules that stock blocks break too, on the windows
+that the command draws). Equivalence and the RTL comparison compare with
+`scan_en` = 0 only, and 526 of the RTL comparison's 41,304 points rest on
+20,000 random cycles rather than a proof. Figures that touch the SRAMs
+rest on their typical-only timing views and are estimates, and the IR
+drop is that of the block alone, fed over its 12 supply pins on M9 (drop
+map: `runs/022_ir_map.png`).
 
 ## Release 1.0 against release 1.1
 
@@ -254,18 +243,18 @@ Cells and flip-flops by unit are after synthesis.
 ## Measured results for integration
 
 The FLUSH lookup latency, from a FLUSH transfer to `link<N>_read_valid`, in
-the lookup run of run 020's sign-off bench (`+test=lookup`), for each queue
+the lookup run of run 022's sign-off bench (`+test=lookup`), for each queue
 group (queue number modulo 8, which covers every bank at four banks), is
 given below. The limit is 8 cycles.
 
 | Queue group | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 |
 |---|---|---|---|---|---|---|---|---|
-| Lookup (cycles), run 020 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 |
+| Lookup (cycles), run 022 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 |
 
 The standard-cell power with the clock running and no traffic (the
-workload run's idle window, 9,748 to 11,630 ns) was 3.276 mW, against
-24.589 mW in its load window (3,415 to 8,790 ns), an idle-to-load ratio of
-13.3% against the 15% cap (`check_idle_power`, run 020; run 014: 13.6%,
+workload run's idle window, 9,748 to 11,630 ns) was 3.274 mW, against
+24.580 mW in its load window (3,415 to 8,790 ns), an idle-to-load ratio of
+13.3% against the 15% cap (`check_idle_power`, run 022; run 014: 13.6%,
 3.357 over 24.616 mW).
 
 ## What is open
@@ -273,28 +262,30 @@ workload run's idle window, 9,748 to 11,630 ns) was 3.276 mW, against
 Release 1.1 meets every target of the specification. Release 1.3 is not
 signed off, and the following are open on it:
 
-* Setup at SS misses by 42.1 ps in run 020 (the slack check reads OPEN,
-  since the miss stands in `signoff/pending`), on the input path from
-  `link2_cpl_valid` through eight hold buffers into
-  `u_tracker/cpl_context_q[19]`. The head's hold buffer round mends the
-  input paths, and on run 020's routed database the repair stage then ends
-  at -34.8 ps (its own timing, two endpoints, TNS -36.2 ps) on
-  `u_tracker/restore_context[4]` to `u_tracker/spine_open`, whose capture
-  clock reaches its register 85.8 ps before the launch clock (315.9
-  against 401.7 ps at SS, with the 5% derates) after the clock round (run
-  021).
-  The clock round delays leaves in whole buffers of 28.8 ps, so a leaf can
-  stay up to one unit early; that cause is not addressed.
-* The committed spare map and clock-leaf table are run 020's. A final
-  database from the head's repair stage on run 020's routed database gives
-  the same clock-leaf table (run 021), but no `make signoff` of the head
-  has compared them.
+* Setup at SS misses by 34.8 ps in run 022 (the slack check reads OPEN,
+  since the miss stands in `signoff/pending`), on the reg-to-reg path from
+  `u_tracker/restore_context[4]` to the port register
+  `u_tracker/spine_open`, and by 1.3 ps at `u_tracker/flush_req_ready`.
+  The repair stage's clock round delays whole leaves toward the latest
+  register, so `spine_open` stays early within its leaf. The head's skew
+  round gives such registers delay buffers of their own; on run 022's
+  routed database the repair stage then ends at -19.2 ps on the same path,
+  one endpoint (run 023). What is left lies on the data path, which holds
+  a 21.9 fF net (`u_tracker/g_group[1].u_group/_4691_`) that the data
+  rounds do not rebuffer, since their setup repair sees no wire on a net
+  that it changes (EST-0027). No sign-off run has been made of the head.
+* The clock-leaf table in `doc/spares/` is run 023's, written from a final
+  database of the head's repair stage on run 022's routed database; no
+  `make signoff` of the head has compared it.
 * The starting utilization of release 1.3's netlist is 53.8% of the frozen
   outline's 23,982 um2 of free rows, outside the floorplan check's 0.5
   points of 53%. The repairs add 54 flip-flops and the round-robin picks,
-  and the outline stays as frozen at RTL freeze. ABC's area script (56.6%),
-  the stock floorplan repair (53.8%) and removing ABC's buffers (50.6%)
-  each missed the band (run 021, section 2). The miss stands in
+  and the outline stays as frozen at RTL freeze. Seven attempts missed the
+  band with setup met (runs 021 and 022): ABC's area script (56.6%), the
+  stock floorplan repair (53.8%), removing ABC's buffers (50.6%, setup
+  -5.9 ns), power recovery (53.7%), gain-based buffering (57.0%),
+  removing the ABC buffers with 150 ps of slack (50.7%, setup -152.7 ps)
+  and the platform's fractional-drive cells (45.2%). The miss stands in
   `signoff/pending` (`check_floorplan_utilization`), and the floorplan
   check in CI prints it as a listed miss and fails on any other item.
 * Survivor 101 of release 1.3's mutant draw (the crossbar's
