@@ -382,7 +382,9 @@ The following limits and weaknesses of release 1.1 stand:
   and routing runs of 12 threads, so their times are not those of an idle
   machine. A dry run of `.ci/run` from a clean clone of commit 4da1aa3
   (release 1.3, with the repairs bench), in the same way, passed in
-  21 min 55 s (1,315 s), beside the last project check of run 020. One
+  21 min 55 s (1,315 s), beside the last project check of run 020, and one
+  from a clean clone of commit a134e9c (the skew round) passed in 22 min
+  57 s (1,377 s), beside the last project check of run 022. One
   compile of the testbench's largest C++ file takes about 18 minutes, and
   no job count shortens it.
 
